@@ -1,0 +1,611 @@
+Interface
+=========
+
+NORM takes eight 64-bit AXI4-Stream inputs of fixed-offset binary market
+data messages, one per venue feed, and delivers normalized 128-bit events on
+two AXI4-Stream outputs. A 32-bit AHB-Lite slave on ``fabric_clk`` loads the
+symbol tables, subscriptions and message templates, and reads the counters.
+Everything else runs on ``core_clk``. This chapter gives what is seen at the
+ports of ``norm_top`` and of its partition ``norm_lane``, fully enough to
+verify the block from its ports.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Logic
+   * - ``core_clk``
+     - 1.000 ns
+     - lanes, receive slices, merger, command broadcast, counters, core side of the command FIFO
+   * - ``fabric_clk``
+     - 2.500 ns
+     - AHB-Lite slave, command staging, write side of the command FIFO
+
+The two clocks are asynchronous to each other. ``core_rst_n`` and
+``fabric_rst_n`` are active low. Each is asserted asynchronously and released
+through a two-flop synchronizer in its own domain. In ``shift`` mode
+(``test_mode`` and ``scan_en`` at 1) both clocks run at 10 ns and the
+synchronizers are bypassed.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``rxN_tdata``
+     - in
+     - 64
+     - ``core_clk``
+     - lane N input data, N = 0 to 7, byte i of a beat in bits 8i+7 to 8i
+   * - ``rxN_tkeep``
+     - in
+     - 8
+     - ``core_clk``
+     - byte enables, read on the last beat only
+   * - ``rxN_tlast``
+     - in
+     - 1
+     - ``core_clk``
+     - last beat of a message
+   * - ``rxN_tuser``
+     - in
+     - 1
+     - ``core_clk``
+     - the receive path found the message bad, on any beat up to ``tlast``
+   * - ``rxN_tvalid``
+     - in
+     - 1
+     - ``core_clk``
+     - beat valid
+   * - ``rxN_tready``
+     - out
+     - 1
+     - ``core_clk``
+     - beat accepted when high with ``rxN_tvalid``
+   * - ``evS_tdata``
+     - out
+     - 128
+     - ``core_clk``
+     - event stream S, S = 0 (lanes 0 to 3) and 1 (lanes 4 to 7)
+   * - ``evS_tvalid``
+     - out
+     - 1
+     - ``core_clk``
+     - event valid
+   * - ``evS_tready``
+     - in
+     - 1
+     - ``core_clk``
+     - event accepted when high with ``evS_tvalid``
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``fabric_clk``
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - ``fabric_clk``
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``fabric_clk``
+     - transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``fabric_clk``
+     - write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``fabric_clk``
+     - transfer size, only 32-bit transfers are legal
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``fabric_clk``
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``fabric_clk``
+     - previous transfer complete on the bus
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``fabric_clk``
+     - this slave's transfer complete
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``fabric_clk``
+     - 0 OKAY, 1 ERROR
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``fabric_clk``
+     - read data
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     -
+     - core clock and reset
+   * - ``fabric_clk``, ``fabric_rst_n``
+     - in
+     - 1
+     -
+     - fabric clock and reset
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode, bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 40
+     - both
+     - scan chains. Chain 4L+c is chain c of lane L, chains 32 to 37 belong to the top's ``core_clk`` flops and 38 and 39 to its ``fabric_clk`` flops
+
+Every input is read. ``scan_out`` is driven low until scan insertion
+connects the chains.
+
+Messages
+--------
+
+A message is a sequence of beats ending with ``tlast``. Byte i of beat b is
+message byte 8b + i. The tkeep bits of the last beat give its length: the
+message length is 8(n - 1) + h + 1, where n is the number of beats and h the
+index of the highest set ``tkeep`` bit (8(n - 1) when ``tkeep`` is zero).
+Byte 0 is the message type code. Only the first 64 bytes are read; later
+beats are accepted and ignored.
+
+Each lane has 16 template rows, one for each type code 0 to 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - valid
+     - 1
+     - the type is known
+   * - event
+     - 1
+     - messages of this type yield an event
+   * - symbol offset
+     - 6
+     - first byte of the 8-byte symbol
+   * - side offset
+     - 6
+     - the side byte
+   * - price offset
+     - 6
+     - first byte of the 4-byte signed price, little-endian
+   * - quantity offset
+     - 6
+     - first byte of the 4-byte unsigned quantity, little-endian
+   * - end
+     - 7
+     - the end of the last field in bytes, 1 to 64
+
+A row is stored as invalid when its symbol would pass byte 63 (offset above
+56), its price or quantity would pass byte 63 (offset above 60), or its end
+is below the end of any field or above 64. Every row is invalid after a core
+reset.
+
+The symbol packs to a 56-bit key, seven bits a character, first character in
+the most significant bits: key[55:49] is symbol byte 0 bits 6 to 0 and
+key[6:0] is symbol byte 7 bits 6 to 0. The bucket is
+``norm_pkg::bucket_hash(key)``: the XOR of the key's seven bytes, byte i
+rotated left by i, then XORed with {key[3:0], key[55:52]}.
+
+Each message has exactly one outcome, taken in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - Condition
+     - Strobe
+   * - receive error
+     - ``tuser`` on any beat
+     - ``stat_rx_err``
+   * - parse error
+     - fewer than 4 beats, type code above 15 or an invalid row, length below the row's end, or a symbol byte above 0x7F
+     - ``stat_parse_err``
+   * - no event
+     - the row's event bit is 0
+     -
+   * - miss
+     - no valid way of the bucket holds the key
+     - ``stat_miss``
+   * - unsubscribed
+     - the instrument's subscription bit is clear
+     - ``stat_unsub``
+   * - event
+     - otherwise
+     - ``stat_event``
+
+``stat_msg`` counts every message. The template row is latched when beat 0
+is accepted and serves the whole message.
+
+Events
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:0
+     - price, signed, in units of 10\ :sup:`-8`: the message price times 10\ :sup:`8-d` for a scale code d of 0 to 8
+   * - 95:64
+     - quantity
+   * - 109:96
+     - instrument ID
+   * - 113:110
+     - type code
+   * - 121:114
+     - side byte
+   * - 122
+     - unscaled: the scale code was above 8 and the price is the message price sign-extended
+   * - 124:123
+     - the way that held the key
+   * - 127:125
+     - lane number, added by the top
+
+Events of one lane leave in message order. The merger alternates fairly
+between lanes with events waiting, so the order between lanes is free.
+
+Latency and throughput
+----------------------
+
+From the cycle in which a message's last beat is accepted at the lane port
+to the cycle in which its event is valid at the lane port, the latency is at
+most 14 cycles when the lane's output queue is empty and ``ev_tready`` is
+high. At the top the receive slice adds one cycle and the merger two, so the
+bound from ``rxN`` to ``evS`` is 17 cycles without contention, and 18 when the
+lane's clock was stopped as the first beat of the message arrived.
+
+Each lane accepts one beat every cycle while its output has room, and
+starts at most one lookup every second cycle. With messages of four beats or
+more, all eight lanes together yield two events per cycle, one on each stream.
+
+Register map
+------------
+
+Only 32-bit transfers at word addresses are legal. A transfer with
+``ahb_hsize`` other than 2, with ``ahb_haddr[1:0]`` not zero, or to an
+unmapped address completes with a two-cycle ERROR response and has no
+effect. Writes to read-only registers are ignored and answer OKAY. Bit 11 of
+the address selects the counter page, and address bits 10 to 6 are not
+decoded in the control page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Domain
+     - Access
+     - Fields
+   * - 0x000
+     - CMD_CTRL
+     - fabric
+     - RW
+     - [2:0] opcode, [15:8] lane mask
+   * - 0x004
+     - CMD_KEY0
+     - fabric
+     - RW
+     - key[31:0]
+   * - 0x008
+     - CMD_KEY1
+     - fabric
+     - RW
+     - [23:0] key[55:32]
+   * - 0x00C
+     - CMD_ARG
+     - fabric
+     - RW
+     - [13:0] instrument ID, [19:16] scale code, [25:24] way
+   * - 0x010
+     - CMD_TEMPLATE0
+     - fabric
+     - RW
+     - [5:0] symbol offset, [13:8] side offset, [21:16] price offset, [29:24] quantity offset
+   * - 0x014
+     - CMD_TEMPLATE1
+     - fabric
+     - RW
+     - [6:0] end, [8] event, [9] valid, [19:16] type code
+   * - 0x018
+     - DOORBELL
+     - fabric
+     - WO
+     - a write sends the staged command, reads return 0
+   * - 0x01C
+     - STATUS
+     - fabric
+     - RO
+     - [3:0] commands in the FIFO, [4] FIFO full, [8] core side in reset
+   * - 0x020
+     - CLOCK_FORCE
+     - core
+     - RW
+     - [7:0] keep lane L's clock running
+   * - 0x024
+     - LANE_READY
+     - core
+     - RO
+     - [7:0] lane L has finished its memory clear
+   * - 0x800 + 0x40 L + 8 C
+     - COUNTER_LO
+     - core
+     - RO
+     - bits 31:0 of counter C of lane L; the read takes a snapshot of all 48 bits
+   * - 0x804 + 0x40 L + 8 C
+     - COUNTER_HI
+     - core
+     - RO
+     - [15:0] bits 47:32 of the most recent snapshot, of whichever counter
+
+Fabric registers reset to zero and complete without wait states. The
+counters C are 0 messages, 1 events, 2 misses, 3 unsubscribed, 4 parse
+errors and 5 receive errors, each 48 bits, counting from zero after a core
+reset and wrapping. C of 6 or 7 is unmapped.
+
+An access to a core register crosses into ``core_clk`` by a request and
+acknowledge handshake and holds ``ahb_hreadyout`` low until it returns, at
+most 16 ``fabric_clk`` cycles. A read returns the value at one instant
+during the access, so a strobe that falls in the access may or may not be
+counted. CLOCK_FORCE resets to zero with the core.
+
+Commands
+--------
+
+The host keeps the table image and chooses the way. A command is staged in
+CMD_CTRL, CMD_KEY0, CMD_KEY1, CMD_ARG and the template registers, and a write
+to DOORBELL sends a copy into an 8-entry asynchronous FIFO. The staged
+registers keep their values, so a command can be sent again to other lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Command
+     - Uses
+   * - 1
+     - ADD
+     - key, way, scale code, instrument ID
+   * - 2
+     - DELETE
+     - key, way
+   * - 3
+     - SUBSCRIBE
+     - instrument ID
+   * - 4
+     - UNSUBSCRIBE
+     - instrument ID
+   * - 5
+     - TEMPLATE
+     - the template registers
+
+A DOORBELL write answers ERROR and sends nothing when the opcode is not 1 to
+5 or the core side is in reset (STATUS bit 8). While the FIFO is full it
+holds ``ahb_hreadyout`` low until an entry frees. A command whose lane mask
+is zero is discarded at the broadcast.
+
+In the core domain the top hashes the key to the bucket and broadcasts the
+command to every lane in its mask in the same cycle, so all lanes see one
+order of commands. It first requests the clocks of those lanes and issues
+only while they run.
+
+Ordering
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - ADD or DELETE and a lookup on one bucket and way
+     - A lookup whose match cycle begins at or after the edge that accepts the ADD into the lane sees the ADD's key, scale code, ID and valid bit in place of that way's table word. After a DELETE the way is invalid to such lookups. Earlier lookups see the old word.
+   * - Two commands on one bucket and way
+     - The later one wins from its acceptance. ADD K way 1 followed by DELETE K way 0 leaves K found in way 1. An ADD over an occupied way removes the old key at once.
+   * - ADD and DELETE on one bucket, other ways
+     - Independent. Each way resolves to its own newest command.
+   * - SUBSCRIBE or UNSUBSCRIBE and a lookup of that instrument
+     - Lookups whose subscription read comes before the command's acceptance see the old bit. Those that complete their match 4 x ``PENDING_ENTRIES`` + 8 cycles or more after acceptance see the new bit. In between the order is free.
+   * - TEMPLATE and a message in flight
+     - The message keeps the row latched at its beat 0. A message whose beat 0 reaches the lane 4 x ``PENDING_ENTRIES`` + 8 cycles or more after acceptance uses the new row. In between the order is free.
+   * - Counter read and its strobes
+     - The order is free within the access. Strobes in the lane before the access starts are counted.
+   * - Two DOORBELL writes
+     - Commands reach every lane in DOORBELL order.
+
+Command credit
+--------------
+
+Each lane takes every command on ``cmd_valid`` into its pending buffer of
+``PENDING_ENTRIES`` entries, at the edge at which ``cmd_valid`` is high.
+``cmd_ready`` is a registered credit: it is high in a cycle only if, after
+the previous edge, at least ``CMD_WINDOW`` = 3 entries are free. The window
+covers the top's ready register, its issue decision and its broadcast
+register, which can deliver up to three commands after the lane's
+``cmd_ready`` falls.
+
+Entries retire in acceptance order once their memory writes are done. An ADD
+or a subscription change holds the lane's update port for 4 cycles, a DELETE
+for 2 and a TEMPLATE for 1, so a lane sustains one ADD every 4 cycles, which
+is 250 million a second. A burst of ``PENDING_ENTRIES`` - 3 commands is taken
+at one a cycle before ``cmd_ready`` falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PENDING_ENTRIES``
+     - Burst at one a cycle
+     - Sustained ADD rate
+   * - 4
+     - 1
+     - one per 4 cycles
+   * - 8
+     - 5
+     - one per 4 cycles
+   * - 16
+     - 13
+     - one per 4 cycles
+
+The AHB path sends at most one command every 7 ``fabric_clk`` cycles (six
+register writes and the doorbell), far below the lanes' rate.
+
+Resets
+------
+
+After ``core_rst_n`` is released each lane clears its six memories, which
+takes 256 cycles, and keeps ``rx_tready`` and ``cmd_ready`` low until then.
+``rxN_tready`` is low while the core synchronizer holds reset, and low until
+lane N has finished its clear, so no beat is accepted into logic in reset.
+``rxN_tready`` falls in the same cycle as ``core_rst_n`` is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``core_rst_n``
+     - Resets the lanes, receive slices, merger, counters, CLOCK_FORCE and both sides of the command FIFO. Tables, subscriptions and templates are lost and must be loaded again. ``rxN_tready`` and ``evS_tvalid`` are low. AHB accesses to core registers and DOORBELL writes answer ERROR until STATUS bit 8 falls, which happens once both domains have seen the release.
+   * - ``fabric_rst_n``
+     - Resets the AHB slave, the staging registers and both sides of the command FIFO. Commands still in the FIFO are lost. Commands already read by the core side complete. Traffic, tables, templates and counters are kept. An access to a core register in progress is abandoned.
+
+While the fabric synchronizer holds reset, ``ahb_hreadyout`` is low. A
+transfer whose address phase falls in the first cycle after
+``fabric_rst_n`` is released is held with ``ahb_hreadyout`` low until the
+release has passed the synchronizer, and then completes normally.
+
+Clock gating
+------------
+
+Each lane's clock is gated at the clock root. The gate is enabled from a
+register that is set while the lane's receive slice holds a beat, the lane
+is busy, the command broadcast requests the lane, the core is in reset, or
+the lane's CLOCK_FORCE bit is set. ``scan_en`` opens every gate. A lane is
+busy from reset until its clear ends, and afterwards while its pipeline,
+output queue or pending buffer holds anything or a strobe is high.
+
+Lane ports
+----------
+
+``norm_lane`` is the hardened partition, instantiated as ``u_lane0`` to
+``u_lane7``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - the lane's gated clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``rx_tdata``, ``rx_tkeep``, ``rx_tlast``, ``rx_tuser``, ``rx_tvalid``
+     - in
+     - 64, 8, 1, 1, 1
+     - input beat from the receive slice
+   * - ``rx_tready``
+     - out
+     - 1
+     - beat accepted
+   * - ``ev_tdata``
+     - out
+     - 125
+     - event without the lane number
+   * - ``ev_tvalid``, ``ev_tready``
+     - out, in
+     - 1, 1
+     - event handshake
+   * - ``cmd_valid``
+     - in
+     - 1
+     - command, always taken
+   * - ``cmd_op``
+     - in
+     - 3
+     - opcode
+   * - ``cmd_data``
+     - in
+     - 84
+     - [55:0] key or template row, [63:56] bucket, [65:64] way, [69:66] scale code, [83:70] instrument ID
+   * - ``cmd_ready``
+     - out
+     - 1
+     - registered credit
+   * - ``stat_msg``, ``stat_event``, ``stat_miss``, ``stat_unsub``, ``stat_parse_err``, ``stat_rx_err``
+     - out
+     - 1 each
+     - one-cycle strobes, one for each counter
+   * - ``busy``
+     - out
+     - 1
+     - the lane needs its clock
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - the lane's scan chains
+
+A TEMPLATE command carries the row in ``cmd_data[36:0]``: [3:0] type code,
+[9:4] symbol offset, [15:10] side offset, [21:16] price offset, [27:22]
+quantity offset, [34:28] end, [35] event, [36] valid.
+
+Tables
+------
+
+Each lane holds six 256-word by 64-bit memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Word at the bucket or index
+   * - ``way0`` to ``way3``
+     - [55:0] key, [59:56] scale code, [60] valid, [63:61] zero
+   * - ``id``
+     - bits 14w+13 to 14w hold way w's instrument ID, [63:56] zero
+   * - ``bitmap``
+     - word ``id[13:6]``, bit ``id[5:0]`` is the subscription of instrument ``id``
+
+The way and ID memories take lookup reads in even cycles and update reads
+and writes in odd cycles. The bitmap takes lookup reads in odd cycles and
+updates in even ones. No memory sees a lookup and an update in one cycle.
+An ADD writes the way word, then the ID word by read-modify-write. A DELETE
+writes the way word with its valid bit clear and leaves the ID word. A
+subscription change rewrites one bitmap word.
