@@ -1,7 +1,7 @@
 package norm_pkg;
 
   // sizing
-  parameter int PENDING_ENTRIES = 8;
+  parameter int PENDING_ENTRIES = 16;
   parameter int LANES = 8;
   parameter int LANE_SCAN_CHAINS = 4;
   parameter int TOP_SCAN_CHAINS = 8;
