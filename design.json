@@ -1,0 +1,84 @@
+{
+ "top": "norm_top",
+ "files": [
+  "rtl/norm_pkg.sv",
+  "rtl/lane/norm_event_queue.sv",
+  "rtl/lane/norm_lane.sv",
+  "rtl/lane/norm_lookup.sv",
+  "rtl/lane/norm_memory_clear.sv",
+  "rtl/lane/norm_parser.sv",
+  "rtl/lane/norm_pending_buffer.sv",
+  "rtl/lane/norm_ram_256x64.sv",
+  "rtl/lane/norm_rescale.sv",
+  "rtl/lane/norm_template_store.sv",
+  "rtl/lane/norm_update_engine.sv",
+  "rtl/top/norm_ahb_slave.sv",
+  "rtl/top/norm_async_fifo.sv",
+  "rtl/top/norm_clock_gate.sv",
+  "rtl/top/norm_cmd_broadcast.sv",
+  "rtl/top/norm_core_regs.sv",
+  "rtl/top/norm_lane_clock.sv",
+  "rtl/top/norm_lane_counters.sv",
+  "rtl/top/norm_merge_stage.sv",
+  "rtl/top/norm_reset_sync.sv",
+  "rtl/top/norm_rx_slice.sv",
+  "rtl/top/norm_sync2.sv",
+  "rtl/top/norm_top.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "fabric_clk",
+   "period_ns": 2.5,
+   "target_ns": 2.5
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "fabric_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "norm_tb",
+  "files": [
+   "model/fakeram_256x64.sv",
+   "tb/norm_ref_model.sv",
+   "tb/norm_tb.sv"
+  ],
+  "inc": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/interface.rst",
+ "model": "tb/norm_ref_model.sv",
+ "macros": [
+  "fakeram_256x64",
+  "norm_lane"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/config/norm_top.tcl",
+  "sdc": [
+   "constraints/norm_top.flow.sdc"
+  ]
+ },
+ "goal": null,
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
