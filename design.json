@@ -60,7 +60,16 @@
   "inc": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=ordering",
+   "+test=subscription",
+   "+test=commands",
+   "+test=core_reset",
+   "+test=fabric_reset",
+   "+test=malformed",
+   "+test=backpressure",
+   "+test=idle_counters",
+   "+test=registers"
   ]
  },
  "spec": "doc/interface.rst",

@@ -50,7 +50,16 @@
   "instance": "dut.u_lane0",
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=ordering",
+   "+test=subscription",
+   "+test=commands",
+   "+test=core_reset",
+   "+test=fabric_reset",
+   "+test=malformed",
+   "+test=backpressure",
+   "+test=idle_counters",
+   "+test=registers"
   ]
  },
  "spec": "doc/interface.rst",

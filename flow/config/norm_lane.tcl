@@ -1,0 +1,81 @@
+# design
+set design_top norm_lane
+set design_json designs/norm_lane.json
+set design_sdc constraints/norm_lane.flow.sdc
+set design_macros {fakeram_256x64}
+set design_blackboxes {}
+set design_block_lefs {}
+
+# synthesis
+set synth_clock_period 1000
+
+# floorplan
+# the core is sized from the synthesized area with scan flops, at 52% for cells and macros
+set core_utilization 0.52
+set core_aspect 1.5
+set core_margin {1.296 1.08}
+set die_grid {1.728 0.27}
+
+# macros in columns from west to east, each listed from bottom to top
+# the columns stand flush with the core edges, the memories abut within a column
+set macro_columns {
+    {MY {u_mem_way0/u_ram u_mem_way1/u_ram u_mem_way2/u_ram}}
+    {R0 {u_mem_way3/u_ram u_mem_id/u_ram u_mem_bitmap/u_ram}}
+}
+# margins west, south, east and north of the macro array
+set macro_margins {0 0 0 0}
+set macro_row_gap 0
+set macro_keepout 2.0
+
+# memory pins on M4 land on tracks when the macro origin is on the 48 nm grid
+set macro_grid {0.001 0.048}
+
+# pins: edge, span from and to as {reference fraction}, ports
+set pin_layers {M6 M5}
+set pin_rules {
+    {south {die 0.25} {die 0.75} {rx_*}}
+    {north {die 0.04} {die 0.96} {ev_* cmd_* stat_* busy}}
+    {west {die 0.40} {die 0.60} {core_clk core_rst_n test_mode scan_en scan_in* scan_out*}}
+}
+
+# power grid
+# cell rails on M1 and M2, M5 straps over the memories' M4 supply pins, M6 straps as the block's pins
+set pdn_pins M6
+set pdn_stripes {
+    {-layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins}
+    {-layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins}
+    {-layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+    {-layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+}
+set pdn_connects {
+    {-layers {M1 M2}}
+    {-layers {M2 M5}}
+    {-layers {M5 M6}}
+}
+
+# the halo keeps straps off the memory's pin edge
+set pdn_macro_halos {
+    MY {0 0 2 0}
+    R0 {2 0 0 0}
+}
+set pdn_macro_stripes {
+    {-layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0}
+}
+set pdn_macro_connects {
+    {-layers {M4 M5}}
+    {-layers {M5 M6}}
+}
+
+# scan chains by clock, as scan port indices
+set scan_chains {
+    core_clk {0 1 2 3}
+}
+set scan_chain_limit 1300
+set scan_end_excluded {}
+
+# routing layers, M1 carries only cell pins
+set route_signal_layers M2-M6
+set route_clock_layers M4-M6
+
+# placement
+set place_density 0.60

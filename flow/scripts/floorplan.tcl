@@ -1,0 +1,202 @@
+source flow/scripts/load.tcl
+load_lefs
+load_libraries ss
+read_verilog $out/1_synth.v
+link_design $design_top
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc snap {value grid} {
+    return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc snap_down {value grid} {
+    return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+# area as it will be after the scan swap
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+        continue
+    }
+    if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(.*)$} [$master getName] -> drive vt]} {
+        set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+        set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+puts [format "floorplan: cells %.1f um2 with scan flops, macros %.1f um2 (%d)" $cell_area $macro_area [llength $macros]]
+
+# macro columns
+set column_widths {}
+set column_heights {}
+foreach column $macro_columns {
+    lassign $column orient names
+    set width 0.0
+    set height 0.0
+    foreach name $names {
+        set inst [sta::sta_to_db_inst [get_cells $name]]
+        set master [$inst getMaster]
+        set width [expr {max($width, [$master getWidth] / double($dbu))}]
+        set height [expr {$height + [$master getHeight] / double($dbu)}]
+    }
+    set height [expr {$height + $macro_row_gap * ([llength $names] - 1)}]
+    lappend column_widths $width
+    lappend column_heights $height
+}
+if {[llength $macros] != [llength [concat {*}[lmap column $macro_columns {lindex $column 1}]]]} {
+    error "netlist has [llength $macros] macros, the configuration places a different number"
+}
+
+# core and die
+lassign $core_margin margin_x margin_y
+lassign $die_grid grid_x grid_y
+lassign $macro_margins west south east north
+if {[info exists core_utilization]} {
+    set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+    set core_width [expr {sqrt($core_area / $core_aspect)}]
+    set core_height [expr {$core_width * $core_aspect}]
+} else {
+    set core_width [expr {$west + $east + [tcl::mathop::+ {*}$column_widths] + $macro_column_gap * ([llength $macro_columns] - 1)}]
+    set core_height [expr {$south + $north + [tcl::mathfunc::max {*}$column_heights]}]
+}
+set die_width [snap [expr {$core_width + 2 * $margin_x}] $grid_x]
+set die_height [snap [expr {$core_height + 2 * $margin_y}] $grid_y]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+initialize_floorplan -site $kit_site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+source build/kit/tracks.tcl
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
+    $die_width $die_height $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# place macros
+# with a fixed column gap the columns are centred between the margins, otherwise they are spread flush to them
+set free_x [expr {$core_width - $west - $east - [tcl::mathop::+ {*}$column_widths]}]
+if {[info exists macro_column_gap]} {
+    set column_gap $macro_column_gap
+    set x [expr {$margin_x + $west + ($free_x - $column_gap * ([llength $macro_columns] - 1)) / 2.0}]
+} else {
+    set column_gap [expr {[llength $macro_columns] > 1 ? $free_x / ([llength $macro_columns] - 1) : 0.0}]
+    set x [expr {$margin_x + $west}]
+}
+# the first macro of a row or column is snapped up to the macro grid and later ones down, so gaps never grow
+lassign $macro_grid macro_grid_x macro_grid_y
+set x [snap $x $macro_grid_x]
+foreach column $macro_columns width $column_widths height $column_heights {
+    lassign $column orient names
+    set y [expr {$margin_y + $south + ($core_height - $south - $north - $height) / 2.0}]
+    set y [snap $y $macro_grid_y]
+    foreach name $names {
+        set inst [sta::sta_to_db_inst [get_cells $name]]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+        set y [snap_down [expr {$y + [[$inst getMaster] getHeight] / double($dbu) + $macro_row_gap}] $macro_grid_y]
+    }
+    set x [snap_down [expr {$x + $width + $column_gap}] $macro_grid_x]
+}
+
+# keep-outs on the pin edges
+# a strip along every edge that carries signal pins stays free of cells for pin access
+set keepout [expr {round($macro_keepout * $dbu)}]
+foreach inst $macros {
+    if {$keepout == 0} {
+        break
+    }
+    set box [$inst getBBox]
+    set edges {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        if {[$pin xMin] <= [$box xMin]} {
+            dict set edges west 1
+        }
+        if {[$pin xMax] >= [$box xMax]} {
+            dict set edges east 1
+        }
+        if {[$pin yMin] <= [$box yMin]} {
+            dict set edges south 1
+        }
+        if {[$pin yMax] >= [$box yMax]} {
+            dict set edges north 1
+        }
+    }
+    foreach edge [dict keys $edges] {
+        switch $edge {
+            west {set strip [list [expr {[$box xMin] - $keepout}] [$box yMin] [$box xMin] [$box yMax]]}
+            east {set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + $keepout}] [$box yMax]]}
+            south {set strip [list [$box xMin] [expr {[$box yMin] - $keepout}] [$box xMax] [$box yMin]]}
+            north {set strip [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $keepout}]]}
+        }
+        odb::dbBlockage_create $block {*}$strip
+        puts "floorplan: keep-out on the $edge edge of [$inst getName]"
+    }
+}
+
+# pins
+proc edge_position {reference fraction axis} {
+    global block dbu
+    if {$reference eq "die"} {
+        set box [$block getDieArea]
+    } else {
+        set box [[sta::sta_to_db_inst [get_cells $reference]] getBBox]
+    }
+    if {$axis eq "x"} {
+        set low [$box xMin]
+        set high [$box xMax]
+    } else {
+        set low [$box yMin]
+        set high [$box yMax]
+    }
+    return [expr {($low + $fraction * ($high - $low)) / double($dbu)}]
+}
+
+set placed_ports {}
+foreach rule $pin_rules {
+    lassign $rule edge from to patterns
+    set axis [expr {$edge in {north south} ? "x" : "y"}]
+    set side [dict get {north top south bottom east right west left} $edge]
+    set low [edge_position {*}$from $axis]
+    set high [edge_position {*}$to $axis]
+    set names {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND} || $name in $placed_ports} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend names $name
+                break
+            }
+        }
+    }
+    if {$names eq {}} {
+        error "pin rule on the $edge edge matches no port: $patterns"
+    }
+    set names [lsort -dictionary $names]
+    lappend placed_ports {*}$names
+    set_io_pin_constraint -pin_names $names -region $side:[format %.3f $low]-[format %.3f $high] -group -order
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed_ports} {
+        error "port [$bterm getName] has no pin rule"
+    }
+}
+lassign $pin_layers horizontal vertical
+place_pins -hor_layers $horizontal -ver_layers $vertical
+
+# taps
+tapcell -distance $kit_tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell
+
+write_db $out/2_floorplan.odb

@@ -1,0 +1,39 @@
+source flow/scripts/load.tcl
+read_db $out/2_floorplan.odb
+set block [ord::get_db_block]
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cell grid
+define_pdn_grid -name core -voltage_domains CORE -pins $pdn_pins
+foreach stripe $pdn_stripes {
+    add_pdn_stripe -grid core {*}$stripe
+}
+foreach connect $pdn_connects {
+    add_pdn_connect -grid core {*}$connect
+}
+
+# macro grids
+# the halo keeps straps off the pin edge, which faces a different side in each orientation
+set macro_masters {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_masters [[$inst getMaster] getName]
+    }
+}
+foreach {orient halo} $pdn_macro_halos {
+    define_pdn_grid -name macros_[join $orient _] -voltage_domains CORE -macro -cells [lsort -unique $macro_masters] -orient $orient -halo $halo -grid_over_boundary
+    foreach stripe $pdn_macro_stripes {
+        add_pdn_stripe -grid macros_[join $orient _] {*}$stripe
+    }
+    foreach connect $pdn_macro_connects {
+        add_pdn_connect -grid macros_[join $orient _] {*}$connect
+    }
+}
+
+pdngen
+write_db $out/2_pdn.odb

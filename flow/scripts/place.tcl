@@ -1,0 +1,233 @@
+source flow/scripts/load.tcl
+load_libraries ss
+read_db $out/2_scan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures {}
+
+# constraints
+# a constraint that matches nothing is an error here, not a warning
+sta::redirect_string_begin
+read_sdc $design_sdc
+set sdc_log [sta::redirect_string_end]
+puts -nonewline $sdc_log
+foreach line [split $sdc_log \n] {
+    if {[regexp {^\[WARNING STA-[0-9]+\]} $line] || [regexp {^\[ERROR} $line]} {
+        lappend failures "sdc: $line"
+    }
+}
+source build/kit/rc.tcl
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set_dont_use_cells
+
+# macros
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set core [$block getCoreArea]
+set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend failures "macro $name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend failures "macro $name lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+        lappend failures "macro $name is off the manufacturing grid"
+    }
+    foreach other $macros {
+        if {$other eq $inst || [$other getName] < $name} {
+            continue
+        }
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+            [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            lappend failures "macro $name overlaps [$other getName]"
+        }
+    }
+}
+puts "place: [llength $macros] macros checked"
+proc stop_on_failures {} {
+    global failures
+    if {$failures ne {}} {
+        puts "place: [llength $failures] failures"
+        foreach failure $failures {
+            puts "  $failure"
+        }
+        exit 1
+    }
+}
+stop_on_failures
+
+# global placement
+global_placement -density $place_density -timing_driven -routability_driven
+
+# scan chains in placement order
+# flops are ordered along horizontal strips, alternating direction, and the order is cut into equal chains
+set strip [expr {round(10.0 * $dbu)}]
+set flops_by_clock {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clocks [get_property [sta::find_pin [$inst getName]/CLK] clocks]
+    if {[llength $clocks] != 1} {
+        lappend failures "scan flop [$inst getName] has [llength $clocks] clocks"
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $strip}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    dict lappend flops_by_clock [get_name $clocks] [list $row $key $inst]
+}
+proc port_net {name} {
+    global block
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "port $name has no net"
+    }
+    return [$bterm getNet]
+}
+set buffer_master [[ord::get_db] findMaster [lindex $kit_buffer 0]]
+foreach {clock chains} $scan_chains {
+    if {![dict exists $flops_by_clock $clock]} {
+        lappend failures "no scan flops on $clock"
+        continue
+    }
+    set ordered [lsort -integer -index 1 [dict get $flops_by_clock $clock]]
+    set ordered [lmap entry [lsort -integer -index 0 $ordered] {lindex $entry 2}]
+    set count [llength $ordered]
+    set chain_count [llength $chains]
+    for {set index 0} {$index < $chain_count} {incr index} {
+        set chain [lindex $chains $index]
+        set first [expr {$index * $count / $chain_count}]
+        set last [expr {($index + 1) * $count / $chain_count - 1}]
+        set members [lrange $ordered $first $last]
+        if {[llength $members] >= $scan_chain_limit} {
+            lappend failures "chain $chain has [llength $members] flops"
+        }
+
+        # the chain ends at whichever of its two ends lies nearer the output port
+        set port [lindex [[$block findBTerm scan_out\[$chain\]] getBBox] 0]
+        set port_x [expr {([$port xMin] + [$port xMax]) / 2}]
+        set port_y [expr {([$port yMin] + [$port yMax]) / 2}]
+        lassign [[lindex $members 0] getLocation] head_x head_y
+        lassign [[lindex $members end] getLocation] tail_x tail_y
+        if {abs($head_x - $port_x) + abs($head_y - $port_y) < abs($tail_x - $port_x) + abs($tail_y - $port_y)} {
+            set members [lreverse $members]
+        }
+
+        # a chain must not end on a synchronizer's first stage
+        set end [llength $members]
+        while {$end > 1} {
+            set tail [[lindex $members [expr {$end - 1}]] getName]
+            set excluded 0
+            foreach pattern $scan_end_excluded {
+                if {[string match $pattern $tail]} {
+                    set excluded 1
+                }
+            }
+            if {!$excluded} {
+                break
+            }
+            incr end -1
+        }
+        if {$end < [llength $members]} {
+            set moved [lrange $members $end end]
+            set members [linsert [lrange $members 0 [expr {$end - 1}]] [expr {$end - 1}] {*}$moved]
+        }
+
+        set previous [port_net scan_in\[$chain\]]
+        foreach flop $members {
+            set input [$flop findITerm SI]
+            $input disconnect
+            $input connect $previous
+            set previous [[$flop findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block [$flop getName]_scan]
+                [$flop findITerm QN] connect $previous
+            }
+        }
+
+        # the output port was tied low until the chain exists
+        set output [port_net scan_out\[$chain\]]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                $iterm disconnect
+            }
+        }
+        set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+        [$buffer findITerm [lindex $kit_buffer 1]] connect $previous
+        [$buffer findITerm [lindex $kit_buffer 2]] connect $output
+        $buffer setLocation {*}[[lindex $members end] getLocation]
+        $buffer setPlacementStatus PLACED
+        puts "place: chain $chain on $clock, [llength $members] flops"
+    }
+}
+
+puts "place: [remove_unloaded_cells $block] cells without loads removed"
+global_connect
+
+# electrical repair and legal placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+
+# supplies
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+        }
+    }
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        lappend failures "power grid $net: $message"
+    }
+}
+
+# unconstrained endpoints and other setup faults
+estimate_parasitics -placement
+sta::redirect_string_begin
+check_setup -verbose
+set setup_log [sta::redirect_string_end]
+puts -nonewline $setup_log
+foreach line [split $setup_log \n] {
+    if {[string trim $line] ne ""} {
+        lappend failures "check_setup: $line"
+    }
+}
+
+# report
+set report $out/3_place_timing.txt
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 >> $report
+set cells 0
+set slvt 0
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set summary [format "place: %d cells, %.1f um2, SLVT %.1f%%, WNS %.1f ps, TNS %.1f ps" \
+    $cells $area [expr {100.0 * $slvt / $cells}] [sta::worst_slack -max] [sta::total_negative_slack -max]]
+puts $summary
+exec echo $summary >> $report
+
+write_db $out/3_placed.odb
+write_def $out/3_placed.def
+
+stop_on_failures
