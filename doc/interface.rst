@@ -245,7 +245,9 @@ Each message has exactly one outcome, taken in this order:
      - ``stat_event``
 
 ``stat_msg`` counts every message. The template row is latched when beat 0
-is accepted and serves the whole message.
+is accepted and serves the whole message. A message with ``tuser`` counts as
+a receive error even when it is also malformed, and the symbol bytes are
+checked for every known type, including those that yield no event.
 
 Events
 ------
@@ -281,7 +283,8 @@ Latency and throughput
 From the cycle in which a message's last beat is accepted at the lane port
 to the cycle in which its event is valid at the lane port, the latency is at
 most 14 cycles when the lane's output queue is empty and ``ev_tready`` is
-high. At the top the receive slice adds one cycle and the merger two, so the
+high. The lane takes 10 or 11 cycles, 11 when the lookup waits for its slot.
+At the top the receive slice adds one cycle and the merger two, so the
 bound from ``rxN`` to ``evS`` is 17 cycles without contention, and 18 when the
 lane's clock was stopped as the first beat of the message arrived.
 
@@ -295,9 +298,11 @@ Register map
 Only 32-bit transfers at word addresses are legal. A transfer with
 ``ahb_hsize`` other than 2, with ``ahb_haddr[1:0]`` not zero, or to an
 unmapped address completes with a two-cycle ERROR response and has no
-effect. Writes to read-only registers are ignored and answer OKAY. Bit 11 of
-the address selects the counter page, and address bits 10 to 6 are not
-decoded in the control page.
+effect. Writes to read-only registers are ignored and answer OKAY, except
+that a core register answers ERROR while the core side is in reset. Bit 11
+of the address selects the counter page. Address bits 10 to 6 are not
+decoded in the control page, and in the counter page bits 10 and 9 must be
+zero.
 
 .. list-table::
    :header-rows: 1
@@ -377,7 +382,8 @@ An access to a core register crosses into ``core_clk`` by a request and
 acknowledge handshake and holds ``ahb_hreadyout`` low until it returns, at
 most 16 ``fabric_clk`` cycles. A read returns the value at one instant
 during the access, so a strobe that falls in the access may or may not be
-counted. CLOCK_FORCE resets to zero with the core.
+counted. CLOCK_FORCE resets to zero with the core. A lane's strobes are
+counted only in cycles in which the lane's clock runs.
 
 Commands
 --------
@@ -411,8 +417,10 @@ registers keep their values, so a command can be sent again to other lanes.
 
 A DOORBELL write answers ERROR and sends nothing when the opcode is not 1 to
 5 or the core side is in reset (STATUS bit 8). While the FIFO is full it
-holds ``ahb_hreadyout`` low until an entry frees. A command whose lane mask
-is zero is discarded at the broadcast.
+holds ``ahb_hreadyout`` low until an entry frees, and answers ERROR if a core
+reset clears the FIFO meanwhile. A command whose lane mask is zero is
+discarded at the broadcast. A lane given an opcode of 0, 6 or 7 takes an
+entry and retires it without effect. The top never sends one.
 
 In the core domain the top hashes the key to the bucket and broadcasts the
 command to every lane in its mask in the same cycle, so all lanes see one
@@ -433,6 +441,8 @@ Ordering
      - The later one wins from its acceptance. ADD K way 1 followed by DELETE K way 0 leaves K found in way 1. An ADD over an occupied way removes the old key at once.
    * - ADD and DELETE on one bucket, other ways
      - Independent. Each way resolves to its own newest command.
+   * - One key valid in two ways of a bucket
+     - The lower way is reported, with that way's instrument ID and scale code. This happens while the host moves a key from one way to another.
    * - SUBSCRIBE or UNSUBSCRIBE and a lookup of that instrument
      - Lookups whose subscription read comes before the command's acceptance see the old bit. Those that complete their match 4 x ``PENDING_ENTRIES`` + 8 cycles or more after acceptance see the new bit. In between the order is free.
    * - TEMPLATE and a message in flight
@@ -496,6 +506,11 @@ lane N has finished its clear, so no beat is accepted into logic in reset.
      - Resets the lanes, receive slices, merger, counters, CLOCK_FORCE and both sides of the command FIFO. Tables, subscriptions and templates are lost and must be loaded again. ``rxN_tready`` and ``evS_tvalid`` are low. AHB accesses to core registers and DOORBELL writes answer ERROR until STATUS bit 8 falls, which happens once both domains have seen the release.
    * - ``fabric_rst_n``
      - Resets the AHB slave, the staging registers and both sides of the command FIFO. Commands still in the FIFO are lost. Commands already read by the core side complete. Traffic, tables, templates and counters are kept. An access to a core register in progress is abandoned.
+
+Each lane's ``core_rst_n`` is the core synchronizer's output delayed by one
+register in the top, so the lanes enter and leave reset one cycle after the
+top's core logic. STATUS bit 8 falls two ``fabric_clk`` edges after the core
+synchronizer releases.
 
 While the fabric synchronizer holds reset, ``ahb_hreadyout`` is low. A
 transfer whose address phase falls in the first cycle after
