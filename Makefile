@@ -32,7 +32,7 @@ define hash
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: kit synth floorplan pdn scan place abstract lane-synth lane-place lane-abstract top-synth top-place clean-level FORCE
+.PHONY: kit synth floorplan pdn scan place picture abstract lane-synth lane-place lane-abstract top-synth top-place clean-level FORCE
 
 # kit set-up
 kit: $(KIT)/kit.tcl
@@ -49,6 +49,7 @@ floorplan: $(OUT)/2_floorplan.odb
 pdn: $(OUT)/2_pdn.odb
 scan: $(OUT)/2_scan.odb
 place: $(OUT)/3_placed.odb
+picture: $(OUT)/$(LEVEL)_placed.png
 
 $(OUT)/synth.hash: FORCE | $(KIT)/kit.tcl
 	$(call hash,$@,$(JSON) $(RTL) flow/scripts/synth.tcl flow/scripts/files.tcl $(CONFIG) $(KIT)/kit.hash)
@@ -83,6 +84,13 @@ $(OUT)/place.hash: FORCE | $(OUT)/2_scan.odb
 $(OUT)/3_placed.odb: $(OUT)/place.hash
 	$(call run,place,$(PLACE_THREADS))
 
+# picture of the placed level, drawn by the gui on a virtual display
+# the gui always exits with status 0, so the image itself tells whether it worked
+$(OUT)/$(LEVEL)_placed.png: $(OUT)/3_placed.odb flow/scripts/picture.tcl
+	rm -f $@
+	LEVEL=$(LEVEL) NUM_THREADS=$(NUM_THREADS) xvfb-run -a openroad -no_init -gui flow/scripts/picture.tcl 2>&1 | tee $(OUT)/logs/picture.log
+	test -s $@
+
 # abstract of the lane for the top, one session a corner
 abstract: $(ABSTRACT)
 
@@ -100,7 +108,7 @@ lane-synth:
 	$(MAKE) synth LEVEL=norm_lane
 
 lane-place:
-	$(MAKE) place LEVEL=norm_lane
+	$(MAKE) place picture LEVEL=norm_lane
 
 lane-abstract:
 	$(MAKE) place abstract LEVEL=norm_lane
@@ -109,7 +117,7 @@ top-synth:
 	$(MAKE) synth LEVEL=norm_top
 
 top-place: lane-abstract
-	$(MAKE) place LEVEL=norm_top
+	$(MAKE) place picture LEVEL=norm_top
 
 clean-level:
 	rm -rf $(OUT)

@@ -12,8 +12,13 @@ source [file join [file dirname [info script]] norm_top.ports.sdc]
 
 source [file join [file dirname [info script]] norm_top.crossings.sdc]
 
-# scan_en and test_mode are left free so that shift paths get hold repair.
-# They only change between shift cycles of 10 ns, so setup from them is
-# relaxed to ten core_clk periods and hold stays at the launch edge.
-set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
-set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
+# test_mode only bypasses the reset synchronizers and is static in functional
+# operation, so it is held low as in the functional mode. Left free, it would
+# reach the AHB outputs through the bypass under the crossing bound.
+set_case_analysis 0 [get_ports test_mode]
+
+# scan_en is left free so that shift paths get hold repair. It only changes
+# between shift cycles of 10 ns, so setup from it is relaxed to ten core_clk
+# periods and hold stays at the launch edge.
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -from [get_ports scan_en]

@@ -195,6 +195,21 @@ def covering_layers(strip):
     return covered
 
 
+# routing layers up to the level's top that carry none of the instance's signal pins
+def keepout_layers(inst):
+    pin_layers = set()
+    for mterm in inst.getMaster().getMTerms():
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for mpin in mterm.getMPins():
+            for shape in mpin.getGeometry():
+                if shape.getTechLayer() is not None:
+                    pin_layers.add(shape.getTechLayer().getName())
+    top = db.getTech().findLayer(routing_layer[level]).getRoutingLevel()
+    return [layer.getName() for layer in db.getTech().getLayers()
+            if layer.getType() == "ROUTING" and 0 < layer.getRoutingLevel() <= top and layer.getName() not in pin_layers]
+
+
 # placement keep-out on the pin edge, from the instance halo or from placement blockages
 def halo_on(inst, edge):
     box = inst.getBBox()
@@ -255,10 +270,12 @@ if level == "norm_lane":
                    f"{inst.getOrient()}, pins on its {edge} edge, want {orient} with pins facing {facing}")
             halo = halo_on(inst, edge)
             report(halo >= halo_um - 1e-6, f"halo {inst.getName()}", f"{halo:.2f} um free of cells along the pin edge, want {halo_um}")
+            # every routing layer up to the level's top is blocked, except the pins' own for access
             layers = covering_layers(keepout_strip(inst, edge, int(round(keepout_um * micron))))
-            report(bool(layers), f"keep-out {inst.getName()}",
-                   f"routing blockage {keepout_um} um along the pin edge on {', '.join(sorted(layers))}" if layers
-                   else f"no routing blockage covers {keepout_um} um along the {edge} pin edge")
+            open_layers = sorted(name for name in keepout_layers(inst) if name not in layers)
+            report(bool(layers) and not open_layers, f"keep-out {inst.getName()}",
+                   f"routing blockage {keepout_um} um along the pin edge on {', '.join(sorted(layers))}" if layers and not open_layers
+                   else f"no routing blockage covers {keepout_um} um along the {edge} pin edge on {', '.join(open_layers)}")
 else:
     lanes = {}
     for inst in macros:

@@ -290,8 +290,9 @@ package norm_ref_model;
     function void fold(longint now);
       longint earliest;
       earliest = now;
-      if (pending.size() > 0 && pending[0].t_first < earliest)
-        earliest = pending[0].t_first;
+      if (pending.size() > 0)
+        if (pending[0].t_first < earliest)
+          earliest = pending[0].t_first;
 
       while (table_log.size() > 0) begin
         command c;
@@ -633,7 +634,9 @@ package norm_ref_model;
         end
       end
       if (found < 0) begin
-        if (pending.size() > 0 && pending[0].complete)
+        if (pending.size() == 0)
+          fail($sformatf("lane %0d: event %032h with no message in flight", lane, data));
+        else if (pending[0].complete)
           fail($sformatf("lane %0d: event %032h matches no message; next is %s, allowed:%s",
                          lane, data, pending[0].describe(), expected(pending[0], now)));
         else
@@ -655,8 +658,10 @@ package norm_ref_model;
 
     // after the lane has drained, what is left gave no event
     function void flush(longint now);
-      while (pending.size() > 0 && pending[0].complete) begin
+      while (pending.size() > 0) begin
         message m;
+        if (!pending[0].complete)
+          break;
         m = pending.pop_front();
         if (!resolve(m, now, 1'b0, '0))
           fail($sformatf("%s: its event never came; allowed:%s", m.describe(), expected(m, now)));

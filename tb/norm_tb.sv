@@ -602,9 +602,13 @@ module norm_tb;
       return;
     end
     m = models[lane].on_event(data[124:0], since);
-    if (m != null && !m.complete)
+    if (m == null) begin
+      last_taken[lane] = cycle;
+      return;
+    end
+    if (!m.complete)
       early_events++;
-    if (m != null && m.complete) begin
+    if (m.complete) begin
       contended = last_ready_low[stream] >= m.run_start;
       for (int other = 4 * stream; other < 4 * stream + 4; other++)
         if (other != lane && last_taken[other] >= m.run_start)
@@ -1065,8 +1069,9 @@ module norm_tb;
     keys[key_index].live_from = add != null ? add.t_bound : cycle;
     if (subscribe) begin
       send_command(3'(OP_SUBSCRIBE), mask, key_index, keys[key_index].way, keys[key_index].scale, keys[key_index].id, 1, sub);
-      if (sub != null && sub.t_bound + VISIBILITY_CYCLES > keys[key_index].live_from)
-        keys[key_index].live_from = sub.t_bound + VISIBILITY_CYCLES;
+      if (sub != null)
+        if (sub.t_bound + VISIBILITY_CYCLES > keys[key_index].live_from)
+          keys[key_index].live_from = sub.t_bound + VISIBILITY_CYCLES;
     end
   endtask
 
@@ -1807,7 +1812,7 @@ module norm_tb;
     bring_up();
     load_layouts(8'hFF, 1, 11);
     for (int k = 0; k < 16; k++) begin
-      pool.push_back(new_key(k < 8 ? 40 + k % 2 : -1, k % 4, 1000 + 3 * k, k));
+      pool.push_back(new_key(k < 8 ? 40 + k / 4 : -1, k % 4, 1000 + 3 * k, k));
       add_entry(8'hFF, pool[k], k % 5 != 4);
     end
     wait_settled();
@@ -2005,6 +2010,8 @@ module norm_tb;
     finish_run();
   endtask
 
+  bit setup_done;
+
   initial begin
     int seed;
     if ($value$plusargs("test=%s", test_name))
@@ -2018,23 +2025,75 @@ module norm_tb;
       default:         watchdog_cycles = 40000;
     endcase
     $display("bench: run %s, core period %0.3f ns", test_name, core_period);
-    case (test_name)
-      "workload":      run_workload();
-      "ordering":      run_ordering();
-      "subscription":  run_subscription();
-      "commands":      run_commands();
-      "core_reset":    run_core_reset();
-      "fabric_reset":  run_fabric_reset();
-      "malformed":     run_malformed();
-      "backpressure":  run_backpressure();
-      "idle_counters": run_idle_counters();
-      "registers":     run_registers();
-      default: begin
-        fail($sformatf("unknown run %s", test_name));
-        $display("BENCH FAIL");
-        $finish;
-      end
-    endcase
+    if (!(test_name inside {"workload", "ordering", "subscription", "commands", "core_reset", "fabric_reset",
+                            "malformed", "backpressure", "idle_counters", "registers"})) begin
+      fail($sformatf("unknown run %s", test_name));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    setup_done = 1'b1;
+  end
+
+  // Each run starts from a process of its own. Verilator inlines every task into the process that
+  // calls it, so one dispatcher for all runs made a single C++ function that took 16 minutes to compile.
+  initial begin
+    wait (setup_done);
+    if (test_name == "workload")
+      run_workload();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "ordering")
+      run_ordering();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "subscription")
+      run_subscription();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "commands")
+      run_commands();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "core_reset")
+      run_core_reset();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "fabric_reset")
+      run_fabric_reset();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "malformed")
+      run_malformed();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "backpressure")
+      run_backpressure();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "idle_counters")
+      run_idle_counters();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "registers")
+      run_registers();
   end
 
 endmodule

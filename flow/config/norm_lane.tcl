@@ -74,8 +74,42 @@ set scan_chain_limit 1300
 set scan_end_excluded {}
 
 # routing layers, M1 carries only cell pins
-set route_signal_layers M2-M6
-set route_clock_layers M4-M6
+set max_routing_layer M6
+set route_signal_layers M2-$max_routing_layer
+set route_clock_layers M4-$max_routing_layer
 
 # placement
 set place_density 0.60
+set place_setup_margin 20
+
+# clock tree, routing and views
+set cts_clock_port core_clk
+set cts_macro_clock_pin clk
+set cts_wire_layer M5
+set cts_gate ICGx4_ASAP7_75t_SL
+# a gate drives its registers directly, and 24 of them broke the 60 ps clock slew at TT
+set cts_gate_fanout 16
+# only the port's net gets a tree, each gate then drives its own group directly
+set cts_args {
+    -clk_nets core_clk
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+    -root_buf BUFx12_ASAP7_75t_SL
+    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50
+    -repair_clock_nets
+}
+# 200 ps inside the lane, measured with the 5% late derate
+set cts_max_insertion 210
+set cts_max_skew 100
+set repair_setup_margin 10
+# hold lost up to 9 ps from global route to extraction
+set repair_hold_margin 12
+# extracted slews came out up to 25% over the global-route estimate
+set repair_slew_margin 25
+set route_adjustment 0.25
+# detailed routing starts only from slack at least this good at global route, in ps
+set route_min_setup_slack -15
+set route_min_hold_slack -5
+set final_max_slvt_pct 28
+set final_block_gds {}
+# the memory has no layout, so it stays a black box in the GDS
+set final_black_boxes {fakeram_256x64}

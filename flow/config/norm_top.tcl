@@ -96,8 +96,29 @@ set scan_chain_limit 1300
 set scan_end_excluded {*/meta*}
 
 # routing layers, M1 carries only cell pins
-set route_signal_layers M2-M7
-set route_clock_layers M4-M7
+set max_routing_layer M7
+set route_signal_layers M2-$max_routing_layer
+set route_clock_layers M4-$max_routing_layer
 
 # placement
 set place_density 0.60
+set place_setup_margin 20
+
+# cells held at a pin through global placement, as port pattern and cells, where "driver" is the
+# port's own driver and "cone NET" all the logic behind a net
+# core_rst_n must clear every rxN_tready within the cycle, so the core reset synchronizer and its
+# test bypass sit at that pin and each ready gate at its own pin
+set pin_cells {
+    core_rst_n {u_core_reset/stages* {cone core_rst_sync_n}}
+    rx*_tready driver
+}
+
+# register groups in strips beside a lane, as name, lane, edge, depth in um and seed registers
+# each column's counters take the lower half of the north band over it, because the readout
+# multiplexer otherwise draws the bits of one counter apart along the channels
+set placement_regions {
+    {counters_column0 u_lane1 north 10 {u_counters0/strobe_q* u_counters1/strobe_q*}}
+    {counters_column1 u_lane3 north 10 {u_counters2/strobe_q* u_counters3/strobe_q*}}
+    {counters_column2 u_lane5 north 10 {u_counters4/strobe_q* u_counters5/strobe_q*}}
+    {counters_column3 u_lane7 north 10 {u_counters6/strobe_q* u_counters7/strobe_q*}}
+}

@@ -105,17 +105,27 @@ foreach column $macro_columns width $column_widths height $column_heights {
 }
 
 # keep-outs on the pin edges
-# a strip along every edge that carries signal pins stays free of cells for pin access
+# a strip along every edge that carries signal pins stays free of cells, and of wires on every
+# layer but the pins' own, so that the pins are reached on their layer straight from outside
 set keepout [expr {round($macro_keepout * $dbu)}]
+set top_level [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]
 foreach inst $macros {
     if {$keepout == 0} {
         break
     }
     set box [$inst getBBox]
     set edges {}
+    set macro_pin_layers {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} {
             continue
+        }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[$shape getTechLayer] ne "NULL"} {
+                    dict set macro_pin_layers [[$shape getTechLayer] getName] 1
+                }
+            }
         }
         set pin [$iterm getBBox]
         if {[$pin xMin] <= [$box xMin]} {
@@ -139,7 +149,15 @@ foreach inst $macros {
             north {set strip [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $keepout}]]}
         }
         odb::dbBlockage_create $block {*}$strip
-        puts "floorplan: keep-out on the $edge edge of [$inst getName]"
+        set blocked {}
+        foreach layer [[ord::get_db_tech] getLayers] {
+            if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level || [dict exists $macro_pin_layers [$layer getName]]} {
+                continue
+            }
+            odb::dbObstruction_create $block $layer {*}$strip
+            lappend blocked [$layer getName]
+        }
+        puts "floorplan: keep-out on the $edge edge of [$inst getName], wires blocked on [join $blocked {, }]"
     }
 }
 

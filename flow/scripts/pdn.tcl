@@ -35,5 +35,16 @@ foreach {orient halo} $pdn_macro_halos {
     }
 }
 
+# the routing keep-outs on the memories' pin edges would cut the M6 straps that cross them and
+# leave the memories off the grid, so they are lifted while the grid is built
+set keepouts {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend keepouts [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+}
 pdngen
+foreach keepout $keepouts {
+    odb::dbObstruction_create $block {*}$keepout
+}
 write_db $out/2_pdn.odb

@@ -61,8 +61,180 @@ proc stop_on_failures {} {
 }
 stop_on_failures
 
+# the cell that drives a net, or all the logic behind it back to registers and ports
+proc driving_logic {net first_only} {
+    set cells {}
+    set queue [list $net]
+    while {$queue ne {}} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL"} {
+            error "no net to trace"
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getIoType] ne "OUTPUT" || $inst in $cells || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+                continue
+            }
+            lappend cells $inst
+            if {$first_only} {
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {[$input getIoType] eq "INPUT" && [$input getSigType] ni {POWER GROUND} && [$input getNet] ne "NULL"} {
+                    lappend queue [$input getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+# cells held beside a pin
+# they stay fixed through global placement and are released before legalization
+set held {}
+if {[info exists pin_cells]} {
+    foreach {port patterns} $pin_cells {
+        set matched 0
+        foreach bterm [$block getBTerms] {
+            if {![string match $port [$bterm getName]]} {
+                continue
+            }
+            incr matched
+            set cells {}
+            foreach pattern $patterns {
+                if {$pattern eq "driver"} {
+                    lappend cells {*}[driving_logic [$bterm getNet] 1]
+                } elseif {[lindex $pattern 0] eq "cone"} {
+                    lappend cells {*}[driving_logic [$block findNet [lindex $pattern 1]] 0]
+                } else {
+                    lappend cells {*}[lmap cell [get_cells $pattern] {sta::sta_to_db_inst $cell}]
+                }
+            }
+            if {$cells eq {}} {
+                lappend failures "no cell to hold beside [$bterm getName]"
+            }
+            set pin [lindex [$bterm getBBox] 0]
+            foreach inst $cells {
+                set master [$inst getMaster]
+                set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+                set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+                $inst setLocation $x $y
+                $inst setPlacementStatus FIRM
+                lappend held $inst
+            }
+        }
+        if {$matched == 0} {
+            lappend failures "no port matches $port"
+        }
+    }
+}
+puts "place: [llength $held] cells held beside their pins"
+
+# register groups in regions
+proc signal_iterms {inst direction} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getIoType] eq $direction && [$iterm getNet] ne "NULL"} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# the seed registers, the registers that they reach through logic, and the logic that loads only these
+proc register_group {seeds} {
+    set members {}
+    foreach inst $seeds {
+        dict set members $inst 1
+    }
+    set queue $seeds
+    set seen {}
+    while {$queue ne {}} {
+        set queue [lassign $queue inst]
+        foreach output [signal_iterms $inst OUTPUT] {
+            foreach sink [[$output getNet] getITerms] {
+                set next [$sink getInst]
+                if {[$sink getIoType] ne "INPUT" || [dict exists $seen $next] || [[$next getMaster] isBlock]} {
+                    continue
+                }
+                dict set seen $next 1
+                if {[[$next getMaster] isSequential]} {
+                    dict set members $next 1
+                } else {
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    set queue [dict keys $members]
+    while {$queue ne {}} {
+        set queue [lassign $queue inst]
+        foreach input [signal_iterms $inst INPUT] {
+            foreach driver [[$input getNet] getITerms] {
+                set candidate [$driver getInst]
+                set master [$candidate getMaster]
+                if {[$driver getIoType] ne "OUTPUT" || [dict exists $members $candidate] ||
+                    [$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} {
+                    continue
+                }
+                set owned 1
+                foreach output [signal_iterms $candidate OUTPUT] {
+                    if {[llength [[$output getNet] getBTerms]] > 0} {
+                        set owned 0
+                    }
+                    foreach sink [[$output getNet] getITerms] {
+                        if {$sink ne $output && ![dict exists $members [$sink getInst]]} {
+                            set owned 0
+                            break
+                        }
+                    }
+                }
+                if {$owned} {
+                    dict set members $candidate 1
+                    lappend queue $candidate
+                }
+            }
+        }
+    }
+    return [dict keys $members]
+}
+
+if {[info exists placement_regions]} {
+    foreach region $placement_regions {
+        lassign $region name reference edge depth patterns
+        set box [[sta::sta_to_db_inst [get_cells $reference]] getBBox]
+        set depth [expr {round($depth * $dbu)}]
+        switch $edge {
+            north {set strip [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]}
+            south {set strip [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]}
+            east {set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax]]}
+            west {set strip [list [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] [$box yMax]]}
+        }
+        set seeds [lmap cell [get_cells $patterns] {sta::sta_to_db_inst $cell}]
+        if {$seeds eq {}} {
+            lappend failures "region $name has no seed registers"
+            continue
+        }
+        set db_region [odb::dbRegion_create $block $name]
+        odb::dbBox_create $db_region {*}$strip
+        set group [odb::dbGroup_create $db_region $name]
+        set area 0.0
+        foreach inst [register_group $seeds] {
+            $group addInst $inst
+            set master [$inst getMaster]
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        }
+        set strip_area [expr {([lindex $strip 2] - [lindex $strip 0]) * ([lindex $strip 3] - [lindex $strip 1]) / double($dbu * $dbu)}]
+        puts [format "place: region %s holds %d cells, %.1f um2 in %.1f um2" $name [llength [$group getInsts]] $area $strip_area]
+    }
+}
+stop_on_failures
+
 # global placement
 global_placement -density $place_density -timing_driven -routability_driven
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 
 # scan chains in placement order
 # flops are ordered along horizontal strips, alternating direction, and the order is cut into equal chains
@@ -174,7 +346,22 @@ global_connect
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# setup repair
+# LVT is the fastest flavour here, SLVT is left to the stages after the clock tree
+set_dont_use [get_lib_cells *_SL]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin -skip_last_gasp
+detailed_placement
 check_placement -verbose
+
+# the regions only steer global placement, later legalization may use the strips freely
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 global_connect
 
 # supplies
@@ -211,8 +398,11 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format
 set cells 0
 set slvt 0
 set area 0.0
+set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set cell_area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set used [expr {$used + $cell_area}]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
         continue
     }
@@ -220,10 +410,12 @@ foreach inst [$block getInsts] {
     if {[string match *_SL [$master getName]]} {
         incr slvt
     }
-    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set area [expr {$area + $cell_area}]
 }
-set summary [format "place: %d cells, %.1f um2, SLVT %.1f%%, WNS %.1f ps, TNS %.1f ps" \
-    $cells $area [expr {100.0 * $slvt / $cells}] [sta::worst_slack -max] [sta::total_negative_slack -max]]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set summary [format "place: %d cells, %.1f um2, utilization %.1f%% with macros and taps, SLVT %.1f%%, WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    $cells $area [expr {100.0 * $used / $core_area}] [expr {100.0 * $slvt / $cells}] \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 puts $summary
 exec echo $summary >> $report
 
