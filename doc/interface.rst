@@ -425,7 +425,9 @@ entry and retires it without effect. The top never sends one.
 In the core domain the top hashes the key to the bucket and broadcasts the
 command to every lane in its mask in the same cycle, so all lanes see one
 order of commands. It first requests the clocks of those lanes and issues
-only while they run.
+only while they run. A command reaches its lanes within 48 core cycles of
+the DOORBELL write that sent it, plus 4 cycles for each command ahead of it
+in the FIFO, while the lanes have credit.
 
 Ordering
 --------
@@ -492,7 +494,9 @@ Resets
 ------
 
 After ``core_rst_n`` is released each lane clears its six memories, which
-takes 256 cycles, and keeps ``rx_tready`` and ``cmd_ready`` low until then.
+takes 256 cycles, and keeps ``rx_tready`` and ``cmd_ready`` low until then. At
+the top, ``rxN_tready`` and the LANE_READY bits rise between 256 and 272
+core cycles after the release.
 ``rxN_tready`` is low while the core synchronizer holds reset, and low until
 lane N has finished its clear, so no beat is accepted into logic in reset.
 ``rxN_tready`` falls in the same cycle as ``core_rst_n`` is asserted.

@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is one run of the flow. WNS and TNS are setup at SS with 5% OCV,
+the memory's 10% derate and the clock uncertainty; hold is at SS with ideal
+clocks before the clock tree. Runs that decided something have a record.
+
+=========  ============  =====  ==========  ===========  ========  ========  =====  ========  ===========================
+Level      Stage         Run    WNS (ps)    TNS (ps)     Hold      Overflow  DRC    Area um2  Record
+=========  ============  =====  ==========  ===========  ========  ========  =====  ========  ===========================
+norm_lane  synthesis     1      n/a         n/a          n/a       n/a       n/a    2,694.5   r01 (8 pending entries)
+norm_lane  synthesis     2      n/a         n/a          n/a       n/a       n/a    3,364.0   r01 (16 pending entries)
+norm_lane  placement     1      -252.3      -2,893.7     -8.5      n/a       n/a    3,156.7   r02 (default mapping)
+norm_lane  placement     2      +32.2       0            -8.6      n/a       n/a    3,832.0   r02 (delay mapping)
+norm_lane  placement     3      +20.9       0            -8.6      n/a       n/a    3,832.8   routing keep-out added  
+norm_top   placement     1      -801.9      -15,194      -8.3      n/a       n/a    5,046.6   r03
+norm_top   placement     2      +24.7       0            -8.3      n/a       n/a    5,018.6   r03
+=========  ============  =====  ==========  ===========  ========  ========  =====  ========  ===========================
+
+Area is standard-cell area without the memories. Overflow and DRC counts
+start with global and detailed routing.
