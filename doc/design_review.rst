@@ -7,7 +7,10 @@ Architecture and Interface. No requirement was eased. Bench runs are those of
 the top-level testbench, selected by ``+test=NAME``.
 
 A finding is covered once its test or run exists and passes. Open marks a
-check that does not exist yet.
+check that does not exist yet. The bench runs passed in signoff's bench check
+and the models in ``make model`` at commit ``e74ec79``. The models check that
+no memory sees a lookup and an update in one cycle; the top-level bench
+cannot see inside the lanes.
 
 .. list-table::
    :header-rows: 1
@@ -24,49 +27,49 @@ check that does not exist yet.
      - Pending entries matched by key. The host moves key K from way 0 to way 1 by ADD K way 1 and then DELETE K way 0. A later lookup of K finds the newest entry for K, which is the DELETE, and misses although K is in way 1. Two ADDs to one way leave the first key found until it retires.
      - Entries resolve by bucket and way. An accepted entry supersedes older entries on its bucket and way, and the newest one replaces that way's table word before the key compare (ADD gives key, scale code, ID and valid, DELETE gives invalid).
      - ``+test=ordering`` (moves, replacements and deletes at every cycle offset against lookups of the bucket), ``model/lane_pipeline.m``
-     - pending
+     - covered
    * - R2
      - serious
      - The bitmap's lookup read falls three cycles after the way read, in a slot that was given to table writes. An UNSUBSCRIBE's read-modify-write and a lookup then address the single-port bitmap in one cycle, and a word of 64 subscriptions can be overwritten.
      - Each memory has its own fixed slot parity. The bitmap takes lookups in the parity in which the ID arrives and updates in the other. The subscription visibility bound is specified.
      - ``+test=subscription`` (changes at every offset against a lookup stream, with an assertion that no memory sees a lookup and an update in one cycle), ``model/lane_pipeline.m``
-     - pending
+     - covered
    * - R3
      - serious
      - After core reset no term of a lane's clock gate enable is set (empty slice, no command, reset released, ``busy`` low). The gate closes one or two words into the memory clear, and the lane never raises ``rx_tready`` or ``cmd_ready``. A command to a sleeping lane also arrives before its clock runs.
      - ``busy`` is high from reset until the clear ends. The broadcast requests the clocks of the addressed lanes and issues only once they run.
      - ``+test=core_reset`` (release with no traffic, ``rx_tready`` and ``cmd_ready`` rise within the clear time), ``+test=commands`` (a command to a sleeping lane)
-     - pending
+     - covered
    * - R4
      - serious
      - ``cmd_ready`` served both as handshake and as cover for commands in flight. Two register stages after the issue decision, commands sent on a ready seen high reach a lane whose ready has fallen. That lane drops them while the other lanes accept them.
      - The lane takes every ``cmd_valid``. ``cmd_ready`` is a registered credit, high only while the free entries exceed the in-flight window. The window and the add rate for each ``PENDING_ENTRIES`` value are specified.
      - ``+test=commands`` (bursts faster than the lanes retire, every lane takes every command), ``model/cmd_path.m``
-     - pending
+     - covered
    * - R5
      - minor
      - Two AHB reads of a 48-bit counter took separate snapshots, so a carry out of bit 31 between them gave a value off by 2\ :sup:`32`.
      - A read of the low word snapshots all 48 bits, and the high word returns the held bits.
      - ``+test=registers`` (low and high reads while the counter runs)
-     - pending
+     - partly: the carry out of bit 31 is not reached in simulation, so the high word is checked only at zero
    * - R6
      - serious
      - A reset of one domain cleared only its own side of the command FIFO. After a core reset alone the read pointer was 0 and the write pointer 5, so five old commands were broadcast into the cleared tables ahead of the reload. A pointer that jumps several Gray steps at once can also be sampled wrong.
      - Each reset is synchronized into the other domain, either reset clears both sides, and both stay cleared until both releases are seen. DOORBELL answers ERROR while the core side is in reset. Commands not yet broadcast are lost, as specified.
      - ``+test=core_reset`` and ``+test=fabric_reset`` (each reset alone in mid-traffic with commands queued, no stale command lands), ``model/cmd_path.m`` with resets
-     - pending
+     - covered
    * - R7
      - serious
      - At ``core_rst_n`` assertion ``rxN_tready`` stayed high until the next edge of a synchronously reset flop, so the receive path completed a beat that was then discarded. An AHB transfer in the first cycle after ``fabric_rst_n`` release was sampled into registers still held in reset and completed OKAY, but was lost.
      - Reset synchronizers assert asynchronously, outside the chains and bypassed by ``test_mode``. ``rxN_tready`` is gated by the synchronizer output. The AHB slave captures the address phase in flops that the synchronized reset does not clear, and holds ``ahb_hreadyout`` low until the release has passed the synchronizer.
      - ``+test=core_reset`` and ``+test=fabric_reset`` (a beat offered across each assertion, an access in the first cycle after each release)
-     - pending
+     - covered
    * - R8
      - serious
      - A five-beat message of a type whose template puts the quantity at bytes 44 to 47 is legal under the four-beat minimum, and its event carried the previous message's quantity. A template write between the symbol beat and the price beat mixed two layouts in one event.
      - The template row is latched at beat 0 for the whole message and holds the end of its last field. A message that ends before it (by ``tlast`` and ``tkeep``) is a parse error. A template write applies from the next message.
      - ``+test=malformed`` (messages short for their type, ``tkeep`` cutting a field, a template write during a message)
-     - pending
+     - covered
    * - R9
      - serious
      - The insertion budget left out the port's driver (about 47 ps) and gave 40 ps to root and gate, which take about 95 ps. With a 295 um branch the total was 592 ps, and 622 ps with the 5% late derate, over the 600 ps limit.
@@ -78,10 +81,10 @@ check that does not exist yet.
      - Power, idle power and IR drop were planned at TT, while every target is stated at SS, 0.63 V, 100 C. Leakage there is about 13 times TT's (SLVT about 96 nW a cell), so at the 28% SLVT cap leakage alone takes most of the 15% idle allowance, which a TT figure hides.
      - Power, idle power and IR drop are measured at SS, the power corner set in the limits. Cells are RVT unless a path needs faster, SLVT is planned well below the cap, and leakage is recovered by Vt swap after route. IR drop is shared as 3.15 mV in the lane and 15.75 mV in the top.
      - signoff power and ir at SS, the project's idle-power script at SS with the Vt shares, activity from ``+test=workload`` and ``+test=idle_counters``
-     - pending
+     - open
    * - R11
      - minor
      - Three 42 um macros with a 10 um halo between them need 146 um in a 145 um lane.
      - Macros abut within each column and stand flush with the core edges, with a 2 um keep-out on the pin edge only.
-     - CI floorplan check (``scripts/check_floorplan``)
-     - pending
+     - CI floorplan check (``scripts/check_floorplan.py``)
+     - covered

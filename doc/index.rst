@@ -5,10 +5,9 @@ NORM is the symbol lookup and event normalizer of the feed-handler ASIC. It
 takes market data messages from eight receive paths, looks up each symbol,
 and delivers normalized events to the host DMA on two streams.
 
-.. toctree::
-   :maxdepth: 2
+The specification has four chapters:
 
-   interface
-   plan
-   design_review
-   integration
+- Interface (``interface.rst``): ports, messages, events, registers, commands, ordering and resets.
+- Architecture (``plan.rst``): the levels, the lane pipeline, the top, clocks, floorplan, power and scan.
+- Design review (``design_review.rst``): the findings of the plan's review and what covers each.
+- Integration (``integration.rst``): the hand-off views and how the block joins the chip.

@@ -106,8 +106,8 @@ the lanes.
 A lane takes every command on ``cmd_valid`` into its pending buffer of
 ``PENDING_ENTRIES`` entries. ``cmd_ready`` is a registered credit that covers
 the commands the top can still deliver after it falls (see Interface,
-Command credit). ``PENDING_ENTRIES`` is planned at 8, and trial synthesis
-may set it from 4 to 16. The burst taken at one command a cycle grows with
+Command credit). ``PENDING_ENTRIES`` was planned at 8 and is set to 16 after
+the first synthesis, which brings the lane nearest its planned size. The burst taken at one command a cycle grows with
 it, while the sustained rate is set by the update slots.
 
 Pending entries resolve by bucket and way. An entry supersedes every older
@@ -193,29 +193,53 @@ Lane size
 ~~~~~~~~~
 
 The lane's core is sized from its cells and macros at a starting
-utilization of 52%. The figures below are the first estimate and will be
-derived again from the first synthesis.
+utilization of 52%. The plan's estimate was derived again from the first
+synthesis with ``PENDING_ENTRIES`` at 16, the flops counted at the area of
+the scan flops that replace them.
 
-======================  =================================================  ===================
-Item                    Derivation                                         Area
-======================  =================================================  ===================
-cells                   24,000 at about 0.13 um\ :sup:`2` with scan flops  3,100 um\ :sup:`2`
-macros                  6 x 16.72 x 42.0 um                                4,213 um\ :sup:`2`
-core                    (3,100 + 4,213) / 0.52                             14,060 um\ :sup:`2`
-outline at about 1.5:1  97 x 145 um                                        14,065 um\ :sup:`2`
-======================  =================================================  ===================
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First estimate
+     - First synthesis
+   * - cells
+     - 24,000, 3,100 um\ :sup:`2`
+     - 23,533, 3,742 um\ :sup:`2`
+   * - macros
+     - 6 x 16.72 x 42.0 um, 4,213 um\ :sup:`2`
+     - 4,213 um\ :sup:`2`
+   * - core at 52%
+     - 14,060 um\ :sup:`2`
+     - 15,300 um\ :sup:`2`
+   * - core outline
+     - 97 x 145 um
+     - 101.088 x 151.740 um (51.9%)
+   * - die
+     -
+     - 103.680 x 153.900 um
+
+The die is rounded up to a grid of 1.728 um in width and 0.27 um in height,
+with a core margin of 1.296 by 1.08 um, so that the macros and pins land on
+tracks. Three macros of 42.0 um stand 126 um high in each column, which leaves
+about 26 um of the core's height for the parser at the south and the
+rescale and queue at the north.
 
 Top outline
 ~~~~~~~~~~~
 
 The top places the lanes in four columns of two. Column k holds lane 2k
 below and lane 2k+1 above, so each column's two input groups lie under it in
-lane order. The width is four lanes of 97 um, three vertical channels of
-12 um and two side margins of 10 um, 444 um in all. The height is a 10 um
-south band, two rows of 145 um, a 12 um horizontal channel and a 22 um north
-band, 334 um in all. The top's own cells need about 2,000 um\ :sup:`2`
-(15,000 at 0.13 um\ :sup:`2`) against 35,800 um\ :sup:`2` of bands, channels
-and margins, so the outline is set by the lanes and the channel width.
+lane order. The plan's width was four lanes of 97 um, three vertical
+channels of 12 um and two side margins of 10 um, 444 um in all, and its
+height a 10 um south band, two rows of 145 um, a 12 um horizontal channel and
+a 22 um north band, 334 um in all. With the synthesized lane of 103.68 by
+153.9 um the die is 473.472 by 353.970 um, with channels of 12.0 um (11.976
+um for one, after snapping to the placement grid) and bands of 10.06 um at
+the south and 21.97 um at the north. The top's own cells took 5,019
+um\ :sup:`2` after placement (31,243 cells, twice the estimate of 15,000),
+13.6% of the area outside the lanes, so the outline is still set by the
+lanes and the channel width.
 
 ::
 
