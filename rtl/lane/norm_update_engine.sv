@@ -102,9 +102,14 @@ module norm_update_engine
   assign id_we = write_cycle && is_add;
   assign id_ce = (start && is_add) || id_we;
 
+  // The field is placed at constant offsets. Yosys writes a select at
+  // 14 * way back as a part-select with a negative start, and Verilator then
+  // loses the id for ways 1 to 3 in the netlist view of the lane.
   always_comb begin
     id_wdata = {8'd0, word[55:0]};
-    id_wdata[14 * way +: 14] = id;
+    for (int w = 0; w < 4; w++)
+      if (way == 2'(w))
+        id_wdata[14 * w +: 14] = id;
   end
 
   // bitmap word
