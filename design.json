@@ -69,7 +69,9 @@
    "+test=malformed",
    "+test=backpressure",
    "+test=idle_counters",
-   "+test=registers"
+   "+test=registers",
+   "+test=pending",
+   "+test=rescale_carries"
   ]
  },
  "spec": "doc/interface.rst",

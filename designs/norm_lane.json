@@ -59,7 +59,9 @@
    "+test=malformed",
    "+test=backpressure",
    "+test=idle_counters",
-   "+test=registers"
+   "+test=registers",
+   "+test=pending",
+   "+test=rescale_carries"
   ]
  },
  "spec": "doc/interface.rst",

@@ -167,6 +167,7 @@ module norm_tb;
   int stream_gap_percent [LANES];
   int stream_fault_percent [LANES];
   int stream_min_beats [LANES];
+  bit price_patterns = 1'b0;
 
   // event sinks
   int ready_percent [2];
@@ -369,6 +370,22 @@ module norm_tb;
     return beats < MIN_BEATS ? MIN_BEATS : beats;
   endfunction
 
+  // long runs of ones and the ends of the signed range give long carries in the rescale
+  function automatic logic [31:0] patterned_price();
+    logic [31:0] corners[$] = {32'h7FFF_FFFF, 32'h8000_0000, 32'hFFFF_FFFF, 32'h0000_0000, 32'h0000_0001,
+                               32'hFFFF_FFFE, 32'h8000_0001, 32'h7FFF_FFFE, 32'h5555_5555, 32'hAAAA_AAAA};
+    logic [31:0] run;
+    run = 32'((64'd1 << $urandom_range(32, 1)) - 1) << $urandom_range(31);
+    case ($urandom_range(5))
+      0: return run;
+      1: return ~run;
+      2: return corners[$urandom_range(corners.size() - 1)];
+      3: return 32'h7FFF_FFFF - 32'($urandom_range(255));
+      4: return 32'h8000_0000 + 32'($urandom_range(255));
+      default: return $urandom;
+    endcase
+  endfunction
+
   function automatic message build_message(int lane, logic [7:0] type_byte, row_t row, logic [63:0] symbol,
                                            int beats, int length);
     message m;
@@ -387,7 +404,7 @@ module norm_tb;
     bytes = new[beats * 8];
     foreach (bytes[i])
       bytes[i] = 8'($urandom);
-    price = $urandom;
+    price = price_patterns ? patterned_price() : $urandom;
     quantity = {lane[3:0], 4'h0, 24'(m.serial)};
     at_symbol = row.symbol;
     at_side = row.side;
@@ -2010,6 +2027,132 @@ module norm_tb;
     finish_run();
   endtask
 
+  function automatic void push_command(logic [2:0] op, logic [7:0] mask, int key_index, int way, int scale, int id);
+    ahb_batch.push_back(write_of(REG_CTRL, {16'd0, mask, 5'd0, op}));
+    ahb_batch.push_back(write_of(REG_KEY0, keys[key_index].key[31:0]));
+    ahb_batch.push_back(write_of(REG_KEY1, {8'd0, keys[key_index].key[55:32]}));
+    ahb_batch.push_back(write_of(REG_ARG, {6'd0, 2'(way), 4'd0, 4'(scale), 2'd0, 14'(id)}));
+    ahb_batch.push_back(write_of(REG_DOORBELL, 32'd0));
+  endfunction
+
+  task automatic run_pending();
+    int pool[$];
+    int stable[$];
+    int other[$];
+    int churn[$];
+    int strangers[$];
+    int types[$];
+    int bucket_a;
+    int bucket_b;
+    int bucket_d;
+    row_t wide;
+    command issued;
+    // every type but 2 gets one row, so a template write that reaches another row shows at that row's end
+    for (int t = 0; t < 16; t++)
+      if (t != 2) begin
+        layouts[t] = layouts[1];
+        types.push_back(t);
+      end
+    types.push_back(2);
+    bring_up();
+    load_layouts(8'hFF, 0, 15);
+    ahb_write(REG_CLOCK_FORCE, 32'h0000_000F);
+
+    // buckets A and B differ in bit 4 alone
+    bucket_a = $urandom_range(255) | 16;
+    bucket_b = bucket_a ^ 16;
+    do
+      bucket_d = $urandom_range(255);
+    while (bucket_d == bucket_a || bucket_d == bucket_b);
+    for (int w = 0; w < 4; w++) begin
+      stable.push_back(new_key(bucket_a, w, 3000 + w, $urandom_range(15)));
+      add_entry(8'hFF, stable[w], 1'b1);
+    end
+    for (int k = 0; k < 8; k++) begin
+      other.push_back(new_key(bucket_b, k % 4, 3100 + k, $urandom_range(15)));
+      churn.push_back(new_key(bucket_d, k % 4, 3200 + k, $urandom_range(15)));
+      send_command(3'(OP_SUBSCRIBE), 8'hFF, -1, 0, 0, 3100 + k, 1, issued);
+      send_command(3'(OP_SUBSCRIBE), 8'hFF, -1, 0, 0, 3200 + k, 1, issued);
+    end
+    for (int w = 0; w < 4; w++)
+      strangers.push_back(new_key(bucket_a, w, 3300 + w, 0));
+    wait_settled();
+
+    // bucket A is never changed on lanes 0 to 3, so its keys must hit in every lookup there
+    pool = {stable, stable, stable, other, churn};
+    for (int l = 0; l < 4; l++) begin
+      set_stream(l, 100000, types, pool);
+      wait_cycles(1);
+    end
+
+    wide = layout(1, 1, 1, 9, 10, 14, 40);
+    for (int round = 0; round < 12; round++) begin
+      int stranger;
+      row_t row;
+      stranger = strangers[$urandom_range(3)];
+      row = round % 2 == 0 ? wide : layouts[2];
+      ahb_acquire();
+
+      // non-table commands staged with a key of bucket A, accepted as lookups start. every third round
+      // the copies outrun the lanes, so the pending buffer reaches its credit limit and every entry is used.
+      push_command(3'(OP_SUBSCRIBE), 8'hFF, stranger, keys[stranger].way, 0, 16320 + round);
+      repeat (round % 3 == 0 ? 40 : $urandom_range(8, 3))
+        ahb_batch.push_back(write_of(REG_DOORBELL, 32'd0));
+      ahb_batch.push_back(write_of(REG_CTRL, {16'd0, 8'hFF, 5'd0, 3'(OP_TEMPLATE)}));
+      ahb_batch.push_back(write_of(REG_TEMPLATE0, {2'd0, row.quantity, 2'd0, row.price, 2'd0, row.side, 2'd0, row.symbol}));
+      ahb_batch.push_back(write_of(REG_TEMPLATE1, {12'd0, 4'd2, 6'd0, row.valid, row.yields, 1'b0, row.last}));
+      repeat ($urandom_range(2, 1))
+        ahb_batch.push_back(write_of(REG_DOORBELL, 32'd0));
+      ahb_batch.push_back(write_of(REG_CTRL, {16'd0, 8'hFF, 5'd0, 3'(OP_UNSUBSCRIBE)}));
+      repeat ($urandom_range(5, 2))
+        ahb_batch.push_back(write_of(REG_DOORBELL, 32'd0));
+
+      // table commands on bucket B, which shares the ways of A, and repeated writes of one way in D
+      for (int i = 0; i < 10; i++) begin
+        int key_index;
+        int way;
+        bit on_b;
+        on_b = $urandom_range(1);
+        key_index = on_b ? other[$urandom_range(7)] : churn[$urandom_range(7)];
+        way = on_b ? $urandom_range(3) : $urandom_range(1);
+        if ($urandom_range(3) == 0)
+          push_command(3'(OP_DELETE), 8'hFF, key_index, way, 0, 0);
+        else
+          push_command(3'(OP_ADD), 8'hFF, key_index, way, $urandom_range(15), keys[key_index].id);
+      end
+
+      // lanes 4 to 7 only, so the command bus changes while lane 0 is not addressed
+      push_command(3'(OP_ADD), 8'hF0, stranger, keys[stranger].way, 0, keys[stranger].id);
+      ahb_run();
+      ahb_release();
+      repeat ($urandom_range(80))
+        @(posedge fabric_clk);
+    end
+    wait_settled();
+    wait_cycles(100);
+    for (int l = 0; l < 4; l++)
+      stream_left[l] = 0;
+    finish_run();
+  endtask
+
+  task automatic run_rescale_carries();
+    int pool[$];
+    int types[$];
+    types = {1};
+    bring_up();
+    load_layouts(8'h0F, 1, 1);
+    for (int s = 0; s < 16; s++) begin
+      pool.push_back(new_key(-1, s % 4, 3400 + s, s));
+      add_entry(8'h0F, pool[s], 1'b1);
+    end
+    wait_settled();
+    price_patterns = 1'b1;
+    set_stream(0, 2000, types, pool);
+    for (int l = 1; l < 4; l++)
+      set_stream(l, 300, types, pool);
+    finish_run();
+  endtask
+
   bit setup_done;
 
   initial begin
@@ -2026,7 +2169,8 @@ module norm_tb;
     endcase
     $display("bench: run %s, core period %0.3f ns", test_name, core_period);
     if (!(test_name inside {"workload", "ordering", "subscription", "commands", "core_reset", "fabric_reset",
-                            "malformed", "backpressure", "idle_counters", "registers"})) begin
+                            "malformed", "backpressure", "idle_counters", "registers", "pending",
+                            "rescale_carries"})) begin
       fail($sformatf("unknown run %s", test_name));
       $display("BENCH FAIL");
       $finish;
@@ -2094,6 +2238,18 @@ module norm_tb;
     wait (setup_done);
     if (test_name == "registers")
       run_registers();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "pending")
+      run_pending();
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "rescale_carries")
+      run_rescale_carries();
   end
 
 endmodule
