@@ -339,7 +339,8 @@ foreach {clock chains} $scan_chains {
     }
 }
 
-puts "place: [remove_unloaded_cells $block] cells without loads removed"
+# The tie cells that held scan_out low until stitching stay in place, unloaded. Destroying them here
+# crashed repair_design (signal 11 in OpenSTA's flat net lookup) on the lane's netlist of 6533c28.
 global_connect
 
 # electrical repair and legal placement

@@ -18,9 +18,13 @@ eight lane abstracts); `doc/images/norm_lane_placed.png` is the placed lane.
 ## Status
 
 The design is **not signed off**. The full-size RTL passes its testbench and
-both levels are placed on their planned floorplans with setup met at SS. Clock
-tree, routing, GDS and the full `signoff run` at both levels are the next work.
-The figures below come from commit `1db0532` unless a row says otherwise.
+both levels are placed on their planned floorplans with setup met at SS. The
+lane has been routed and run through `signoff` once (runs/r04: DRC, LVS,
+equivalence, gate-level simulation, coverage, power and IR drop pass; slew,
+2.6 ps of hold, four M4 spacing markers and clock slew at TT fail). The top's
+clock tree, routing and GDS, and the full `signoff run` at the top, are the
+next work. The figures below come from commit `1db0532` unless a row says
+otherwise. Items not yet met stand in `tb/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,13 +38,19 @@ The figures below come from commit `1db0532` unless a row says otherwise.
 | SLVT share | at most 28% at each level | 0% placed at both levels | placement report |
 | scan chains | under 1,300 flops each | lane 1,297 to 1,298 (four chains) | `scripts/check_floorplan.py` |
 | command path and lane pipeline models | no error, no deadlock | 844,236 and 2,555,472 states, no error | `make model` |
+| bench runs on the RTL | every run passes | 12 of 12 at both levels | `signoff run --only bench`, commit `a35079f` |
+| mutants caught, all modules and control | 26 of 30, 14 of 20 | lane 27 of 30 and control passing; top 21 of 30 (pending), control passing | `signoff run --only mutants`, commit `a35079f` |
+| lane static IR drop | 0.5% | 0.357% on the first routed lane | runs/r04 |
 | clock skew and insertion, IR drop, idle power, layer RC, stage margins, DRC, LVS | see the specification | not measured yet | open |
 
 ## Open items
 
 - Clock trees, routing, GDS, the hand-off views and `signoff run` in full at
-  both levels (scripts `flow/scripts/cts.tcl`, `route.tcl`, `finish.tcl` are
-  in progress and not yet part of `make`).
+  both levels. `make lane-final` runs the first version of the back-end
+  scripts (`flow/scripts/cts.tcl`, `route.tcl`, `finish.tcl`), which took the
+  lane to GDS once (runs/r04); the top has not been routed.
+- The top's mutants (21 of 30 caught, 26 needed) and the Murphi models'
+  counterexamples as bench runs of their own, in `tb/pending`.
 - The project's own scripts for scan shift, four-state reset simulation, flat
   timing, skew and insertion, idle power, layer RC and stage margins.
 - Coverage at 90% of lines and branches (in CI from RTL freeze).
