@@ -1,0 +1,152 @@
+# shared by the clock tree, routing and finishing stages
+
+# read once the corners are loaded, so the tree's latency is known
+proc read_constraints {} {
+    global design_sdc
+    set ::clock_tree_built 1
+    read_sdc $design_sdc
+    set_propagated_clock [all_clocks]
+}
+
+proc is_clock_sink {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+# nets of the tree below the clock port that drive registers or clock gates
+proc tree_leaf_nets {root} {
+    set leaves {}
+    set frontier [list $root]
+    while {$frontier ne {}} {
+        set frontier [lassign $frontier net]
+        set drives_sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_clock_sink $iterm]} {
+                set drives_sinks 1
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend frontier [$output getNet]
+                    }
+                }
+            }
+        }
+        if {$drives_sinks} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc net_driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getAvgXY]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list 1 [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    error "net [$net getName] has no driver"
+}
+
+proc late_rise_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+        return ""
+    }
+    return [sta::time_sta_ui [$path arrival]]
+}
+
+# late rising arrival at every register and memory clock pin, counted from the clock port's loads,
+# which leaves out the outside driver
+proc clock_latencies {clock_port} {
+    # arrivals are only computed on demand
+    sta::worst_slack -max
+    set block [ord::get_db_block]
+    set starts {}
+    foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
+        lappend starts [late_rise_arrival [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+    set start [tcl::mathfunc::min {*}$starts]
+    set latencies {}
+    foreach pin [all_registers -clock_pins] {
+        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        set arrival [late_rise_arrival $pin]
+        if {$arrival eq ""} {
+            error "no clock arrival at [get_full_name $pin]"
+        }
+        dict set latencies [get_full_name $pin] [expr {$arrival - $start}]
+    }
+    return $latencies
+}
+
+# the slow corner gives every late arrival
+proc clock_summary {clock_port} {
+    set latencies [clock_latencies $clock_port]
+    if {[dict size $latencies] == 0} {
+        error "no register clock pin has an arrival"
+    }
+    set values [dict values $latencies]
+    set longest [tcl::mathfunc::max {*}$values]
+    set shortest [tcl::mathfunc::min {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    return [dict create pins [llength $values] insertion $longest shortest $shortest mean $mean skew [expr {$longest - $shortest}]]
+}
+
+proc cell_summary {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set slvt 0
+    set lvt 0
+    set hold 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock] || [string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
+            continue
+        }
+        incr cells
+        if {[string match *_SL $name]} {
+            incr slvt
+        } elseif {[string match *_L $name]} {
+            incr lvt
+        }
+        if {[string match hold* [$inst getName]]} {
+            incr hold
+        }
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    return [dict create cells $cells area $area slvt_pct [expr {100.0 * $slvt / $cells}] lvt_pct [expr {100.0 * $lvt / $cells}] hold_buffers $hold]
+}
+
+# one line for the log and the report, slack in ps
+proc stage_summary {stage block clock_port} {
+    set cells [cell_summary $block]
+    set clock [clock_summary $clock_port]
+    set line [format "%s: %d cells, %.1f um2, SLVT %.1f%%, LVT %.1f%%, hold buffers %d, setup SS WNS %.1f TNS %.1f, hold FF WNS %.1f TNS %.1f, hold SS WNS %.1f, clock insertion %.1f, skew %.1f" \
+        $stage [dict get $cells cells] [dict get $cells area] [dict get $cells slvt_pct] [dict get $cells lvt_pct] [dict get $cells hold_buffers] \
+        [sta::worst_slack -max -corner ss] [sta::total_negative_slack -max -corner ss] \
+        [sta::worst_slack -min -corner ff] [sta::total_negative_slack -min -corner ff] \
+        [sta::worst_slack -min -corner ss] \
+        [dict get $clock insertion] [dict get $clock skew]]
+    return [list $line [dict merge $cells $clock]]
+}
+
+proc write_timing_report {path} {
+    report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $path
+    report_checks -path_delay min -scenes ff -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $path
+    report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 >> $path
+    report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 >> $path
+    report_clock_latency -scenes ss -digits 1 >> $path
+    report_clock_skew -setup -scenes ss -digits 1 >> $path
+    report_clock_skew -hold -scenes ff -digits 1 >> $path
+}

@@ -1,0 +1,100 @@
+source flow/scripts/load.tcl
+source flow/scripts/backend.tcl
+load_libraries {ss ff}
+read_db $out/4_cts.odb
+set block [ord::get_db_block]
+read_constraints
+source build/kit/rc.tcl
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set_dont_use_cells
+set failures {}
+
+# global route
+# an overflow stops global_route with an error, so nothing below runs on a congested design
+set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
+global_route -congestion_report_file $out/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts [lindex [stage_summary "global route before repair" $block $cts_clock_port] 0]
+
+# repair on global-route parasitics
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_1_congestion_design.rpt
+
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_1_congestion_timing.rpt
+global_connect
+
+estimate_parasitics -global_routing
+lassign [stage_summary "global route" $block $cts_clock_port] summary
+puts $summary
+write_timing_report $out/5_1_grt_timing.txt
+exec echo $summary >> $out/5_1_grt_timing.txt
+write_db $out/5_1_grt.odb
+
+# detailed routing only starts from timing that is nearly met
+set setup [sta::worst_slack -max -corner ss]
+set hold [expr {min([sta::worst_slack -min -corner ss], [sta::worst_slack -min -corner ff])}]
+if {$setup < $route_min_setup_slack || $hold < $route_min_hold_slack} {
+    puts [format "route: stopped at global route, setup %.1f ps (at least %.1f), hold %.1f ps (at least %.1f)" \
+        $setup $route_min_setup_slack $hold $route_min_hold_slack]
+    exit 1
+}
+
+# fill
+# decap cells carry M1 shapes, so the rows are filled before detailed routing, where the router can see them.
+# A gap beside an LVT or SLVT cell needs a filler of the same implant, so every flavour is offered.
+set fill_cells {}
+foreach cell $kit_fill_cells {
+    foreach flavour {R L SL} {
+        lappend fill_cells [regsub {_R$} $cell _$flavour]
+    }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# detailed route, on the layers that set_routing_layers gave
+detailed_route -output_drc $out/5_route_drc.rpt -output_maze $out/5_route_maze.log -verbose 1
+write_db $out/5_route.odb
+
+# markers, antennas and open nets
+if {![file exists $out/5_route_drc.rpt]} {
+    lappend failures "no marker report from the router"
+} else {
+    set channel [open $out/5_route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    if {$markers > 0} {
+        lappend failures "$markers router markers in $out/5_route_drc.rpt"
+    }
+    puts "route: $markers router markers"
+}
+set antenna_nets [check_antennas -report_file $out/5_route_antenna.rpt]
+if {$antenna_nets > 0} {
+    lappend failures "$antenna_nets nets break the antenna rules"
+}
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+if {$unrouted > 0} {
+    lappend failures "$unrouted nets without wires"
+}
+
+if {$failures ne {}} {
+    puts "route: [llength $failures] failures"
+    foreach failure $failures {
+        puts "  $failure"
+    }
+    exit 1
+}

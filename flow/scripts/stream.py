@@ -1,0 +1,42 @@
+import re
+import sys
+
+import pya
+
+technology = pya.Technology()
+technology.load(tech_file)
+options = technology.load_layout_options
+
+# the technology file names its LEF relative to the DEF's folder, so the LEF files are given with full paths
+options.lefdef_config.lef_files = lef_files.split()
+
+layout = pya.Layout()
+layout.read(in_def, options)
+top = layout.cell(design_name)
+if top is None:
+    sys.exit(f"stream: no cell {design_name} in {in_def}")
+
+# cells from the LEF abstracts are emptied and filled again from the libraries' GDS
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for path in gds_files.split():
+    layout.read(path)
+
+streamed = pya.Layout()
+streamed.dbu = layout.dbu
+streamed.create_cell(design_name).copy_tree(top)
+
+errors = 0
+empty_allowed = re.compile(allow_empty) if allow_empty else None
+for cell in streamed.each_cell():
+    if cell.is_empty():
+        if empty_allowed and empty_allowed.fullmatch(cell.name):
+            print(f"stream: {cell.name} has no layout and stays a black box")
+        else:
+            print(f"stream: {cell.name} has no layout")
+            errors += 1
+
+streamed.write(out_file)
+print(f"stream: {out_file} written with {streamed.cells()} cells, {errors} errors")
+sys.exit(1 if errors else 0)
