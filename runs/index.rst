@@ -13,9 +13,13 @@ norm_lane  synthesis     2      n/a         n/a          n/a       n/a       n/a
 norm_lane  placement     1      -252.3      -2,893.7     -8.5      n/a       n/a    3,156.7   r02 (default mapping)
 norm_lane  placement     2      +32.2       0            -8.6      n/a       n/a    3,832.0   r02 (delay mapping)
 norm_lane  placement     3      +20.9       0            -8.6      n/a       n/a    3,832.8   routing keep-out added  
+norm_lane  placement     4      +30.8       0            -8.6      n/a       n/a    3,836.8   ID-word fix, tie cells kept
+norm_lane  route         1      +18.0       0            -2.6      n/r       4      3,967.8   r04 (sign-off figures)     
 norm_top   placement     1      -801.9      -15,194      -8.3      n/a       n/a    5,046.6   r03
 norm_top   placement     2      +24.7       0            -8.3      n/a       n/a    5,018.6   r03
 =========  ============  =====  ==========  ===========  ========  ========  =====  ========  ===========================
 
 Area is standard-cell area without the memories. Overflow and DRC counts
-start with global and detailed routing.
+start with global and detailed routing; n/r marks a figure that the run did
+not record. The route row gives sign-off's own figures: setup and hold at SS
+on extracted parasitics, and the router checker's markers.
