@@ -28,11 +28,11 @@ otherwise. Items not yet met stand in `tb/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, placed setup WNS at SS (lane) | 1.0 GHz, WNS >= -50 ps at placement | +20.9 ps, TNS 0 | `make lane-place`, runs/r02 |
+| core clock, placed setup WNS at SS (lane) | 1.0 GHz, WNS >= -50 ps at placement | +30.8 ps, TNS 0 | `make lane-place`, commit `e676e6a`, runs/index |
 | core and fabric clock, placed setup WNS at SS (top) | 1.0 GHz and 400 MHz, WNS >= -50 ps at placement | +24.7 ps, TNS 0 | `make top-place`, runs/r03 |
 | lane latency, last beat to event | 14 cycles | 10 or 11 cycles (lane); at most 14 at the top's ports, against 17 | bench, every message without contention |
 | events per 1,000 core cycles, both streams | at least 1995 | 2000 | bench `+test=workload` |
-| planned size | about 24,000 cells a lane, 207,000 placed in all | 23,902 a lane, 31,243 top, 222,459 in all | placement, runs/r01 |
+| planned size | about 24,000 cells a lane, 207,000 placed in all | 24,010 a lane (`e676e6a`), 31,243 top, 223,323 in all | placement, runs/r01 |
 | lane utilization, aspect | 52%, about 1.5:1 | 51.9% at floorplan, 52.8% placed; 103.7 x 153.9 um | `scripts/check_floorplan.py` |
 | channels between partitions | at most 12 um | 12.000, 11.976 and 12.000 um; 11.988 um between rows | top placement |
 | SLVT share | at most 28% at each level | 0% placed at both levels | placement report |
