@@ -42,3 +42,23 @@ against 320; the four M4 spacing markers lie where the router reaches each
 memory's ``rd_out[0]`` pin at the bottom of its pin edge; the hold misses
 are 2.6 ps on input paths into the pending buffer; and 16 clock pins see
 63 ps of slew at TT against 60. These are the next work of the back end.
+
+A second route of the lane from a later placement, with a 12 ps hold margin,
+a 25% slew margin, port buffers and at most 16 registers for each cloned
+clock gate, reached global route with no overflow, setup +16.8 ps at SS and
+hold +12.0 ps at FF, and was stopped after 64 iterations of detailed routing
+(1 h 59 min) with 53 markers. Two causes were found in the markers:
+
+- The four M4 spacing markers come from each memory's ``rd_out[0]`` pin,
+  which stands 48 nm from the wide M4 obstruction of the memory below when
+  the memories abut, where M4 needs 72 nm. A gap of 0.048 um between the
+  memories of a column (``macro_row_gap``) cleared all four in that run.
+- The 53 markers (50 shorts, 3 spacing) all lie on M4 at x = 17.9 um, the
+  pin edge of the west memory column. The routing keep-out there blocks M5
+  and M6, and the lane's west ports (``core_clk``, ``core_rst_n``, scan) at
+  y = 61 to 92 um lie behind ``way1``, so their wires can only come down at
+  the memory's edge. Either the keep-out blocks only M1 to M3, or those
+  pins move off the memory column.
+
+Neither change is in the committed floorplan yet, so the committed flow does
+not route the lane clean.
