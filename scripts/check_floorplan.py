@@ -195,7 +195,7 @@ def covering_layers(strip):
     return covered
 
 
-# routing layers up to the level's top that carry none of the instance's signal pins
+# routing layers below the lowest layer of the instance's signal pins
 def keepout_layers(inst):
     pin_layers = set()
     for mterm in inst.getMaster().getMTerms():
@@ -205,9 +205,9 @@ def keepout_layers(inst):
             for shape in mpin.getGeometry():
                 if shape.getTechLayer() is not None:
                     pin_layers.add(shape.getTechLayer().getName())
-    top = db.getTech().findLayer(routing_layer[level]).getRoutingLevel()
+    pin_level = min(db.getTech().findLayer(name).getRoutingLevel() for name in pin_layers)
     return [layer.getName() for layer in db.getTech().getLayers()
-            if layer.getType() == "ROUTING" and 0 < layer.getRoutingLevel() <= top and layer.getName() not in pin_layers]
+            if layer.getType() == "ROUTING" and 0 < layer.getRoutingLevel() < pin_level]
 
 
 # placement keep-out on the pin edge, from the instance halo or from placement blockages

@@ -17,14 +17,15 @@ set core_margin {1.296 1.08}
 set die_grid {1.728 0.27}
 
 # macros in columns from west to east, each listed from bottom to top
-# the columns stand flush with the core edges, the memories abut within a column
+# the columns stand flush with the core edges. Memories one above the other stand 48 nm apart,
+# because abutted M4 pins of neighbouring memories break the M4 spacing rule.
 set macro_columns {
     {MY {u_mem_way0/u_ram u_mem_way1/u_ram u_mem_way2/u_ram}}
     {R0 {u_mem_way3/u_ram u_mem_id/u_ram u_mem_bitmap/u_ram}}
 }
 # margins west, south, east and north of the macro array
 set macro_margins {0 0 0 0}
-set macro_row_gap 0
+set macro_row_gap 0.048
 set macro_keepout 2.0
 
 # memory pins on M4 land on tracks when the macro origin is on the 48 nm grid

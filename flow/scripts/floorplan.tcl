@@ -105,10 +105,10 @@ foreach column $macro_columns width $column_widths height $column_heights {
 }
 
 # keep-outs on the pin edges
-# a strip along every edge that carries signal pins stays free of cells, and of wires on every
-# layer but the pins' own, so that the pins are reached on their layer straight from outside
+# a strip along every edge that carries signal pins stays free of cells, and of wires on the
+# layers below the pins' own, so that the pins are reached on their layer straight from outside.
+# Layers above stay open, because the west ports' wires cross the memory column there.
 set keepout [expr {round($macro_keepout * $dbu)}]
-set top_level [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]
 foreach inst $macros {
     if {$keepout == 0} {
         break
@@ -141,6 +141,7 @@ foreach inst $macros {
             dict set edges north 1
         }
     }
+    set pin_level [::tcl::mathfunc::min {*}[lmap name [dict keys $macro_pin_layers] {[[ord::get_db_tech] findLayer $name] getRoutingLevel}]]
     foreach edge [dict keys $edges] {
         switch $edge {
             west {set strip [list [expr {[$box xMin] - $keepout}] [$box yMin] [$box xMin] [$box yMax]]}
@@ -151,7 +152,7 @@ foreach inst $macros {
         odb::dbBlockage_create $block {*}$strip
         set blocked {}
         foreach layer [[ord::get_db_tech] getLayers] {
-            if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level || [dict exists $macro_pin_layers [$layer getName]]} {
+            if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $pin_level} {
                 continue
             }
             odb::dbObstruction_create $block $layer {*}$strip

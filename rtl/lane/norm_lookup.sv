@@ -206,7 +206,7 @@ module norm_lookup
     end
   end
 
-  // hit select, a key held in two ways (as during a move) reports the lower
+  // hit select, a key held in two ways by a host error reports the lower
   (* keep *) logic low_hit;
   logic        hit;
   logic [1:0]  hit_way;
