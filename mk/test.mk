@@ -18,12 +18,12 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# function: lock, design rules, bench runs and mutants at each level
+# function: lock, design rules, bench runs, mutants and coverage at each level
 ci-function-lane:
-	signoff run signoff/norm_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/function-lane
+	signoff run signoff/norm_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/ci/function-lane
 
 ci-function-top:
-	signoff run signoff/norm_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/function-top
+	signoff run signoff/norm_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/ci/function-top
 
 # early sign-off of the constraints: the lane on its placed database, the top on its netlist
 ci-early-lane: ci-lane-place
