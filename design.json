@@ -23,6 +23,7 @@
   "rtl/top/norm_reset_sync.sv",
   "rtl/top/norm_rx_slice.sv",
   "rtl/top/norm_sync2.sv",
+  "rtl/top/norm_link_reset.sv",
   "rtl/top/norm_top.sv"
  ],
  "inc": [],

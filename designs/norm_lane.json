@@ -41,6 +41,7 @@
    "rtl/top/norm_reset_sync.sv",
    "rtl/top/norm_rx_slice.sv",
    "rtl/top/norm_sync2.sv",
+   "rtl/top/norm_link_reset.sv",
    "rtl/top/norm_top.sv",
    "model/fakeram_256x64.sv",
    "tb/norm_ref_model.sv",

@@ -26,10 +26,12 @@ Clocks and resets
      - AHB-Lite slave, command staging, write side of the command FIFO
 
 The two clocks are asynchronous to each other. ``core_rst_n`` and
-``fabric_rst_n`` are active low. Each is asserted asynchronously and released
-through a two-flop synchronizer in its own domain. In ``shift`` mode
-(``test_mode`` and ``scan_en`` at 1) both clocks run at 10 ns and the
-synchronizers are bypassed.
+``fabric_rst_n`` are active low. Each is asserted asynchronously and
+released through a two-flop synchronizer in its own domain, and the other
+domain sees it only through a synchronizer (see Resets). At power-up both
+resets must be held for at least 8 ``fabric_clk`` cycles with both clocks
+running. In ``shift`` mode (``test_mode`` and ``scan_en`` at 1) both clocks
+run at 10 ns and the synchronizers are bypassed.
 
 Top ports
 ---------
@@ -380,10 +382,11 @@ reset and wrapping. C of 6 or 7 is unmapped.
 
 An access to a core register crosses into ``core_clk`` by a request and
 acknowledge handshake and holds ``ahb_hreadyout`` low until it returns, at
-most 16 ``fabric_clk`` cycles. A read returns the value at one instant
-during the access, so a strobe that falls in the access may or may not be
-counted. CLOCK_FORCE resets to zero with the core. A lane's strobes are
-counted only in cycles in which the lane's clock runs.
+most 16 ``fabric_clk`` cycles once the command link is up (see Resets). A
+read returns the value at one instant during the access, so a strobe that
+falls in the access may or may not be counted. CLOCK_FORCE resets to zero
+with the core. A lane's strobes are counted only in cycles in which the
+lane's clock runs.
 
 Commands
 --------
@@ -416,11 +419,15 @@ registers keep their values, so a command can be sent again to other lanes.
      - the template registers
 
 A DOORBELL write answers ERROR and sends nothing when the opcode is not 1 to
-5 or the core side is in reset (STATUS bit 8). While the FIFO is full it
-holds ``ahb_hreadyout`` low until an entry frees, and answers ERROR if a core
-reset clears the FIFO meanwhile. A command whose lane mask is zero is
-discarded at the broadcast. A lane given an opcode of 0, 6 or 7 takes an
-entry and retires it without effect. The top never sends one.
+5 or STATUS bit 8 is set. Otherwise it completes with OKAY once its command
+is in the FIFO. While the FIFO is full, or while the command link is flushed
+after a reset, it holds ``ahb_hreadyout`` low for as long as that takes. A
+reload written right after a core reset therefore waits for the lanes'
+memory clear and loses nothing. If ``core_rst_n`` is asserted while the
+write waits, it answers ERROR and its command is not sent. A command whose
+lane mask is zero is discarded at the broadcast. A lane given an opcode of
+0, 6 or 7 takes an entry and retires it without effect. The top never sends
+one.
 
 In the core domain the top hashes the key to the bucket and broadcasts the
 command to every lane in its mask in the same cycle, so all lanes see one
@@ -440,11 +447,15 @@ Ordering
    * - ADD or DELETE and a lookup on one bucket and way
      - A lookup whose match cycle begins at or after the edge that accepts the ADD into the lane sees the ADD's key, scale code, ID and valid bit in place of that way's table word. After a DELETE the way is invalid to such lookups. Earlier lookups see the old word.
    * - Two commands on one bucket and way
-     - The later one wins from its acceptance. ADD K way 1 followed by DELETE K way 0 leaves K found in way 1. An ADD over an occupied way removes the old key at once.
+     - The later one wins from its acceptance. An ADD over an occupied way removes the old key at once.
    * - ADD and DELETE on one bucket, other ways
      - Independent. Each way resolves to its own newest command.
+   * - ADD of a key that a way of its bucket already holds
+     - The ADD must name that way. It replaces the way's word at once, so lookups whose match cycle begins at or after its accepting edge return the new instrument ID and scale code.
+   * - Moving a key to another way of its bucket
+     - DELETE in the old way, then ADD in the new way. Lookups that fall between the two acceptances miss.
    * - One key valid in two ways of a bucket
-     - The lower way is reported, with that way's instrument ID and scale code. This happens while the host moves a key from one way to another.
+     - This is a host error. The lower way is reported, with that way's instrument ID and scale code.
    * - SUBSCRIBE or UNSUBSCRIBE and a lookup of that instrument
      - Lookups whose subscription read comes before the command's acceptance see the old bit. Those that complete their match 4 x ``PENDING_ENTRIES`` + 8 cycles or more after acceptance see the new bit. In between the order is free.
    * - TEMPLATE and a message in flight
@@ -507,19 +518,71 @@ lane N has finished its clear, so no beat is accepted into logic in reset.
    * - Reset alone
      - Effect
    * - ``core_rst_n``
-     - Resets the lanes, receive slices, merger, counters, CLOCK_FORCE and both sides of the command FIFO. Tables, subscriptions and templates are lost and must be loaded again. ``rxN_tready`` and ``evS_tvalid`` are low. AHB accesses to core registers and DOORBELL writes answer ERROR until STATUS bit 8 falls, which happens once both domains have seen the release.
+     - Resets the lanes, receive slices, merger, counters, CLOCK_FORCE and the command broadcast, and flushes the command FIFO. Tables, subscriptions and templates are lost and must be loaded again. ``rxN_tready`` and ``evS_tvalid`` are low. STATUS bit 8 is set, and AHB accesses to core registers and DOORBELL writes answer ERROR until it falls.
    * - ``fabric_rst_n``
-     - Resets the AHB slave, the staging registers and both sides of the command FIFO. Commands still in the FIFO are lost. Commands already read by the core side complete. Traffic, tables, templates and counters are kept. An access to a core register in progress is abandoned.
+     - Resets the AHB slave and the staging registers, and flushes the command FIFO. Traffic, tables, templates, counters and CLOCK_FORCE are kept.
 
 Each lane's ``core_rst_n`` is the core synchronizer's output delayed by one
 register in the top, so the lanes enter and leave reset one cycle after the
-top's core logic. STATUS bit 8 falls two ``fabric_clk`` edges after the core
-synchronizer releases.
+top's core logic.
 
-While the fabric synchronizer holds reset, ``ahb_hreadyout`` is low. A
-transfer whose address phase falls in the first cycle after
-``fabric_rst_n`` is released is held with ``ahb_hreadyout`` low until the
-release has passed the synchronizer, and then completes normally.
+STATUS bit 8 is set as soon as ``core_rst_n`` is asserted and falls at the
+third ``fabric_clk`` edge after the core synchronizer releases. While it is
+set, STATUS reads zero commands and a clear full bit, because the commands
+in the FIFO are lost.
+
+Command link
+~~~~~~~~~~~~
+
+Each reset acts asynchronously only in its own domain. The other domain sees
+it through a synchronizer, so there it asserts and releases at that domain's
+clock edges, and a pulse of any length lasts at least one of its cycles.
+Either reset flushes the command FIFO in this order:
+
+#. Pushes stop on the fabric side and reads on the core side. After
+   ``fabric_rst_n`` is asserted, the core side reads no command later than
+   three ``core_clk`` cycles after the first ``fabric_clk`` edge.
+#. Once the core side has stopped, the fabric side clears the write pointer
+   and its copy of the read pointer.
+#. The core side then clears the read pointer and its copy of the write
+   pointer.
+#. When both resets are released, the core side reads again, and then the
+   fabric side takes pushes again.
+
+Commands still in the FIFO when the core side stops are lost. After a fabric
+reset, a command that the core side has already read completes. No other
+command reaches a lane, and no command reaches a lane twice. A DOORBELL
+write whose data phase ends within two ``fabric_clk`` edges of the assertion
+of ``core_rst_n`` can still answer OKAY, and its command is lost with the
+others.
+
+The link is up again within 16 ``fabric_clk`` cycles of the release of
+either reset. Until then a DOORBELL write holds ``ahb_hreadyout`` low, and
+an access to a core register waits before its request is sent.
+
+AHB slave
+~~~~~~~~~
+
+While the fabric synchronizer holds reset, ``ahb_hreadyout`` is low. No
+transfer whose address phase was taken before the release has any effect. It
+writes no register, sends no command and makes no core register request. The
+slave takes as stale every address phase sampled while the fabric
+synchronizer holds reset, up to and including the second ``fabric_clk`` edge
+after ``fabric_rst_n`` is released. This covers a data phase in progress at
+the assertion and the power-up contents of the address-phase registers. Once
+the release has passed the synchronizer, a stale data phase ends with a
+two-cycle ERROR response. A master that was not reset and still waits for
+its transfer sees it end this way. A master that was reset with the slave
+has no transfer waiting, and the response has no meaning for it.
+
+With ``ahb_hready`` driven by ``ahb_hreadyout``, a transfer whose address
+phase falls in the first cycle after the release is held with
+``ahb_hreadyout`` low until the release has passed the synchronizer and any
+stale data phase has ended, and then completes normally.
+
+An access to a core register that is in progress at a fabric reset is
+abandoned. A write in it takes effect, if at all, before the core side sees
+the reset.
 
 Clock gating
 ------------

@@ -128,7 +128,23 @@ an asynchronous clear, lie outside the scan chains and are bypassed by
 ``test_mode``. ``rxN_tready`` is gated by the core synchronizer's output, and
 the AHB slave holds ``ahb_hreadyout`` low until a release has passed the
 fabric synchronizer, so no port completes a transfer while the logic behind
-it is in reset. Each domain's reset is also synchronized into the other.
+it is in reset. Address phases taken while the fabric synchronizer holds
+reset are marked stale and answered with ERROR, without effect.
+
+A reset acts asynchronously only on its own domain, whose logic stops. The
+other domain keeps running and sees the reset only at its own clock edges.
+The core reset reaches the fabric side through a reset-crossing
+synchronizer, a first flop cleared asynchronously by the reset, which
+catches a pulse of any length, followed by two plain flops. The fabric reset
+sets a fabric-side flag that is held until the core side has requested the
+flush, and the core side reads it through two flops. The command FIFO is
+flushed by a request and acknowledge handshake. The core side stops reading
+and raises the request, the fabric side clears its pointer and
+acknowledges, and the core side then clears its own. The request rises only
+after the previous acknowledge has fallen, so a late acknowledge cannot
+start a read from pointers that are not yet clear. STATUS bit 8 alone is
+set directly by the core reset, so that a read shows it at once, and no
+fabric logic uses that flop.
 
 An AXI4-Stream register slice for each lane input sits in the south band
 below its column. It passes one beat a cycle, keeps ``rxN_tready`` low during
@@ -151,13 +167,12 @@ register.
 
 AHB writes stage a command in fabric-domain registers, and a DOORBELL write
 pushes it into an 8-entry asynchronous FIFO with Gray pointers and two-flop
-synchronizers. Either reset clears both sides of the FIFO, and both stay
-cleared until both releases have been seen, so no stale command is replayed
-after a reset of one domain. In the core domain the key is hashed and the
-command broadcast through two register stages, one in the north band and
-one beside each column. Before a command issues, the broadcast requests the
-clocks of the addressed lanes and waits until they run. A command in flight
-keeps them on.
+synchronizers. Either reset flushes the FIFO as described above, so no stale
+command is replayed after a reset of one domain. In the core domain the key
+is hashed and the command broadcast through two register stages, one in the
+north band and one beside each column. Before a command issues, the
+broadcast requests the clocks of the addressed lanes and waits until they
+run. A command in flight keeps them on.
 
 Each lane has six 48-bit counters in the core domain, fed by its ``stat_*``
 strobes. An AHB access to a core register crosses by a request and
@@ -176,9 +191,9 @@ Clock           ``func`` period  ``shift`` period  Setup uncertainty  Hold uncer
 
 The two clocks are asynchronous. In ``shift`` mode ``scan_en`` and
 ``test_mode`` are 1. Paths between the clocks cross only through the command
-FIFO, the register access handshake and the reset synchronizers, and each
-crossing is bounded by a maximum delay of at most 1.0 ns with its hold check
-removed.
+FIFO and its flush handshake, the register access handshake and the reset
+synchronizers, and each crossing is bounded by a maximum delay of at most
+1.0 ns with its hold check removed.
 
 Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C),
 with 5% OCV derates on cells and nets. Power, idle power and static IR drop

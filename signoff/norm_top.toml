@@ -30,3 +30,72 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains stitched after global placement"
+
+# clock-domain crossings
+# test_mode bypasses every reset synchronizer, so in shift mode the reset pins reach the flops
+# directly
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "shift mode bypasses the reset synchronizers with test_mode, and the tester holds both resets inactive while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stages"]
+reason = "core reset pin, asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset.stages"]
+reason = "fabric reset pin, asserted asynchronously and released through the fabric reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stages[1]"]
+to = ["u_link_reset.u_core_reset_catch.stages"]
+stages = 3
+reason = "the core reset as the fabric side sees it: a flop cleared by the reset catches a pulse of any length, and two plain flops assert and release the copy at fabric_clk edges"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset.stages[1]"]
+to = ["u_link_reset.u_core_reset_status.stages"]
+reason = "STATUS bit 8 is set by the core reset at once, so that a read after the assertion shows it; the flop drives read data only and clears once the synchronized copy has asserted"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_reset.request", "u_link_reset.acknowledge", "u_link_reset.fabric_down"]
+reason = "flush handshake of the command FIFO and the held fabric reset, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.u_wr_gray_sync.d", "u_fifo.rd_gray", "u_fifo.rd_bin[3]"]
+gated_by = ["u_link_reset.read_clear", "u_link_reset.request_sync"]
+reason = "Gray-coded FIFO pointers; the write pointer's flops take the name of the synchronizer's input, and bit 3 of the read pointer is shared with its binary count; each copy is cleared by its own side's flush"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_req", "core_ack"]
+gated_by = ["u_link_reset.run", "u_link_reset.fabric_down_sync", "u_link_reset.fabric_down", "u_link_reset.request_sync"]
+reason = "request and acknowledge of the core register access, each held until the other side answers; each side's copy is cleared while the command link is down"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entries"]
+to = ["u_broadcast.hash_data", "u_broadcast.hash_mask", "u_broadcast.hash_op"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_addr", "core_write", "core_wdata"]
+to = ["u_core_regs.addr_q", "u_core_regs.write_q", "u_core_regs.wdata_q"]
+reason = "held by the fabric side while the request is high, and taken when the synchronized request starts the access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_rdata"]
+to = ["u_ahb.core_rdata_q"]
+reason = "held by the core side while the acknowledge is high, and taken when the synchronized acknowledge ends the access"

@@ -1,9 +1,9 @@
 module norm_ahb_slave (
   input  logic        fabric_clk,
   input  logic        fabric_rst_n,
-  input  logic        link_rst_n,
-  input  logic        bus_live,
+  input  logic        link_up,
   input  logic        core_in_reset,
+  input  logic        core_reset_status,
 
   input  logic        hsel,
   input  logic [11:0] haddr,
@@ -39,11 +39,13 @@ module norm_ahb_slave (
   kind_t       kind;
   kind_t       kind_q;
   logic        active_q;
+  logic        stale_q;
   logic        write_q;
   logic [7:0]  addr_q;
   logic [3:0]  index;
 
   logic        error_q;
+  logic        pending;
   logic        in_transfer;
   logic        opcode_ok;
   logic        doorbell_error;
@@ -55,6 +57,8 @@ module norm_ahb_slave (
   logic        core_start;
   logic [31:0] core_rdata_q;
   logic [31:0] fabric_rdata;
+  logic [3:0]  status_count;
+  logic        status_full;
 
   logic [2:0]  ctrl_opcode;
   logic [7:0]  ctrl_mask;
@@ -92,31 +96,40 @@ module norm_ahb_slave (
       kind = KIND_ERROR;
   end
 
-  // the address phase ignores the synchronized reset and reloads every cycle
-  // until the first edge after fabric_rst_n releases, so power-up state is
-  // never taken for a transfer
+  // address phase, taken through reset so that a master that still waits is answered
   always_ff @(posedge fabric_clk) begin
-    if (hready || !bus_live) begin
-      active_q <= hsel & htrans[1] & hready;
+    if (hready) begin
+      active_q <= hsel & htrans[1];
       kind_q <= kind;
       write_q <= hwrite;
       addr_q <= {haddr[11], haddr[8:2]};
     end
   end
 
+  // An address phase taken while the synchronizer still holds reset is stale. It gets an ERROR
+  // response and no effect, which also covers the capture flops' power-up state.
+  always_ff @(posedge fabric_clk) begin
+    stale_q <= !fabric_rst_n | (stale_q & !hready);
+  end
+
   // data phase
-  assign in_transfer = fabric_rst_n & active_q & !error_q;
+  assign pending = fabric_rst_n & active_q & !error_q;
+  assign in_transfer = pending & !stale_q;
   assign opcode_ok = ctrl_opcode >= 3'd1 && ctrl_opcode <= 3'd5;
   assign doorbell_error = !opcode_ok | core_in_reset;
   assign core_error = core_in_reset & !core_done;
 
   always_comb begin
-    case (kind_q)
-      KIND_DOORBELL: error_start = in_transfer & doorbell_error;
-      KIND_CORE:     error_start = in_transfer & core_error;
-      KIND_ERROR:    error_start = in_transfer;
-      default:       error_start = 1'b0;
-    endcase
+    if (stale_q)
+      error_start = pending;
+    else begin
+      case (kind_q)
+        KIND_DOORBELL: error_start = in_transfer & doorbell_error;
+        KIND_CORE:     error_start = in_transfer & core_error;
+        KIND_ERROR:    error_start = in_transfer;
+        default:       error_start = 1'b0;
+      endcase
+    end
   end
 
   always_ff @(posedge fabric_clk) begin
@@ -131,10 +144,12 @@ module norm_ahb_slave (
       hreadyout = 1'b0;
     else if (error_q || !active_q)
       hreadyout = 1'b1;
+    else if (stale_q)
+      hreadyout = 1'b0;
     else begin
       case (kind_q)
         KIND_FABRIC:   hreadyout = 1'b1;
-        KIND_DOORBELL: hreadyout = !doorbell_error & !fifo_full;
+        KIND_DOORBELL: hreadyout = !doorbell_error & !fifo_full & link_up;
         KIND_CORE:     hreadyout = core_done;
         default:       hreadyout = 1'b0;
       endcase
@@ -198,12 +213,12 @@ module norm_ahb_slave (
                          template_price, template_side, template_symbol, template_type};
   assign command_key = ctrl_opcode == 3'd5 ? {19'd0, template_row} : {key_high, key_low};
   assign fifo_data = {ctrl_mask, ctrl_opcode, arg_id, arg_scale, arg_way, command_key};
-  assign fifo_push = in_transfer & kind_q == KIND_DOORBELL & !doorbell_error & !fifo_full;
+  assign fifo_push = in_transfer & kind_q == KIND_DOORBELL & !doorbell_error & !fifo_full & link_up;
 
   // core register handshake
   norm_sync2 u_ack_sync (
     .clk(fabric_clk),
-    .rst_n(link_rst_n),
+    .rst_n(link_up),
     .d(core_ack),
     .q(core_ack_sync)
   );
@@ -211,7 +226,7 @@ module norm_ahb_slave (
   assign core_start = in_transfer & kind_q == KIND_CORE & !core_error & !core_done & !core_req & !core_ack_sync;
 
   always_ff @(posedge fabric_clk) begin
-    if (!link_rst_n) begin
+    if (!link_up) begin
       core_req <= 1'b0;
       core_done <= 1'b0;
     end else begin
@@ -234,6 +249,10 @@ module norm_ahb_slave (
   end
 
   // read data
+  // the FIFO reads as empty while the core side is in reset, because its commands are lost
+  assign status_count = core_reset_status ? 4'd0 : fifo_count;
+  assign status_full = fifo_full & !core_reset_status;
+
   always_comb begin
     case (addr_q[3:0])
       4'd0:    fabric_rdata = {16'd0, ctrl_mask, 5'd0, ctrl_opcode};
@@ -242,7 +261,7 @@ module norm_ahb_slave (
       4'd3:    fabric_rdata = {6'd0, arg_way, 4'd0, arg_scale, 2'd0, arg_id};
       4'd4:    fabric_rdata = {2'd0, template_quantity, 2'd0, template_price, 2'd0, template_side, 2'd0, template_symbol};
       4'd5:    fabric_rdata = {12'd0, template_type, 6'd0, template_valid, template_event, 1'b0, template_end};
-      4'd7:    fabric_rdata = {23'd0, core_in_reset, 3'd0, fifo_full, fifo_count};
+      4'd7:    fabric_rdata = {23'd0, core_reset_status, 3'd0, status_full, status_count};
       default: fabric_rdata = '0;
     endcase
   end

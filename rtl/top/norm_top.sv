@@ -89,13 +89,12 @@ module norm_top
 
   logic                                   core_rst_sync_n;
   logic                                   fabric_rst_sync_n;
-  logic                                   bus_live;
-  logic                                   core_seen_fabric_n;
-  logic                                   fabric_link_rst_n;
-  logic                                   fabric_link_sync_n;
-  logic                                   fabric_seen_core_n;
-  logic                                   core_link_rst_n;
-  logic                                   either_rst_n;
+  logic                                   core_link_up;
+  logic                                   read_clear_n;
+  logic                                   fabric_link_up;
+  logic                                   write_clear_n;
+  logic                                   core_in_reset;
+  logic                                   core_reset_status;
 
   logic [LANES-1:0]                       lane_clk;
   logic [LANES-1:0]                       lane_rst_n;
@@ -133,6 +132,7 @@ module norm_top
   logic [86:0]                            fifo_write_data;
   logic                                   fifo_full;
   logic [3:0]                             fifo_count;
+  logic                                   fifo_ready;
   logic                                   fifo_valid;
   logic [86:0]                            fifo_read_data;
   logic                                   fifo_pop;
@@ -153,57 +153,30 @@ module norm_top
     .rst_sync_n(core_rst_sync_n)
   );
 
-  // the fabric synchronizer is split in two single stages because the first
-  // one also tells the AHB slave that the first edge after release has passed,
-  // so an address phase in that cycle is captured while reset is still held
-  norm_reset_sync #(.STAGES(1)) u_fabric_bus_reset (
+  norm_reset_sync u_fabric_reset (
     .clk(fabric_clk),
     .rst_n(fabric_rst_n),
     .enable(1'b1),
     .test_mode(test_mode),
-    .rst_sync_n(bus_live)
-  );
-
-  norm_reset_sync #(.STAGES(1)) u_fabric_reset (
-    .clk(fabric_clk),
-    .rst_n(fabric_rst_n),
-    .enable(bus_live),
-    .test_mode(test_mode),
     .rst_sync_n(fabric_rst_sync_n)
   );
 
-  // command link reset
-  // either reset clears both sides of the link, and the core side releases
-  // only after the fabric side, so no stale pointer or request survives
-  assign either_rst_n = core_rst_n & fabric_rst_n;
-
-  norm_reset_sync u_core_reset_fabric (
-    .clk(fabric_clk),
-    .rst_n(core_rst_n),
-    .enable(core_rst_sync_n),
+  // command link
+  // each side sees the other's reset only through synchronizers, and the FIFO
+  // pointers are cleared only once both sides have stopped
+  norm_link_reset u_link_reset (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_sync_n),
+    .fabric_clk(fabric_clk),
+    .fabric_rst_n(fabric_rst_sync_n),
     .test_mode(test_mode),
-    .rst_sync_n(core_seen_fabric_n)
+    .core_link_up(core_link_up),
+    .read_clear_n(read_clear_n),
+    .fabric_link_up(fabric_link_up),
+    .write_clear_n(write_clear_n),
+    .core_in_reset(core_in_reset),
+    .core_reset_status(core_reset_status)
   );
-
-  assign fabric_link_rst_n = fabric_rst_sync_n & core_seen_fabric_n;
-
-  norm_reset_sync #(.STAGES(1)) u_fabric_link_reset (
-    .clk(fabric_clk),
-    .rst_n(either_rst_n),
-    .enable(fabric_link_rst_n),
-    .test_mode(test_mode),
-    .rst_sync_n(fabric_link_sync_n)
-  );
-
-  norm_reset_sync u_fabric_reset_core (
-    .clk(core_clk),
-    .rst_n(either_rst_n),
-    .enable(fabric_link_sync_n),
-    .test_mode(test_mode),
-    .rst_sync_n(fabric_seen_core_n)
-  );
-
-  assign core_link_rst_n = core_rst_sync_n & fabric_seen_core_n;
 
   // lane 0
   norm_rx_slice u_rx_slice0 (
@@ -879,9 +852,9 @@ module norm_top
   norm_ahb_slave u_ahb (
     .fabric_clk(fabric_clk),
     .fabric_rst_n(fabric_rst_sync_n),
-    .link_rst_n(fabric_link_rst_n),
-    .bus_live(bus_live),
-    .core_in_reset(!core_seen_fabric_n),
+    .link_up(fabric_link_up),
+    .core_in_reset(core_in_reset),
+    .core_reset_status(core_reset_status),
     .hsel(ahb_hsel),
     .haddr(ahb_haddr),
     .htrans(ahb_htrans),
@@ -908,17 +881,19 @@ module norm_top
     .WIDTH(87)
   ) u_fifo (
     .wr_clk(fabric_clk),
-    .wr_rst_n(fabric_link_rst_n),
+    .wr_rst_n(write_clear_n),
     .wr_push(fifo_push),
     .wr_data(fifo_write_data),
     .wr_full(fifo_full),
     .wr_count(fifo_count),
     .rd_clk(core_clk),
-    .rd_rst_n(core_link_rst_n),
-    .rd_valid(fifo_valid),
+    .rd_rst_n(read_clear_n),
+    .rd_valid(fifo_ready),
     .rd_data(fifo_read_data),
     .rd_pop(fifo_pop)
   );
+
+  assign fifo_valid = fifo_ready & core_link_up;
 
   norm_cmd_broadcast u_broadcast (
     .core_clk(core_clk),
@@ -938,7 +913,7 @@ module norm_top
   norm_core_regs u_core_regs (
     .core_clk(core_clk),
     .core_rst_n(core_rst_sync_n),
-    .link_rst_n(core_link_rst_n),
+    .link_rst_n(core_link_up),
     .req(core_req),
     .addr(core_addr),
     .write(core_write),
