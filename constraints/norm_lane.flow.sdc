@@ -9,3 +9,8 @@ source [file join [file dirname [info script]] norm_lane.ports.sdc]
 # periods and hold stays at the launch edge.
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
+
+# Nets of a hundred loads came out of extraction with three times the resistance that the
+# pre-route estimate gives them, mostly in the vias down to each pin, and missed setup by
+# 27 ps after meeting it at global route. The flow splits such nets into trees.
+set_max_fanout 32 [current_design]

@@ -2,11 +2,12 @@ BACKEND_THREADS ?= 8
 BACKEND_INPUTS = flow/scripts/backend.tcl $(COMMON) $(SDC) $(BLOCKS) $(KIT)/rc.tcl
 VIEWS := $(OUT)/views/$(LEVEL).lef $(foreach corner,$(CORNERS),$(OUT)/views/$(LEVEL)_$(corner).lib)
 
-.PHONY: cts route final views lane-final top-final
+.PHONY: cts route eco final views lane-final top-final
 
 # stages after placement
 cts: $(OUT)/4_cts.odb
 route: $(OUT)/5_route.odb
+eco: $(OUT)/5_2_eco.odb
 final: $(OUT)/6_final.odb
 views: $(VIEWS)
 
@@ -22,8 +23,15 @@ $(OUT)/route.hash: FORCE | $(OUT)/4_cts.odb
 $(OUT)/5_route.odb: $(OUT)/route.hash
 	$(call run,route,$(BACKEND_THREADS))
 
-$(OUT)/final.hash: FORCE | $(OUT)/5_route.odb
-	$(call hash,$@,$(OUT)/5_route.odb flow/scripts/finish.tcl flow/scripts/stream.py $(BACKEND_INPUTS),$(FLOW_HOME))
+# repair on extracted parasitics, then the touched nets are routed again
+$(OUT)/eco.hash: FORCE | $(OUT)/5_route.odb
+	$(call hash,$@,$(OUT)/5_route.odb flow/scripts/eco.tcl $(BACKEND_INPUTS),$(FLOW_HOME))
+
+$(OUT)/5_2_eco.odb: $(OUT)/eco.hash
+	$(call run,eco,$(BACKEND_THREADS))
+
+$(OUT)/final.hash: FORCE | $(OUT)/5_2_eco.odb
+	$(call hash,$@,$(OUT)/5_2_eco.odb flow/scripts/finish.tcl flow/scripts/stream.py $(BACKEND_INPUTS) $(BLOCK_GDS),$(FLOW_HOME))
 
 $(OUT)/6_final.odb: $(OUT)/final.hash
 	$(call run,finish,$(BACKEND_THREADS))
@@ -43,4 +51,4 @@ lane-final:
 	$(MAKE) final views LEVEL=norm_lane
 
 top-final: lane-final
-	$(MAKE) place final LEVEL=norm_top
+	$(MAKE) place final views LEVEL=norm_top

@@ -52,7 +52,7 @@ if {[info exists ::env(CORNER)]} {
 }
 
 load_libraries {ss ff}
-read_db $out/5_route.odb
+read_db $out/5_2_eco.odb
 set block [ord::get_db_block]
 read_constraints
 set failures {}
