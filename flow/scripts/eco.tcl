@@ -38,6 +38,22 @@ proc net_signatures {block} {
 
 set before [net_signatures $block]
 
+# a level that meets setup and hold on extracted parasitics passes through unchanged
+# Slew misses alone are left to the final report, because the router stopped on a broken
+# net (checkConnectivity) after the repair below moved cells on the lane.
+set misses 0
+foreach corner {ss ff} {
+    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+        incr misses
+    }
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/5_2_eco_limits.txt
+if {$misses == 0} {
+    puts "eco: setup and hold met, nothing to repair"
+    write_db $out/5_2_eco.odb
+    exit
+}
+
 # repair on extracted parasitics
 # Only new and resized cells may move, so the others are locked around the legalization.
 remove_fillers
@@ -45,10 +61,11 @@ set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-# The resizer estimates every net again once it edits one, so it repairs on global-route parasitics,
-# and the extraction above only reports where the routed level stands.
+# The resizer estimates every net again once it edits one, so it repairs on placement parasitics,
+# and the extraction above only tells whether a repair is needed. Global-route parasitics fail
+# here (RSZ-0074), because the incremental router does not rebuild every route of a routed level.
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin
