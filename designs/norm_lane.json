@@ -53,16 +53,16 @@
   "plusargs": [
    "+test=workload",
    "+test=ordering",
-   "+test=subscription",
+   "+test=same_key",
    "+test=commands",
    "+test=core_reset",
    "+test=fabric_reset",
+   "+test=abandoned_access",
    "+test=malformed",
    "+test=backpressure",
    "+test=idle_counters",
    "+test=registers",
-   "+test=pending",
-   "+test=rescale_carries"
+   "+test=pending"
   ]
  },
  "spec": "doc/interface.rst",

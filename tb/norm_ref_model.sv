@@ -186,6 +186,12 @@ package norm_ref_model;
     bit           resolved;
     longint       t_resolved;
     bit [5:0]     outcomes;
+    bit           expect_hit;
+    bit           expect_miss;
+    logic [13:0]  expect_id;
+    logic [1:0]   expect_way;
+    bit           seen_event;
+    logic [124:0] event_data;
 
     function new();
       lane = 0;
@@ -200,6 +206,12 @@ package norm_ref_model;
       resolved = 1'b0;
       t_resolved = 0;
       outcomes = '0;
+      expect_hit = 1'b0;
+      expect_miss = 1'b0;
+      expect_id = '0;
+      expect_way = '0;
+      seen_event = 1'b0;
+      event_data = '0;
     endfunction
 
     function int beats();
@@ -297,9 +309,9 @@ package norm_ref_model;
       while (table_log.size() > 0) begin
         command c;
         c = table_log[0];
-        if (c.fate == FATE_MAYBE)
+        if (c.fate == FATE_MAYBE && !overwritten(earliest))
           break;
-        if (!(c.t_bound <= earliest || table_base < k_low))
+        if (c.fate != FATE_MAYBE && !(c.t_bound <= earliest || table_base < k_low))
           break;
         if (c.fate == FATE_LANDS)
           apply_table(c);
@@ -307,9 +319,14 @@ package norm_ref_model;
         table_base++;
       end
 
+      // a subscription change of unknown fate that sets the bit it finds changes nothing
       while (sub_log.size() > 0) begin
         command c;
         c = sub_log[0];
+        if (c.fate == FATE_MAYBE && bitmap[c.id[13:6]][c.id[5:0]] == (c.op == OP_SUBSCRIBE)) begin
+          void'(sub_log.pop_front());
+          continue;
+        end
         if (c.fate == FATE_MAYBE || c.t_bound + VISIBILITY_CYCLES > earliest + 1)
           break;
         if (c.fate == FATE_LANDS)
@@ -326,6 +343,15 @@ package norm_ref_model;
           rows[c.type_code] = c.row;
         void'(tpl_log.pop_front());
       end
+    endfunction
+
+    // the head's way was certainly rewritten before every lookup still to be judged
+    function bit overwritten(longint earliest);
+      for (int i = 1; i < table_log.size(); i++)
+        if (table_log[i].fate == FATE_LANDS && table_log[i].t_bound <= earliest
+            && table_log[i].bucket == table_log[0].bucket && table_log[i].way == table_log[0].way)
+          return 1'b1;
+      return 1'b0;
     endfunction
 
     function void apply_table(command c);

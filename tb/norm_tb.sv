@@ -192,6 +192,12 @@ module norm_tb;
   bit ready_seen [LANES];
   bit ready_late [LANES];
   int fabric_reset_edges = 0;
+  int fabric_resets = 0;
+
+  // directed lookups with a fixed answer
+  message directed[$];
+  int directed_hits = 0;
+  int directed_misses = 0;
 
   // register shadows
   logic [31:0] staged_ctrl = '0;
@@ -239,6 +245,7 @@ module norm_tb;
     bit          error;
     bit          error_wait;
     int          waits;
+    int          held;
     bit          aborted;
     bit          done;
     longint      t_start;
@@ -332,6 +339,10 @@ module norm_tb;
     layouts[9] = layout(1, 1, 8, 16, 61, 24, 64);
     layouts[10] = layout(1, 1, 8, 16, 20, 24, 65);
     layouts[11] = layout(1, 1, 8, 16, 20, 40, 43);
+    layouts[12] = layout(1, 1, 1, 9, 10, 26, 28);
+    layouts[13] = layout(1, 1, 1, 9, 26, 10, 28);
+    layouts[14] = layout(1, 1, 22, 9, 10, 14, 28);
+    layouts[15] = layout(1, 1, 1, 28, 10, 14, 28);
   endfunction
 
   function automatic logic [63:0] random_symbol();
@@ -623,6 +634,8 @@ module norm_tb;
       last_taken[lane] = cycle;
       return;
     end
+    m.seen_event = 1'b1;
+    m.event_data = data[124:0];
     if (!m.complete)
       early_events++;
     if (m.complete) begin
@@ -716,6 +729,7 @@ module norm_tb;
     t.error = 1'b0;
     t.error_wait = 1'b0;
     t.waits = 0;
+    t.held = 0;
     t.aborted = 1'b0;
     t.done = 1'b0;
     t.t_start = 0;
@@ -756,6 +770,7 @@ module norm_tb;
     int address;
     int data;
     int idle_left;
+    int resets_seen;
     bit wait_error;
     bit ready;
     bit response;
@@ -764,6 +779,7 @@ module norm_tb;
     address = -1;
     data = -1;
     wait_error = 1'b0;
+    resets_seen = fabric_resets;
     if (ahb_batch.size() == 0)
       return;
     idle_left = ahb_batch[0].idle;
@@ -790,7 +806,8 @@ module norm_tb;
         ready = ahb_hreadyout;
         response = ahb_hresp;
         read_data = ahb_hrdata;
-        if (!fabric_rst_n) begin
+        // a reset pulse that fell between two edges resets this master too
+        if (!fabric_rst_n || fabric_resets != resets_seen) begin
           foreach (ahb_batch[i])
             if (!ahb_batch[i].done) begin
               ahb_batch[i].aborted = 1'b1;
@@ -802,6 +819,8 @@ module norm_tb;
         end
         if (ready)
           break;
+        if (address >= 0)
+          ahb_batch[address].held++;
         if (data >= 0) begin
           ahb_batch[data].waits++;
           wait_error = response;
@@ -1133,6 +1152,7 @@ module norm_tb;
   task automatic assert_fabric_reset();
     command group[$];
     fabric_rst_n = 1'b0;
+    fabric_resets++;
     staged_ctrl = '0;
     staged_key0 = '0;
     staged_key1 = '0;
@@ -1239,8 +1259,101 @@ module norm_tb;
     end
   endfunction
 
+  // directed lookups
+
+  function automatic void check_directed();
+    foreach (directed[i]) begin
+      message m;
+      string what;
+      m = directed[i];
+      what = $sformatf("%s, a directed lookup,", m.describe());
+      if (m.expect_hit && !m.seen_event)
+        fail($sformatf("%s gave no event, expected ID %0d in way %0d", what, m.expect_id, m.expect_way));
+      else if (m.expect_hit && (m.event_data[EV_ID_LSB +: 14] != m.expect_id || m.event_data[EV_WAY_LSB +: 2] != m.expect_way))
+        fail($sformatf("%s reported ID %0d in way %0d, expected ID %0d in way %0d", what,
+                       m.event_data[EV_ID_LSB +: 14], m.event_data[EV_WAY_LSB +: 2], m.expect_id, m.expect_way));
+      else if (m.expect_miss && m.seen_event)
+        fail($sformatf("%s found ID %0d in way %0d, expected no event", what, m.event_data[EV_ID_LSB +: 14],
+                       m.event_data[EV_WAY_LSB +: 2]));
+      else if (m.expect_hit)
+        directed_hits++;
+      else
+        directed_misses++;
+    end
+    directed.delete();
+  endfunction
+
+  task automatic wait_directed();
+    bit waiting;
+    do begin
+      @(posedge core_clk);
+      waiting = 1'b0;
+      foreach (directed[i])
+        if (!directed[i].complete || cycle < directed[i].t_last + 60)
+          waiting = 1'b1;
+    end while (waiting);
+    check_directed();
+  endtask
+
+  // a type 1 lookup of the key on every lane in mask with a fixed answer
+  function automatic void queue_lookup(logic [7:0] mask, int key_index, bit found, int id, int way);
+    for (int l = 0; l < LANES; l++) begin
+      message m;
+      if (!mask[l])
+        continue;
+      m = key_message(l, 1, key_index, 4);
+      m.expect_hit = found;
+      m.expect_miss = !found;
+      m.expect_id = 14'(id);
+      m.expect_way = 2'(way);
+      directed.push_back(m);
+      rx_queue[l].push_back(m);
+    end
+  endfunction
+
+  task automatic lookup_lanes(logic [7:0] mask, int key_index, bit found, int id, int way);
+    queue_lookup(mask, key_index, found, id, way);
+    wait_directed();
+  endtask
+
+  task automatic subscribe_ids(logic [7:0] mask, int ids[$]);
+    command issued;
+    foreach (ids[i])
+      send_command(3'(OP_SUBSCRIBE), mask, -1, 0, 0, ids[i], 1, issued);
+  endtask
+
+  // the template registers are written first and the other staging registers after them with the
+  // inverted row, so a decode that lets another write reach a template field corrupts the row
+  task automatic send_template_first(logic [7:0] mask, int type_code, row_t row);
+    logic [31:0] first;
+    logic [31:0] second;
+    first = {2'd0, row.quantity, 2'd0, row.price, 2'd0, row.side, 2'd0, row.symbol};
+    second = {12'd0, 4'(type_code), 6'd0, row.valid, row.yields, 1'b0, row.last};
+    ahb_acquire();
+    ahb_batch.push_back(write_of(REG_TEMPLATE0, first));
+    ahb_batch.push_back(write_of(REG_TEMPLATE1, second));
+    ahb_batch.push_back(write_of(REG_CTRL, {~first[31:16], mask, 5'd0, 3'(OP_TEMPLATE)}));
+    ahb_batch.push_back(write_of(REG_KEY0, ~first));
+    ahb_batch.push_back(write_of(REG_KEY1, ~second));
+    ahb_batch.push_back(write_of(REG_ARG, ~(first ^ second)));
+    ahb_batch.push_back(write_of(REG_DOORBELL, 32'd0));
+    ahb_run();
+    ahb_release();
+  endtask
+
+  task automatic read_staging();
+    logic [31:0] value;
+    ahb_read(REG_CTRL, value);
+    ahb_read(REG_KEY0, value);
+    ahb_read(REG_KEY1, value);
+    ahb_read(REG_ARG, value);
+    ahb_read(REG_TEMPLATE0, value);
+    ahb_read(REG_TEMPLATE1, value);
+  endtask
+
   task automatic finish_run();
     drain();
+    check_directed();
     check_counters(8'hFF, 1'b1);
     check_fates();
     $display("FIGURE cycles %0d", cycle);
@@ -1252,6 +1365,9 @@ module norm_tb;
       report_fates();
     if (early_events > 0)
       $display("bench: %0d events left before the last beat of their message was taken", early_events);
+    if (directed_hits + directed_misses > 0)
+      $display("bench: %0d directed lookups found with the expected ID and way, %0d directed misses confirmed",
+               directed_hits, directed_misses);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1344,10 +1460,31 @@ module norm_tb;
     int image [4];
     int bucket;
     int base_id;
+    int subscribed[$];
+    int ids [4];
+    bit state [4];
+    bit toggling;
     bucket = $urandom_range(255);
     types = {1};
     bring_up();
     load_layouts(8'hFF, 1, 1);
+
+    // keys for the subscription changes, with IDs in one bitmap word and next to each other
+    ahb_write(REG_CLOCK_FORCE, 32'h0000_0011);
+    ids[0] = 4660;
+    ids[1] = ids[0] ^ 1;
+    ids[2] = ids[0] ^ 63;
+    ids[3] = 9000;
+    for (int k = 0; k < 4; k++) begin
+      int other;
+      do
+        other = $urandom_range(255);
+      while (other == bucket);
+      subscribed.push_back(new_key(other, k, ids[k], k));
+      add_entry(8'hFF, subscribed[k], 1'b1);
+      state[k] = 1'b1;
+    end
+
     base_id = 2000;
     for (int k = 0; k < 5; k++) begin
       pool.push_back(new_key(bucket, 0, base_id + k, k + 4));
@@ -1368,9 +1505,34 @@ module norm_tb;
     // staggered streams so lookups fall at every phase of the commands
     for (int l = 0; l < LANES; l++) begin
       stream_min_beats[l] = l < 4 ? 4 : 5;
-      set_stream(l, 100000, types, pool);
+      if (l % 4 == 0)
+        set_stream(l, 100000, types, {pool, subscribed});
+      else
+        set_stream(l, 100000, types, pool);
       wait_cycles(1);
     end
+    stream_extra[0] = 2;
+    stream_extra[4] = 1;
+
+    toggling = 1'b1;
+    fork
+      for (int step = 0; step < 40; step++) begin
+        int k;
+        logic [7:0] mask;
+        k = $urandom_range(3) == 0 ? $urandom_range(3) : 0;
+        case ($urandom_range(3))
+          0: mask = 8'h01;
+          1: mask = 8'h10;
+          default: mask = 8'hFF;
+        endcase
+        state[k] = !state[k];
+        send_command(state[k] ? 3'(OP_SUBSCRIBE) : 3'(OP_UNSUBSCRIBE), mask, -1, 0, 0, ids[k], 1, last_command);
+        repeat ($urandom_range(60, 2))
+          @(posedge fabric_clk);
+        if (step == 39)
+          toggling = 1'b0;
+      end
+    join_none
 
     for (int step = 0; step < 48; step++) begin
       int choice;
@@ -1415,55 +1577,12 @@ module norm_tb;
       repeat ($urandom_range(40))
         @(posedge fabric_clk);
     end
+    while (toggling)
+      @(posedge fabric_clk);
     wait_settled();
     wait_cycles(100);
     for (int l = 0; l < LANES; l++)
       stream_left[l] = 0;
-    finish_run();
-  endtask
-
-  task automatic run_subscription();
-    int pool[$];
-    int types[$];
-    int ids [4];
-    bit state [4];
-    types = {1};
-    bring_up();
-    load_layouts(8'hFF, 1, 1);
-    ahb_write(REG_CLOCK_FORCE, 32'h0000_0011);
-    ids[0] = 4660;
-    ids[1] = ids[0] ^ 1;
-    ids[2] = ids[0] ^ 63;
-    ids[3] = 9000;
-    for (int k = 0; k < 4; k++) begin
-      pool.push_back(new_key(-1, k, ids[k], k));
-      add_entry(8'hFF, pool[k], 1'b1);
-      state[k] = 1'b1;
-    end
-    wait_settled();
-    set_stream(0, 100000, types, pool);
-    set_stream(4, 100000, types, pool);
-    stream_extra[0] = 2;
-    stream_extra[4] = 1;
-
-    for (int step = 0; step < 40; step++) begin
-      int k;
-      logic [7:0] mask;
-      k = $urandom_range(3) == 0 ? $urandom_range(3) : 0;
-      case ($urandom_range(3))
-        0: mask = 8'h01;
-        1: mask = 8'h10;
-        default: mask = 8'hFF;
-      endcase
-      state[k] = !state[k];
-      send_command(state[k] ? 3'(OP_SUBSCRIBE) : 3'(OP_UNSUBSCRIBE), mask, -1, 0, 0, ids[k], 1, last_command);
-      repeat ($urandom_range(60, 2))
-        @(posedge fabric_clk);
-    end
-    wait_settled();
-    wait_cycles(100);
-    stream_left[0] = 0;
-    stream_left[4] = 0;
     finish_run();
   endtask
 
@@ -1577,6 +1696,7 @@ module norm_tb;
     int stales[$];
     int types[$];
     int stale;
+    int ghost;
     logic [31:0] value;
     types = {1, 4};
     bring_up();
@@ -1641,6 +1761,195 @@ module norm_tb;
       wait_cycles(60);
     end
 
+    // The lanes take no command while they clear after a core reset, so the FIFO fills and the next
+    // DOORBELL is held. A second core reset meanwhile ends that DOORBELL with ERROR.
+    begin
+      ahb_t held_batch[$];
+      int stalled;
+      bit found;
+      bit filling;
+      ghost = new_key(-1, 2, 1799, 1);
+      @(posedge core_clk);
+      #0.3;
+      assert_core_reset();
+      wait_cycles(30);
+      release_core_reset();
+      value = 32'h100;
+      while (value[8])
+        ahb_read(REG_STATUS, value);
+      filling = 1'b1;
+      fork
+        begin
+          ahb_acquire();
+          ahb_batch.push_back(write_of(REG_CTRL, {16'd0, 8'hFF, 5'd0, 3'(OP_ADD)}));
+          ahb_batch.push_back(write_of(REG_KEY0, keys[ghost].key[31:0]));
+          ahb_batch.push_back(write_of(REG_KEY1, {8'd0, keys[ghost].key[55:32]}));
+          ahb_batch.push_back(write_of(REG_ARG, {6'd0, keys[ghost].way, 4'd0, keys[ghost].scale, 2'd0, keys[ghost].id}));
+          repeat (12)
+            ahb_batch.push_back(write_of(REG_DOORBELL, 32'd0));
+          ahb_run();
+          held_batch = ahb_done;
+          ahb_release();
+          filling = 1'b0;
+        end
+      join_none
+      stalled = 0;
+      while (stalled < 4 && filling) begin
+        @(posedge fabric_clk);
+        stalled = !ahb_hreadyout ? stalled + 1 : 0;
+      end
+      #0.9;
+      assert_core_reset();
+      while (filling)
+        @(posedge fabric_clk);
+      found = 1'b0;
+      foreach (held_batch[i])
+        if (held_batch[i].addr == REG_DOORBELL && held_batch[i].t_start <= core_assert_cycle
+            && held_batch[i].t_end >= core_assert_cycle && held_batch[i].waits > 0) begin
+          found = 1'b1;
+          if (!held_batch[i].error)
+            fail($sformatf("DOORBELL held %0d cycles on a full FIFO answered OKAY across the core reset",
+                           held_batch[i].waits));
+          else
+            $display("bench: DOORBELL held %0d cycles on a full FIFO answered ERROR at the core reset",
+                     held_batch[i].waits);
+        end
+      if (!found)
+        fail("no DOORBELL was held on a full FIFO when the core reset was asserted");
+      wait_cycles(40);
+      release_core_reset();
+    end
+
+    // twelve ADDs written back to back as soon as STATUS bit 8 falls, while the lanes still clear
+    begin
+      int reload[$];
+      int polls;
+      int longest;
+      int answered;
+      value = 32'h100;
+      polls = 0;
+      while (value[8] && polls < 100) begin
+        ahb_read(REG_STATUS, value);
+        polls++;
+      end
+      for (int k = 0; k < 12; k++) begin
+        if (k == 9)
+          reload.push_back(new_key(keys[reload[3]].bucket, keys[reload[3]].way, 1800 + k, k));
+        else
+          reload.push_back(new_key(-1, k % 4, 1800 + k, k));
+      end
+      ahb_acquire();
+      ahb_batch.push_back(write_of(REG_CTRL, {16'd0, 8'hFF, 5'd0, 3'(OP_ADD)}));
+      foreach (reload[k]) begin
+        ahb_batch.push_back(write_of(REG_KEY0, keys[reload[k]].key[31:0]));
+        ahb_batch.push_back(write_of(REG_KEY1, {8'd0, keys[reload[k]].key[55:32]}));
+        ahb_batch.push_back(write_of(REG_ARG, {6'd0, keys[reload[k]].way, 4'd0, keys[reload[k]].scale, 2'd0,
+                                               keys[reload[k]].id}));
+        ahb_batch.push_back(write_of(REG_DOORBELL, 32'd0));
+      end
+      ahb_run();
+      longest = 0;
+      answered = 0;
+      foreach (ahb_done[i])
+        if (ahb_done[i].addr == REG_DOORBELL) begin
+          if (ahb_done[i].error || !ahb_done[i].done)
+            fail($sformatf("DOORBELL %0d of the reload after the core reset did not answer OKAY", answered));
+          if (ahb_done[i].waits > longest)
+            longest = ahb_done[i].waits;
+          answered++;
+        end
+      ahb_release();
+      $display("bench: %0d reload DOORBELLs from %0d cycles after the core release, longest wait %0d fabric cycles",
+               answered, ahb_done.size() > 0 ? int'(ahb_done[1].t_start - core_release_cycle) : -1, longest);
+      load_layouts(8'hFF, 1, 1);
+      foreach (reload[k])
+        send_command(3'(OP_SUBSCRIBE), 8'hFF, -1, 0, 0, keys[reload[k]].id, 1, last_command);
+      send_command(3'(OP_SUBSCRIBE), 8'hFF, -1, 0, 0, keys[ghost].id, 1, last_command);
+      wait_settled();
+      queue_lookup(8'hFF, ghost, 1'b0, 0, 0);
+      foreach (reload[k])
+        if (k == 3)
+          queue_lookup(8'hFF, reload[k], 1'b0, 0, 0);
+        else
+          queue_lookup(8'hFF, reload[k], 1'b1, keys[reload[k]].id, keys[reload[k]].way);
+      wait_directed();
+      $display("bench: the reload's ADDs reached every lane in order, and none of the ADDs cleared from the FIFO");
+    end
+
+    // core resets at set phases while ADDs and counter reads are in flight
+    for (int phase = 0; phase < 3; phase++) begin
+      int busy[$];
+      ahb_t busy_batch[$];
+      int outcome [$];
+      for (int k = 0; k < 12; k++)
+        busy.push_back(new_key(-1, k % 4, 1900 + 12 * phase + k, 4));
+      fork
+        begin
+          ahb_acquire();
+          ahb_batch.push_back(write_of(REG_CTRL, {16'd0, 8'hFF, 5'd0, 3'(OP_ADD)}));
+          foreach (busy[k]) begin
+            ahb_batch.push_back(write_of(REG_KEY0, keys[busy[k]].key[31:0]));
+            ahb_batch.push_back(write_of(REG_KEY1, {8'd0, keys[busy[k]].key[55:32]}));
+            ahb_batch.push_back(write_of(REG_ARG, {6'd0, keys[busy[k]].way, 4'd0, 4'd4, 2'd0, keys[busy[k]].id}));
+            ahb_batch.push_back(write_of(REG_DOORBELL, 32'd0));
+            ahb_batch.push_back(transfer(1'b0, 12'h800 + 12'(8 * (k % 6)), '0));
+            ahb_batch[$].idle = 6;
+          end
+          ahb_run();
+          busy_batch = ahb_done;
+          ahb_release();
+        end
+      join_none
+      repeat (30 + 11 * phase)
+        @(posedge fabric_clk);
+      case (phase)
+        0: begin
+          @(posedge core_clk);
+          #(core_period - 0.05);
+        end
+        1: begin
+          @(posedge fabric_clk);
+          #0.05;
+        end
+        default: begin
+          @(posedge core_clk);
+          #(core_period / 2.0);
+        end
+      endcase
+      assert_core_reset();
+      wait_cycles(30);
+      release_core_reset();
+      while (ahb_locked)
+        @(posedge fabric_clk);
+
+      // ERROR or OKAY before the reset loses the ADD, OKAY after the release keeps it
+      load_layouts(8'hFF, 1, 1);
+      foreach (busy[k])
+        send_command(3'(OP_SUBSCRIBE), 8'hFF, -1, 0, 0, keys[busy[k]].id, 1, last_command);
+      wait_settled();
+      outcome = {0, 0, 0};
+      foreach (busy_batch[i]) begin
+        int k;
+        if (busy_batch[i].addr != REG_DOORBELL)
+          continue;
+        k = (i - 4) / 5;
+        if (!busy_batch[i].error && busy_batch[i].t_start > core_release_cycle) begin
+          queue_lookup(8'hFF, busy[k], 1'b1, keys[busy[k]].id, keys[busy[k]].way);
+          outcome[0]++;
+        end else if (busy_batch[i].error || busy_batch[i].t_end < core_assert_cycle) begin
+          queue_lookup(8'hFF, busy[k], 1'b0, 0, 0);
+          outcome[1]++;
+        end else begin
+          outcome[2]++;
+        end
+      end
+      wait_directed();
+      $display("bench: core reset %0d under AHB traffic: %0d ADDs answered OKAY after the release and found, %0d lost as allowed, %0d across the edge",
+               phase, outcome[0], outcome[1], outcome[2]);
+      if (outcome[0] == 0)
+        fail($sformatf("core reset %0d: no ADD was answered OKAY after the release", phase));
+    end
+
     // reload without the stale ADDs, then look the stale keys up
     load_layouts(8'hFF, 1, 1);
     foreach (pool[i])
@@ -1662,6 +1971,10 @@ module norm_tb;
     int pool[$];
     int probes[$];
     int types[$];
+    int chain;
+    int link;
+    bit backlog;
+    ahb_t bypass;
     logic [31:0] value;
     types = {1};
     bring_up();
@@ -1721,6 +2034,7 @@ module norm_tb;
       endcase
       if (result.error || result.aborted)
         fail($sformatf("round %0d: access in the first cycle after the fabric release did not complete OKAY", round));
+      $display("bench: round %0d: the first transfer after the fabric release was held %0d cycles", round, result.held);
       ahb_read(REG_KEY0, value);
       ahb_read(REG_CTRL, value);
       ahb_read(REG_ARG, value);
@@ -1731,6 +2045,119 @@ module norm_tb;
           stream_keys[l].push_back(probes[k]);
       wait_cycles(150);
     end
+
+    // Resets at set phases of core_clk and short pulses, while the FIFO holds a chain of ADDs on one key
+    // behind a backlog. The pointers are first moved away from zero, and each ADD of the chain has its own
+    // ID, so a lost or repeated entry shows in the ID that the lookups report.
+    chain = new_key(-1, 1, 1700, 0);
+    link = 1;
+    for (int i = 0; i < 16; i++)
+      send_command(3'(OP_SUBSCRIBE), 8'hFF, -1, 0, 0, 1700 + i, 1, last_command);
+    add_entry(8'hFF, chain, 1'b0);
+    wait_settled();
+    for (int l = 0; l < LANES; l++)
+      stream_keys[l].push_back(chain);
+    for (int phase = 0; phase < 5; phase++) begin
+      int first;
+      longint events_before;
+      string where;
+      for (int i = 0; i < 5; i++) begin
+        send_command(3'(OP_ADD), 8'hFF, chain, 1, link % 9, 1700 + link % 16, 1, last_command);
+        link++;
+      end
+      wait_settled();
+      first = command_serial;
+      backlog = 1'b1;
+      fork
+        begin
+          ahb_acquire();
+          ahb_batch.push_back(write_of(REG_CTRL, {16'd0, 8'hFF, 5'd0, 3'(OP_SUBSCRIBE)}));
+          ahb_batch.push_back(write_of(REG_ARG, {18'd0, 14'd800}));
+          repeat (96)
+            ahb_batch.push_back(write_of(REG_DOORBELL, 32'd0));
+          ahb_batch.push_back(write_of(REG_CTRL, {16'd0, 8'hFF, 5'd0, 3'(OP_ADD)}));
+          ahb_batch.push_back(write_of(REG_KEY0, keys[chain].key[31:0]));
+          ahb_batch.push_back(write_of(REG_KEY1, {8'd0, keys[chain].key[55:32]}));
+          for (int i = 0; i < 8; i++) begin
+            ahb_batch.push_back(write_of(REG_ARG, {6'd0, 2'd1, 4'd0, 4'((link + i) % 9), 2'd0, 14'(1700 + (link + i) % 16)}));
+            ahb_batch.push_back(write_of(REG_DOORBELL, 32'd0));
+          end
+          ahb_run();
+          ahb_release();
+          backlog = 1'b0;
+        end
+      join_none
+      link += 8;
+      while (command_serial < first + 99 && backlog)
+        @(posedge fabric_clk);
+
+      events_before = events_seen;
+      case (phase)
+        0: begin
+          where = "just before a core_clk edge";
+          @(posedge core_clk);
+          #(core_period - 0.05);
+        end
+        1: begin
+          where = "just after a core_clk edge";
+          @(posedge core_clk);
+          #0.02;
+        end
+        2: begin
+          where = "in the middle of a core_clk cycle";
+          @(posedge core_clk);
+          #(core_period / 2.0);
+        end
+        3: begin
+          where = "as a 1.0 ns pulse between fabric_clk edges";
+          @(posedge fabric_clk);
+          #0.4;
+        end
+        default: begin
+          where = "as a 1.5 ns pulse across a fabric_clk edge";
+          @(posedge fabric_clk);
+          #(FABRIC_PERIOD - 0.7);
+        end
+      endcase
+      assert_fabric_reset();
+      if (phase >= 3) begin
+        #(phase == 3 ? 1.0 : 1.5);
+      end else begin
+        repeat (6)
+          @(posedge fabric_clk);
+        #0.9;
+      end
+      release_fabric_reset();
+      while (ahb_locked)
+        @(posedge fabric_clk);
+      wait_cycles(300);
+      if (events_seen == events_before)
+        fail($sformatf("no event in the 300 cycles after a fabric reset %s", where));
+      $display("bench: fabric reset %s, after %0d of the chain's ADDs were answered", where,
+               command_serial - first - 96);
+      wait_settled();
+    end
+
+    // test_mode bypasses the fabric synchronizer, so a transfer in the first cycle after the release
+    // is taken at once
+    @(posedge fabric_clk);
+    #0.6;
+    assert_fabric_reset();
+    test_mode = 1'b1;
+    repeat (4)
+      @(posedge fabric_clk);
+    #0.7;
+    release_fabric_reset();
+    ahb_single(transfer(1'b1, REG_KEY0, 32'h7E57_0001), bypass);
+    if (bypass.error || bypass.aborted || bypass.held != 0 || bypass.waits != 0)
+      fail($sformatf("with test_mode at 1 the first transfer after the fabric release was held %0d and waited %0d cycles",
+                     bypass.held, bypass.waits));
+    repeat (4)
+      @(posedge fabric_clk);
+    test_mode = 1'b0;
+    ahb_read(REG_KEY0, value);
+    $display("bench: with test_mode at 1 the first transfer after the release was held %0d cycles", bypass.held);
+
     wait_cycles(200);
     for (int l = 0; l < LANES; l++)
       stream_left[l] = 0;
@@ -1948,6 +2375,7 @@ module norm_tb;
       end
       ahb_run();
       ahb_release();
+      read_staging();
     end
 
     // illegal sizes, misaligned and unmapped addresses change nothing
@@ -1972,12 +2400,13 @@ module norm_tb;
     ahb_batch.push_back(transfer(1'b0, 12'h440, '0));
     ahb_run();
     ahb_release();
+    read_staging();
 
     // an unselected transfer is ignored
     result = transfer(1'b1, REG_KEY0, 32'h0BAD_0BAD);
     result.sel = 1'b0;
     ahb_single(result, result);
-    ahb_read(REG_KEY0, value);
+    read_staging();
 
     // read-only registers ignore writes
     ahb_write(REG_STATUS, 32'hFFFF_FFFF);
@@ -2135,21 +2564,286 @@ module norm_tb;
     finish_run();
   endtask
 
-  task automatic run_rescale_carries();
+  task automatic run_same_key();
+    logic [13:0] pattern [2];
+    int rows[$];
     int pool[$];
+    int steady[$];
+    int carries[$];
     int types[$];
-    types = {1};
+    int same;
+    int twin;
+    int moved;
+    int churn;
+    int steady_bucket;
+    int churn_bucket;
+    int order[3];
+    command issued;
+    longint events_before;
+
+    // IDs whose OR, and each with one bit changed, is no ID in use
+    pattern[0] = 14'h1555;
+    pattern[1] = 14'h0AAA;
+    order = '{0, 1, 0};
+    types = {1, 1, 1, 1, 4, 12, 13, 14, 15};
+    price_patterns = 1'b1;
     bring_up();
-    load_layouts(8'h0F, 1, 1);
-    for (int s = 0; s < 16; s++) begin
-      pool.push_back(new_key(-1, s % 4, 3400 + s, s));
-      add_entry(8'h0F, pool[s], 1'b1);
+    rows = {1, 4, 12, 13, 14, 15};
+    foreach (rows[i])
+      send_template_first(8'hFF, rows[i], layouts[rows[i]]);
+    subscribe_ids(8'hFF, {5001, 5002, 5003, 5004, 5005, 5006, 5100, 5101, 5102, 5103, int'(pattern[0]),
+                          int'(pattern[1])});
+
+    // same key and way: the later ADD's ID and scale, with the key looked up all along
+    same = new_key(-1, 1, 5001, 2);
+    add_entry(8'hFF, same, 1'b0);
+    wait_settled();
+    for (int l = 0; l < LANES; l++)
+      set_stream(l, 100000, types, {same});
+    lookup_lanes(8'hFF, same, 1'b1, 5001, 1);
+    send_command(3'(OP_ADD), 8'hFF, same, 1, 11, 5002, 1, issued);
+    wait_settled();
+    lookup_lanes(8'hFF, same, 1'b1, 5002, 1);
+    $display("bench: same key and way, ID 5001 then 5002");
+
+    // one key valid in ways 0 and 2 of its bucket reports way 0 until way 0 is deleted
+    twin = new_key(-1, 0, 5003, 4);
+    add_entry(8'hFF, twin, 1'b0);
+    send_command(3'(OP_ADD), 8'hFF, twin, 2, 6, 5004, 1, issued);
+    for (int l = 0; l < LANES; l++)
+      stream_keys[l].push_back(twin);
+    wait_settled();
+    lookup_lanes(8'hFF, twin, 1'b1, 5003, 0);
+    send_command(3'(OP_DELETE), 8'hFF, twin, 0, 0, 0, 1, issued);
+    wait_settled();
+    lookup_lanes(8'hFF, twin, 1'b1, 5004, 2);
+    $display("bench: key in ways 0 and 2 reported in way 0, then in way 2 once way 0 was deleted");
+
+    // move by DELETE, then ADD in another way
+    moved = new_key(-1, 1, 5005, 5);
+    add_entry(8'hFF, moved, 1'b0);
+    for (int l = 0; l < LANES; l++)
+      stream_keys[l].push_back(moved);
+    wait_settled();
+    lookup_lanes(8'hFF, moved, 1'b1, 5005, 1);
+    send_command(3'(OP_DELETE), 8'hFF, moved, 1, 0, 0, 1, issued);
+    wait_settled();
+    lookup_lanes(8'hFF, moved, 1'b0, 0, 0);
+    send_command(3'(OP_ADD), 8'hFF, moved, 3, 7, 5006, 1, issued);
+    wait_settled();
+    lookup_lanes(8'hFF, moved, 1'b1, 5006, 3);
+    $display("bench: key moved by DELETE from way 1 and ADD to way 3, not found in between");
+
+    // Chains of ADDs on one key wait behind a backlog of subscription changes and move down through
+    // the entries of the pending buffers. Three copies of each ADD keep the FIFO full, so ADDs also arrive
+    // in bursts at the credit limit. Each round writes a way below the ways already holding the key,
+    // so the pending entry decides the lookup, and steady keys share the way in another bucket.
+    steady_bucket = $urandom_range(255);
+    do
+      churn_bucket = $urandom_range(255);
+    while (churn_bucket == steady_bucket);
+    for (int w = 0; w < 4; w++) begin
+      steady.push_back(new_key(steady_bucket, w, 5100 + w, w + 4));
+      add_entry(8'hFF, steady[w], 1'b0);
+    end
+    churn = new_key(churn_bucket, 3, pattern[1], 12);
+    add_entry(8'hFF, churn, 1'b0);
+    wait_settled();
+    pool = {steady, churn, churn, churn, churn, churn, churn, churn, churn};
+    for (int l = 0; l < LANES; l++)
+      set_stream(l, 100000, {1}, pool);
+    for (int round = 0; round < 12; round++) begin
+      int way;
+      way = 3 - round % 4;
+      if (way == 3 && round > 0) begin
+        for (int w = 0; w < 3; w++)
+          send_command(3'(OP_DELETE), 8'hFF, churn, w, 0, 0, 1, issued);
+        wait_settled();
+      end
+      ahb_acquire();
+      ahb_batch.push_back(write_of(REG_CTRL, {16'd0, 8'hFF, 5'd0, 3'(OP_SUBSCRIBE)}));
+      ahb_batch.push_back(write_of(REG_ARG, {18'd0, 14'(5100 + round % 4)}));
+      repeat (48)
+        ahb_batch.push_back(write_of(REG_DOORBELL, 32'd0));
+      ahb_batch.push_back(write_of(REG_CTRL, {16'd0, 8'hFF, 5'd0, 3'(OP_ADD)}));
+      ahb_batch.push_back(write_of(REG_KEY0, keys[churn].key[31:0]));
+      ahb_batch.push_back(write_of(REG_KEY1, {8'd0, keys[churn].key[55:32]}));
+      for (int i = 0; i < 10; i++) begin
+        ahb_batch.push_back(write_of(REG_ARG, {6'd0, 2'(way), 4'd0, i % 2 ? 4'd12 : 4'd3, 2'd0, pattern[i % 2]}));
+        repeat (3)
+          ahb_batch.push_back(write_of(REG_DOORBELL, 32'd0));
+      end
+      ahb_run();
+      ahb_release();
+      wait_cycles($urandom_range(60));
     end
     wait_settled();
-    price_patterns = 1'b1;
-    set_stream(0, 2000, types, pool);
+    lookup_lanes(8'hFF, churn, 1'b1, pattern[1], 0);
+    foreach (steady[w])
+      lookup_lanes(8'hFF, steady[w], 1'b1, 5100 + w, w);
+    $display("bench: 12 rounds of 30 ADDs with alternating IDs behind 48 subscription changes");
+
+    // ADDs that alternate their ID in pairs, five every 20 cycles, which is the lanes' retire rate. A
+    // lane then keeps the few entries that the opening copies gave it, and a new ID often arrives in
+    // the cycle in which the older entry becomes the head. Each section opens with another number of
+    // copies, so the arrivals fall at another phase of the retires.
+    for (int section = 0; section < 4; section++) begin
+      ahb_acquire();
+      ahb_batch.push_back(write_of(REG_CTRL, {16'd0, 8'hFF, 5'd0, 3'(OP_ADD)}));
+      ahb_batch.push_back(write_of(REG_KEY0, keys[churn].key[31:0]));
+      ahb_batch.push_back(write_of(REG_KEY1, {8'd0, keys[churn].key[55:32]}));
+      ahb_batch.push_back(write_of(REG_ARG, {6'd0, 2'd0, 4'd0, 4'd12, 2'd0, pattern[1]}));
+      repeat (section + 1)
+        ahb_batch.push_back(write_of(REG_DOORBELL, 32'd0));
+      for (int block = 0; block < 20; block++) begin
+        int first;
+        first = block % 2;
+        foreach (order[k]) begin
+          int choice;
+          choice = order[k] ^ first;
+          ahb_batch.push_back(write_of(REG_ARG, {6'd0, 2'd0, 4'd0, choice ? 4'd12 : 4'd3, 2'd0, pattern[choice]}));
+          repeat (k < 2 ? 2 : 1)
+            ahb_batch.push_back(write_of(REG_DOORBELL, 32'd0));
+        end
+      end
+      ahb_run();
+      ahb_release();
+      wait_settled();
+      lookup_lanes(8'hFF, churn, 1'b1, pattern[1], 0);
+    end
+    $display("bench: 4 sections of 100 ADDs whose ID alternates in pairs at the lanes' retire rate");
+
+    // stall each stream long enough for every lane's event queue to fill and wrap
+    for (int s = 0; s < 2; s++) begin
+      events_before = events_seen;
+      ready_percent[s] = 0;
+      wait_cycles(400);
+      ready_percent[s] = 100;
+      wait_cycles(200);
+      if (events_seen == events_before)
+        fail($sformatf("no event after ev%0d was stalled", s));
+    end
+    for (int l = 0; l < LANES; l++)
+      stream_left[l] = 0;
+    drain();
+    check_directed();
+
+    // rescale carries: every scale code with prices of long carry runs
+    for (int s = 0; s < 16; s++) begin
+      carries.push_back(new_key(-1, s % 4, 3400 + s, s));
+      add_entry(8'h0F, carries[s], 1'b1);
+    end
+    wait_settled();
+    types = {1};
+    set_stream(0, 2000, types, carries);
     for (int l = 1; l < 4; l++)
-      set_stream(l, 300, types, pool);
+      set_stream(l, 300, types, carries);
+    finish_run();
+  endtask
+
+  // A write whose data phase is cut by fabric_rst_n at offset ns after the edge that starts it. A master
+  // reset with the slave returns to IDLE at once, the other one keeps waiting for the slave to end the
+  // transfer, and the responses seen until then are returned.
+  task automatic abandon_write(logic [11:0] addr, logic [31:0] data, bit master_reset, real offset,
+                               output string responses, output bit two_cycle_error);
+    bit ready[$];
+    bit response[$];
+    int count;
+    ahb_acquire();
+    @(posedge fabric_clk);
+    #(AHB_SKEW);
+    ahb_hsel = 1'b1;
+    ahb_haddr = addr;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    @(posedge fabric_clk);
+    if (!ahb_hreadyout)
+      fail("the slave was not ready for the transfer to be abandoned");
+    #(AHB_SKEW);
+    drive_idle();
+    ahb_hwdata = data;
+    #(offset - AHB_SKEW);
+    assert_fabric_reset();
+    repeat (6)
+      @(posedge fabric_clk);
+    #0.7;
+    release_fabric_reset();
+    responses = "";
+    two_cycle_error = 1'b0;
+    if (!master_reset) begin
+      do begin
+        @(posedge fabric_clk);
+        ready.push_back(ahb_hreadyout);
+        response.push_back(ahb_hresp);
+        responses = {responses, ahb_hreadyout ? (ahb_hresp ? " ERROR" : " OKAY") : (ahb_hresp ? " error" : " wait")};
+      end while (!ahb_hreadyout && ready.size() < 40);
+      count = ready.size();
+      two_cycle_error = count >= 2 && ready[count - 1] && response[count - 1] && !ready[count - 2] && response[count - 2];
+    end
+    ahb_release();
+  endtask
+
+  task automatic run_abandoned_access();
+    int pool[$];
+    int probes[$];
+    int types[$];
+    logic [31:0] value;
+    types = {1};
+    bring_up();
+    load_layouts(8'hFF, 1, 1);
+    for (int k = 0; k < 8; k++) begin
+      pool.push_back(new_key(-1, k % 4, 1600 + k, k));
+      add_entry(8'hFF, pool[k], 1'b1);
+    end
+    for (int k = 0; k < 4; k++) begin
+      probes.push_back(new_key(-1, k, 1650 + k, 2));
+      send_command(3'(OP_SUBSCRIBE), 8'hFF, -1, 0, 0, 1650 + k, 1, last_command);
+    end
+    wait_settled();
+    for (int l = 0; l < LANES; l++)
+      set_stream(l, 100000, types, {pool, probes});
+
+    // a DOORBELL and a staging write, each with the master reset too and with the master left waiting
+    for (int variant = 0; variant < 4; variant++) begin
+      bit doorbell;
+      bit master_reset;
+      int probe;
+      string what;
+      string responses;
+      bit two_cycle_error;
+      ahb_t result;
+      doorbell = variant % 2 == 0;
+      master_reset = variant < 2;
+      probe = probes[variant];
+      what = $sformatf("%s abandoned by a fabric reset, %s", doorbell ? "DOORBELL" : "write of CMD_KEY0",
+                       master_reset ? "master reset too" : "master still waiting");
+      ahb_write(REG_CTRL, {16'd0, 8'hFF, 5'd0, 3'(OP_ADD)});
+      ahb_write(REG_KEY0, keys[probe].key[31:0]);
+      ahb_write(REG_KEY1, {8'd0, keys[probe].key[55:32]});
+      ahb_write(REG_ARG, {6'd0, keys[probe].way, 4'd0, 4'd2, 2'd0, keys[probe].id});
+      wait_cycles($urandom_range(7));
+      abandon_write(doorbell ? REG_DOORBELL : REG_KEY0, 32'h5A5A_0000 + 32'(variant), master_reset,
+                    0.5 + 0.4 * variant, responses, two_cycle_error);
+      if (!master_reset && !two_cycle_error)
+        fail($sformatf("%s: the slave answered%s, not a two-cycle ERROR", what, responses));
+
+      // the next transfer completes normally, and the staging registers read as reset
+      ahb_single(transfer(1'b1, REG_TEMPLATE0, 32'h0102_0304), result);
+      if (result.error || result.aborted)
+        fail($sformatf("%s: the first transfer after the release did not complete OKAY", what));
+      ahb_read(REG_KEY0, value);
+      if (value != 32'd0)
+        fail($sformatf("%s: CMD_KEY0 reads %08h after the release", what, value));
+      read_staging();
+
+      wait_settled();
+      lookup_lanes(8'hFF, probe, 1'b0, 0, 0);
+      $display("bench: %s: answered%s, no side effect", what, master_reset ? " nothing to the master" : responses);
+    end
+    wait_cycles(200);
+    for (int l = 0; l < LANES; l++)
+      stream_left[l] = 0;
     finish_run();
   endtask
 
@@ -2165,12 +2859,14 @@ module norm_tb;
     case (test_name)
       "workload":      watchdog_cycles = 20000;
       "backpressure":  watchdog_cycles = 30000;
+      "core_reset":    watchdog_cycles = 60000;
+      "fabric_reset":  watchdog_cycles = 60000;
       default:         watchdog_cycles = 40000;
     endcase
     $display("bench: run %s, core period %0.3f ns", test_name, core_period);
-    if (!(test_name inside {"workload", "ordering", "subscription", "commands", "core_reset", "fabric_reset",
-                            "malformed", "backpressure", "idle_counters", "registers", "pending",
-                            "rescale_carries"})) begin
+    if (!(test_name inside {"workload", "ordering", "same_key", "commands", "core_reset", "fabric_reset",
+                            "abandoned_access", "malformed", "backpressure", "idle_counters", "registers",
+                            "pending"})) begin
       fail($sformatf("unknown run %s", test_name));
       $display("BENCH FAIL");
       $finish;
@@ -2194,8 +2890,8 @@ module norm_tb;
 
   initial begin
     wait (setup_done);
-    if (test_name == "subscription")
-      run_subscription();
+    if (test_name == "same_key")
+      run_same_key();
   end
 
   initial begin
@@ -2248,8 +2944,8 @@ module norm_tb;
 
   initial begin
     wait (setup_done);
-    if (test_name == "rescale_carries")
-      run_rescale_carries();
+    if (test_name == "abandoned_access")
+      run_abandoned_access();
   end
 
 endmodule
