@@ -85,6 +85,44 @@ cannot see inside the lanes.
    * - R11
      - minor
      - Three 42 um macros with a 10 um halo between them need 146 um in a 145 um lane.
-     - Macros abut within each column and stand flush with the core edges, with a 2 um keep-out on the pin edge only.
+     - Macros stand 48 nm apart within each column, because abutted pins broke the M4 spacing rule, and flush with the core edges, with a 2 um keep-out on the pin edge only.
      - CI floorplan check (``scripts/check_floorplan.py``)
+     - covered
+
+A second review of the plan gave the cases below. They were worked through
+the plan and the RTL as it stood, and each was then shown by a bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 20 8
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix as built
+     - Covered by
+     - Status
+   * - R12
+     - serious
+     - Way 0 holds key K with ID 5. The host moves K by ADD K to way 2 with ID 10 and then DELETE of way 0. A lookup between the two commands finds K in two ways, and the lower way gives the old ID 5, although an added entry must be returned from the cycle it is accepted.
+     - An ADD of a key that is present names the way that holds it and replaces that way's word, so the new ID is returned from the accepting edge. A move is DELETE and then ADD, with the key absent in between. A key left in two ways by a host error reports the lower way.
+     - ``+test=same_key`` (a second ADD to the same way, a key in two ways, a move by DELETE and ADD)
+     - covered
+   * - R13
+     - serious
+     - The FIFO is empty with both pointers at 5 when ``fabric_rst_n`` falls just before a core edge. The core-side copy of that reset asserted asynchronously into running logic, so the read pointer could clear one edge before its copy of the write pointer. The FIFO then looked non-empty for a cycle and an old command went to the lanes, which a fabric reset must leave untouched. A core reset reached the live AHB logic in the same way.
+     - Each reset reaches the other domain only through a catching flop and two plain flops, so it asserts and releases at that domain's edges. Pops and pushes stop first, and the write side and then the read side of the FIFO are cleared by request and acknowledge.
+     - ``+test=fabric_reset`` and ``+test=core_reset`` (each reset at set phases of the other clock and as short pulses, with the pointers away from zero). That the FIFO's resets change only at their own clock edges was shown by a probe outside the bench, which failed on the old RTL and passes on this one, because the bench may not look inside the design.
+     - covered
+   * - R14
+     - serious
+     - A DOORBELL is in its data phase when ``fabric_rst_n`` asserts, and its master, reset too, returns to IDLE. The capture was reloaded during reset, so a master that kept waiting instead was answered OKAY for a command that was never sent.
+     - Any data phase whose address was taken before the fabric synchronizer released, and random power-up contents of the capture flops, end with a two-cycle ERROR and no side effect.
+     - ``+test=abandoned_access`` (a DOORBELL and a staging write cut by reset, with the master reset and left waiting)
+     - covered
+   * - R15
+     - minor
+     - After a core reset the host reloads the tables while the lanes clear their memories for 256 core cycles. The ninth DOORBELL finds the FIFO full, and the plan did not say whether it waits, answers ERROR or is dropped.
+     - A DOORBELL waits with ``ahb_hreadyout`` low while the FIFO is full or the link is being flushed, and answers ERROR only if a core reset clears the FIFO meanwhile. The RTL already did this, and the specification now states it.
+     - ``+test=core_reset`` (twelve ADDs right after the release all complete OKAY and are found, and a DOORBELL held across a core reset answers ERROR)
      - covered
