@@ -11,6 +11,8 @@ set_dont_use_cells
 set failures {}
 
 # extracted parasitics of the routed level
+# Extraction drops the router's patches from the database, so an unchanged level is copied from
+# the file, and a repaired one is routed again below.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/5_2_eco_input.spef
@@ -50,7 +52,7 @@ foreach corner {ss ff} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/5_2_eco_limits.txt
 if {$misses == 0} {
     puts "eco: setup and hold met, nothing to repair"
-    write_db $out/5_2_eco.odb
+    file copy -force $out/5_route.odb $out/5_2_eco.odb
     exit
 }
 
