@@ -15,11 +15,14 @@ norm_lane  placement     2      +32.2       0            -8.6      n/a       n/a
 norm_lane  placement     3      +20.9       0            -8.6      n/a       n/a    3,832.8   routing keep-out added  
 norm_lane  placement     4      +30.8       0            -8.6      n/a       n/a    3,836.8   ID-word fix, tie cells kept
 norm_lane  route         1      +18.0       0            -2.6      n/r       4      3,967.8   r04 (sign-off figures)     
+norm_lane  route         2      -27.4       -489.2       -1.6      0         0      4,082.5   r05 (gap, keep-out M1-M3)
+norm_lane  route         3      +17.7       0            +7.7      0         0      4,111.9   r05 (fanout cap, sign-off)
 norm_top   placement     1      -801.9      -15,194      -8.3      n/a       n/a    5,046.6   r03
 norm_top   placement     2      +24.7       0            -8.3      n/a       n/a    5,018.6   r03
 =========  ============  =====  ==========  ===========  ========  ========  =====  ========  ===========================
 
 Area is standard-cell area without the memories. Overflow and DRC counts
 start with global and detailed routing; n/r marks a figure that the run did
-not record. The route row gives sign-off's own figures: setup and hold at SS
-on extracted parasitics, and the router checker's markers.
+not record. Route rows 1 and 3 give sign-off's own figures (setup at SS and
+hold at the worse of SS and FF on extracted parasitics), route row 2 the
+flow's extracted figures (hold at FF), and the router checker's markers.
