@@ -91,6 +91,12 @@ $(OUT)/$(LEVEL)_placed.png: $(OUT)/3_placed.odb flow/scripts/picture.tcl
 	LEVEL=$(LEVEL) NUM_THREADS=$(NUM_THREADS) xvfb-run -a openroad -no_init -gui flow/scripts/picture.tcl 2>&1 | tee $(OUT)/logs/picture.log
 	test -s $@
 
+# picture of the routed level
+$(OUT)/$(LEVEL)_final.png: $(OUT)/6_final.odb flow/scripts/picture.tcl
+	rm -f $@
+	PICTURE_STAGE=final LEVEL=$(LEVEL) NUM_THREADS=$(NUM_THREADS) xvfb-run -a openroad -no_init -gui flow/scripts/picture.tcl 2>&1 | tee $(OUT)/logs/picture_final.log
+	test -s $@
+
 # abstract of the lane for the top, one session a corner
 abstract: $(ABSTRACT)
 

@@ -1,12 +1,14 @@
 # run under xvfb-run with openroad -gui, which stays open after an error unless the script exits
 if {[catch {
     source flow/scripts/load.tcl
-    read_db $out/3_placed.odb
+    set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "placed"}]
+    read_db $out/[dict get {placed 3_placed final 6_final} $stage].odb
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
-    # cells, macros, the pin layers and the two upper strap layers, which leave the cells in view
-    gui::set_display_controls "Layers/*" visible false
+    # cells, macros, the pin layers and the two upper strap layers, which leave the cells in view,
+    # and for a routed level the signal layers too
+    gui::set_display_controls "Layers/*" visible [expr {$stage eq "final"}]
     foreach stripe [lrange $pdn_stripes end-1 end] {
         gui::set_display_controls "Layers/[dict get $stripe -layer]" visible true
     }
@@ -32,8 +34,8 @@ if {[catch {
         gui::set_display_controls "Heat Maps/Placement Density" visible true
     }
     gui::fit
-    save_image -area $area -width 800 $out/${level}_placed.png
-    if {![file exists $out/${level}_placed.png]} {
+    save_image -area $area -width 800 $out/${level}_$stage.png
+    if {![file exists $out/${level}_$stage.png]} {
         error "no image written"
     }
 } message]} {
