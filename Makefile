@@ -17,9 +17,17 @@ RTL = $(shell tclsh flow/scripts/files.tcl $(JSON))
 SDC := $(wildcard constraints/$(LEVEL).*.sdc)
 CORNERS := SS TT FF
 ABSTRACT := $(LANE)/norm_lane.lef $(foreach corner,$(CORNERS),$(LANE)/norm_lane_$(corner).lib)
+LANE_LIBS := $(foreach corner,$(CORNERS),$(LANE)/views/norm_lane_$(corner).lib)
+LANE_VIEWS := build/norm_top/norm_lane.lef build/norm_top/norm_lane_shapes.lef $(LANE_LIBS)
 COMMON := flow/scripts/load.tcl $(CONFIG) $(KIT)/kit.hash
 LANE_INPUTS := flow/scripts/load.tcl flow/config/norm_lane.tcl $(KIT)/kit.hash $(wildcard constraints/norm_lane.*.sdc)
-BLOCKS := $(if $(filter norm_top,$(LEVEL)),$(ABSTRACT))
+
+# the top is built on the routed lane's views, or with LANE_VIEW=abstract on the abstract from the
+# lane's placement, which needs no routed lane
+LANE_VIEW ?= final
+export LANE_VIEW
+BLOCKS := $(if $(filter norm_top,$(LEVEL)),$(if $(filter abstract,$(LANE_VIEW)),$(ABSTRACT),$(LANE_VIEWS)))
+BLOCK_GDS := $(if $(filter norm_top,$(LEVEL)),$(LANE)/6_final.gds)
 
 OPENROAD = openroad -exit -no_init
 run = LEVEL=$(LEVEL) NUM_THREADS=$(2) $(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $(OUT)/logs/$(1).log
@@ -122,8 +130,19 @@ lane-abstract:
 top-synth:
 	$(MAKE) synth LEVEL=norm_top
 
-top-place: lane-abstract
+top-place: lane-$(LANE_VIEW)
 	$(MAKE) place picture LEVEL=norm_top
+
+# the top's copy of the routed lane's abstract
+# it leaves out the lane's obstruction on M6, because the global router then blocks M7 over the lane too.
+# The floorplan puts the lane's own M6 shapes, from the second abstract, in their place.
+build/norm_top/norm_lane.lef: $(LANE)/views/norm_lane.lef
+	@mkdir -p $(dir $@)
+	awk '/^  OBS/ {obs = 1} obs && /^    LAYER / {skip = ($$2 == "M6")} obs && skip && /^ +(LAYER|RECT) / {next} {print}' $< > $@
+
+build/norm_top/norm_lane_shapes.lef: $(LANE)/6_final.odb
+	@mkdir -p $(dir $@)
+	echo 'read_db $<; write_abstract_lef $@' | $(OPENROAD) > build/norm_top/norm_lane_shapes.log 2>&1
 
 clean-level:
 	rm -rf $(OUT)

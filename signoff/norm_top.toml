@@ -19,11 +19,17 @@ sdc = ["constraints/norm_top.shift.sdc"]
 name = "fakeram_256x64"
 model = ["model/fakeram_256x64.sv"]
 
+# the routed lane's Liberty and the top's copy of its abstract; -D lane_lef=build/norm_lane/norm_lane.lef
+# -D lane_views=build/norm_lane take the abstract and Liberty from the lane's placement
+[vars]
+lane_lef = "build/norm_top/norm_lane.lef"
+lane_views = "build/norm_lane/views"
+
 [[macro]]
 name = "norm_lane"
-lef = "build/norm_lane/norm_lane.lef"
+lef = "$lane_lef"
 gds = "build/norm_lane/6_final.gds"
-lib = { slow = "build/norm_lane/norm_lane_SS.lib", typical = "build/norm_lane/norm_lane_TT.lib", fast = "build/norm_lane/norm_lane_FF.lib" }
+lib = { slow = "$lane_views/norm_lane_SS.lib", typical = "$lane_views/norm_lane_TT.lib", fast = "$lane_views/norm_lane_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -4,10 +4,20 @@ set design_json design.json
 set design_sdc constraints/norm_top.flow.sdc
 set design_macros {}
 set design_blackboxes {norm_lane}
-set design_block_lefs {build/norm_lane/norm_lane.lef}
-set design_block_libs(ss) build/norm_lane/norm_lane_SS.lib
-set design_block_libs(tt) build/norm_lane/norm_lane_TT.lib
-set design_block_libs(ff) build/norm_lane/norm_lane_FF.lib
+
+# the lane's views come from its routed database, or with LANE_VIEW=abstract from its placement.
+# The routed lane's abstract is the top's own copy without M6, whose shapes become obstructions.
+if {[info exists ::env(LANE_VIEW)] && $::env(LANE_VIEW) eq "abstract"} {
+    set lane_views build/norm_lane
+    set design_block_lefs {build/norm_lane/norm_lane.lef}
+} else {
+    set lane_views build/norm_lane/views
+    set design_block_lefs {build/norm_top/norm_lane.lef}
+    set block_shape_obstructions {norm_lane build/norm_top/norm_lane_shapes.lef M6}
+}
+set design_block_libs(ss) $lane_views/norm_lane_SS.lib
+set design_block_libs(tt) $lane_views/norm_lane_TT.lib
+set design_block_libs(ff) $lane_views/norm_lane_FF.lib
 
 # synthesis
 set synth_clock_period 1000
@@ -26,7 +36,8 @@ set macro_columns {
     {R0 {u_lane6 u_lane7}}
 }
 # margins west, south, east and north of the macro array
-set macro_margins {10 10 10 22}
+# the north band is 40 um high, since at 22 um its centre overflowed the global router horizontally
+set macro_margins {10 10 10 40}
 set macro_column_gap 12
 set macro_row_gap 12
 set macro_keepout 0
@@ -122,3 +133,57 @@ set placement_regions {
     {counters_column2 u_lane5 north 10 {u_counters4/strobe_q* u_counters5/strobe_q*}}
     {counters_column3 u_lane7 north 10 {u_counters6/strobe_q* u_counters7/strobe_q*}}
 }
+
+# clock tree, routing and views
+set cts_clock_port core_clk
+set cts_block_clock_pin core_clk
+set cts_wire_layer M5
+set cts_gate ICGx4_ASAP7_75t_SL
+set cts_gate_fanout 16
+# a copy of a gate serves registers within 30 um only, since a far register behind it came 60 ps late
+set cts_gate_extent 30
+
+# the lane gates stand beside the lanes' clock pins, fed from the root at the channel crossing.
+# The top's other sinks are split by location behind taps, short lines of buffers that are trimmed
+# after the tree to the lanes' register arrival.
+set cts_block_gates {u_lane_clock*/u_gate/u_icg}
+set cts_root_location {236.748 171.03}
+set cts_root_cell BUFx24_ASAP7_75t_L
+set cts_channels_x {6.35 121.08 236.748 352.42 467.15}
+set cts_feed_cell BUFx16f_ASAP7_75t_L
+set cts_feed_distance 100
+set cts_taps 64
+set cts_tap_extent 40
+set cts_root_fanout 24
+set cts_delay_cell BUFx4_ASAP7_75t_L
+set cts_delay_stages 1
+set cts_delay_step 30
+set cts_clock_nets {fabric_clk}
+set cts_args {
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+    -root_buf BUFx12_ASAP7_75t_L
+    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50
+    -macro_clustering_size 8 -macro_clustering_max_diameter 30
+    -repair_clock_nets
+}
+# flow-only exceptions, read after the flow constraints from the clock tree on
+# scan_en changes only between shift cycles of 10 ns, but the crossing bound from core_clk to fabric_clk
+# outranks the flow constraints' multicycle on it and leaves scan_en 300 ps to reach the AHB slave's scan
+# flops. Neither sign-off mode times it, since scan_en is constant in both.
+set design_flow_exceptions {
+    {set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks fabric_clk]}
+}
+
+# through the hierarchy, with the lanes' registers taken from their views
+set cts_max_insertion 600
+set cts_max_skew 100
+set repair_setup_margin 10
+set repair_hold_margin 12
+set repair_slew_margin 25
+set route_adjustment 0.25
+set route_min_setup_slack -15
+set route_min_hold_slack -5
+set final_max_slvt_pct 28
+set final_block_gds {build/norm_lane/6_final.gds}
+# the lanes' memories have no layout and stay black boxes in the GDS
+set final_black_boxes {fakeram_256x64}

@@ -1,10 +1,16 @@
 # shared by the clock tree, routing and finishing stages
 
 # read once the corners are loaded, so the tree's latency is known
+# a level's flow-only exceptions follow the constraints
 proc read_constraints {} {
-    global design_sdc
+    global design_sdc design_flow_exceptions
     set ::clock_tree_built 1
     read_sdc $design_sdc
+    if {[info exists design_flow_exceptions]} {
+        foreach command $design_flow_exceptions {
+            uplevel #0 $command
+        }
+    }
     set_propagated_clock [all_clocks]
 }
 
@@ -74,9 +80,19 @@ proc clock_latencies {clock_port} {
         lappend starts [late_rise_arrival [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
     }
     set start [tcl::mathfunc::min {*}$starts]
+    set clock ""
+    foreach candidate [all_clocks] {
+        if {$clock_port in [lmap source [get_property $candidate sources] {get_full_name $source}]} {
+            set clock [get_name $candidate]
+        }
+    }
     set latencies {}
     foreach pin [all_registers -clock_pins] {
-        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match ICG* $master] || $master in $::design_blackboxes} {
+            continue
+        }
+        if {$clock ni [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}]} {
             continue
         }
         set arrival [late_rise_arrival $pin]
@@ -88,7 +104,50 @@ proc clock_latencies {clock_port} {
     return $latencies
 }
 
+# a hardened block's own tree, as the shortest and longest path from its clock pin in the slow view
+proc block_tree_delays {master} {
+    global design_block_libs
+    set channel [open $design_block_libs(ss)]
+    set text [read $channel]
+    close $channel
+    set delays {}
+    foreach type {min max} {
+        set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $type]
+        if {![regexp $pattern $text -> delay]} {
+            error "no $type clock tree path in $design_block_libs(ss)"
+        }
+        lappend delays $delay
+    }
+    return $delays
+}
+
+# clock pins of the hardened blocks with their late arrival, counted as for registers
+proc block_clock_arrivals {clock_port} {
+    global design_blackboxes cts_block_clock_pin
+    if {$design_blackboxes eq {}} {
+        return {}
+    }
+    sta::worst_slack -max
+    set block [ord::get_db_block]
+    set start [tcl::mathfunc::min {*}[lmap iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
+        late_rise_arrival [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }]]
+    set arrivals {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $design_blackboxes} {
+            continue
+        }
+        set arrival [late_rise_arrival [sta::find_pin [$inst getName]/$cts_block_clock_pin]]
+        if {$arrival eq ""} {
+            error "no clock arrival at [$inst getName]/$cts_block_clock_pin"
+        }
+        dict set arrivals [$inst getName] [list [[$inst getMaster] getName] [expr {$arrival - $start}]]
+    }
+    return $arrivals
+}
+
 # the slow corner gives every late arrival
+# a hardened block's registers count from its clock pin over the shortest and longest path of its own tree
 proc clock_summary {clock_port} {
     set latencies [clock_latencies $clock_port]
     if {[dict size $latencies] == 0} {
@@ -98,7 +157,25 @@ proc clock_summary {clock_port} {
     set longest [tcl::mathfunc::max {*}$values]
     set shortest [tcl::mathfunc::min {*}$values]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    return [dict create pins [llength $values] insertion $longest shortest $shortest mean $mean skew [expr {$longest - $shortest}]]
+    set summary [dict create pins [llength $values] insertion $longest shortest $shortest mean $mean skew [expr {$longest - $shortest}]]
+    set arrivals [block_clock_arrivals $clock_port]
+    if {[dict size $arrivals] == 0} {
+        return $summary
+    }
+    set block_low {}
+    set block_high {}
+    foreach {name entry} $arrivals {
+        lassign $entry master arrival
+        lassign [block_tree_delays $master] tree_min tree_max
+        lappend block_low [expr {$arrival + $tree_min}]
+        lappend block_high [expr {$arrival + $tree_max}]
+    }
+    set block_mean [expr {([tcl::mathop::+ {*}$block_low] + [tcl::mathop::+ {*}$block_high]) / (2.0 * [llength $block_low])}]
+    set all_longest [tcl::mathfunc::max $longest {*}$block_high]
+    set all_shortest [tcl::mathfunc::min $shortest {*}$block_low]
+    return [dict merge $summary [dict create top_insertion $longest top_skew [expr {$longest - $shortest}] \
+        block_mean $block_mean block_pin_spread [expr {[tcl::mathfunc::max {*}$block_low] - [tcl::mathfunc::min {*}$block_low]}] \
+        insertion $all_longest skew [expr {$all_longest - $all_shortest}]]]
 }
 
 proc cell_summary {block} {
@@ -138,6 +215,10 @@ proc stage_summary {stage block clock_port} {
         [sta::worst_slack -min -corner ff] [sta::total_negative_slack -min -corner ff] \
         [sta::worst_slack -min -corner ss] \
         [dict get $clock insertion] [dict get $clock skew]]
+    if {[dict exists $clock block_mean]} {
+        append line [format ", own registers insertion %.1f skew %.1f mean %.1f, block registers mean %.1f, block pins spread %.1f" \
+            [dict get $clock top_insertion] [dict get $clock top_skew] [dict get $clock mean] [dict get $clock block_mean] [dict get $clock block_pin_spread]]
+    }
     return [list $line [dict merge $cells $clock]]
 }
 

@@ -50,6 +50,28 @@ proc split_by_location {iterms limit} {
         [split_by_location [lrange $sorted $half end] $limit]]
 }
 
+# halves by location until a group holds at most limit sinks within extent along both axes
+proc split_by_extent {iterms limit extent} {
+    set xs {}
+    set ys {}
+    set entries {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        lappend entries [list $x $y $iterm]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $iterms] < 2 || ([llength $iterms] <= $limit && max($width, $height) <= $extent)} {
+        return [list $iterms]
+    }
+    set sorted [lmap entry [lsort -integer -index [expr {$width > $height ? 0 : 1}] $entries] {lindex $entry 2}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_extent [lrange $sorted 0 [expr {$half - 1}]] $limit $extent] \
+        [split_by_extent [lrange $sorted $half end] $limit $extent]]
+}
+
 set clones 0
 foreach gate [$block getInsts] {
     if {[$gate getMaster] ne $gate_master} {
@@ -57,7 +79,11 @@ foreach gate [$block getInsts] {
     }
     set output [$gate findITerm GCLK]
     set sinks [lsearch -all -inline -not [[$output getNet] getITerms] $output]
-    set groups [split_by_location $sinks $cts_gate_fanout]
+    if {[info exists cts_gate_extent]} {
+        set groups [split_by_extent $sinks $cts_gate_fanout [expr {round($cts_gate_extent * [$block getDbUnitsPerMicron])}]]
+    } else {
+        set groups [split_by_location $sinks $cts_gate_fanout]
+    }
     set index 0
     foreach group $groups {
         if {$index == 0} {
@@ -91,6 +117,191 @@ puts "cts: $clones clock gates added as copies"
 global_connect
 detailed_placement
 
+# block gates and taps
+# a block's registers lie a gate and the block's own tree below the top's root, so the top's other sinks are split
+# by location into groups behind taps, each a short line of buffers with a tree of its own below it. Each block
+# gate stands beside the clock pin of its block. The tree builder then builds only the taps' trees.
+set clock_nets {}
+if {[info exists cts_block_gates]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set port_net [[$block findBTerm $cts_clock_port] getNet]
+    set gate_pins {}
+    foreach cell [get_cells $cts_block_gates] {
+        set gate [sta::sta_to_db_inst $cell]
+        lappend gate_pins [$gate findITerm CLK]
+        set loads [lsearch -all -inline -not [[[$gate findITerm GCLK] getNet] getITerms] [$gate findITerm GCLK]]
+        if {[llength $loads] != 1 || ![[[lindex $loads 0] getInst] isBlock]} {
+            error "block gate [$gate getName] does not drive exactly one block clock pin"
+        }
+        set pin [lindex $loads 0]
+        set box [[$pin getInst] getBBox]
+        lassign [$pin getAvgXY] found x y
+        if {$x - [$box xMin] < [$box xMax] - $x} {
+            set x [expr {[$box xMin] - [[$gate getMaster] getWidth]}]
+        } else {
+            set x [$box xMax]
+        }
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+    }
+    if {[llength $gate_pins] == 0} {
+        error "no block gate matches $cts_block_gates"
+    }
+
+    set sinks {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && $iterm ni $gate_pins} {
+            lappend sinks $iterm
+        }
+    }
+
+    # trunk
+    # a spine runs from the port to the root at the channel crossing, and from there a line of buffers
+    # runs along the channels to each gate and each tap. The tree builder's own trunk around the blocks
+    # was 200 ps slower than the direct path.
+    proc channel_path {from to} {
+        global cts_channels_x
+        lassign $from from_x from_y
+        lassign $to to_x to_y
+        set best ""
+        foreach candidate $cts_channels_x {
+            set cost [list [expr {abs($candidate - $from_x) + abs($to_x - $candidate)}] [expr {abs($to_x - $candidate)}]]
+            if {$best eq "" || [lindex $cost 0] < [lindex $best 0] - 1e-6
+                    || (abs([lindex $cost 0] - [lindex $best 0]) < 1e-6 && [lindex $cost 1] < [lindex $best 1])} {
+                set best $cost
+                set channel_x $candidate
+            }
+        }
+        return [list $from [list $channel_x $from_y] [list $channel_x $to_y] $to]
+    }
+
+    proc feed_line {net points name} {
+        global block db cts_feed_cell cts_feed_distance
+        set master [$db findMaster $cts_feed_cell]
+        set dbu [$block getDbUnitsPerMicron]
+        set position 0.0
+        set next 0.0
+        set index 0
+        foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
+            lassign $start x0 y0
+            lassign $end x1 y1
+            set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            while {$next <= $position + $length} {
+                set fraction [expr {$length > 0 ? ($next - $position) / $length : 0.0}]
+                set buffer [odb::dbInst_create $block $master ${name}_$index]
+                [$buffer findITerm A] connect $net
+                set net [odb::dbNet_create $block ${name}_$index]
+                $net setSigType CLOCK
+                [$buffer findITerm Y] connect $net
+                $buffer setLocation [expr {round(($x0 + $fraction * ($x1 - $x0)) * $dbu)}] [expr {round(($y0 + $fraction * ($y1 - $y0)) * $dbu)}]
+                $buffer setPlacementStatus PLACED
+                incr index
+                set next [expr {$next + $cts_feed_distance}]
+            }
+            set position [expr {$position + $length}]
+        }
+        return $net
+    }
+
+    proc location {iterm} {
+        global block
+        lassign [$iterm getAvgXY] found x y
+        set dbu [$block getDbUnitsPerMicron]
+        return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+
+    set port_box [lindex [[$block findBTerm $cts_clock_port] getBPins] 0]
+    set port_box [$port_box getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+    lassign $cts_root_location root_x root_y
+    set hub [feed_line $port_net [list [list $port_x $port_y] [list $port_x $root_y] [list $root_x $root_y]] ${cts_clock_port}_spine]
+
+    # groups of sinks
+    # clock gates and registers go behind separate taps, since a gate's registers come a gate delay later.
+    # A group also stays within the tap extent, because sparse groups spread their registers by 200 ps.
+    set gated {}
+    set direct {}
+    foreach iterm $sinks {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend gated $iterm
+        } else {
+            lappend direct $iterm
+        }
+    }
+    set limit [expr {int(ceil([llength $sinks] / double($cts_taps)))}]
+    set groups {}
+    foreach class [list $gated $direct] {
+        if {$class ne {}} {
+            lappend groups {*}[split_by_extent $class $limit [expr {round($cts_tap_extent * $dbu)}]]
+        }
+    }
+
+    # root buffers at the crossing, each driving a share of the lines
+    set line_count [expr {[llength $gate_pins] + [llength $groups]}]
+    set roots {}
+    for {set index 0} {$index < int(ceil($line_count / double($cts_root_fanout)))} {incr index} {
+        set root [odb::dbInst_create $block [$db findMaster $cts_root_cell] ${cts_clock_port}_root$index]
+        [$root findITerm A] connect $hub
+        set net [odb::dbNet_create $block ${cts_clock_port}_root$index]
+        $net setSigType CLOCK
+        [$root findITerm Y] connect $net
+        $root setLocation [expr {round($root_x * $dbu)}] [expr {round($root_y * $dbu)}]
+        $root setPlacementStatus PLACED
+        lappend roots $net
+    }
+    set index 0
+    foreach iterm $gate_pins {
+        set gate_net [feed_line [lindex $roots [expr {$index % [llength $roots]}]] [channel_path [list $root_x $root_y] [location $iterm]] ${cts_clock_port}_gate${index}_feed]
+        $iterm disconnect
+        $iterm connect $gate_net
+        incr index
+    }
+
+    # taps
+    set line_master [$db findMaster $cts_delay_cell]
+    set tap_of {}
+    set tap 0
+    foreach group $groups {
+        set x 0
+        set y 0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] found sink_x sink_y
+            incr x $sink_x
+            incr y $sink_y
+            set inst [$iterm getInst]
+            dict set tap_of [string map {\\ ""} [$inst getName]] $tap
+            if {[string match ICG* [[$inst getMaster] getName]]} {
+                foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+                    dict set tap_of [string map {\\ ""} [[$load getInst] getName]] $tap
+                }
+            }
+        }
+        set x [expr {$x / [llength $group]}]
+        set y [expr {$y / [llength $group]}]
+        set root_net [lindex $roots [expr {($tap + [llength $gate_pins]) % [llength $roots]}]]
+        set net [feed_line $root_net [channel_path [list $root_x $root_y] [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]] ${cts_clock_port}_tap${tap}_feed]
+        for {set stage 0} {$stage < $cts_delay_stages} {incr stage} {
+            set buffer [odb::dbInst_create $block $line_master ${cts_clock_port}_tap${tap}_line$stage]
+            [$buffer findITerm A] connect $net
+            set net [odb::dbNet_create $block ${cts_clock_port}_tap${tap}_line$stage]
+            $net setSigType CLOCK
+            [$buffer findITerm Y] connect $net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        }
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend clock_nets [$net getName]
+        incr tap
+    }
+    puts "cts: [llength $gate_pins] block gates, [llength $gated] clock gates and [llength $direct] registers behind [llength $groups] taps"
+    global_connect
+    detailed_placement
+}
+
 # memories off the tree
 # the tree builder would give them a macro tree of their own, clocked apart from the registers,
 # so their clock pins are disconnected now and joined to the register tree once it is built
@@ -104,6 +315,9 @@ foreach inst [$block getInsts] {
     $iterm disconnect
 }
 
+if {[info exists cts_clock_nets]} {
+    lappend cts_args -clk_nets [concat $cts_clock_nets $clock_nets]
+}
 clock_tree_synthesis {*}$cts_args
 
 # memories onto the nearest leaf of the tree
@@ -126,9 +340,147 @@ foreach {iterm root} $macro_clocks {
 }
 detailed_placement
 
+
 # port budgets follow the tree, so the constraints are read again
 read_constraints
 estimate_parasitics -placement
+
+# gates and taps trimmed
+# a buffer goes in front of each block gate whose block pin is more than half a stage early against the latest one.
+# Then stages are added or taken behind each tap's first buffer until the mean arrival at its registers lies
+# within half a stage of the blocks' registers.
+proc insert_clock_buffer {block master name iterm} {
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+}
+
+proc tap_offsets {} {
+    global cts_clock_port tap_of
+    set block_low 0.0
+    set block_high 0.0
+    set count 0
+    foreach {name entry} [block_clock_arrivals $cts_clock_port] {
+        lassign $entry master arrival
+        lassign [block_tree_delays $master] tree_min tree_max
+        set block_low [expr {$block_low + $arrival + $tree_min}]
+        set block_high [expr {$block_high + $arrival + $tree_max}]
+        incr count
+    }
+    set block_mean [expr {($block_low + $block_high) / (2.0 * $count)}]
+    set sums {}
+    dict for {pin latency} [clock_latencies $cts_clock_port] {
+        set inst [regsub {/[^/]+$} $pin ""]
+        if {[dict exists $tap_of $inst]} {
+            dict lappend sums [dict get $tap_of $inst] $latency
+        }
+    }
+    set offsets {}
+    dict for {tap values} $sums {
+        dict set offsets $tap [expr {$block_mean - [tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $offsets
+}
+
+proc tap_stages {head} {
+    set stages [list $head]
+    while 1 {
+        set output [[lindex $stages end] findITerm Y]
+        set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
+        if {[llength $loads] != 1 || ![string match *_line* [[[lindex $loads 0] getInst] getName]]} {
+            return $stages
+        }
+        lappend stages [[lindex $loads 0] getInst]
+    }
+}
+
+if {[info exists cts_block_gates]} {
+    set line_master [$db findMaster $cts_delay_cell]
+    set step $cts_delay_step
+    set added 0
+    for {set round 0} {$round < 10} {incr round} {
+        set arrivals [block_clock_arrivals $cts_clock_port]
+        set latest [tcl::mathfunc::max {*}[lmap {name entry} $arrivals {lindex $entry 1}]]
+        set changed 0
+        foreach {name entry} $arrivals {
+            if {$latest - [lindex $entry 1] > $step / 2} {
+                set gate [[[[$block findInst $name] findITerm $cts_block_clock_pin] getNet] getITerms]
+                set gate [lindex [lmap iterm $gate {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+                incr added
+                insert_clock_buffer $block $line_master ${cts_clock_port}_gate_line$added [$gate findITerm CLK]
+                incr changed
+            }
+        }
+        if {$changed == 0} {
+            break
+        }
+        estimate_parasitics -placement
+    }
+    set arrivals [block_clock_arrivals $cts_clock_port]
+    set pins [lmap {name entry} $arrivals {lindex $entry 1}]
+    puts [format "cts: block clock pins from %.1f to %.1f ps after %d gate buffers" [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $added]
+
+    set offsets [tap_offsets]
+    for {set round 0} {$round < 20} {incr round} {
+        set changed 0
+        dict for {tap offset} $offsets {
+            if {abs($offset) <= $step / 2} {
+                continue
+            }
+            set head [$block findInst ${cts_clock_port}_tap${tap}_line0]
+            if {$offset > 0} {
+                incr added
+                set loads [lsearch -all -inline -not [[[$head findITerm Y] getNet] getITerms] [$head findITerm Y]]
+                set buffer [odb::dbInst_create $block $line_master ${cts_clock_port}_tap${tap}_line_added$added]
+                set net [odb::dbNet_create $block ${cts_clock_port}_tap${tap}_line_added$added]
+                $net setSigType CLOCK
+                [$buffer findITerm A] connect [[$head findITerm Y] getNet]
+                [$buffer findITerm Y] connect $net
+                foreach iterm $loads {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                $buffer setLocation {*}[$head getLocation]
+                $buffer setPlacementStatus PLACED
+                incr changed
+            } else {
+                set stages [tap_stages $head]
+                if {[llength $stages] < 2} {
+                    continue
+                }
+                set second [lindex $stages 1]
+                set second_output [[$second findITerm Y] getNet]
+                foreach iterm [lsearch -all -inline -not [$second_output getITerms] [$second findITerm Y]] {
+                    $iterm disconnect
+                    $iterm connect [[$head findITerm Y] getNet]
+                }
+                odb::dbInst_destroy $second
+                odb::dbNet_destroy $second_output
+                incr changed
+            }
+        }
+        if {$changed == 0} {
+            break
+        }
+        estimate_parasitics -placement
+        set offsets [tap_offsets]
+    }
+    set stages [lmap tap [dict keys $offsets] {llength [tap_stages [$block findInst ${cts_clock_port}_tap${tap}_line0]]}]
+    set values [dict values $offsets]
+    puts [format "cts: %d taps of %d to %d stages, their registers from %.1f ps before to %.1f ps after the blocks' registers" \
+        [dict size $offsets] [tcl::mathfunc::min {*}$stages] [tcl::mathfunc::max {*}$stages] \
+        [tcl::mathfunc::max {*}$values] [expr {-[tcl::mathfunc::min {*}$values]}]]
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 puts [lindex [stage_summary "cts before repair" $block $cts_clock_port] 0]
 
 # timing repair at both corners

@@ -104,6 +104,88 @@ foreach column $macro_columns width $column_widths height $column_heights {
     set x [snap_down [expr {$x + $width + $column_gap}] $macro_grid_x]
 }
 
+# shapes that a block's abstract leaves out, as routing obstructions over each copy
+if {[info exists block_shape_obstructions]} {
+    foreach {master_name lef layer_name} $block_shape_obstructions {
+        set channel [open $lef]
+        set text [read $channel]
+        close $channel
+        set start [string first "  OBS" $text]
+        if {$start < 0} {
+            error "no obstructions in $lef"
+        }
+        set rects {}
+        set current ""
+        foreach line [split [string range $text $start end] \n] {
+            if {[regexp {^\s*LAYER\s+(\S+)} $line -> current]} {
+                continue
+            }
+            if {$current eq $layer_name && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+                lappend rects [list $x0 $y0 $x1 $y1]
+            }
+        }
+        if {$rects eq {}} {
+            error "no $layer_name obstructions in $lef"
+        }
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+
+        # a shape over one of the block's signal pins is the pin's own wire, and left out so that the pin can be reached
+        set master [[ord::get_db] findMaster $master_name]
+        set pins {}
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach mpin [$mterm getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    if {[$shape getTechLayer] eq $layer} {
+                        lappend pins [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                    }
+                }
+            }
+        }
+        set kept {}
+        foreach rect $rects {
+            lassign [lmap value $rect {expr {round($value * $dbu)}}] x0 y0 x1 y1
+            set covers_pin 0
+            foreach pin $pins {
+                lassign $pin px0 py0 px1 py1
+                if {$x0 < $px1 && $px0 < $x1 && $y0 < $py1 && $py0 < $y1} {
+                    set covers_pin 1
+                    break
+                }
+            }
+            if {!$covers_pin} {
+                lappend kept $rect
+            }
+        }
+        puts "floorplan: [expr {[llength $rects] - [llength $kept]}] $layer_name shapes of $master_name left out over its signal pins"
+        set rects $kept
+
+        set copies 0
+        foreach inst $macros {
+            if {[[$inst getMaster] getName] ne $master_name} {
+                continue
+            }
+            set box [$inst getBBox]
+            set orient [$inst getOrient]
+            foreach rect $rects {
+                lassign [lmap value $rect {expr {round($value * $dbu)}}] x0 y0 x1 y1
+                switch $orient {
+                    R0 {set placed [list [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]]}
+                    MY {set placed [list [expr {[$box xMax] - $x1}] [expr {[$box yMin] + $y0}] [expr {[$box xMax] - $x0}] [expr {[$box yMin] + $y1}]]}
+                    MX {set placed [list [expr {[$box xMin] + $x0}] [expr {[$box yMax] - $y1}] [expr {[$box xMin] + $x1}] [expr {[$box yMax] - $y0}]]}
+                    R180 {set placed [list [expr {[$box xMax] - $x1}] [expr {[$box yMax] - $y1}] [expr {[$box xMax] - $x0}] [expr {[$box yMax] - $y0}]]}
+                    default {error "block [$inst getName] has orientation $orient"}
+                }
+                odb::dbObstruction_create $block $layer {*}$placed
+            }
+            incr copies
+        }
+        puts "floorplan: [llength $rects] $layer_name shapes of $master_name over $copies copies"
+    }
+}
+
 # keep-outs on the pin edges
 # a strip along every edge that carries signal pins stays free of cells, and of wires on the
 # layers below the pins' own, so that the pins are reached on their layer straight from outside.

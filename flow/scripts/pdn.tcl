@@ -43,7 +43,25 @@ foreach obstruction [$block getObstructions] {
     lappend keepouts [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     odb::dbObstruction_destroy $obstruction
 }
+
+# a block whose abstract leaves out a layer is obstructed whole on it while the grid is built,
+# which keeps the core grid's straps off the block as the abstract's own obstruction did
+set covers {}
+if {[info exists block_shape_obstructions]} {
+    foreach {master_name lef layer_name} $block_shape_obstructions {
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq $master_name} {
+                set box [$inst getBBox]
+                lappend covers [odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
 pdngen
+foreach cover $covers {
+    odb::dbObstruction_destroy $cover
+}
 foreach keepout $keepouts {
     odb::dbObstruction_create $block {*}$keepout
 }

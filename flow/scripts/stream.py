@@ -23,6 +23,13 @@ for cell in layout.each_cell():
 for path in gds_files.split():
     layout.read(path)
 
+# a hardened block's GDS replaces its abstract, and its own copies of the library cells and vias
+# overwrite those read so far rather than doubling their shapes
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+for path in globals().get("block_gds_files", "").split():
+    layout.read(path, block_options)
+
 streamed = pya.Layout()
 streamed.dbu = layout.dbu
 streamed.create_cell(design_name).copy_tree(top)
