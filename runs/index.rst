@@ -19,6 +19,9 @@ norm_lane  route         2      -27.4       -489.2       -1.6      0         0  
 norm_lane  route         3      +17.7       0            +7.7      0         0      4,111.9   r05 (fanout cap, sign-off)
 norm_top   placement     1      -801.9      -15,194      -8.3      n/a       n/a    5,046.6   r03
 norm_top   placement     2      +24.7       0            -8.3      n/a       n/a    5,018.6   r03
+norm_top   placement     3      -3.2        -5.9         -8.3      n/a       n/a    5,052.2   r06 (routed lane views)
+norm_top   clock tree    1      -119.5      -4,457.2     +11.3     n/a       n/a    6,866.1   r06
+norm_top   global route  1      -11.9       -23.5        -4.2      0         n/a    7,162.8   r06
 =========  ============  =====  ==========  ===========  ========  ========  =====  ========  ===========================
 
 Area is standard-cell area without the memories. Overflow and DRC counts
