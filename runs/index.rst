@@ -29,3 +29,5 @@ start with global and detailed routing; n/r marks a figure that the run did
 not record. Route rows 1 and 3 give sign-off's own figures (setup at SS and
 hold at the worse of SS and FF on extracted parasitics), route row 2 the
 flow's extracted figures (hold at FF), and the router checker's markers.
+Clock-tree and global-route rows give the flow's figures with propagated
+clocks, hold at FF.
