@@ -20,8 +20,10 @@ top is in `doc/images/norm_top_placed.png`.
 
 The design is **not signed off**. The lane is routed and passes every check of
 `signoff run` but one: two pins in the rescale stand 11 ps over the 0.32 ns
-slew limit (runs/r05). The top is placed and clock-treed on the routed lane's
-views; its routing, GDS and full sign-off run are the open work. The RTL is
+slew limit (runs/r05). The top is placed, clock-treed and globally routed on
+the routed lane's views with no overflow, 11.9 ps short of setup at SS and
+4.2 ps of hold at FF (runs/r06); its detailed routing, GDS and full sign-off
+run are the open work. The RTL is
 frozen at commit `6bd4b09` (see below). Open items stand in `signoff/pending`.
 
 Figures come from the runs named in each row. "Lane run" is the lane built
@@ -34,7 +36,7 @@ with the flow of commit `e1d2a74` and signed off by
 | core clock, setup at SS with 5% OCV (lane) | 1.0 GHz | +17.7 ps, TNS 0 | lane run, sign-off |
 | hold at FF and SS (lane) | no violation | +7.7 ps at FF, +21.6 ps at SS | lane run, sign-off |
 | lane clock insertion from its pin, skew | 200 ps, 100 ps | 197.2 ps, 66.5 ps (SS, derated) | lane run, `make clock-tree-check` |
-| clock skew and insertion through the hierarchy | 100 ps, 600 ps | top tree 542 ps at the tree stage, not yet routed | top, open |
+| clock skew and insertion through the hierarchy | 100 ps, 600 ps | 114.7 ps and 590.0 ps at the top's global route (flow figures) | runs/r06, open |
 | lane DRC, LVS, routing | clean | clean; 0 router markers | lane run, sign-off |
 | slew, capacitance, fanout (lane) | Liberty limits | 2 pins over slew (0.331 ns against 0.32) | lane run, pending |
 | lane static IR drop | 0.5% | 0.357% (2.25 mV) | lane run, sign-off |
@@ -42,7 +44,7 @@ with the flow of commit `e1d2a74` and signed off by
 | idle standard-cell power | at most 15% of full load | 6.7% (estimate: routed lane, placed top) | `make idle-power`, commit `58fd343` |
 | layer RC against OpenRCX, nets over 20 um | median 5%, 90% within 15% | median 4.7%, 83.6% within 15% | lane run, `make rc-correlation`, pending |
 | stage margins, 1,000 worst lane endpoints | 95% within the margin | place 60 ps: 997; tree 30 ps: 991 | lane run, `make stage-margins` |
-| SLVT share | at most 28% at each level | lane 2.5%; top 1.1% at the tree stage | lane run, `make cell-mix` |
+| SLVT share | at most 28% at each level | lane 2.5%; top 1.9% at global route | lane run `make cell-mix`, runs/r06 |
 | lane utilization, aspect | 52%, about 1.5:1 | 51.9% at floorplan, 54.6% routed; 103.7 x 153.9 um | lane run |
 | scan chains | under 1,300 flops each | lane 1,297 to 1,298 (four chains); top 1,123 and 451 to 452 | `make scan-sim` |
 | lane latency, last beat to event | 14 cycles | 10 or 11 cycles | bench, every message without contention |
@@ -50,7 +52,7 @@ with the flow of commit `e1d2a74` and signed off by
 | bench runs on RTL and netlists | every run passes | 12 of 12 at both levels; gate-level 24 of 24 (lane) | sign-off bench and gatesim, lane run |
 | mutants caught, all and control | 26 of 30, 14 of 20 | lane 29 of 30 and 19 of 20; top 30 of 30 and 19 of 20 | sign-off mutants, lane run and commit `a6ea293` |
 | coverage, lines and branches | 90% | lane 100% and 100%; top 99.3% and 98.2% (before `a6ea293`) | sign-off coverage |
-| planned size | about 24,000 cells a lane, 207,000 in all | 26,156 a lane routed; top 30,654 placed | lane run, top placement |
+| planned size | about 24,000 cells a lane, 207,000 in all | 26,156 a lane routed; top 30,654 placed, 50,216 at global route with 13,404 hold buffers | lane run, runs/r06 |
 | command path and lane pipeline models | no error, no deadlock | 844,236 and 2,555,472 states, no error | `make model` |
 
 ## RTL freeze
