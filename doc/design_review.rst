@@ -7,8 +7,9 @@ Architecture and Interface. No requirement was eased. Bench runs are those of
 the top-level testbench, selected by ``+test=NAME``.
 
 A finding is covered once its test or run exists and passes. Open marks a
-check that does not exist yet. The bench runs passed in signoff's bench check
-and the models in ``make model`` at commit ``e74ec79``. The models check that
+check that does not exist yet or has not passed. The bench runs passed in
+signoff's bench check at commit ``a6ea293`` and the models in ``make model``
+at commit ``e74ec79``. The models check that
 no memory sees a lookup and an update in one cycle; the top-level bench
 cannot see inside the lanes.
 
@@ -74,14 +75,14 @@ cannot see inside the lanes.
      - serious
      - The insertion budget left out the port's driver (about 47 ps) and gave 40 ps to root and gate, which take about 95 ps. With a 295 um branch the total was 592 ps, and 622 ps with the 5% late derate, over the 600 ps limit.
      - Lanes in columns 0 and 1 are placed MY, so every clock pin faces the centre and the longest branch falls to about 200 um. The top's clock cells are LVT on M6 and M7, and the lane keeps its own insertion within 200 ps. The budget is 482 ps, 506 ps with the derate.
-     - clock tree runs at both levels, measured through the hierarchy by the project's clock tree script (not yet written) and by the flat timing script
-     - open
+     - ``make clock-tree-check`` and ``make flat-timing`` on both levels' final netlists and SPEF
+     - partly: the lane's insertion is 197.2 ps from its pin (200 allowed); the top's tree reached 590.0 ps of insertion and 114.7 ps of skew at global route, and the top is not routed yet
    * - R10
      - serious
      - Power, idle power and IR drop were planned at TT, while every target is stated at SS, 0.63 V, 100 C. Leakage there is about 13 times TT's (SLVT about 96 nW a cell), so at the 28% SLVT cap leakage alone takes most of the 15% idle allowance, which a TT figure hides.
      - Power, idle power and IR drop are measured at SS, the power corner set in the limits. Cells are RVT unless a path needs faster, SLVT is planned well below the cap, and leakage is recovered by Vt swap after route. IR drop is shared as 3.15 mV in the lane and 15.75 mV in the top.
-     - signoff power and ir at SS, the project's idle-power script at SS with the Vt shares, activity from ``+test=workload`` and ``+test=idle_counters``
-     - open
+     - signoff power and ir at SS, ``make idle-power`` at SS with activity from the workload and a quiet window
+     - partly: the lane passes power and IR drop in sign-off (0.357%), and idle power came to 6.7% with the top's parasitics estimated from placement
    * - R11
      - minor
      - Three 42 um macros with a 10 um halo between them need 146 um in a 145 um lane.
