@@ -9,8 +9,14 @@ chip needs to place, connect, time and power the block.
 Views
 -----
 
-``make`` builds every view from a clean checkout under ``build/norm_lane/``
-and ``build/norm_top/``. None of them is kept in the repository.
+``make lane-final`` and ``make top-final`` build every view from a clean
+checkout under ``build/norm_lane/`` and ``build/norm_top/``: ``6_final.gds``,
+``6_final.v`` and ``6_final.spef`` beside the database, and the LEF, the
+Liberty of each corner and the SDC of each mode under ``views/``. Each
+Liberty view is written in an OpenROAD session of its own corner, from the
+SDC without its driving cell, so that a fast view never carries slow
+clock-to-output times. None of the views is kept in the repository. At this
+revision the lane's views exist; the top is not yet routed.
 
 =========  ===================================  =========================================
 View       ``norm_top``                         ``norm_lane``
