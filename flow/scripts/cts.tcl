@@ -118,6 +118,8 @@ global_connect
 detailed_placement
 
 # block gates and taps
+# each buffer added for the gates and taps drives a net named after it with _out appended, because
+# Yosys cannot read back a netlist in which a net and an instance share a name
 # a block's registers lie a gate and the block's own tree below the top's root, so the top's other sinks are split
 # by location into groups behind taps, each a short line of buffers with a tree of its own below it. Each block
 # gate stands beside the clock pin of its block. The tree builder then builds only the taps' trees.
@@ -190,7 +192,7 @@ if {[info exists cts_block_gates]} {
                 set fraction [expr {$length > 0 ? ($next - $position) / $length : 0.0}]
                 set buffer [odb::dbInst_create $block $master ${name}_$index]
                 [$buffer findITerm A] connect $net
-                set net [odb::dbNet_create $block ${name}_$index]
+                set net [odb::dbNet_create $block ${name}_${index}_out]
                 $net setSigType CLOCK
                 [$buffer findITerm Y] connect $net
                 $buffer setLocation [expr {round(($x0 + $fraction * ($x1 - $x0)) * $dbu)}] [expr {round(($y0 + $fraction * ($y1 - $y0)) * $dbu)}]
@@ -243,7 +245,7 @@ if {[info exists cts_block_gates]} {
     for {set index 0} {$index < int(ceil($line_count / double($cts_root_fanout)))} {incr index} {
         set root [odb::dbInst_create $block [$db findMaster $cts_root_cell] ${cts_clock_port}_root$index]
         [$root findITerm A] connect $hub
-        set net [odb::dbNet_create $block ${cts_clock_port}_root$index]
+        set net [odb::dbNet_create $block ${cts_clock_port}_root${index}_out]
         $net setSigType CLOCK
         [$root findITerm Y] connect $net
         $root setLocation [expr {round($root_x * $dbu)}] [expr {round($root_y * $dbu)}]
@@ -284,7 +286,7 @@ if {[info exists cts_block_gates]} {
         for {set stage 0} {$stage < $cts_delay_stages} {incr stage} {
             set buffer [odb::dbInst_create $block $line_master ${cts_clock_port}_tap${tap}_line$stage]
             [$buffer findITerm A] connect $net
-            set net [odb::dbNet_create $block ${cts_clock_port}_tap${tap}_line$stage]
+            set net [odb::dbNet_create $block ${cts_clock_port}_tap${tap}_line${stage}_out]
             $net setSigType CLOCK
             [$buffer findITerm Y] connect $net
             $buffer setLocation $x $y
@@ -352,7 +354,7 @@ estimate_parasitics -placement
 proc insert_clock_buffer {block master name iterm} {
     set net [$iterm getNet]
     set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     $iterm disconnect
     [$buffer findITerm A] connect $net
@@ -439,7 +441,7 @@ if {[info exists cts_block_gates]} {
                 incr added
                 set loads [lsearch -all -inline -not [[[$head findITerm Y] getNet] getITerms] [$head findITerm Y]]
                 set buffer [odb::dbInst_create $block $line_master ${cts_clock_port}_tap${tap}_line_added$added]
-                set net [odb::dbNet_create $block ${cts_clock_port}_tap${tap}_line_added$added]
+                set net [odb::dbNet_create $block ${cts_clock_port}_tap${tap}_line_added${added}_out]
                 $net setSigType CLOCK
                 [$buffer findITerm A] connect [[$head findITerm Y] getNet]
                 [$buffer findITerm Y] connect $net

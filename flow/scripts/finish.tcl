@@ -81,7 +81,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 exec echo $summary >> $report
 
 # stream out
-set lefs [concat $kit_tech_lef $kit_cell_lefs $kit_macro_lefs $design_block_lefs]
+# KLayout reads a relative LEF path from the DEF's folder, so every path is made absolute
+set lefs [lmap lef [concat $kit_tech_lef $kit_cell_lefs $kit_macro_lefs $design_block_lefs] {file normalize $lef}]
 exec klayout -zz -rd design_name=$design_top -rd in_def=$out/6_final.def -rd out_file=$out/6_final.gds \
     -rd tech_file=$platform/KLayout/asap7.lyt -rd lef_files=$lefs -rd gds_files=$kit_gds -rd block_gds_files=$final_block_gds \
     -rd allow_empty=[join $final_black_boxes |] -r flow/scripts/stream.py >@ stdout 2>@ stderr

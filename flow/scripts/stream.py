@@ -7,8 +7,10 @@ technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
 
-# the technology file names its LEF relative to the DEF's folder, so the LEF files are given with full paths
+# the technology file names its LEF relative to the DEF's folder, so the LEF files are given with full paths.
+# Other LEF files in the DEF's folder are not read, because a second abstract of a block there duplicates its macro.
 options.lefdef_config.lef_files = lef_files.split()
+options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
 layout.read(in_def, options)
