@@ -159,6 +159,9 @@ set cts_delay_cell BUFx4_ASAP7_75t_L
 set cts_delay_stages 1
 set cts_delay_step 30
 set cts_clock_nets {fabric_clk}
+# the scan chains are stitched again tap by tap once the taps exist, since the shift paths between taps took
+# most of the 11,520 hold buffers after the tree (runs/r06)
+set cts_restitch_by_tap 1
 set cts_args {
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
     -root_buf BUFx12_ASAP7_75t_L

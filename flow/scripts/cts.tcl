@@ -483,6 +483,149 @@ if {[info exists cts_block_gates]} {
     estimate_parasitics -placement
 }
 
+# scan chains stitched again tap by tap
+# placement stitched each chain along strips, so neighbours in a chain often sit behind different taps, and
+# a shift path between two taps carries their skew and the derate of both branches into its hold check.
+# Each chain keeps its flops and both its ends; only the order changes: the taps in the order in which
+# the chain first reaches them, and within a tap the order from placement.
+# Repair after placement may have put buffers into a chain, so the next SI pin or the chain's output
+# buffer is looked for through buffers, and buffers left without loads are removed.
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$inst getName] has no output"
+}
+
+proc scan_loads {net chain depth} {
+    global scan_buffers
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI" || [$inst getName] eq "scan_out_buffer_$chain"} {
+            lappend found $iterm
+        } elseif {$depth < 64 && [string match BUF* [[$inst getMaster] getName]]} {
+            set output [[output_iterm $inst] getNet]
+            if {$output ne "NULL"} {
+                set below [scan_loads $output $chain [expr {$depth + 1}]]
+                if {$below ne {}} {
+                    dict set scan_buffers [$inst getName] $inst
+                    lappend found {*}$below
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc chain_flops {chain} {
+    global block
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set flops {}
+    set first_net ""
+    while 1 {
+        set loads [scan_loads $net $chain 0]
+        if {[llength $loads] != 1} {
+            error "chain $chain reaches [llength $loads] scan inputs from net [$net getName]"
+        }
+        set load [lindex $loads 0]
+        if {$first_net eq ""} {
+            set first_net [$load getNet]
+        }
+        if {[[$load getInst] getName] eq "scan_out_buffer_$chain"} {
+            return [list $flops $first_net $load]
+        }
+        lappend flops [$load getInst]
+        set net [[[$load getInst] findITerm QN] getNet]
+        if {[llength $flops] > 100000} {
+            error "chain $chain does not end"
+        }
+    }
+}
+
+if {[info exists cts_restitch_by_tap] && $cts_restitch_by_tap} {
+    set scan_buffers {}
+    set crossings_before 0
+    set crossings_after 0
+    set untapped 0
+    foreach {clock chains} $scan_chains {
+        foreach chain $chains {
+            lassign [chain_flops $chain] flops first_net out_pin
+            if {[llength $flops] < 3} {
+                continue
+            }
+
+            # the flop that placement put last stays last, so that no chain ends on a synchronizer's first stage
+            set tail [lindex $flops end]
+            set order {}
+            set members {}
+            set previous_tap ""
+            foreach flop [lrange $flops 0 end-1] {
+                set name [string map {\\ ""} [$flop getName]]
+                set tap [expr {[dict exists $tap_of $name] ? [dict get $tap_of $name] : "none"}]
+                if {$tap eq "none"} {
+                    incr untapped
+                }
+                if {$previous_tap ne "" && $tap ne $previous_tap} {
+                    incr crossings_before
+                }
+                set previous_tap $tap
+                if {![dict exists $members $tap]} {
+                    lappend order $tap
+                }
+                dict lappend members $tap $flop
+            }
+            set reordered {}
+            foreach tap $order {
+                lappend reordered {*}[dict get $members $tap]
+            }
+            lappend reordered $tail
+            set crossings_after [expr {$crossings_after + [llength $order] - 1}]
+
+            set previous $first_net
+            foreach flop $reordered {
+                set input [$flop findITerm SI]
+                $input disconnect
+                $input connect $previous
+                set previous [[$flop findITerm QN] getNet]
+            }
+            $out_pin disconnect
+            $out_pin connect $previous
+            lassign [chain_flops $chain] check_flops
+            if {$check_flops ne $reordered} {
+                error "chain $chain does not follow the new order after stitching"
+            }
+        }
+    }
+
+    # buffers of the old order that drive nothing now
+    set removed 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        dict for {name buffer} $scan_buffers {
+            set output [[output_iterm $buffer] getNet]
+            if {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] == 1} {
+                odb::dbInst_destroy $buffer
+                if {$output ne "NULL"} {
+                    odb::dbNet_destroy $output
+                }
+                dict unset scan_buffers $name
+                incr removed
+                set changed 1
+            }
+        }
+    }
+    puts "cts: scan chains stitched by tap, $crossings_before crossings between taps before and $crossings_after after,\
+        $untapped flops behind no tap, $removed buffers removed"
+    estimate_parasitics -placement
+}
+
 puts [lindex [stage_summary "cts before repair" $block $cts_clock_port] 0]
 
 # timing repair at both corners
