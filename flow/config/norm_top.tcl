@@ -186,6 +186,9 @@ set repair_slew_margin 25
 set route_adjustment 0.25
 set route_min_setup_slack -15
 set route_min_hold_slack -5
+# the ECO's repair would route the whole top again (over an hour on global-route timing), and it has not yet
+# routed a repaired level clean (runs/r05), so the routed top goes to its final report as it is
+set eco_repair 0
 set final_max_slvt_pct 28
 set final_block_gds {build/norm_lane/6_final.gds}
 # the lanes' memories have no layout and stay black boxes in the GDS

@@ -55,6 +55,11 @@ if {$misses == 0} {
     file copy -force $out/5_route.odb $out/5_2_eco.odb
     exit
 }
+if {[info exists eco_repair] && !$eco_repair} {
+    puts "eco: setup or hold missed, left to the final report, since this level's configuration turns the repair off"
+    file copy -force $out/5_route.odb $out/5_2_eco.odb
+    exit
+}
 
 # repair on extracted parasitics
 # Only new and resized cells may move, so the others are locked around the legalization.
