@@ -2,10 +2,11 @@ BACKEND_THREADS ?= 8
 BACKEND_INPUTS = flow/scripts/backend.tcl $(COMMON) $(SDC) $(BLOCKS) $(KIT)/rc.tcl
 VIEWS := $(OUT)/views/$(LEVEL).lef $(foreach corner,$(CORNERS),$(OUT)/views/$(LEVEL)_$(corner).lib)
 
-.PHONY: cts route eco final views lane-final top-final
+.PHONY: cts grt route eco final views lane-final top-final
 
 # stages after placement
 cts: $(OUT)/4_cts.odb
+grt: $(OUT)/5_1_grt.odb
 route: $(OUT)/5_route.odb
 eco: $(OUT)/5_2_eco.odb
 final: $(OUT)/6_final.odb
@@ -17,8 +18,14 @@ $(OUT)/cts.hash: FORCE | $(OUT)/3_placed.odb
 $(OUT)/4_cts.odb: $(OUT)/cts.hash
 	$(call run,cts,$(BACKEND_THREADS))
 
-$(OUT)/route.hash: FORCE | $(OUT)/4_cts.odb
-	$(call hash,$@,$(OUT)/4_cts.odb flow/scripts/route.tcl $(BACKEND_INPUTS))
+$(OUT)/grt.hash: FORCE | $(OUT)/4_cts.odb
+	$(call hash,$@,$(OUT)/4_cts.odb flow/scripts/grt.tcl $(BACKEND_INPUTS))
+
+$(OUT)/5_1_grt.odb: $(OUT)/grt.hash
+	$(call run,grt,$(BACKEND_THREADS))
+
+$(OUT)/route.hash: FORCE | $(OUT)/5_1_grt.odb
+	$(call hash,$@,$(OUT)/5_1_grt.odb $(OUT)/5_1_grt_slack.txt flow/scripts/route.tcl $(BACKEND_INPUTS))
 
 $(OUT)/5_route.odb: $(OUT)/route.hash
 	$(call run,route,$(BACKEND_THREADS))

@@ -1,44 +1,15 @@
 source flow/scripts/load.tcl
 source flow/scripts/backend.tcl
 load_libraries {ss ff}
-read_db $out/4_cts.odb
+read_db $out/5_1_grt.odb
 set block [ord::get_db_block]
-read_constraints
-source build/kit/rc.tcl
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
-set_dont_use_cells
 set failures {}
 
-# global route
-# an overflow stops global_route with an error, so nothing below runs on a congested design
-set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
-global_route -congestion_report_file $out/5_1_congestion.rpt -verbose
-estimate_parasitics -global_routing
-puts [lindex [stage_summary "global route before repair" $block $cts_clock_port] 0]
-
-# repair on global-route parasitics
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/5_1_congestion_design.rpt
-
-repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/5_1_congestion_timing.rpt
-global_connect
-
-estimate_parasitics -global_routing
-lassign [stage_summary "global route" $block $cts_clock_port] summary
-puts $summary
-write_timing_report $out/5_1_grt_timing.txt
-exec echo $summary >> $out/5_1_grt_timing.txt
-write_db $out/5_1_grt.odb
-
 # detailed routing only starts from timing that is nearly met
-set setup [sta::worst_slack -max -corner ss]
-set hold [expr {min([sta::worst_slack -min -corner ss], [sta::worst_slack -min -corner ff])}]
+set channel [open $out/5_1_grt_slack.txt]
+lassign [read $channel] setup hold
+close $channel
 if {$setup < $route_min_setup_slack || $hold < $route_min_hold_slack} {
     puts [format "route: stopped at global route, setup %.1f ps (at least %.1f), hold %.1f ps (at least %.1f)" \
         $setup $route_min_setup_slack $hold $route_min_hold_slack]
