@@ -82,6 +82,8 @@ set route_clock_layers M4-$max_routing_layer
 # placement
 set place_density 0.60
 set place_setup_margin 20
+# the one tie cell of synthesis drove 20 memory pins and two registers across the core at 0.33 ns of slew
+set place_tie_separation 0
 
 # clock tree, routing and views
 set cts_clock_port core_clk

@@ -343,6 +343,16 @@ foreach {clock chains} $scan_chains {
 # crashed repair_design (signal 11 in OpenSTA's flat net lookup) on the lane's netlist of 6533c28.
 global_connect
 
+# tie cells by load
+# Synthesis leaves one tie cell a level for every constant, and repair_design left the lane's at 0.48 ns
+# of slew at global route, so each load gets a tie cell of its own beside it.
+if {[info exists place_tie_separation]} {
+    foreach tie [list $kit_tie_low $kit_tie_high] {
+        lassign $tie cell port
+        repair_tie_fanout -separation $place_tie_separation [get_lib_pins */$cell/$port]
+    }
+}
+
 # electrical repair and legal placement
 estimate_parasitics -placement
 repair_design
