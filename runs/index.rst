@@ -17,6 +17,7 @@ norm_lane  placement     4      +30.8       0            -8.6      n/a       n/a
 norm_lane  route         1      +18.0       0            -2.6      n/r       4      3,967.8   r04 (sign-off figures)     
 norm_lane  route         2      -27.4       -489.2       -1.6      0         0      4,082.5   r05 (gap, keep-out M1-M3)
 norm_lane  route         3      +17.7       0            +7.7      0         0      4,111.9   r05 (fanout cap, sign-off)
+norm_lane  route         4      +29.8       0            +7.7      0         0      4,113.3   r07 (tie per load, PASS)  
 norm_top   placement     1      -801.9      -15,194      -8.3      n/a       n/a    5,046.6   r03
 norm_top   placement     2      +24.7       0            -8.3      n/a       n/a    5,018.6   r03
 norm_top   placement     3      -3.2        -5.9         -8.3      n/a       n/a    5,052.2   r06 (routed lane views)
@@ -26,7 +27,7 @@ norm_top   global route  1      -11.9       -23.5        -4.2      0         n/a
 
 Area is standard-cell area without the memories. Overflow and DRC counts
 start with global and detailed routing; n/r marks a figure that the run did
-not record. Route rows 1 and 3 give sign-off's own figures (setup at SS and
+not record. Route rows 1, 3 and 4 give sign-off's own figures (setup at SS and
 hold at the worse of SS and FF on extracted parasitics), route row 2 the
 flow's extracted figures (hold at FF), and the router checker's markers.
 Clock-tree and global-route rows give the flow's figures with propagated
