@@ -297,7 +297,9 @@ more, all eight lanes together yield two events per cycle, one on each stream.
 Register map
 ------------
 
-Only 32-bit transfers at word addresses are legal. A transfer with
+Only 32-bit transfers at word addresses are legal. The slave acts on NONSEQ
+and SEQ transfers, and answers BUSY as IDLE, with a zero-wait OKAY and no
+effect. A transfer with
 ``ahb_hsize`` other than 2, with ``ahb_haddr[1:0]`` not zero, or to an
 unmapped address completes with a two-cycle ERROR response and has no
 effect. Writes to read-only registers are ignored and answer OKAY, except

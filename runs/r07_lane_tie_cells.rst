@@ -29,17 +29,17 @@ that sets ``place_tie_separation``, and the lane sets it to 0 (commit
 ``199dfc9``). It added 26 TIELO and one TIEHI cell, each within 2.5 um of its
 load.
 
-==============================  ==============  ==============
-Figure (flow, SS and FF)        one tie cell    tie per load
-==============================  ==============  ==============
-placement WNS, cells            +21.3, 24,236   +21.3, 24,261
-clock tree setup / hold FF      +4.8 / +12.0    +4.8 / +12.0
-final cells, area um2           26,156, 4,111.9 26,183, 4,113.3
-final setup SS / hold FF        +22.3 / +4.9    +35.3 / +4.2
-router markers                  0               0
-pins over the slew limit        2               0
-layer RC median, within 15%     4.7%, 83.6%     4.9%, 84.2%
-==============================  ==============  ==============
+==============================  ================  ================
+Figure (flow, SS and FF)        one tie cell      tie per load
+==============================  ================  ================
+placement WNS, cells            +21.3, 24,236     +21.3, 24,261
+clock tree setup / hold FF      +4.8 / +12.0      +4.8 / +12.0
+final cells, area um2           26,156, 4,111.9   26,183, 4,113.3
+final setup SS / hold FF        +22.3 / +4.9      +35.3 / +4.2
+router markers                  0                 0
+pins over the slew limit        2                 0
+layer RC median, within 15%     4.7%, 83.6%       4.9%, 84.2%
+==============================  ================  ================
 
 ``signoff run signoff/norm_lane.toml --record`` then ran in full on the
 tie-per-load lane, from a checkout of commit ``199dfc9`` (the lane was built

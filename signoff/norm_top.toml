@@ -31,6 +31,16 @@ lef = "$lane_lef"
 gds = "build/norm_lane/6_final.gds"
 lib = { slow = "$lane_views/norm_lane_SS.lib", typical = "$lane_views/norm_lane_TT.lib", fast = "$lane_views/norm_lane_FF.lib" }
 
+[[allow]]
+what = "constant_output"
+names = ["ev0_tdata[127]", "ev1_tdata[127]"]
+reason = "bits 127 to 125 of an event carry the lane number; ev0 merges lanes 0 to 3 and ev1 lanes 4 to 7, so the top bit is 0 on ev0 and 1 on ev1"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the AHB slave takes a transfer on NONSEQ and SEQ alone (htrans[1]); BUSY is answered as IDLE, with a zero-wait OKAY and no effect, as AHB-Lite allows"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
