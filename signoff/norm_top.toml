@@ -48,14 +48,6 @@ stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains stitched after global placement"
 
 # clock-domain crossings
-# test_mode bypasses every reset synchronizer, so in shift mode the reset pins reach the flops
-# directly
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["shift"]
-reason = "shift mode bypasses the reset synchronizers with test_mode, and the tester holds both resets inactive while it shifts"
-
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
