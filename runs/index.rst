@@ -23,12 +23,16 @@ norm_top   placement     2      +24.7       0            -8.3      n/a       n/a
 norm_top   placement     3      -3.2        -5.9         -8.3      n/a       n/a    5,052.2   r06 (routed lane views)
 norm_top   clock tree    1      -119.5      -4,457.2     +11.3     n/a       n/a    6,866.1   r06
 norm_top   global route  1      -11.9       -23.5        -4.2      0         n/a    7,162.8   r06
+norm_top   placement     4      -3.2        -5.9         -8.3      n/a       n/a    5,052.2   r08                        
+norm_top   clock tree    2      -119.7      -5,037.0     +11.9     n/a       n/a    6,411.5   r08 (chains by tap)        
+norm_top   global route  2      -46.6       -320.9       +11.0     0         n/a    6,626.3   r08                        
+norm_top   route         1      -115.9      -3,796.9     -19.2     0         0      6,626.3   r08 (extracted, flow)      
 =========  ============  =====  ==========  ===========  ========  ========  =====  ========  ===========================
 
 Area is standard-cell area without the memories. Overflow and DRC counts
 start with global and detailed routing; n/r marks a figure that the run did
 not record. Route rows 1, 3 and 4 give sign-off's own figures (setup at SS and
-hold at the worse of SS and FF on extracted parasitics), route row 2 the
-flow's extracted figures (hold at FF), and the router checker's markers.
+hold at the worse of SS and FF on extracted parasitics), lane route row 2
+and the top's route row the flow's extracted figures (hold at FF), and the router checker's markers.
 Clock-tree and global-route rows give the flow's figures with propagated
 clocks, hold at FF.
