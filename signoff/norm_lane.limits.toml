@@ -27,3 +27,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# the partition outline at about 52% starting utilization, as fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 16000

@@ -89,3 +89,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_events_per_kcycle"
 min = 1995
+
+# the top outline: two rows of four partitions at their outline, channels of at most 12 um, as fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 176200
