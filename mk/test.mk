@@ -1,5 +1,5 @@
 # the test command of the README: every step runs, the summary counts them
-CI_STEPS := ci-function-lane ci-function-top ci-lane-place ci-floorplan-check ci-early-lane ci-top-synth ci-early-top
+CI_STEPS := ci-function-lane ci-function-top ci-lane-place ci-floorplan-check ci-early-lane ci-top-synth ci-early-top ci-flow-generic
 SIGNOFF_JOBS ?= 8
 
 .PHONY: test $(CI_STEPS)
