@@ -11,3 +11,7 @@ The specification has four chapters:
 - Architecture (``plan.rst``): the levels, the lane pipeline, the top, clocks, floorplan, power and scan.
 - Design review (``design_review.rst``): the findings of the plan's review and what covers each.
 - Integration (``integration.rst``): the hand-off views and how the block joins the chip.
+
+The flow that builds the block is a chapter of its own:
+
+- Flow (``flow.rst``): the stages, make targets, configuration keys, kit set-up, stage margins, manifest and the bring-up of a new block.

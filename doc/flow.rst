@@ -1,0 +1,650 @@
+Flow
+====
+
+NORM is built from RTL to GDS with the team's own Yosys and OpenROAD flow.
+One Tcl script in ``flow/scripts/`` carries out each stage, and the same
+scripts build both levels, ``norm_lane`` and ``norm_top``. A level differs
+only in its configuration, ``flow/config/LEVEL.tcl``, which the scripts read
+together with the kit set-up that make generates in ``build/kit``. Make runs
+the stages in order, writes every result of a level to ``build/LEVEL/``, and
+reruns a stage only when the content of one of its inputs has changed. The
+flow serves later ASAP7 blocks as well, so no stage script may name a level or
+an instance of the design (see Generic stage scripts).
+
+The flow needs Yosys with ``read_slang``, OpenROAD, KLayout, ``tclsh`` with
+tcllib, and the ASAP7 platform under ``$FLOW_HOME/platforms/asap7``. The
+pictures need ``xvfb-run``.
+
+Stages and checkpoints
+----------------------
+
+Each stage reads the database of the stage before it and writes its own. The
+table lists the files that each stage writes in ``build/LEVEL/``. Every
+OpenROAD stage also writes its log to ``logs/STAGE.log``, and synthesis to
+``logs/synth.log``.
+
+==============  =============  ====================  ============================================================
+Stage           Target         Script                Writes
+==============  =============  ====================  ============================================================
+kit set-up      ``kit``        ``flow/kit/kit.tcl``  ``build/kit/``: ``kit.tcl``, ``rc.tcl``, ``tracks.tcl``, ``lib/``
+synthesis       ``synth``      ``synth.tcl``         ``1_synth.v``, ``synth_generic.txt``, ``synth_check.txt``, ``synth_stat.txt``
+floorplan       ``floorplan``  ``floorplan.tcl``     ``2_floorplan.odb``
+power grid      ``pdn``        ``pdn.tcl``           ``2_pdn.odb``
+scan swap       ``scan``       ``scan.tcl``          ``2_scan.odb``
+placement       ``place``      ``place.tcl``         ``3_placed.odb``, ``3_placed.def``, ``3_place_timing.txt``
+clock tree      ``cts``        ``cts.tcl``           ``4_cts.odb``, ``4_cts_timing.txt``
+global route    ``grt``        ``grt.tcl``           ``5_1_grt.odb``, ``5_1_grt_timing.txt``, ``5_1_grt_slack.txt``, ``5_1_congestion*.rpt``
+detailed route  ``route``      ``route.tcl``         ``5_route.odb``, ``5_route_drc.rpt``, ``5_route_maze.log``, ``5_route_antenna.rpt``, ``5_route_misses.txt``
+ECO             ``eco``        ``eco.tcl``           ``5_2_eco.odb``, ``5_2_eco_input.spef``, ``5_2_eco_limits.txt``, and after a repair ``5_2_eco_drc.rpt``, ``5_2_eco_antenna.rpt``, ``5_2_eco_congestion.rpt``
+finish          ``final``      ``finish.tcl``        ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``, ``6_final.gds``, ``6_final_timing.txt``, ``6_final_misses.txt``
+hand-off views  ``views``      ``finish.tcl``        ``views/LEVEL.lef``, ``views/LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``, ``views/sdc/``, ``views/manifest.json``
+lane abstract   ``abstract``   ``abstract.tcl``      ``build/norm_lane/``: ``norm_lane.lef``, ``norm_lane_SS.lib``, ``_TT.lib``, ``_FF.lib``, ``abstract_sdc/``
+picture         ``picture``    ``picture.tcl``       ``LEVEL_placed.png``, or ``LEVEL_final.png`` for the routed level
+==============  =============  ====================  ============================================================
+
+``load.tcl`` is sourced by every OpenROAD stage and ``backend.tcl`` by the
+stages from the clock tree on. ``files.tcl`` lists the RTL of a design file
+for synthesis and for make, and ``stream.py`` is the KLayout script of the
+stream-out.
+
+Synthesis
+~~~~~~~~~
+
+Synthesis reads every flavour of the kit's Liberty at the slow corner, so that
+cells named in the RTL are known, but maps to RVT cells only. The RTL is read
+with ``read_slang``, the modules of ``design_macros`` and
+``design_blackboxes`` stay black boxes, and the design is flattened with
+``/`` as the separator. Banks of four or more flops get a clock gate
+(``kit_clock_gate``), smaller ones keep their enable multiplexer. ABC maps the
+logic for delay against ``synth_clock_period``. Every constant is tied to a
+single tie-high or tie-low cell of the level (``hilomap -singleton``), which
+placement can split by load, and buffers are inserted with ``kit_buffer``.
+The netlist must pass ``check -assert -mapped``.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan counts the cell area with every ``DFFHQN`` flop at the area of
+its scan twin, since the scan swap follows. With ``core_utilization`` the core
+is sized from that area and the macro area, otherwise from the macro array and
+its margins. The die is snapped up to ``die_grid``. The macros are placed in
+the columns of ``macro_columns``, and the stage fails when the netlist holds a
+different number of macros than the columns list. Keep-out strips follow along
+every macro edge that carries signal pins, then the pins by ``pin_rules`` and
+the tap cells. A pin rule that matches no port, or a port that no rule
+matches, stops the stage.
+
+Power grid and scan swap
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid connects ``VDD`` and ``VSS`` globally and builds the core grid
+and one macro grid for each entry of ``pdn_macro_halos``. The routing
+obstructions of the floorplan are lifted while ``pdngen`` runs, because the
+keep-outs would cut the straps that cross them, and are restored afterwards.
+Meanwhile each instance of a block in ``block_shape_obstructions`` is
+obstructed whole on that layer, which keeps the core grid's straps off it.
+
+The scan swap replaces every ``DFFHQNx*`` flop with its ``SDFHx*`` twin of the
+same drive and flavour under the same name, connects ``SE`` to ``scan_en``
+and puts the test enable of every clock gate on ``scan_en``. Other sequential
+cells are listed in the log and stay out of the chains. Cells without loads
+are removed. The level must have a ``scan_en`` port.
+
+Placement
+~~~~~~~~~
+
+Placement reads ``design_sdc`` and stops on any STA warning or error while
+reading it. It then checks the macros (fixed, inside the core, on the
+manufacturing grid, no overlap). Cells of ``pin_cells`` are held beside their
+pins through global placement, and register groups of ``placement_regions``
+are kept in their strips. After global placement the scan flops of each clock
+in ``scan_chains`` are ordered along 10 um strips in alternating directions
+and cut into chains of equal length. Each chain runs from ``scan_in[i]``
+through its flops and a buffer ``scan_out_buffer_i`` to ``scan_out[i]``, and
+ends at whichever of its two ends lies nearer that port. Tie cells are
+split by load when ``place_tie_separation`` is set. Electrical repair, setup
+repair without SLVT cells and legalization follow. The stage writes its
+database and then fails on any of these: a chain of ``scan_chain_limit``
+flops or more, an unconnected supply pin, a power grid fault, or any line
+from ``check_setup`` (unconstrained endpoints, unmatched constraints and the
+like).
+
+Clock tree
+~~~~~~~~~~
+
+The clock tree stage times both the slow and the fast corner. It buffers every
+port, swaps every clock gate for ``cts_gate``, and splits the registers of
+each gate into groups of at most ``cts_gate_fanout``, each driven by a copy of
+the gate placed at its centre. When ``cts_block_gates`` is set, the stage
+builds the top's own trunk: a spine from the clock port to the root at
+``cts_root_location``, buffered lines along the channels to each block gate
+and to each tap, and taps that each drive a group of the top's other sinks
+through a line of ``cts_delay_cell`` buffers. The clock pins of
+``design_macros`` are taken off the net while ``clock_tree_synthesis`` runs
+and joined to the nearest leaf of the tree afterwards. Then the constraints
+are read again with propagated clocks. With block gates, a buffer is added in
+front of each gate whose block clock pin is more than half of
+``cts_delay_step`` earlier than the latest one, and stages are added to or
+taken from each tap's line until the mean arrival at its registers lies within
+half a step of the mean arrival at the blocks' registers. With
+``cts_restitch_by_tap`` the scan chains are stitched again tap by tap. Repair
+of slew, capacitance, setup and hold closes the stage.
+
+Routing
+~~~~~~~
+
+Global routing stops on any overflow. It repairs on global-route parasitics,
+routes the changes incrementally, and writes the worst setup slack at SS and
+the worst hold slack at SS and FF to ``5_1_grt_slack.txt``. The detailed
+route stage starts only when these are at least ``route_min_setup_slack`` and
+``route_min_hold_slack``, and otherwise exits with an error. It fills the rows
+before routing, since the decap cells carry M1 shapes, offering every filler
+in all three flavours. Router markers, antenna violations and nets without
+wires are written to ``5_route_misses.txt`` and do not stop the stage, so that
+a level with misses still reaches its GDS.
+
+ECO
+~~~
+
+The ECO stage extracts the routed level with OpenRCX. When setup and hold are
+met at both corners, or when ``eco_repair`` is 0, it copies ``5_route.odb``
+to ``5_2_eco.odb`` unchanged. Otherwise it repairs on placement parasitics,
+legalizes with every unchanged cell locked, removes the wires of the nets
+whose pins or cells changed, refills the rows and routes again. In that case
+router markers or antenna violations fail the stage.
+
+Finish and views
+~~~~~~~~~~~~~~~~
+
+The finish stage writes the final database, DEF and netlist (without fillers,
+decaps and taps) before extraction, since extraction drops the router's
+patches. It then extracts ``6_final.spef``, writes the timing report and
+streams the GDS with KLayout. Library cells are filled from the kit's GDS,
+hardened blocks from ``final_block_gds``, and a cell left without layout fails
+the stream-out unless ``final_black_boxes`` names it. Setup and hold at SS
+and FF, slew, capacitance and fanout limits, clock insertion and skew against
+``cts_max_insertion`` and ``cts_max_skew``, and the SLVT share against
+``final_max_slvt_pct`` are written to ``6_final_misses.txt``. They do not stop
+the stage, and sign-off judges them.
+
+The hand-off views are written by the same script, one OpenROAD session for
+each value of ``CORNER``. With ``CORNER=lef`` it writes the abstract, whose
+obstructions are widened to the whole block so that a parent's straps and
+wires keep off its margins. With ``SS``, ``TT`` or ``FF`` it copies every
+``constraints/LEVEL.*.sdc`` to ``views/sdc/`` without its
+``set_driving_cell`` lines, which would add the clock port's driver to every
+arc, and writes the Liberty of that corner from ``6_final.spef`` and the copy
+of ``design_sdc``. The script names the views after ``design_top`` and make
+after ``LEVEL``, so the two must be the same. The lane's abstract for a top built before the lane is
+routed is written in the same way from ``3_placed.odb`` with estimated
+parasitics.
+
+Reruns
+~~~~~~
+
+Each stage has a hash file beside its outputs, which holds the sha256 of its
+inputs and is rewritten only when that hash changes. Make compares the stage's
+outputs with the hash file, so an edit that leaves every input's content as it
+was reruns nothing. ``COMMON`` stands for ``flow/scripts/load.tcl``, the
+level's configuration and ``build/kit/kit.hash``. ``BACKEND`` stands for
+``backend.tcl``, ``COMMON``, the level's SDC files, the hardened blocks' views
+and ``build/kit/rc.tcl``.
+
+======================  ============================================================
+Hash file               Content
+======================  ============================================================
+``build/kit/kit.hash``  ``flow/kit/kit.tcl`` and the value of ``$FLOW_HOME``
+``synth.hash``          design file, its RTL files, ``synth.tcl``, ``files.tcl``, configuration, ``kit.hash``
+``floorplan.hash``      ``1_synth.v``, ``floorplan.tcl``, ``COMMON``, hardened blocks' views, ``build/kit/tracks.tcl``
+``pdn.hash``            ``2_floorplan.odb``, ``pdn.tcl``, ``COMMON``
+``scan.hash``           ``2_pdn.odb``, ``scan.tcl``, ``COMMON``
+``place.hash``          ``2_scan.odb``, ``place.tcl``, ``COMMON``, the level's SDC files, hardened blocks' views, ``build/kit/rc.tcl``
+``cts.hash``            ``3_placed.odb``, ``cts.tcl``, ``BACKEND``
+``grt.hash``            ``4_cts.odb``, ``grt.tcl``, ``BACKEND``
+``route.hash``          ``5_1_grt.odb``, ``5_1_grt_slack.txt``, ``route.tcl``, ``BACKEND``
+``eco.hash``            ``5_route.odb``, ``eco.tcl``, ``BACKEND``, the value of ``$FLOW_HOME``
+``final.hash``          ``5_2_eco.odb``, ``finish.tcl``, ``stream.py``, ``BACKEND``, hardened blocks' GDS, the value of ``$FLOW_HOME``
+``views.hash``          ``6_final.odb``, ``6_final.spef``, ``finish.tcl``, ``BACKEND``
+``abstract.hash``       the lane's ``3_placed.odb``, ``abstract.tcl``, ``load.tcl``, the lane's configuration and SDC files, ``kit.hash``
+======================  ============================================================
+
+The margin table is in no hash, because no stage reads it.
+
+Make targets
+------------
+
+A stage target builds the level given by ``LEVEL`` up to that stage and
+every stage before it that is out of date.
+
+=============================  ============================================================
+Target                         Builds or runs
+=============================  ============================================================
+``kit``                        the kit set-up in ``build/kit``
+``synth`` ... ``place``        a stage of one level: ``synth``, ``floorplan``, ``pdn``, ``scan``, ``place``
+``cts`` ... ``final``          a stage after placement: ``cts``, ``grt``, ``route``, ``eco``, ``final``
+``views``                      the LEF and the Liberty at SS, TT and FF of the routed level, the SDC copies and the manifest
+``manifest``                   the manifest of the views alone (see Manifest)
+``picture``                    ``LEVEL_placed.png``; ``make build/LEVEL/LEVEL_final.png`` draws the routed level
+``abstract``                   the lane's abstract and Liberty from its placement
+``lane-synth``, ``top-synth``  synthesis of the lane or the top
+``lane-place``                 the lane through placement, with its picture
+``lane-abstract``              the lane through placement, with its abstract
+``lane-final``                 the lane to GDS, with its views
+``top-place``                  ``lane-final`` (or ``lane-abstract`` with ``LANE_VIEW=abstract``), then the top through placement with its picture
+``top-final``                  ``lane-final``, then the top to GDS with its views
+``clean-level``                removes ``build/LEVEL``
+``flow-generic-check``         the check that no stage script names a level or an instance
+``sim-checks``                 ``scan-sim`` and ``reset-sim`` at both levels on the final netlists
+``timing-checks``              ``flat-timing``, ``clock-tree-check``, ``stage-margins``, ``cell-mix``
+``top-estimate``               netlist and estimated SPEF of the placed top for ``flat-timing``
+``power-rc``                   ``idle-power`` and ``rc-correlation``
+``signoff``                    ``top-final``, the ``signoff`` command at both levels, then every own check
+``test``                       the test command: the steps of ``CI_STEPS``, closing with a count of passed and failed steps
+``model``                      the Murphi models
+=============================  ============================================================
+
+===================  ===============  ============================================================
+Variable             Default          Meaning
+===================  ===============  ============================================================
+``LEVEL``            ``norm_lane``    level to build, also the name of its configuration and build folder
+``OUT``              ``build/LEVEL``  build folder of the level
+``NUM_THREADS``      4                threads of floorplan, power grid, scan swap, views, abstract and picture
+``PLACE_THREADS``    8                threads of placement
+``BACKEND_THREADS``  8                threads of the stages from the clock tree to finish
+``LANE_VIEW``        ``final``        views of the lane that the top is built on: ``final`` (routed) or ``abstract`` (placed)
+===================  ===============  ============================================================
+
+Hardened blocks
+~~~~~~~~~~~~~~~
+
+The top is built on the lane's views, which the Makefile names. With
+``LANE_VIEW=final`` these are the routed lane's Liberty in
+``build/norm_lane/views/``, the top's copy of the lane's LEF in
+``build/norm_top/norm_lane.lef``, which leaves out the lane's M6 obstruction,
+and ``build/norm_top/norm_lane_shapes.lef``, the lane's own M6 shapes written
+from its final database. The floorplan turns those shapes into obstructions
+(``block_shape_obstructions``). With ``LANE_VIEW=abstract`` the top uses the
+abstract and Liberty from the lane's placement. The lane's ``6_final.gds``
+enters the hash of the top's finish stage.
+
+Configuration
+-------------
+
+``load.tcl`` takes the level from the environment variable ``LEVEL``, sets
+``out`` to ``build/LEVEL``, sources ``build/kit/kit.tcl`` and then
+``flow/config/LEVEL.tcl``, and sets the thread count from ``NUM_THREADS``.
+Synthesis does the same in Yosys. No default is set anywhere else: a key that
+a stage reads must be in the configuration, unless the script tests for it, in
+which case the table gives what happens without it. Lengths are in um and
+times in ps. A layer range such as ``M2-M6`` is given as OpenROAD takes it.
+
+=================  =====================================  ============================================================
+Environment        Read by                                Meaning
+=================  =====================================  ============================================================
+``LEVEL``          every stage                            level to build
+``NUM_THREADS``    every OpenROAD stage                   thread count
+``FLOW_HOME``      kit set-up, ``load.tcl``, ECO, finish  the installed flow, whose ``platforms/asap7`` holds the kit, the Liberty message suppressions and the extraction rules
+``CORNER``         views, abstract                        ``lef``, ``SS``, ``TT`` or ``FF``: the view that one session writes
+``PICTURE_STAGE``  picture                                ``placed`` (default) or ``final``
+``LANE_VIEW``      the top's configuration                ``abstract`` selects the lane's views from placement
+=================  =====================================  ============================================================
+
+Design
+~~~~~~
+
+==========================  ========  ========  ============================================================
+Key                         Unit      Default   Meaning
+==========================  ========  ========  ============================================================
+``design_top``              module    required  top module; also names the views, the GDS top cell and the SDC files ``constraints/design_top.*.sdc``
+``design_json``             path      required  design file whose ``files`` list synthesis reads
+``design_sdc``              path      required  the flow's SDC, read from placement on and for the Liberty views
+``design_macros``           modules   required  memory macros: black boxes in synthesis, clock pins joined to the tree's leaves after the tree is built
+``design_blackboxes``       modules   required  hardened blocks: black boxes in synthesis, clocked through their own trees in the clock summaries
+``design_block_lefs``       paths     required  LEF of the hardened blocks, read after the kit's and given to the stream-out
+``design_block_libs(c)``    path      none      Liberty of the hardened blocks at corner ``c`` (``ss``, ``tt``, ``ff``); ``ss`` also gives the blocks' clock tree paths
+``design_flow_exceptions``  commands  none      SDC commands run after ``design_sdc`` each time the constraints are read from the clock tree on; not in the views
+==========================  ========  ========  ============================================================
+
+Synthesis
+~~~~~~~~~
+
+======================  ====  ========  ===============================
+Key                     Unit  Default   Meaning
+======================  ====  ========  ===============================
+``synth_clock_period``  ps    required  delay target of the ABC mapping
+======================  ====  ========  ===============================
+
+Floorplan
+~~~~~~~~~
+
+============================  =============  ==================================  ============================================================
+Key                           Unit           Default                             Meaning
+============================  =============  ==================================  ============================================================
+``core_utilization``          fraction       core from the macro array           cell area with scan flops plus macro area over core area; without it the core is the macro array with its margins and column gaps
+``core_aspect``               ratio          required with ``core_utilization``  core height over width
+``core_margin``               um, {x y}      required                            space between die and core on each side
+``die_grid``                  um, {x y}      required                            die width and height are rounded up to multiples of these
+``macro_columns``             list           required                            columns from west to east, each ``{orientation {instances from bottom to top}}``
+``macro_margins``             um, {w s e n}  required                            space between the core edges and the macro array; columns are centred between south and north
+``macro_column_gap``          um             columns flush                       gap between columns, which are then centred; without it the columns are spread flush to the west and east margins
+``macro_row_gap``             um             required                            gap between macros in a column
+``macro_keepout``             um             required                            width of the strip along every macro edge with signal pins, kept free of cells and of wires below the pins' layer; 0 for none
+``macro_grid``                um, {x y}      required                            grid of the macro origins; the first macro of a column is snapped up and later ones down
+``block_shape_obstructions``  triples        none                                ``master lef layer``: that layer's obstructions in ``lef`` become routing obstructions over each instance of ``master``, less those over its signal pins
+``pin_layers``                layers         required                            ``{horizontal vertical}`` pin layers
+``pin_rules``                 list           required                            ``{edge {reference fraction} {reference fraction} {ports}}``: the ports matching the glob patterns, not placed by an earlier rule, in order along the edge between the two points; a reference is ``die`` or an instance
+============================  =============  ==================================  ============================================================
+
+Power grid
+~~~~~~~~~~
+
+======================  ======  ========  ============================================================
+Key                     Unit    Default   Meaning
+======================  ======  ========  ============================================================
+``pdn_pins``            layers  required  layers of the core grid that become the block's supply pins
+``pdn_stripes``         list    required  ``add_pdn_stripe`` arguments of the core grid, one entry a stripe
+``pdn_connects``        list    required  ``add_pdn_connect`` arguments of the core grid
+``pdn_macro_halos``     pairs   required  ``{orientations} {halo}``: one macro grid over the macros of those orientations, halo in um as left, bottom, right, top
+``pdn_macro_stripes``   list    required  ``add_pdn_stripe`` arguments of every macro grid
+``pdn_macro_connects``  list    required  ``add_pdn_connect`` arguments of every macro grid
+======================  ======  ========  ============================================================
+
+Scan and placement
+~~~~~~~~~~~~~~~~~~
+
+========================  ========  =============  ============================================================
+Key                       Unit      Default        Meaning
+========================  ========  =============  ============================================================
+``scan_chains``           pairs     required       ``clock {indices}``: the chains of that clock's scan flops, by index of ``scan_in`` and ``scan_out``
+``scan_chain_limit``      flops     required       a chain of this many flops or more fails placement
+``scan_end_excluded``     patterns  required       instances that must not end a chain, such as a synchronizer's first stage; they move ahead of the last other flop
+``route_signal_layers``   layers    required       signal routing layers, from placement on
+``route_clock_layers``    layers    required       clock routing layers, from placement on
+``place_density``         fraction  required       target density of global placement
+``place_setup_margin``    ps        required       setup margin of the repair after placement
+``place_tie_separation``  um        no tie repair  each load of a tie cell gets a tie cell of its own at this separation
+``pin_cells``             pairs     none           ``ports {cells}``: cells held beside each matching port through global placement; ``driver`` is the port's driver, ``{cone NET}`` all logic behind ``NET``, anything else a cell pattern
+``placement_regions``     list      none           ``{name instance edge depth {seeds}}``: a strip of ``depth`` um along that edge of the instance, holding the seed registers, the registers they reach through logic and the logic that only these load, through global placement
+========================  ========  =============  ============================================================
+
+Clock tree
+~~~~~~~~~~
+
+The keys from ``cts_block_gates`` down are read only when ``cts_block_gates``
+is set, which the top does.
+
+=======================  =========  ====================  ============================================================
+Key                      Unit       Default               Meaning
+=======================  =========  ====================  ============================================================
+``cts_clock_port``       port       required              the clock port of the tree; clock arrivals in every later stage count from its loads
+``cts_macro_clock_pin``  pin        required with macros  clock pin of the ``design_macros`` instances
+``cts_wire_layer``       layer      required              layer whose RC the clock wires are estimated with
+``cts_gate``             cell       required              clock gate that replaces every ``kit_clock_gate``
+``cts_gate_fanout``      sinks      required              most registers behind one copy of a gate
+``cts_gate_extent``      um         count only            a group behind a gate copy also spans at most this in x and y
+``cts_args``             arguments  required              arguments of ``clock_tree_synthesis``
+``cts_clock_nets``       nets       none                  nets given to ``-clk_nets``, together with the taps' nets
+``cts_restitch_by_tap``  0 or 1     0                     stitch the scan chains again tap by tap after the tree
+``cts_block_gates``      pattern    none                  clock gates that each drive one hardened block's clock pin; setting it builds the trunk, taps and trimming
+``cts_block_clock_pin``  pin        required with blocks  clock pin of the hardened blocks
+``cts_root_location``    um, {x y}  -                     place of the root buffers, at a channel crossing
+``cts_root_cell``        cell       -                     root buffer
+``cts_root_fanout``      lines      -                     lines that one root buffer drives
+``cts_channels_x``       um         -                     x of the channels that the feed lines run along
+``cts_feed_cell``        cell       -                     buffer of the spine and the feed lines
+``cts_feed_distance``    um         -                     distance between feed buffers
+``cts_taps``             taps       -                     the top's other sinks are split into groups of at most their count over this
+``cts_tap_extent``       um         -                     most extent of a tap's group in x and y
+``cts_delay_cell``       cell       -                     buffer of the taps' lines and of the gates' trimming
+``cts_delay_stages``     stages     -                     stages of each tap's line before trimming
+``cts_delay_step``       ps         -                     delay of one stage as trimming takes it; pins and taps are trimmed to within half of it
+=======================  =========  ====================  ============================================================
+
+Repair and routing
+~~~~~~~~~~~~~~~~~~
+
+=========================  ========  ========  ============================================================
+Key                        Unit      Default   Meaning
+=========================  ========  ========  ============================================================
+``repair_setup_margin``    ps        required  setup margin of the repairs after the tree, at global route and in the ECO
+``repair_hold_margin``     ps        required  hold margin of the same repairs
+``repair_slew_margin``     %         required  slew and capacitance margin of the same repairs
+``route_adjustment``       fraction  required  share of the signal layers' routing resources that global routing leaves unused
+``route_min_setup_slack``  ps        required  detailed routing starts only from at least this setup slack at SS
+``route_min_hold_slack``   ps        required  detailed routing starts only from at least this hold slack at SS and FF
+``eco_repair``             0 or 1    1         0 passes a level that misses setup or hold through the ECO stage unrepaired
+=========================  ========  ========  ============================================================
+
+Finish
+~~~~~~
+
+======================  ========  ========  ============================================================
+Key                     Unit      Default   Meaning
+======================  ========  ========  ============================================================
+``cts_max_insertion``   ps        required  clock insertion above this is a miss
+``cts_max_skew``        ps        required  clock skew above this is a miss
+``final_max_slvt_pct``  %         required  SLVT share of the cells above this is a miss
+``final_block_gds``     paths     required  GDS of the hardened blocks, which replaces their abstracts in the stream-out
+``final_black_boxes``   patterns  required  cells that may stream out without layout, joined into one regular expression
+======================  ========  ========  ============================================================
+
+The configurations also set helper variables that no script reads:
+``max_routing_layer`` in both and ``lane_views`` in the top's.
+
+Kit set-up
+----------
+
+``make kit`` runs ``flow/kit/kit.tcl`` with ``tclsh``, which reads the ASAP7
+platform under ``$FLOW_HOME/platforms/asap7`` and writes ``build/kit``. Its
+hash holds the script and the value of ``$FLOW_HOME``, and it is computed
+again whenever a stage is made, so a changed platform path regenerates the kit
+and every stage after it. The set-up stops when a file it needs is missing.
+
+- ``lib/``: the NLDM Liberty of the AO, INVBUF, OA, SIMPLE and SEQ families in
+  RVT, LVT and SLVT at SS, TT and FF, unpacked. Exactly one file must match
+  each family, flavour and corner. The memory's Liberty is typical only, so
+  every corner reads the same file.
+- ``kit.tcl``: the variables below.
+- ``rc.tcl``: the layer and wire RC of the platform for estimated parasitics,
+  with M8 and M9 added, since the platform gives them no resistance, which
+  stops drop analysis.
+- ``tracks.tcl``: the platform's tracks of M1 to M9.
+
+====================  ============================  ============================================================
+Variable              Value                         Meaning
+====================  ============================  ============================================================
+``kit_libs(c)``       ``lib/`` files                Liberty of every flavour at corner ``c`` (``ss``, ``tt``, ``ff``)
+``kit_rvt_libs(c)``   ``lib/`` files                RVT Liberty at corner ``c``, which synthesis maps to
+``kit_macro_libs``    ``fakeram_256x64.lib``        memory Liberty, read at every corner
+``kit_macro_cells``   ``fakeram_256x64``            memory cells
+``kit_tech_lef``      ``asap7_tech_1x_201209.lef``  technology LEF
+``kit_cell_lefs``     R, L, SL cell LEF             cell LEF of the three flavours
+``kit_macro_lefs``    ``fakeram_256x64.lef``        memory LEF
+``kit_gds``           R, L, SL cell GDS             cell layouts for the stream-out
+``kit_dont_use``      patterns                      cells the flow never picks
+``kit_site``          ``asap7sc7p5t``               row site
+``kit_row_height``    0.270 um                      row height
+``kit_site_width``    0.054 um                      site width
+``kit_tap_cell``      ``TAPCELL_ASAP7_75t_R``       tap and end cap
+``kit_tap_distance``  25 um                         tap distance
+``kit_tie_high``      ``TIEHIx1_ASAP7_75t_R H``     tie-high cell and pin
+``kit_tie_low``       ``TIELOx1_ASAP7_75t_R L``     tie-low cell and pin
+``kit_buffer``        ``BUFx2_ASAP7_75t_R A Y``     buffer and its pins
+``kit_clock_gate``    ``ICGx1_ASAP7_75t_R``         clock gate of synthesis
+``kit_scan_flop``     ``SDFHx1_ASAP7_75t_R``        scan flop
+``kit_fill_cells``    fillers and decaps            RVT names, offered in all three flavours
+``kit_layers``        M1 to M9                      routing layers, bottom to top
+``kit_supply``        ``VDD 0.63 VSS 0.0``          supply nets and voltages in V
+====================  ============================  ============================================================
+
+The kit restricts the flow in these ways:
+
+- Cells of fractional drive (``*x1p*`` and ``*xp*``) are never used.
+- ``SDF*`` and ``ICG*`` are never picked by synthesis or repair, because the
+  flow places scan flops and clock gates itself.
+- ``DFFHQx4`` is never used, since it has no scan twin.
+- Synthesis maps to RVT at the slow corner, and the repair after placement
+  leaves SLVT cells out. SLVT is left to the stages after the clock tree.
+- Only the memory ``fakeram_256x64`` is known as a macro, and it has a typical
+  view only and no layout, so it stays a black box in the GDS.
+
+Stage margins
+-------------
+
+``flow/config/norm_lane.margins.tcl`` records how much setup slack the lane's
+worst endpoints may lose from placement and from the clock tree to the routed
+and extracted level.
+
+======================  ====  =====  ============================================================
+Key                     Unit  Value  Meaning
+======================  ====  =====  ============================================================
+``stage_margin_place``  ps    60     loss from placement to route that 95% of the endpoints must stay within
+``stage_margin_cts``    ps    30     loss from the clock tree to route that 95% of the endpoints must stay within
+======================  ====  =====  ============================================================
+
+The values were set from the losses of the lane routed at commit ``1aa33a9``,
+whose 95th percentiles were 54.0 ps after placement and 24.5 ps after the
+tree. No stage reads the table. The repairs use their own margins
+(``place_setup_margin`` and ``repair_setup_margin``).
+
+``make stage-margins`` measures the losses on the lane (the target always
+takes ``LEVEL=norm_lane``). ``scripts/timing_stage_slack.tcl`` runs once a
+stage, at SS in functional mode with the functional SDC:
+
+1. At route it reads ``6_final.odb`` with ``6_final.spef`` and propagated
+   clocks, and lists the ``STAGE_ENDPOINTS`` (1,000) worst setup endpoints.
+2. At the clock tree it reads ``4_cts.odb`` with placement parasitics,
+   clock wires on ``cts_wire_layer`` and propagated clocks, and reports the
+   slack of the same endpoints.
+3. At placement it reads ``3_placed.odb`` with placement parasitics and ideal
+   clocks.
+
+``scripts/timing_stage_margins.tcl`` then takes the loss of each endpoint as
+the earlier stage's slack less the routed one. A stage passes when at least
+``STAGE_MARGIN_SHARE`` (95%) of the endpoints lose no more than its margin,
+and an endpoint that the earlier stage does not have counts as over. The
+report goes to ``build/norm_lane/checks/stage_margins.txt`` with the 50th,
+90th, 95th and 99th percentiles and the largest loss. ``STAGE_MARGIN_PLACE``
+and ``STAGE_MARGIN_CTS`` on the make command line replace the recorded
+margins, and ``LANE_STAGES`` points the check at another build folder of the
+lane. A margin missing from the table fails the check.
+
+Manifest
+--------
+
+``make views`` writes ``views/manifest.json`` once the views exist, so
+``make lane-final`` and ``make top-final`` write one for each level.
+``make manifest`` writes it alone. It only reads the views and builds nothing,
+so ``OUT`` can point it at any built level, for example
+``make manifest LEVEL=norm_lane OUT=path/to/norm_lane``.
+
+================================  ============================================================
+View                              File
+================================  ============================================================
+``gds``                           ``6_final.gds``
+``netlist``                       ``6_final.v``
+``spef``                          ``6_final.spef``
+``lef``                           ``views/LEVEL.lef``
+``liberty_SS``, ``_TT``, ``_FF``  ``views/LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
+``sdc_MODE``                      ``views/sdc/LEVEL.MODE.sdc`` for every ``constraints/LEVEL.MODE.sdc``
+================================  ============================================================
+
+For each view the manifest gives the path relative to the level's folder, the
+size in bytes and the sha256. It also records the commit checked out when it
+was written (``git rev-parse HEAD``), whether tracked files differed from it,
+and the time in UTC. A view that is missing or empty fails the target, and an
+older manifest is removed, so that none stands beside incomplete views. Note
+that ``make views`` on views that are up to date writes the manifest again
+with the commit checked out at that time.
+
+Generic stage scripts
+---------------------
+
+``make flow-generic-check`` fails when a stage script names a level or an
+instance of the design. ``scripts/check_flow_generic.py`` takes the level
+names from the ``top`` of every design file (``design.json`` and
+``designs/*.json``) and the instance names from the RTL in ``rtl/``, and looks
+for them as whole identifiers in ``flow/scripts/*.tcl`` and ``*.py``. The
+stem of an indexed instance counts too (``u_lane`` for ``u_lane0``), and so
+does a prefix of four or more characters before ``*`` or ``?`` that matches an
+instance (``u_mem_*``). Comments are checked like code, because a comment
+that names an instance shows a step written for one level, and its reason
+belongs in that level's configuration. The check also fails when it finds no
+script, no level or no instance. ``make test`` runs it in the step
+``ci-flow-generic``, which also feeds it ``tests/cases/flow_generic_names.tcl``
+and requires it to refuse that file with four names.
+
+The Makefile and ``mk/*.mk`` are not checked. They name both levels where the
+top is built on the lane's views.
+
+Bringing up a block
+-------------------
+
+A new block needs a design file, constraints by mode, a configuration and a
+sign-off configuration. The stage scripts stay as they are.
+
+Design file
+~~~~~~~~~~~
+
+The design file is JSON. The flow reads only its ``files``, the RTL in
+reading order, through ``flow/scripts/files.tcl``. The other entries serve
+the ``signoff`` command: ``top``, ``inc``, ``clocks`` (port, period and target
+in ns), ``reset`` and ``more_resets`` (port, active level, whether it is
+synchronous), ``bench`` (testbench top, files, run time, plusargs), ``spec``,
+``model``, ``macros``, ``platform`` and ``flow`` (the configuration and the
+flow SDC). The Makefile picks the design file that enters the synthesis hash:
+``designs/norm_lane.json`` for ``norm_lane`` and ``design.json`` for any other
+level, so a new level needs its own case there.
+
+Constraints
+~~~~~~~~~~~
+
+Each level has one SDC file for each mode in ``constraints/``, named
+``LEVEL.MODE.sdc``, and ``LEVEL`` must equal ``design_top``. ``func`` and
+``shift`` are the modes that sign-off times,
+and ``flow`` is the flow's own, named by ``design_sdc``. A mode file sets the
+periods and the case of the test controls and sources the shared files (clocks,
+electrical, derates, ports) from its own folder, so that the copies in
+``views/sdc/`` still work. Every ``constraints/LEVEL.*.sdc`` is copied to the
+views, and each enters the hash of placement and of every later stage. The
+placement stage fails on any warning while the flow SDC is read, so a
+constraint that matches no object must be fixed before the level is placed.
+The stage margin check reads the ``func`` file.
+
+Configuration
+~~~~~~~~~~~~~
+
+``flow/config/LEVEL.tcl`` sets every required key of the tables above, by
+stage. A level with hardened blocks also sets ``design_block_libs``,
+``design_blackboxes``, ``cts_block_gates`` and the trunk keys that go with
+them. A block that is hardened for a parent also needs its abstract and
+Liberty in the parent's ``BLOCKS`` and rules of its own in the Makefile, as
+the lane has.
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/LEVEL.toml`` names the design file and the limits file, the
+synthesized netlist, the final database and the GDS under ``[files]``, and
+one ``[[mode]]`` for each mode with its SDC. It lists each macro with its
+behavioural model, and each hardened block with its LEF, GDS and Liberty at
+the slow, typical and fast corner. ``[[inserted]]`` declares the scan ports
+that the flow adds after synthesis and the values that hold them inactive.
+``[[allow]]`` records an accepted finding with its reason, and
+``[[crossing]]`` each clock-domain crossing with its scheme. Port budgets go
+in ``[[timing.port]]``, in this file for the lane and in the limits file for
+the top. The limits file ``signoff/LEVEL.limits.toml`` holds the kind of
+block, the kit, the planned cell count, the static drop limit, the top routing
+and supply layers, the power corner and the macros' power, and the clock
+periods and uncertainties by mode. The top's also holds its goals.
+
+Order of work
+~~~~~~~~~~~~~
+
+1. ``make synth LEVEL=name`` until the synthesis check and the cell count are
+   as planned.
+2. ``make place LEVEL=name``, which stops on every fault in the constraints,
+   macros, pins, scan chains and supplies. ``make picture`` shows the result.
+3. ``make views LEVEL=name``, which routes the level, writes its GDS, views and
+   manifest, and lists its misses in ``6_final_misses.txt``.
+4. ``signoff run signoff/name.toml``, then the project's own checks.
