@@ -1,15 +1,15 @@
 Flow
 ====
 
-NORM is built from RTL to GDS with the team's own Yosys and OpenROAD flow.
-One Tcl script in ``flow/scripts/`` carries out each stage, and the same
-scripts build both levels, ``norm_lane`` and ``norm_top``. A level differs
-only in its configuration, ``flow/config/LEVEL.tcl``, which the scripts read
-together with the kit set-up that make generates in ``build/kit``. Make runs
-the stages in order, writes every result of a level to ``build/LEVEL/``, and
-reruns a stage only when the content of one of its inputs has changed. The
-flow serves later ASAP7 blocks as well, so no stage script may name a level or
-an instance of the design (see Generic stage scripts).
+NORM is built from RTL to GDS with the team's own Yosys and OpenROAD flow. One
+Tcl script in ``flow/scripts/`` carries out each stage, and the same scripts
+build both levels, ``norm_lane`` and ``norm_top``. A level differs only in its
+configuration, ``flow/config/LEVEL.tcl``, which the scripts read together with
+the kit set-up that make generates in ``build/kit``. Make runs the stages in
+order, writes every result of a level to ``build/LEVEL/``, and reruns a stage
+only when the content of one of its inputs has changed. The flow serves later
+ASAP7 blocks as well, so no stage script may name a level or an instance of
+the design (see Generic stage scripts).
 
 The flow needs Yosys with ``read_slang``, OpenROAD, KLayout, ``tclsh`` with
 tcllib, and the ASAP7 platform under ``$FLOW_HOME/platforms/asap7``. The
@@ -53,13 +53,13 @@ Synthesis
 Synthesis reads every flavour of the kit's Liberty at the slow corner, so that
 cells named in the RTL are known, but maps to RVT cells only. The RTL is read
 with ``read_slang``, the modules of ``design_macros`` and
-``design_blackboxes`` stay black boxes, and the design is flattened with
-``/`` as the separator. Banks of four or more flops get a clock gate
+``design_blackboxes`` stay black boxes, and the design is flattened with ``/``
+as the separator. Banks of four or more flops get a clock gate
 (``kit_clock_gate``), smaller ones keep their enable multiplexer. ABC maps the
 logic for delay against ``synth_clock_period``. Every constant is tied to a
 single tie-high or tie-low cell of the level (``hilomap -singleton``), which
-placement can split by load, and buffers are inserted with ``kit_buffer``.
-The netlist must pass ``check -assert -mapped``.
+placement can split by load, and buffers are inserted with ``kit_buffer``. The
+netlist must pass ``check -assert -mapped``.
 
 Floorplan
 ~~~~~~~~~
@@ -85,8 +85,8 @@ Meanwhile each instance of a block in ``block_shape_obstructions`` is
 obstructed whole on that layer, which keeps the core grid's straps off it.
 
 The scan swap replaces every ``DFFHQNx*`` flop with its ``SDFHx*`` twin of the
-same drive and flavour under the same name, connects ``SE`` to ``scan_en``
-and puts the test enable of every clock gate on ``scan_en``. Other sequential
+same drive and flavour under the same name, connects ``SE`` to ``scan_en`` and
+puts the test enable of every clock gate on ``scan_en``. Other sequential
 cells are listed in the log and stay out of the chains. Cells without loads
 are removed. The level must have a ``scan_en`` port.
 
@@ -101,13 +101,12 @@ are kept in their strips. After global placement the scan flops of each clock
 in ``scan_chains`` are ordered along 10 um strips in alternating directions
 and cut into chains of equal length. Each chain runs from ``scan_in[i]``
 through its flops and a buffer ``scan_out_buffer_i`` to ``scan_out[i]``, and
-ends at whichever of its two ends lies nearer that port. Tie cells are
-split by load when ``place_tie_separation`` is set. Electrical repair, setup
-repair without SLVT cells and legalization follow. The stage writes its
-database and then fails on any of these: a chain of ``scan_chain_limit``
-flops or more, an unconnected supply pin, a power grid fault, or any line
-from ``check_setup`` (unconstrained endpoints, unmatched constraints and the
-like).
+ends at whichever of its two ends lies nearer that port. Tie cells are split
+by load when ``place_tie_separation`` is set. Electrical repair, setup repair
+without SLVT cells and legalization follow. The stage writes its database and
+then fails on any of these: a chain of ``scan_chain_limit`` flops or more, an
+unconnected supply pin, a power grid fault, or any line from ``check_setup``
+(unconstrained endpoints, unmatched constraints and the like).
 
 Clock tree
 ~~~~~~~~~~
@@ -119,24 +118,29 @@ the gate placed at its centre. When ``cts_block_gates`` is set, the stage
 builds the top's own trunk: a spine from the clock port to the root at
 ``cts_root_location``, buffered lines along the channels to each block gate
 and to each tap, and taps that each drive a group of the top's other sinks
-through a line of ``cts_delay_cell`` buffers. The clock pins of
-``design_macros`` are taken off the net while ``clock_tree_synthesis`` runs
-and joined to the nearest leaf of the tree afterwards. Then the constraints
-are read again with propagated clocks. With block gates, a buffer is added in
-front of each gate whose block clock pin is more than half of
-``cts_delay_step`` earlier than the latest one, and stages are added to or
-taken from each tap's line until the mean arrival at its registers lies within
-half a step of the mean arrival at the blocks' registers. With
-``cts_restitch_by_tap`` the scan chains are stitched again tap by tap. Repair
-of slew, capacitance, setup and hold closes the stage.
+through a line of ``cts_delay_cell`` buffers. The root buffers of each arm of
+the crossing stand ``cts_root_spread`` apart along it, and the first buffers
+of its lines are spread out to ``cts_feed_spread``, so that they do not draw
+their current at one point. The clock pins of ``design_macros`` are taken off
+the net while ``clock_tree_synthesis`` runs and joined to the nearest leaf of
+the tree afterwards. Then the constraints are read again with propagated
+clocks. With block gates, a buffer is added in front of each gate whose block
+clock pin is more than half of ``cts_delay_step`` earlier than the latest one,
+and stages are added to or taken from each tap's line until the mean arrival
+at its registers lies within half a step of the mean arrival at the blocks'
+registers. With ``cts_restitch_by_tap`` the scan chains are stitched again tap
+by tap. Repair of slew, capacitance, setup and hold closes the stage.
 
 Routing
 ~~~~~~~
 
-Global routing stops on any overflow. It repairs on global-route parasitics,
-routes the changes incrementally, and writes the worst setup slack at SS and
-the worst hold slack at SS and FF to ``5_1_grt_slack.txt``. The detailed
-route stage starts only when these are at least ``route_min_setup_slack`` and
+Global routing stops on any overflow. With ``cts_block_gates`` it first trims
+the block gates and the taps again, as the clock tree stage does, on
+global-route parasitics, because the long feed lines come out faster once
+routed. It then repairs on global-route parasitics, routes the changes
+incrementally, and writes the worst setup slack at SS and the worst hold slack
+at SS and FF to ``5_1_grt_slack.txt``. The detailed route stage starts only
+when these are at least ``route_min_setup_slack`` and
 ``route_min_hold_slack``, and otherwise exits with an error. It fills the rows
 before routing, since the decap cells carry M1 shapes, offering every filler
 in all three flavours. Router markers, antenna violations and nets without
@@ -147,8 +151,8 @@ ECO
 ~~~
 
 The ECO stage extracts the routed level with OpenRCX. When setup and hold are
-met at both corners, or when ``eco_repair`` is 0, it copies ``5_route.odb``
-to ``5_2_eco.odb`` unchanged. Otherwise it repairs on placement parasitics,
+met at both corners, or when ``eco_repair`` is 0, it copies ``5_route.odb`` to
+``5_2_eco.odb`` unchanged. Otherwise it repairs on placement parasitics,
 legalizes with every unchanged cell locked, removes the wires of the nets
 whose pins or cells changed, refills the rows and routes again. In that case
 router markers or antenna violations fail the stage.
@@ -161,8 +165,8 @@ decaps and taps) before extraction, since extraction drops the router's
 patches. It then extracts ``6_final.spef``, writes the timing report and
 streams the GDS with KLayout. Library cells are filled from the kit's GDS,
 hardened blocks from ``final_block_gds``, and a cell left without layout fails
-the stream-out unless ``final_black_boxes`` names it. Setup and hold at SS
-and FF, slew, capacitance and fanout limits, clock insertion and skew against
+the stream-out unless ``final_black_boxes`` names it. Setup and hold at SS and
+FF, slew, capacitance and fanout limits, clock insertion and skew against
 ``cts_max_insertion`` and ``cts_max_skew``, and the SLVT share against
 ``final_max_slvt_pct`` are written to ``6_final_misses.txt``. They do not stop
 the stage, and sign-off judges them.
@@ -171,12 +175,12 @@ The hand-off views are written by the same script, one OpenROAD session for
 each value of ``CORNER``. With ``CORNER=lef`` it writes the abstract, whose
 obstructions are widened to the whole block so that a parent's straps and
 wires keep off its margins. With ``SS``, ``TT`` or ``FF`` it copies every
-``constraints/LEVEL.*.sdc`` to ``views/sdc/`` without its
-``set_driving_cell`` lines, which would add the clock port's driver to every
-arc, and writes the Liberty of that corner from ``6_final.spef`` and the copy
-of ``design_sdc``. The script names the views after ``design_top`` and make
-after ``LEVEL``, so the two must be the same. The lane's abstract for a top built before the lane is
-routed is written in the same way from ``3_placed.odb`` with estimated
+``constraints/LEVEL.*.sdc`` to ``views/sdc/`` without its ``set_driving_cell``
+lines, which would add the clock port's driver to every arc, and writes the
+Liberty of that corner from ``6_final.spef`` and the copy of ``design_sdc``.
+The script names the views after ``design_top`` and make after ``LEVEL``, so
+the two must be the same. The lane's abstract for a top built before the lane
+is routed is written in the same way from ``3_placed.odb`` with estimated
 parasitics.
 
 Reruns
@@ -213,8 +217,8 @@ The margin table is in no hash, because no stage reads it.
 Make targets
 ------------
 
-A stage target builds the level given by ``LEVEL`` up to that stage and
-every stage before it that is out of date.
+A stage target builds the level given by ``LEVEL`` up to that stage and every
+stage before it that is out of date.
 
 =============================  ============================================================
 Target                         Builds or runs
@@ -393,6 +397,8 @@ Key                      Unit       Default               Meaning
 ``cts_channels_x``       um         -                     x of the channels that the feed lines run along
 ``cts_feed_cell``        cell       -                     buffer of the spine and the feed lines
 ``cts_feed_distance``    um         -                     distance between feed buffers
+``cts_root_spread``      um         -                     distance between the root buffers along each arm of the crossing, the first one this far from it
+``cts_feed_spread``      um         -                     the first buffers of the lines along one arm stand a quarter, a half, three quarters and all of this from the crossing, in turn
 ``cts_taps``             taps       -                     the top's other sinks are split into groups of at most their count over this
 ``cts_tap_extent``       um         -                     most extent of a tap's group in x and y
 ``cts_delay_cell``       cell       -                     buffer of the taps' lines and of the gates' trimming
@@ -532,11 +538,11 @@ lane. A margin missing from the table fails the check.
 Manifest
 --------
 
-``make views`` writes ``views/manifest.json`` once the views exist, so
-``make lane-final`` and ``make top-final`` write one for each level.
-``make manifest`` writes it alone. It only reads the views and builds nothing,
-so ``OUT`` can point it at any built level, for example
-``make manifest LEVEL=norm_lane OUT=path/to/norm_lane``.
+``make views`` writes ``views/manifest.json`` once the views exist, so ``make
+lane-final`` and ``make top-final`` write one for each level. ``make
+manifest`` writes it alone. It only reads the views and builds nothing, so
+``OUT`` can point it at any built level, for example ``make manifest
+LEVEL=norm_lane OUT=path/to/norm_lane``.
 
 ================================  ============================================================
 View                              File
@@ -564,15 +570,16 @@ Generic stage scripts
 instance of the design. ``scripts/check_flow_generic.py`` takes the level
 names from the ``top`` of every design file (``design.json`` and
 ``designs/*.json``) and the instance names from the RTL in ``rtl/``, and looks
-for them as whole identifiers in ``flow/scripts/*.tcl`` and ``*.py``. The
-stem of an indexed instance counts too (``u_lane`` for ``u_lane0``), and so
-does a prefix of four or more characters before ``*`` or ``?`` that matches an
-instance (``u_mem_*``). Comments are checked like code, because a comment
-that names an instance shows a step written for one level, and its reason
-belongs in that level's configuration. The check also fails when it finds no
-script, no level or no instance. ``make test`` runs it in the step
-``ci-flow-generic``, which also feeds it ``tests/cases/flow_generic_names.tcl``
-and requires it to refuse that file with four names.
+for them as whole identifiers in ``flow/scripts/*.tcl`` and ``*.py``. The stem
+of an indexed instance counts too (``u_lane`` for ``u_lane0``), and so does a
+prefix of four or more characters before ``*`` or ``?`` that matches an
+instance (``u_mem_*``). Comments are checked like code, because a comment that
+names an instance shows a step written for one level, and its reason belongs
+in that level's configuration. The check also fails when it finds no script,
+no level or no instance. ``make test`` runs it in the step
+``ci-flow-generic``, which also feeds it
+``tests/cases/flow_generic_names.tcl`` and requires it to refuse that file
+with four names.
 
 The Makefile and ``mk/*.mk`` are not checked. They name both levels where the
 top is built on the lane's views.
@@ -586,10 +593,10 @@ sign-off configuration. The stage scripts stay as they are.
 Design file
 ~~~~~~~~~~~
 
-The design file is JSON. The flow reads only its ``files``, the RTL in
-reading order, through ``flow/scripts/files.tcl``. The other entries serve
-the ``signoff`` command: ``top``, ``inc``, ``clocks`` (port, period and target
-in ns), ``reset`` and ``more_resets`` (port, active level, whether it is
+The design file is JSON. The flow reads only its ``files``, the RTL in reading
+order, through ``flow/scripts/files.tcl``. The other entries serve the
+``signoff`` command: ``top``, ``inc``, ``clocks`` (port, period and target in
+ns), ``reset`` and ``more_resets`` (port, active level, whether it is
 synchronous), ``bench`` (testbench top, files, run time, plusargs), ``spec``,
 ``model``, ``macros``, ``platform`` and ``flow`` (the configuration and the
 flow SDC). The Makefile picks the design file that enters the synthesis hash:
@@ -601,15 +608,15 @@ Constraints
 
 Each level has one SDC file for each mode in ``constraints/``, named
 ``LEVEL.MODE.sdc``, and ``LEVEL`` must equal ``design_top``. ``func`` and
-``shift`` are the modes that sign-off times,
-and ``flow`` is the flow's own, named by ``design_sdc``. A mode file sets the
-periods and the case of the test controls and sources the shared files (clocks,
-electrical, derates, ports) from its own folder, so that the copies in
-``views/sdc/`` still work. Every ``constraints/LEVEL.*.sdc`` is copied to the
-views, and each enters the hash of placement and of every later stage. The
-placement stage fails on any warning while the flow SDC is read, so a
-constraint that matches no object must be fixed before the level is placed.
-The stage margin check reads the ``func`` file.
+``shift`` are the modes that sign-off times, and ``flow`` is the flow's own,
+named by ``design_sdc``. A mode file sets the periods and the case of the test
+controls and sources the shared files (clocks, electrical, derates, ports)
+from its own folder, so that the copies in ``views/sdc/`` still work. Every
+``constraints/LEVEL.*.sdc`` is copied to the views, and each enters the hash
+of placement and of every later stage. The placement stage fails on any
+warning while the flow SDC is read, so a constraint that matches no object
+must be fixed before the level is placed. The stage margin check reads the
+``func`` file.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -625,8 +632,8 @@ Sign-off configuration
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff/LEVEL.toml`` names the design file and the limits file, the
-synthesized netlist, the final database and the GDS under ``[files]``, and
-one ``[[mode]]`` for each mode with its SDC. It lists each macro with its
+synthesized netlist, the final database and the GDS under ``[files]``, and one
+``[[mode]]`` for each mode with its SDC. It lists each macro with its
 behavioural model, and each hardened block with its LEF, GDS and Liberty at
 the slow, typical and fast corner. ``[[inserted]]`` declares the scan ports
 that the flow adds after synthesis and the values that hold them inactive.
