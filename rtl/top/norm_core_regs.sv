@@ -18,12 +18,15 @@ module norm_core_regs
 );
 
   localparam int SOURCES = LANES * COUNTERS;
+  localparam int COLUMNS = LANES / 2;
+  localparam int COLUMN_SOURCES = 2 * COUNTERS;
 
   logic                    req_sync;
   logic                    start;
   logic                    busy;
   logic                    step1;
   logic                    step2;
+  logic                    step3;
   logic [7:0]              addr_q;
   logic                    write_q;
   logic [7:0]              wdata_q;
@@ -33,6 +36,8 @@ module norm_core_regs
   logic                    read_force;
   logic                    read_ready;
   logic                    write_force;
+  logic [COLUMNS-1:0][COUNTER_BITS-1:0] column_selected;
+  logic [COLUMNS-1:0][COUNTER_BITS-1:0] column_selected_q;
   logic [COUNTER_BITS-1:0] selected;
   logic [15:0]             snapshot_high;
 
@@ -51,15 +56,17 @@ module norm_core_regs
       busy <= 1'b0;
       step1 <= 1'b0;
       step2 <= 1'b0;
+      step3 <= 1'b0;
       ack <= 1'b0;
     end else begin
       step1 <= start;
       step2 <= step1;
+      step3 <= step2;
       if (start)
         busy <= 1'b1;
-      else if (step2)
+      else if (step3)
         busy <= 1'b0;
-      if (step2)
+      if (step3)
         ack <= 1'b1;
       else if (!req_sync)
         ack <= 1'b0;
@@ -88,15 +95,29 @@ module norm_core_regs
     end
   end
 
-  // counter select, one cycle
+  // counter select, first within each column of two lanes, then across the columns
+  // The counters of a column sit in the band above it, so the register stage between the two
+  // halves keeps the readout within a cycle across the width of the die.
   always_comb begin
-    selected = '0;
+    column_selected = '0;
     for (int i = 0; i < SOURCES; i++)
-      selected = selected | (counts[i*COUNTER_BITS +: COUNTER_BITS] & {COUNTER_BITS{counter_select[i]}});
+      column_selected[i / COLUMN_SOURCES] = column_selected[i / COLUMN_SOURCES]
+        | (counts[i*COUNTER_BITS +: COUNTER_BITS] & {COUNTER_BITS{counter_select[i]}});
   end
 
   always_ff @(posedge core_clk) begin
-    if (step2) begin
+    if (step2)
+      column_selected_q <= column_selected;
+  end
+
+  always_comb begin
+    selected = '0;
+    for (int column = 0; column < COLUMNS; column++)
+      selected = selected | column_selected_q[column];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (step3) begin
       if (read_low)
         rdata <= selected[31:0];
       else if (read_high)
@@ -114,7 +135,7 @@ module norm_core_regs
     if (!core_rst_n) begin
       clock_force <= '0;
       snapshot_high <= '0;
-    end else if (step2) begin
+    end else if (step3) begin
       if (write_force)
         clock_force <= wdata_q;
       if (read_low)

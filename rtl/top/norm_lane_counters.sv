@@ -18,12 +18,11 @@ module norm_lane_counters
       strobe_q <= strobe & {COUNTERS{clock_runs}};
   end
 
+  // the reset is folded into the enable, so that synthesis puts each counter behind a clock gate
   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
     always_ff @(posedge core_clk) begin
-      if (!core_rst_n)
-        counts[c*COUNTER_BITS +: COUNTER_BITS] <= '0;
-      else if (strobe_q[c])
-        counts[c*COUNTER_BITS +: COUNTER_BITS] <= counts[c*COUNTER_BITS +: COUNTER_BITS] + 1'b1;
+      if (!core_rst_n || strobe_q[c])
+        counts[c*COUNTER_BITS +: COUNTER_BITS] <= core_rst_n ? counts[c*COUNTER_BITS +: COUNTER_BITS] + 1'b1 : '0;
     end
   end
 
