@@ -257,6 +257,8 @@ package norm_ref_model;
     int          k_low;
     message      pending[$];
     message      history[$];
+    message      counted_history[$];
+    message      counted_pending[$];
     command      maybe_list[$];
     candidate_t  cands[$];
 
@@ -281,6 +283,10 @@ package norm_ref_model;
       tpl_log.delete();
       table_base = 0;
       k_low = 0;
+
+      // a read that began before the assertion may still return a count from before it
+      counted_history = history;
+      counted_pending = pending;
       pending.delete();
       history.delete();
     endfunction
@@ -701,13 +707,24 @@ package norm_ref_model;
 
     // range that a counter read spanning t_start to t_end may return
     function void counter_bounds(int index, longint t_start, longint t_end, output longint low, output longint high);
+      count_range(index, t_start, t_end, history, pending, low, high);
+    endfunction
+
+    // the same range for the counts that the last core reset cleared
+    function void counter_bounds_before_reset(int index, longint t_start, longint t_end,
+                                              output longint low, output longint high);
+      count_range(index, t_start, t_end, counted_history, counted_pending, low, high);
+    endfunction
+
+    function void count_range(int index, longint t_start, longint t_end, message done[$], message open[$],
+                              output longint low, output longint high);
       low = 0;
       high = 0;
-      foreach (history[i]) begin
+      foreach (done[i]) begin
         message m;
         bit certain;
         bit possible;
-        m = history[i];
+        m = done[i];
         if (index == CNT_MSG) begin
           certain = 1'b1;
           possible = 1'b1;
@@ -728,8 +745,8 @@ package norm_ref_model;
         if (possible && m.t_first < t_end)
           high++;
       end
-      foreach (pending[i])
-        if (pending[i].t_first < t_end)
+      foreach (open[i])
+        if (open[i].t_first < t_end)
           high++;
     endfunction
   endclass

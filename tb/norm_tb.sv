@@ -185,6 +185,7 @@ module norm_tb;
 
   // resets
   longint core_assert_cycle = 0;
+  realtime core_assert_time = 0;
   longint core_release_cycle = -1;
   longint fabric_release_cycle = -1;
   bit checks_on = 1'b0;
@@ -209,6 +210,7 @@ module norm_tb;
   logic [7:0] clock_force = '0;
   bit clock_force_known = 1'b1;
   bit snapshot_taken = 1'b0;
+  bit snapshot_before_reset = 1'b0;
   int status_peak = 0;
   int doorbell_stall = 0;
 
@@ -250,6 +252,7 @@ module norm_tb;
     bit          done;
     longint      t_start;
     longint      t_end;
+    realtime     t_begin;
   } ahb_t;
 
   ahb_t ahb_batch[$];
@@ -734,6 +737,7 @@ module norm_tb;
     t.done = 1'b0;
     t.t_start = 0;
     t.t_end = 0;
+    t.t_begin = 0;
     return t;
   endfunction
 
@@ -744,6 +748,7 @@ module norm_tb;
     ahb_hwrite = ahb_batch[index].write;
     ahb_hsize = ahb_batch[index].size;
     ahb_batch[index].t_start = cycle;
+    ahb_batch[index].t_begin = $realtime;
   endfunction
 
   function automatic void drive_idle();
@@ -1031,11 +1036,27 @@ module norm_tb;
     end else if (!t.addr[2]) begin
       longint low;
       longint high;
+      longint before_low;
+      longint before_high;
       models[lane].counter_bounds(index, t.t_start, t.t_end, low, high);
       snapshot_taken = 1'b1;
-      if (t.rdata < low || t.rdata > high)
+      if (t.t_begin < core_assert_time) begin
+        // A read that began before the core reset may return the count at an instant before the
+        // assertion, or else zero or the count since the release. The models may not have reset yet.
+        if (core_reset_pending) begin
+          before_low = low;
+          before_high = high;
+          high = 0;
+        end else begin
+          models[lane].counter_bounds_before_reset(index, t.t_start, t.t_end, before_low, before_high);
+        end
+        if ((t.rdata < before_low || t.rdata > before_high) && t.rdata > high)
+          fail($sformatf("lane %0d counter %0d read %0d across the core reset, expected %0d to %0d or 0 to %0d",
+                         lane, index, t.rdata, before_low, before_high, high));
+      end else if (t.rdata < low || t.rdata > high) begin
         fail($sformatf("lane %0d counter %0d read %0d, expected %0d to %0d", lane, index, t.rdata, low, high));
-    end else if (snapshot_taken) begin
+      end
+    end else if (snapshot_taken || (snapshot_before_reset && t.t_begin < core_assert_time)) begin
       compare(what, t.rdata, 32'd0, 32'h0000_FFFF);
     end
   endfunction
@@ -1131,11 +1152,13 @@ module norm_tb;
   task automatic assert_core_reset();
     core_rst_n = 1'b0;
     core_assert_cycle = cycle;
+    core_assert_time = $realtime;
     core_reset_pending = 1'b1;
     rx_flush = 1'b1;
     last_bound = cycle;
     clock_force = '0;
     clock_force_known = 1'b1;
+    snapshot_before_reset = snapshot_taken;
     snapshot_taken = 1'b0;
     for (int l = 0; l < LANES; l++) begin
       ready_seen[l] = 1'b0;
