@@ -1,6 +1,25 @@
 source flow/scripts/load.tcl
 source flow/scripts/backend.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
+
+# extraction, in a session of its own
+# Extraction drops the router's patches from the database it runs on, so the repair below works on a
+# database that no extraction has touched.
+if {[info exists ::env(ECO_EXTRACT)]} {
+    read_db $::env(ECO_EXTRACT)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(ECO_SPEF)
+    exit
+}
+
+proc extract {odb spef} {
+    exec env ECO_EXTRACT=$odb ECO_SPEF=$spef openroad -exit -no_init flow/scripts/eco.tcl >@ stdout 2>@ stderr
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+}
+
 load_libraries {ss ff}
 read_db $out/5_route.odb
 set block [ord::get_db_block]
@@ -11,15 +30,31 @@ set_dont_use_cells
 set failures {}
 
 # extracted parasitics of the routed level
-# Extraction drops the router's patches from the database, so an unchanged level is copied from
-# the file, and a repaired one is routed again below.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_2_eco_input.spef
-read_spef -corner ss $out/5_2_eco_input.spef
-read_spef -corner ff $out/5_2_eco_input.spef
+extract $out/5_route.odb $out/5_2_eco_input.spef
 lassign [stage_summary "eco before repair" $block $cts_clock_port] summary
 puts $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/5_2_eco_limits.txt
+
+# a level that meets setup, hold and the electrical limits on extracted parasitics passes through unchanged
+set misses 0
+foreach corner {ss ff} {
+    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+        incr misses
+    }
+}
+incr misses [sta::max_slew_violation_count]
+incr misses [sta::max_capacitance_violation_count]
+incr misses [sta::max_fanout_violation_count]
+if {$misses == 0} {
+    puts "eco: setup, hold and electrical limits met, nothing to repair"
+    file copy -force $out/5_route.odb $out/5_2_eco.odb
+    exit
+}
+if {[info exists eco_repair] && !$eco_repair} {
+    puts "eco: misses left to the final report, since this level's configuration turns the repair off"
+    file copy -force $out/5_route.odb $out/5_2_eco.odb
+    exit
+}
 
 # pins and places of every signal net, to find the nets that the repair touches
 proc net_signatures {block} {
@@ -38,44 +73,27 @@ proc net_signatures {block} {
     return $signatures
 }
 
-set before [net_signatures $block]
-
-# a level that meets setup and hold on extracted parasitics passes through unchanged
-# Slew misses alone are left to the final report, because the router stopped on a broken
-# net (checkConnectivity) after the repair below moved cells on the lane.
-set misses 0
-foreach corner {ss ff} {
-    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
-        incr misses
-    }
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/5_2_eco_limits.txt
-if {$misses == 0} {
-    puts "eco: setup and hold met, nothing to repair"
-    file copy -force $out/5_route.odb $out/5_2_eco.odb
-    exit
-}
-if {[info exists eco_repair] && !$eco_repair} {
-    puts "eco: setup or hold missed, left to the final report, since this level's configuration turns the repair off"
-    file copy -force $out/5_route.odb $out/5_2_eco.odb
-    exit
-}
-
-# repair on extracted parasitics
-# Only new and resized cells may move, so the others are locked around the legalization.
 remove_fillers
+set before [net_signatures $block]
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-# The resizer estimates every net again once it edits one, so it repairs on placement parasitics,
-# and the extraction above only tells whether a repair is needed. Global-route parasitics fail
-# here (RSZ-0074), because the incremental router does not rebuild every route of a routed level.
+
+# repair on extracted parasitics
+# With the source set to detailed routing the resizer keeps the extracted parasitics of every net that
+# it does not edit. The clock lines are trimmed in one round, a stage for each step of offset, because
+# the new lines have no extracted parasitics to judge a second round by.
 global_route -start_incremental
-estimate_parasitics -placement
+est::set_parasitics_src detailed_routing
+if {[info exists cts_block_gates]} {
+    trim_clock_lines eco {} {}
+}
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin
+
+# only new and resized cells move, so the others are locked around the legalization
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -90,12 +108,13 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts [lindex [stage_summary "eco after repair" $block $cts_clock_port] 0]
 global_route -end_incremental -congestion_report_file $out/5_2_eco_congestion.rpt
 
-# the touched nets lose their wires and are routed again
+# the touched nets lose their wires and keep their guides, every other net keeps its wires and loses
+# its guides, so that the router routes the touched nets alone
 set after [net_signatures $block]
 set touched 0
+set kept 0
 foreach net [$block getNets] {
     set name [$net getName]
     if {![dict exists $after $name]} {
@@ -106,9 +125,14 @@ foreach net [$block getNets] {
             odb::dbWire_destroy [$net getWire]
         }
         incr touched
+    } else {
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        incr kept
     }
 }
-puts "eco: $touched nets to route again"
+puts "eco: $touched nets to route again, $kept kept as routed"
 
 set fill_cells {}
 foreach cell $kit_fill_cells {
@@ -123,7 +147,7 @@ global_connect
 detailed_route -output_drc $out/5_2_eco_drc.rpt -verbose 1
 write_db $out/5_2_eco.odb
 
-# markers and open nets
+# markers, antennas and open nets
 if {![file exists $out/5_2_eco_drc.rpt]} {
     lappend failures "no marker report from the router"
 } else {
@@ -139,6 +163,24 @@ set antenna_nets [check_antennas -report_file $out/5_2_eco_antenna.rpt]
 if {$antenna_nets > 0} {
     lappend failures "$antenna_nets nets break the antenna rules"
 }
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+if {$unrouted > 0} {
+    lappend failures "$unrouted nets without wires"
+}
+
+# extracted again
+extract $out/5_2_eco.odb $out/5_2_eco_output.spef
+puts [lindex [stage_summary "eco after repair" $block $cts_clock_port] 0]
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/5_2_eco_limits.txt
+
 if {$failures ne {}} {
     puts "eco: [llength $failures] failures"
     foreach failure $failures {
