@@ -114,6 +114,12 @@ set route_clock_layers M4-$max_routing_layer
 # placement
 set place_density 0.60
 set place_setup_margin 20
+# one tie cell drove ten port buffers of constant event bits across the north band, and the resizer leaves
+# constant nets alone, so a port buffer far from its port reached 0.43 ns of slew (runs/r08)
+set place_tie_separation 0
+# test_mode is held low by the constraints, and alone on its port it drove its 500 um net to the reset
+# bypasses and the lanes at 1.18 ns of slew (runs/r08)
+set place_repair_held_ports {test_mode 0}
 
 # cells held at a pin through global placement, as port pattern and cells, where "driver" is the
 # port's own driver and "cone NET" all the logic behind a net
@@ -154,7 +160,11 @@ set cts_feed_cell BUFx16f_ASAP7_75t_L
 set cts_feed_distance 100
 set cts_taps 64
 set cts_tap_extent 40
-set cts_root_fanout 24
+# the taps hang off a trunk with a buffer every 70 um, at most six taps a buffer, and the block gates' lines
+# start 20 um out from the crossing
+set cts_trunk_step 70
+set cts_trunk_fanout 6
+set cts_feed_spread 20
 set cts_delay_cell BUFx4_ASAP7_75t_L
 set cts_delay_stages 1
 set cts_delay_step 30

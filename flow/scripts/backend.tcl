@@ -231,3 +231,237 @@ proc write_timing_report {path} {
     report_clock_skew -setup -scenes ss -digits 1 >> $path
     report_clock_skew -hold -scenes ff -digits 1 >> $path
 }
+
+# gates and taps trimmed
+# A buffer goes in front of each block gate whose block pin is more than half a stage early against the
+# latest one. Then stages are added or taken behind each tap's first buffer until the mean arrival at its
+# registers lies within half a stage of the blocks' registers. Each round changes every line by its whole
+# offset between the two given commands, the second of which brings the parasitics up to date.
+proc insert_clock_buffer {block master name iterm} {
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+}
+
+# registers behind each tap, through the tap's buffers and clock gates
+proc tap_registers {block clock_port} {
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {![regexp "^${clock_port}_tap(\\d+)_line0\$" [$inst getName] -> tap]} {
+            continue
+        }
+        set pins {}
+        set frontier [list [[$inst findITerm Y] getNet]]
+        while {$frontier ne {}} {
+            set frontier [lassign $frontier net]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                set master [[$load getMaster] getName]
+                if {[string match ICG* $master]} {
+                    set output [$load findITerm GCLK]
+                } elseif {[string match BUF* $master]} {
+                    set output [$load findITerm Y]
+                } elseif {[is_clock_sink $iterm]} {
+                    lappend pins [$load getName]/CLK
+                    continue
+                } else {
+                    continue
+                }
+                if {[$output getNet] ne "NULL"} {
+                    lappend frontier [$output getNet]
+                }
+            }
+        }
+        dict set taps $tap $pins
+    }
+    return $taps
+}
+
+proc tap_offsets {taps} {
+    global cts_clock_port
+    set block_low 0.0
+    set block_high 0.0
+    set count 0
+    foreach {name entry} [block_clock_arrivals $cts_clock_port] {
+        lassign $entry master arrival
+        lassign [block_tree_delays $master] tree_min tree_max
+        set block_low [expr {$block_low + $arrival + $tree_min}]
+        set block_high [expr {$block_high + $arrival + $tree_max}]
+        incr count
+    }
+    set block_mean [expr {($block_low + $block_high) / (2.0 * $count)}]
+    set latencies [clock_latencies $cts_clock_port]
+    set offsets {}
+    dict for {tap pins} $taps {
+        set values {}
+        foreach pin $pins {
+            set pin [string map {\\ ""} $pin]
+            if {[dict exists $latencies $pin]} {
+                lappend values [dict get $latencies $pin]
+            }
+        }
+        if {$values ne {}} {
+            dict set offsets $tap [expr {$block_mean - [tcl::mathop::+ {*}$values] / [llength $values]}]
+        }
+    }
+    return $offsets
+}
+
+proc tap_stages {head} {
+    set stages [list $head]
+    while 1 {
+        set output [[lindex $stages end] findITerm Y]
+        set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
+        if {[llength $loads] != 1 || ![string match *_line* [[[lindex $loads 0] getInst] getName]]} {
+            return $stages
+        }
+        lappend stages [[lindex $loads 0] getInst]
+    }
+}
+
+proc trim_clock_lines {tag begin update} {
+    global cts_clock_port cts_block_clock_pin cts_delay_cell cts_delay_step
+    set block [ord::get_db_block]
+    set line_master [[ord::get_db] findMaster $cts_delay_cell]
+    set step $cts_delay_step
+    set added 0
+    set removed 0
+    # the target stays the latest pin of the first round, so that a buffer that overshoots does not
+    # pull every other gate after it
+    set rounds [expr {$update eq "" ? 1 : 10}]
+    set latest [tcl::mathfunc::max {*}[lmap {name entry} [block_clock_arrivals $cts_clock_port] {lindex $entry 1}]]
+    for {set round 0} {$round < $rounds} {incr round} {
+        set arrivals [block_clock_arrivals $cts_clock_port]
+        set early [lmap {name entry} $arrivals {expr {$latest - [lindex $entry 1] > $step / 2.0 ? $name : [continue]}}]
+        if {$early eq {}} {
+            break
+        }
+        uplevel #0 $begin
+        set changed 0
+        foreach {name entry} $arrivals {
+            if {$latest - [lindex $entry 1] <= $step / 2.0} {
+                continue
+            }
+            set count [expr {max(1, int(floor(($latest - [lindex $entry 1]) / double($step) + 0.25)))}]
+            set gate [[[[$block findInst $name] findITerm $cts_block_clock_pin] getNet] getITerms]
+            set gate [lindex [lmap iterm $gate {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+            for {set index 0} {$index < $count} {incr index} {
+                incr added
+                insert_clock_buffer $block $line_master ${cts_clock_port}_gate_line_${tag}$added [$gate findITerm CLK]
+            }
+            incr changed
+        }
+        uplevel #0 $update
+    }
+    set arrivals [block_clock_arrivals $cts_clock_port]
+    set pins [lmap {name entry} $arrivals {lindex $entry 1}]
+    puts [format "%s: block clock pins from %.1f to %.1f ps after %d gate buffers" $tag [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $added]
+
+    # shared delay
+    # where the taps hang off a root of their own and the block gates off another, a stage goes in front
+    # of the gates' root while the latest tap is more than a stage late, and in front of the taps' root
+    # while even the latest tap is more than one and a half stages early
+    set taps [tap_registers $block $cts_clock_port]
+    set offsets [tap_offsets $taps]
+    set gate_root [$block findInst ${cts_clock_port}_gate_root]
+    set tap_root [$block findInst ${cts_clock_port}_root]
+    set shared {0 0}
+    if {$gate_root ne "NULL" && $tap_root ne "NULL"} {
+        for {set round 0} {$round < 4 * $rounds} {incr round} {
+            set earliest [tcl::mathfunc::min {*}[dict values $offsets]]
+            if {$earliest < -$step} {
+                set count [expr {max(1, int(floor(-$earliest / double($step) - 0.25)))}]
+                set root $gate_root
+                set side 0
+            } elseif {$earliest > 1.5 * $step} {
+                set count [expr {max(1, int(floor($earliest / double($step) - 1.0)))}]
+                set root $tap_root
+                set side 1
+            } else {
+                break
+            }
+            uplevel #0 $begin
+            for {set index 0} {$index < $count} {incr index} {
+                lset shared $side [expr {[lindex $shared $side] + 1}]
+                insert_clock_buffer $block $line_master [$root getName]_line_${tag}[lindex $shared $side] [$root findITerm A]
+            }
+            uplevel #0 $update
+            set offsets [tap_offsets $taps]
+            if {$update eq ""} {
+                break
+            }
+        }
+    }
+    puts [format "%s: %d stages in front of the gates' root and %d in front of the taps' root" $tag {*}$shared]
+
+    set added 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        if {[lsearch -not -inline [lmap value [dict values $offsets] {expr {abs($value) > $step / 2.0}}] 0] eq ""} {
+            break
+        }
+        uplevel #0 $begin
+        set changed 0
+        dict for {tap offset} $offsets {
+            if {abs($offset) <= $step / 2.0} {
+                continue
+            }
+            set count [expr {max(1, int(round(abs($offset) / double($step))))}]
+            set head [$block findInst ${cts_clock_port}_tap${tap}_line0]
+            if {$offset > 0} {
+                for {set index 0} {$index < $count} {incr index} {
+                    incr added
+                    set loads [lsearch -all -inline -not [[[$head findITerm Y] getNet] getITerms] [$head findITerm Y]]
+                    set buffer [odb::dbInst_create $block $line_master ${cts_clock_port}_tap${tap}_line_${tag}$added]
+                    set net [odb::dbNet_create $block ${cts_clock_port}_tap${tap}_line_${tag}${added}_out]
+                    $net setSigType CLOCK
+                    [$buffer findITerm A] connect [[$head findITerm Y] getNet]
+                    [$buffer findITerm Y] connect $net
+                    foreach iterm $loads {
+                        $iterm disconnect
+                        $iterm connect $net
+                    }
+                    $buffer setLocation {*}[$head getLocation]
+                    $buffer setPlacementStatus PLACED
+                }
+                incr changed
+            } else {
+                for {set index 0} {$index < $count} {incr index} {
+                    set stages [tap_stages $head]
+                    if {[llength $stages] < 2} {
+                        break
+                    }
+                    set second [lindex $stages 1]
+                    set second_output [[$second findITerm Y] getNet]
+                    foreach iterm [lsearch -all -inline -not [$second_output getITerms] [$second findITerm Y]] {
+                        $iterm disconnect
+                        $iterm connect [[$head findITerm Y] getNet]
+                    }
+                    odb::dbInst_destroy $second
+                    odb::dbNet_destroy $second_output
+                    incr removed
+                    incr changed
+                }
+            }
+        }
+        uplevel #0 $update
+        if {$changed == 0} {
+            break
+        }
+        set offsets [tap_offsets $taps]
+    }
+    set stages [lmap tap [dict keys $offsets] {llength [tap_stages [$block findInst ${cts_clock_port}_tap${tap}_line0]]}]
+    set values [dict values $offsets]
+    puts [format "%s: %d taps of %d to %d stages after %d added and %d taken, their registers from %.1f ps before to %.1f ps after the blocks' registers" \
+        $tag [dict size $offsets] [tcl::mathfunc::min {*}$stages] [tcl::mathfunc::max {*}$stages] $added $removed \
+        [tcl::mathfunc::max {*}$values] [expr {-[tcl::mathfunc::min {*}$values]}]]
+}

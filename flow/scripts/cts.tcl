@@ -177,12 +177,12 @@ if {[info exists cts_block_gates]} {
         return [list $from [list $channel_x $from_y] [list $channel_x $to_y] $to]
     }
 
-    proc feed_line {net points name} {
+    proc feed_line {net points name {first 0.0}} {
         global block db cts_feed_cell cts_feed_distance
         set master [$db findMaster $cts_feed_cell]
         set dbu [$block getDbUnitsPerMicron]
         set position 0.0
-        set next 0.0
+        set next $first
         set index 0
         foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
             lassign $start x0 y0
@@ -239,30 +239,9 @@ if {[info exists cts_block_gates]} {
         }
     }
 
-    # root buffers at the crossing, each driving a share of the lines
-    set line_count [expr {[llength $gate_pins] + [llength $groups]}]
-    set roots {}
-    for {set index 0} {$index < int(ceil($line_count / double($cts_root_fanout)))} {incr index} {
-        set root [odb::dbInst_create $block [$db findMaster $cts_root_cell] ${cts_clock_port}_root$index]
-        [$root findITerm A] connect $hub
-        set net [odb::dbNet_create $block ${cts_clock_port}_root${index}_out]
-        $net setSigType CLOCK
-        [$root findITerm Y] connect $net
-        $root setLocation [expr {round($root_x * $dbu)}] [expr {round($root_y * $dbu)}]
-        $root setPlacementStatus PLACED
-        lappend roots $net
-    }
-    set index 0
-    foreach iterm $gate_pins {
-        set gate_net [feed_line [lindex $roots [expr {$index % [llength $roots]}]] [channel_path [list $root_x $root_y] [location $iterm]] ${cts_clock_port}_gate${index}_feed]
-        $iterm disconnect
-        $iterm connect $gate_net
-        incr index
-    }
-
-    # taps
-    set line_master [$db findMaster $cts_delay_cell]
+    # taps at the centre of their groups
     set tap_of {}
+    set centres {}
     set tap 0
     foreach group $groups {
         set x 0
@@ -279,25 +258,154 @@ if {[info exists cts_block_gates]} {
                 }
             }
         }
-        set x [expr {$x / [llength $group]}]
-        set y [expr {$y / [llength $group]}]
-        set root_net [lindex $roots [expr {($tap + [llength $gate_pins]) % [llength $roots]}]]
-        set net [feed_line $root_net [channel_path [list $root_x $root_y] [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]] ${cts_clock_port}_tap${tap}_feed]
-        for {set stage 0} {$stage < $cts_delay_stages} {incr stage} {
-            set buffer [odb::dbInst_create $block $line_master ${cts_clock_port}_tap${tap}_line$stage]
-            [$buffer findITerm A] connect $net
-            set net [odb::dbNet_create $block ${cts_clock_port}_tap${tap}_line${stage}_out]
-            $net setSigType CLOCK
-            [$buffer findITerm Y] connect $net
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-        }
-        foreach iterm $group {
-            $iterm disconnect
-            $iterm connect $net
-        }
-        lappend clock_nets [$net getName]
+        lappend centres [list [expr {$x / double([llength $group]) / $dbu}] [expr {$y / double([llength $group]) / $dbu}]]
         incr tap
+    }
+
+    # block gates
+    # each gate gets a line of its own from a root at the crossing
+    set gate_root [odb::dbInst_create $block [$db findMaster $cts_root_cell] ${cts_clock_port}_gate_root]
+    [$gate_root findITerm A] connect $hub
+    set gate_root_net [odb::dbNet_create $block ${cts_clock_port}_gate_root_out]
+    $gate_root_net setSigType CLOCK
+    [$gate_root findITerm Y] connect $gate_root_net
+    $gate_root setLocation [expr {round($root_x * $dbu)}] [expr {round($root_y * $dbu)}]
+    $gate_root setPlacementStatus PLACED
+    set index 0
+    foreach iterm $gate_pins {
+        set gate_net [feed_line $gate_root_net [channel_path [list $root_x $root_y] [location $iterm]] ${cts_clock_port}_gate${index}_feed $cts_feed_spread]
+        $iterm disconnect
+        $iterm connect $gate_net
+        incr index
+    }
+
+    # trunk of the taps
+    # A root at the crossing drives a trunk along the channel between the rows of blocks, and one up and
+    # one down each channel between the columns, with a buffer at least every trunk step. Each tap hangs
+    # off the last trunk buffer before it. A line of its own from the root to each tap, as the first
+    # builds had, stacked 140 buffers at the crossing (3.1% static IR drop there) and drew 8.8 mW of
+    # the idle power in 50 mm of clock wire (runs/r08, runs/r10).
+    set feed_master [$db findMaster $cts_feed_cell]
+    proc trunk_buffer {net name x y} {
+        global block feed_master dbu
+        set buffer [odb::dbInst_create $block $feed_master $name]
+        [$buffer findITerm A] connect $net
+        set output [odb::dbNet_create $block ${name}_out]
+        $output setSigType CLOCK
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        return $output
+    }
+    set top_root [odb::dbInst_create $block [$db findMaster $cts_root_cell] ${cts_clock_port}_root]
+    [$top_root findITerm A] connect $hub
+    set top_root_net [odb::dbNet_create $block ${cts_clock_port}_root_out]
+    $top_root_net setSigType CLOCK
+    [$top_root findITerm Y] connect $top_root_net
+    $top_root setLocation [expr {round($root_x * $dbu)}] [expr {round($root_y * $dbu)}]
+    $top_root setPlacementStatus PLACED
+
+    # the channel of each tap, and how far up or down it runs
+    set channel_of {}
+    set reach {}
+    set tap 0
+    foreach centre $centres {
+        set path [channel_path [list $root_x $root_y] $centre]
+        set channel [lsearch -real $cts_channels_x [lindex $path 1 0]]
+        set rise [expr {[lindex $centre 1] - $root_y}]
+        set side [expr {$rise >= 0 ? "up" : "down"}]
+        dict set channel_of $tap [list $channel $side [expr {abs($rise)}]]
+        set key $channel,$side
+        if {![dict exists $reach $key] || [dict get $reach $key] < abs($rise)} {
+            dict set reach $key [expr {abs($rise)}]
+        }
+        incr tap
+    }
+
+    # crossings of the channels along the row channel, from the root out to the last channel with taps
+    set crossing_net {}
+    foreach direction {1 -1} {
+        set net $top_root_net
+        set x $root_x
+        set channels [lsort -real [expr {$direction > 0 ? "-increasing" : "-decreasing"}] \
+            [lmap candidate $cts_channels_x {expr {($candidate - $root_x) * $direction > 1e-3 ? $candidate : [continue]}}]]
+        set last -1
+        foreach candidate $channels {
+            set channel [lsearch -real $cts_channels_x $candidate]
+            if {[dict exists $reach $channel,up] || [dict exists $reach $channel,down]} {
+                set last [lsearch -real $channels $candidate]
+            }
+        }
+        foreach candidate [lrange $channels 0 $last] {
+            set steps [expr {int(ceil(abs($candidate - $x) / $cts_trunk_step))}]
+            for {set step 1} {$step <= $steps} {incr step} {
+                set node_x [expr {$x + ($candidate - $x) * $step / double($steps)}]
+                set net [trunk_buffer $net ${cts_clock_port}_trunk_[expr {$direction > 0 ? "east" : "west"}]_[format %.0f $node_x] $node_x $root_y]
+            }
+            set x $candidate
+            dict set crossing_net [lsearch -real $cts_channels_x $candidate] $net
+        }
+    }
+    dict set crossing_net [lsearch -real $cts_channels_x $root_x] $top_root_net
+
+    # trunk buffers up and down each channel, and the taps on them
+    set line_master [$db findMaster $cts_delay_cell]
+    set branches {}
+    dict for {key length} $reach {
+        lassign [split $key ,] channel side
+        set channel_x [lindex $cts_channels_x $channel]
+        set sign [expr {$side eq "up" ? 1 : -1}]
+        set nets [list [dict get $crossing_net $channel]]
+        set steps [expr {int(floor($length / $cts_trunk_step))}]
+        set net [lindex $nets 0]
+        for {set step 1} {$step <= $steps} {incr step} {
+            set node_y [expr {$root_y + $sign * $step * $cts_trunk_step}]
+            set net [trunk_buffer $net ${cts_clock_port}_trunk_${channel}_${side}_$step $channel_x $node_y]
+            lappend nets $net
+        }
+        dict for {tap entry} $channel_of {
+            lassign $entry tap_channel tap_side rise
+            if {$tap_channel == $channel && $tap_side eq $side} {
+                dict lappend branches [lindex $nets [expr {min($steps, int(floor($rise / $cts_trunk_step)))}]] $tap
+            }
+        }
+    }
+
+    # a trunk buffer drives at most the trunk fanout of taps, and more are served by copies beside it
+    dict for {net taps} $branches {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set sources [list $net]
+        for {set copy 1} {$copy * $cts_trunk_fanout < [llength $taps]} {incr copy} {
+            set input [[$driver findITerm A] getNet]
+            lassign [$driver getLocation] x y
+            lappend sources [trunk_buffer $input [$driver getName]_copy$copy [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        }
+        set index 0
+        foreach tap $taps {
+            set source [lindex $sources [expr {$index / $cts_trunk_fanout}]]
+            lassign [lindex $centres $tap] x y
+            set net $source
+            for {set stage 0} {$stage < $cts_delay_stages} {incr stage} {
+                set buffer [odb::dbInst_create $block $line_master ${cts_clock_port}_tap${tap}_line$stage]
+                [$buffer findITerm A] connect $net
+                set net [odb::dbNet_create $block ${cts_clock_port}_tap${tap}_line${stage}_out]
+                $net setSigType CLOCK
+                [$buffer findITerm Y] connect $net
+                $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+                $buffer setPlacementStatus PLACED
+            }
+            foreach iterm [lindex $groups $tap] {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            lappend clock_nets [$net getName]
+            incr index
+        }
     }
     puts "cts: [llength $gate_pins] block gates, [llength $gated] clock gates and [llength $direct] registers behind [llength $groups] taps"
     global_connect
@@ -347,117 +455,35 @@ detailed_placement
 read_constraints
 estimate_parasitics -placement
 
-# gates and taps trimmed
-# a buffer goes in front of each block gate whose block pin is more than half a stage early against the latest one.
-# Then stages are added or taken behind each tap's first buffer until the mean arrival at its registers lies
-# within half a stage of the blocks' registers.
-proc insert_clock_buffer {block master name iterm} {
-    set net [$iterm getNet]
-    set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block ${name}_out]
-    $output setSigType CLOCK
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $iterm connect $output
-    $buffer setLocation {*}[[$iterm getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-}
-
-proc tap_offsets {} {
-    global cts_clock_port tap_of
-    set block_low 0.0
-    set block_high 0.0
-    set count 0
-    foreach {name entry} [block_clock_arrivals $cts_clock_port] {
-        lassign $entry master arrival
-        lassign [block_tree_delays $master] tree_min tree_max
-        set block_low [expr {$block_low + $arrival + $tree_min}]
-        set block_high [expr {$block_high + $arrival + $tree_max}]
-        incr count
-    }
-    set block_mean [expr {($block_low + $block_high) / (2.0 * $count)}]
-    set sums {}
-    dict for {pin latency} [clock_latencies $cts_clock_port] {
-        set inst [regsub {/[^/]+$} $pin ""]
-        if {[dict exists $tap_of $inst]} {
-            dict lappend sums [dict get $tap_of $inst] $latency
-        }
-    }
-    set offsets {}
-    dict for {tap values} $sums {
-        dict set offsets $tap [expr {$block_mean - [tcl::mathop::+ {*}$values] / [llength $values]}]
-    }
-    return $offsets
-}
-
-proc tap_stages {head} {
-    set stages [list $head]
-    while 1 {
-        set output [[lindex $stages end] findITerm Y]
-        set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
-        if {[llength $loads] != 1 || ![string match *_line* [[[lindex $loads 0] getInst] getName]]} {
-            return $stages
-        }
-        lappend stages [[lindex $loads 0] getInst]
-    }
-}
-
+# gates and taps trimmed on placement parasitics
 if {[info exists cts_block_gates]} {
-    set line_master [$db findMaster $cts_delay_cell]
-    set step $cts_delay_step
-    set added 0
-    for {set round 0} {$round < 10} {incr round} {
-        set arrivals [block_clock_arrivals $cts_clock_port]
-        set latest [tcl::mathfunc::max {*}[lmap {name entry} $arrivals {lindex $entry 1}]]
-        set changed 0
-        foreach {name entry} $arrivals {
-            if {$latest - [lindex $entry 1] > $step / 2} {
-                set gate [[[[$block findInst $name] findITerm $cts_block_clock_pin] getNet] getITerms]
-                set gate [lindex [lmap iterm $gate {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-                incr added
-                insert_clock_buffer $block $line_master ${cts_clock_port}_gate_line$added [$gate findITerm CLK]
-                incr changed
-            }
-        }
-        if {$changed == 0} {
-            break
-        }
-        estimate_parasitics -placement
-    }
-    set arrivals [block_clock_arrivals $cts_clock_port]
-    set pins [lmap {name entry} $arrivals {lindex $entry 1}]
-    puts [format "cts: block clock pins from %.1f to %.1f ps after %d gate buffers" [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $added]
+    trim_clock_lines cts {} {estimate_parasitics -placement}
 
-    set offsets [tap_offsets]
-    for {set round 0} {$round < 20} {incr round} {
-        set changed 0
-        dict for {tap offset} $offsets {
-            if {abs($offset) <= $step / 2} {
-                continue
-            }
-            set head [$block findInst ${cts_clock_port}_tap${tap}_line0]
-            if {$offset > 0} {
-                incr added
-                set loads [lsearch -all -inline -not [[[$head findITerm Y] getNet] getITerms] [$head findITerm Y]]
-                set buffer [odb::dbInst_create $block $line_master ${cts_clock_port}_tap${tap}_line_added$added]
-                set net [odb::dbNet_create $block ${cts_clock_port}_tap${tap}_line_added${added}_out]
-                $net setSigType CLOCK
-                [$buffer findITerm A] connect [[$head findITerm Y] getNet]
-                [$buffer findITerm Y] connect $net
-                foreach iterm $loads {
-                    $iterm disconnect
-                    $iterm connect $net
-                }
-                $buffer setLocation {*}[$head getLocation]
-                $buffer setPlacementStatus PLACED
-                incr changed
-            } else {
-                set stages [tap_stages $head]
-                if {[llength $stages] < 2} {
-                    continue
-                }
-                set second [lindex $stages 1]
+    # delay shared by the taps of one trunk buffer
+    # The taps near the crossing need up to 15 stages each to reach the blocks' registers, so the stages
+    # that every tap of a trunk buffer has go in front of the branch once, the last of them a feed buffer
+    # that drives the branches. Then the taps are trimmed again.
+    set line_master [$db findMaster $cts_delay_cell]
+    set feed_master [$db findMaster $cts_feed_cell]
+    set heads {}
+    foreach inst [$block getInsts] {
+        if {[regexp "^${cts_clock_port}_tap\\d+_line0\$" [$inst getName]]} {
+            dict lappend heads [[[$inst findITerm A] getNet] getName] $inst
+        }
+    }
+    set branch 0
+    set moved 0
+    dict for {source members} $heads {
+        if {[llength $members] < 2} {
+            continue
+        }
+        set shared [tcl::mathfunc::min {*}[lmap head $members {expr {[llength [tap_stages $head]] - 1}}]]
+        if {$shared < 2} {
+            continue
+        }
+        foreach head $members {
+            for {set index 0} {$index < $shared} {incr index} {
+                set second [lindex [tap_stages $head] 1]
                 set second_output [[$second findITerm Y] getNet]
                 foreach iterm [lsearch -all -inline -not [$second_output getITerms] [$second findITerm Y]] {
                     $iterm disconnect
@@ -465,20 +491,32 @@ if {[info exists cts_block_gates]} {
                 }
                 odb::dbInst_destroy $second
                 odb::dbNet_destroy $second_output
-                incr changed
             }
         }
-        if {$changed == 0} {
-            break
+        set net [$block findNet $source]
+        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+        lassign [$driver getLocation] x y
+        for {set index 0} {$index < $shared} {incr index} {
+            set master [expr {$index == $shared - 1 ? $feed_master : $line_master}]
+            set buffer [odb::dbInst_create $block $master ${cts_clock_port}_branch${branch}_line$index]
+            [$buffer findITerm A] connect $net
+            set net [odb::dbNet_create $block ${cts_clock_port}_branch${branch}_line${index}_out]
+            $net setSigType CLOCK
+            [$buffer findITerm Y] connect $net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
         }
-        estimate_parasitics -placement
-        set offsets [tap_offsets]
+        foreach head $members {
+            [$head findITerm A] disconnect
+            [$head findITerm A] connect $net
+        }
+        incr branch
+        incr moved [expr {$shared * ([llength $members] - 1)}]
     }
-    set stages [lmap tap [dict keys $offsets] {llength [tap_stages [$block findInst ${cts_clock_port}_tap${tap}_line0]]}]
-    set values [dict values $offsets]
-    puts [format "cts: %d taps of %d to %d stages, their registers from %.1f ps before to %.1f ps after the blocks' registers" \
-        [dict size $offsets] [tcl::mathfunc::min {*}$stages] [tcl::mathfunc::max {*}$stages] \
-        [tcl::mathfunc::max {*}$values] [expr {-[tcl::mathfunc::min {*}$values]}]]
+    puts "cts: $branch branches share their taps' common stages, $moved stages fewer"
+    detailed_placement
+    estimate_parasitics -placement
+    trim_clock_lines cts {} {estimate_parasitics -placement}
     detailed_placement
     estimate_parasitics -placement
 }

@@ -16,6 +16,16 @@ global_route -congestion_report_file $out/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts [lindex [stage_summary "global route before repair" $block $cts_clock_port] 0]
 
+# gates and taps trimmed again on global-route parasitics
+# the lines were trimmed on placement parasitics, and the long feed lines come out faster once routed
+if {[info exists cts_block_gates]} {
+    trim_clock_lines grt {global_route -start_incremental} {
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+    }
+}
+
 # repair on global-route parasitics
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 global_route -start_incremental

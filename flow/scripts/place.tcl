@@ -158,7 +158,15 @@ proc register_group {seeds} {
                     continue
                 }
                 dict set seen $next 1
-                if {[[$next getMaster] isSequential]} {
+                if {[[$next getMaster] getName] eq $::kit_clock_gate} {
+                    # a register whose enable became a clock gate is reached through the gate's clock
+                    dict set members $next 1
+                    foreach load [[[$next findITerm GCLK] getNet] getITerms] {
+                        if {[$load getIoType] eq "INPUT" && [[[$load getInst] getMaster] isSequential]} {
+                            dict set members [$load getInst] 1
+                        }
+                    }
+                } elseif {[[$next getMaster] isSequential]} {
                     dict set members $next 1
                 } else {
                     lappend queue $next
@@ -354,8 +362,20 @@ if {[info exists place_tie_separation]} {
 }
 
 # electrical repair and legal placement
+# The resizer leaves a constant net as it is, so ports that the constraints hold by case analysis are
+# freed for this repair alone.
 estimate_parasitics -placement
+if {[info exists place_repair_held_ports]} {
+    foreach {port value} $place_repair_held_ports {
+        unset_case_analysis [get_ports $port]
+    }
+}
 repair_design
+if {[info exists place_repair_held_ports]} {
+    foreach {port value} $place_repair_held_ports {
+        set_case_analysis $value [get_ports $port]
+    }
+}
 detailed_placement
 
 # setup repair
