@@ -565,22 +565,24 @@ an access to a core register waits before its request is sent.
 AHB slave
 ~~~~~~~~~
 
-While the fabric synchronizer holds reset, ``ahb_hreadyout`` is low. No
-transfer whose address phase was taken before the release has any effect. It
-writes no register, sends no command and makes no core register request. The
-slave takes as stale every address phase sampled while the fabric
-synchronizer holds reset, up to and including the second ``fabric_clk`` edge
-after ``fabric_rst_n`` is released. This covers a data phase in progress at
-the assertion and the power-up contents of the address-phase registers. Once
-the release has passed the synchronizer, a stale data phase ends with a
-two-cycle ERROR response. A master that was not reset and still waits for
-its transfer sees it end this way. A master that was reset with the slave
-has no transfer waiting, and the response has no meaning for it.
+While ``fabric_rst_n`` is asserted, ``ahb_hreadyout`` is high and
+``ahb_hresp`` is OKAY, as AHB-Lite requires of a slave in reset. A transfer
+whose data phase is in progress when ``fabric_rst_n`` is asserted, or whose
+address phase is sampled while it is asserted, therefore ends at the next
+``fabric_clk`` edge with OKAY. It has no effect. It writes no register, sends
+no command and makes no core register request, and its read data has no
+meaning. A master that was not reset and still waits for its transfer sees
+it end this way. After the release, and while no transfer is in progress,
+``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY whatever ``ahb_hready``
+does.
 
-With ``ahb_hready`` driven by ``ahb_hreadyout``, a transfer whose address
-phase falls in the first cycle after the release is held with
-``ahb_hreadyout`` low until the release has passed the synchronizer and any
-stale data phase has ended, and then completes normally.
+The slave leaves reset at the second ``fabric_clk`` edge after
+``fabric_rst_n`` is released, when the fabric synchronizer releases. An
+address phase sampled at the first edge after the release is kept. Its data
+phase is held with ``ahb_hreadyout`` low until the synchronizer releases,
+and then completes normally, so a master that starts in the first cycle
+after the release loses nothing. In shift mode the synchronizer is bypassed
+and such a transfer is taken without a wait state.
 
 An access to a core register that is in progress at a fabric reset is
 abandoned. A write in it takes effect, if at all, before the core side sees

@@ -710,8 +710,8 @@ module norm_tb;
   end
 
   always @(posedge fabric_clk) begin
-    if (checks_on && !fabric_rst_n && fabric_reset_edges > 0 && ahb_hreadyout)
-      fail("ahb_hreadyout high while fabric_rst_n is low");
+    if (checks_on && !fabric_rst_n && fabric_reset_edges > 0 && (!ahb_hreadyout || ahb_hresp))
+      fail("ahb_hreadyout low or ahb_hresp high while fabric_rst_n is low");
     fabric_reset_edges = fabric_rst_n ? 0 : fabric_reset_edges + 1;
   end
 
@@ -2745,10 +2745,10 @@ module norm_tb;
   // reset with the slave returns to IDLE at once, the other one keeps waiting for the slave to end the
   // transfer, and the responses seen until then are returned.
   task automatic abandon_write(logic [11:0] addr, logic [31:0] data, bit master_reset, real offset,
-                               output string responses, output bit two_cycle_error);
+                               output string responses, output bit ended_okay);
     bit ready[$];
     bit response[$];
-    int count;
+    int edges;
     ahb_acquire();
     @(posedge fabric_clk);
     #(AHB_SKEW);
@@ -2765,22 +2765,25 @@ module norm_tb;
     ahb_hwdata = data;
     #(offset - AHB_SKEW);
     assert_fabric_reset();
-    repeat (6)
-      @(posedge fabric_clk);
-    #0.7;
-    release_fabric_reset();
     responses = "";
-    two_cycle_error = 1'b0;
+    ended_okay = 1'b0;
+    edges = 0;
     if (!master_reset) begin
       do begin
         @(posedge fabric_clk);
+        edges++;
         ready.push_back(ahb_hreadyout);
         response.push_back(ahb_hresp);
         responses = {responses, ahb_hreadyout ? (ahb_hresp ? " ERROR" : " OKAY") : (ahb_hresp ? " error" : " wait")};
       end while (!ahb_hreadyout && ready.size() < 40);
-      count = ready.size();
-      two_cycle_error = count >= 2 && ready[count - 1] && response[count - 1] && !ready[count - 2] && response[count - 2];
+      ended_okay = ready.size() == 1 && ready[0] && !response[0];
     end
+    while (edges < 6) begin
+      @(posedge fabric_clk);
+      edges++;
+    end
+    #0.7;
+    release_fabric_reset();
     ahb_release();
   endtask
 
@@ -2811,7 +2814,7 @@ module norm_tb;
       int probe;
       string what;
       string responses;
-      bit two_cycle_error;
+      bit ended_okay;
       ahb_t result;
       doorbell = variant % 2 == 0;
       master_reset = variant < 2;
@@ -2824,9 +2827,9 @@ module norm_tb;
       ahb_write(REG_ARG, {6'd0, keys[probe].way, 4'd0, 4'd2, 2'd0, keys[probe].id});
       wait_cycles($urandom_range(7));
       abandon_write(doorbell ? REG_DOORBELL : REG_KEY0, 32'h5A5A_0000 + 32'(variant), master_reset,
-                    0.5 + 0.4 * variant, responses, two_cycle_error);
-      if (!master_reset && !two_cycle_error)
-        fail($sformatf("%s: the slave answered%s, not a two-cycle ERROR", what, responses));
+                    0.5 + 0.4 * variant, responses, ended_okay);
+      if (!master_reset && !ended_okay)
+        fail($sformatf("%s: the slave answered%s, not OKAY at the first edge in reset", what, responses));
 
       // the next transfer completes normally, and the staging registers read as reset
       ahb_single(transfer(1'b1, REG_TEMPLATE0, 32'h0102_0304), result);

@@ -1,6 +1,7 @@
 module norm_ahb_slave (
   input  logic        fabric_clk,
   input  logic        fabric_rst_n,
+  input  logic        bus_rst_n,
   input  logic        link_up,
   input  logic        core_in_reset,
   input  logic        core_reset_status,
@@ -39,13 +40,11 @@ module norm_ahb_slave (
   kind_t       kind;
   kind_t       kind_q;
   logic        active_q;
-  logic        stale_q;
   logic        write_q;
   logic [7:0]  addr_q;
   logic [3:0]  index;
 
   logic        error_q;
-  logic        pending;
   logic        in_transfer;
   logic        opcode_ok;
   logic        doorbell_error;
@@ -96,40 +95,41 @@ module norm_ahb_slave (
       kind = KIND_ERROR;
   end
 
-  // address phase, taken through reset so that a master that still waits is answered
+  // address phase
+  // An address phase taken at the first edge after the port releases fabric_rst_n is kept, so a
+  // master that starts at once is held until the synchronizer releases. While the port holds reset,
+  // the data phase ends at the next edge, and the state that decides the response is cleared even
+  // when hready stays low.
   always_ff @(posedge fabric_clk) begin
     if (hready) begin
       active_q <= hsel & htrans[1];
       kind_q <= kind;
+    end else if (!bus_rst_n) begin
+      active_q <= 1'b0;
+      kind_q <= KIND_FABRIC;
+    end
+  end
+
+  always_ff @(posedge fabric_clk) begin
+    if (hready) begin
       write_q <= hwrite;
       addr_q <= {haddr[11], haddr[8:2]};
     end
   end
 
-  // An address phase taken while the synchronizer still holds reset is stale. It gets an ERROR
-  // response and no effect, which also covers the capture flops' power-up state.
-  always_ff @(posedge fabric_clk) begin
-    stale_q <= !fabric_rst_n | (stale_q & !hready);
-  end
-
   // data phase
-  assign pending = fabric_rst_n & active_q & !error_q;
-  assign in_transfer = pending & !stale_q;
+  assign in_transfer = fabric_rst_n & active_q & !error_q;
   assign opcode_ok = ctrl_opcode >= 3'd1 && ctrl_opcode <= 3'd5;
   assign doorbell_error = !opcode_ok | core_in_reset;
   assign core_error = core_in_reset & !core_done;
 
   always_comb begin
-    if (stale_q)
-      error_start = pending;
-    else begin
-      case (kind_q)
-        KIND_DOORBELL: error_start = in_transfer & doorbell_error;
-        KIND_CORE:     error_start = in_transfer & core_error;
-        KIND_ERROR:    error_start = in_transfer;
-        default:       error_start = 1'b0;
-      endcase
-    end
+    case (kind_q)
+      KIND_DOORBELL: error_start = in_transfer & doorbell_error;
+      KIND_CORE:     error_start = in_transfer & core_error;
+      KIND_ERROR:    error_start = in_transfer;
+      default:       error_start = 1'b0;
+    endcase
   end
 
   always_ff @(posedge fabric_clk) begin
@@ -139,13 +139,14 @@ module norm_ahb_slave (
       error_q <= error_start;
   end
 
+  // high while the port holds reset, then a transfer waits until the synchronizer releases
   always_comb begin
-    if (!fabric_rst_n)
-      hreadyout = 1'b0;
+    if (!bus_rst_n)
+      hreadyout = 1'b1;
+    else if (!fabric_rst_n)
+      hreadyout = !active_q;
     else if (error_q || !active_q)
       hreadyout = 1'b1;
-    else if (stale_q)
-      hreadyout = 1'b0;
     else begin
       case (kind_q)
         KIND_FABRIC:   hreadyout = 1'b1;

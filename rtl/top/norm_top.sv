@@ -89,6 +89,7 @@ module norm_top
 
   logic                                   core_rst_sync_n;
   logic                                   fabric_rst_sync_n;
+  logic                                   fabric_bus_rst_n;
   logic                                   core_link_up;
   logic                                   read_clear_n;
   logic                                   fabric_link_up;
@@ -159,6 +160,15 @@ module norm_top
     .enable(1'b1),
     .test_mode(test_mode),
     .rst_sync_n(fabric_rst_sync_n)
+  );
+
+  // the port reset as the AHB bus sees it, released at the first fabric edge
+  norm_reset_sync #(.STAGES(1)) u_fabric_bus_reset (
+    .clk(fabric_clk),
+    .rst_n(fabric_rst_n),
+    .enable(1'b1),
+    .test_mode(test_mode),
+    .rst_sync_n(fabric_bus_rst_n)
   );
 
   // command link
@@ -852,6 +862,7 @@ module norm_top
   norm_ahb_slave u_ahb (
     .fabric_clk(fabric_clk),
     .fabric_rst_n(fabric_rst_sync_n),
+    .bus_rst_n(fabric_bus_rst_n),
     .link_up(fabric_link_up),
     .core_in_reset(core_in_reset),
     .core_reset_status(core_reset_status),
