@@ -352,6 +352,10 @@ module norm_tb;
     return symbol;
   endfunction
 
+  function automatic bit same_slot(int a, int b);
+    return keys[a].bucket == keys[b].bucket && keys[a].way == keys[b].way;
+  endfunction
+
   function automatic bit symbol_used(logic [55:0] key);
     foreach (keys[i])
       if (keys[i].key == key)
@@ -1867,11 +1871,20 @@ module norm_tb;
       send_command(3'(OP_SUBSCRIBE), 8'hFF, -1, 0, 0, keys[ghost].id, 1, last_command);
       wait_settled();
       queue_lookup(8'hFF, ghost, 1'b0, 0, 0);
-      foreach (reload[k])
-        if (k == 3)
+      // a later ADD to the same bucket and way replaces the key, as reload 9 does to reload 3
+      foreach (reload[k]) begin
+        bit replaced;
+        replaced = 1'b0;
+        for (int j = k + 1; j < reload.size(); j++)
+          if (same_slot(reload[j], reload[k]))
+            replaced = 1'b1;
+        if (replaced)
           queue_lookup(8'hFF, reload[k], 1'b0, 0, 0);
         else
           queue_lookup(8'hFF, reload[k], 1'b1, keys[reload[k]].id, keys[reload[k]].way);
+      end
+      if (!same_slot(reload[9], reload[3]))
+        fail("reload 9 does not share the bucket and way of reload 3");
       wait_directed();
       $display("bench: the reload's ADDs reached every lane in order, and none of the ADDs cleared from the FIFO");
     end
@@ -1881,6 +1894,7 @@ module norm_tb;
       int busy[$];
       ahb_t busy_batch[$];
       int outcome [$];
+      int fates[$];
       for (int k = 0; k < 12; k++)
         busy.push_back(new_key(-1, k % 4, 1900 + 12 * phase + k, 4));
       fork
@@ -1927,26 +1941,42 @@ module norm_tb;
       foreach (busy[k])
         send_command(3'(OP_SUBSCRIBE), 8'hFF, -1, 0, 0, keys[busy[k]].id, 1, last_command);
       wait_settled();
-      outcome = {0, 0, 0};
+      outcome = {0, 0, 0, 0};
+      fates = {};
+      foreach (busy[k])
+        fates.push_back(2);
       foreach (busy_batch[i]) begin
         int k;
         if (busy_batch[i].addr != REG_DOORBELL)
           continue;
         k = (i - 4) / 5;
-        if (!busy_batch[i].error && busy_batch[i].t_start > core_release_cycle) begin
+        if (!busy_batch[i].error && busy_batch[i].t_start > core_release_cycle)
+          fates[k] = 0;
+        else if (busy_batch[i].error || busy_batch[i].t_end < core_assert_cycle)
+          fates[k] = 1;
+      end
+
+      // a later ADD that lands in the same bucket and way replaces the key, and one across the edge may
+      foreach (busy[k]) begin
+        int later;
+        later = 1;
+        for (int j = k + 1; j < busy.size(); j++)
+          if (same_slot(busy[j], busy[k]) && fates[j] != 1)
+            later = fates[j] == 0 ? 0 : (later == 0 ? 0 : 2);
+        if (fates[k] == 0 && later == 1) begin
           queue_lookup(8'hFF, busy[k], 1'b1, keys[busy[k]].id, keys[busy[k]].way);
           outcome[0]++;
-        end else if (busy_batch[i].error || busy_batch[i].t_end < core_assert_cycle) begin
+        end else if (fates[k] == 1 || (fates[k] == 0 && later == 0)) begin
           queue_lookup(8'hFF, busy[k], 1'b0, 0, 0);
-          outcome[1]++;
+          outcome[fates[k] == 1 ? 1 : 3]++;
         end else begin
           outcome[2]++;
         end
       end
       wait_directed();
-      $display("bench: core reset %0d under AHB traffic: %0d ADDs answered OKAY after the release and found, %0d lost as allowed, %0d across the edge",
-               phase, outcome[0], outcome[1], outcome[2]);
-      if (outcome[0] == 0)
+      $display("bench: core reset %0d under AHB traffic: %0d ADDs answered OKAY after the release and found, %0d lost as allowed, %0d across the edge, %0d replaced by a later ADD",
+               phase, outcome[0], outcome[1], outcome[2], outcome[3]);
+      if (outcome[0] + outcome[3] == 0)
         fail($sformatf("core reset %0d: no ADD was answered OKAY after the release", phase));
     end
 
