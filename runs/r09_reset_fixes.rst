@@ -63,3 +63,19 @@ synthesized netlists:
                 FAIL ahb_hresp: x in 100 of 100 judged cycles
    this RTL:    INFO every control output known from core cycle 0 on, reset released at cycle 16
                 reset simulation norm_top: PASS, 12 control outputs known (110 s)
+
+``signoff run signoff/norm_top.toml --only gatesim`` was run with this RTL's
+synthesized netlist and, for the final part, the routed database of run r08
+(its netlist still has the old AHB slave). All 48 runs on the synthesized
+netlist passed, ``core_reset`` included from seed2 and all ones. Every run
+on the r08 final netlist fails the testbench's new in-reset check, as it
+must until the top is routed again:
+
+.. code-block:: text
+
+   FAIL  gatesim      12 of 24 items passed, 999 s
+         fail final/test=core_reset: fails from seed1, seed2, seed3, ones: BENCH FAIL cycle 9: ahb_hreadyout low or
+              ahb_hresp high while fabric_rst_n is low
+
+The top was not placed or routed again in this run, so timing, scan and
+reset simulation of the routed netlist are unchecked for the new slave.
