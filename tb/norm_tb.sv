@@ -355,6 +355,10 @@ module norm_tb;
     return symbol;
   endfunction
 
+  function automatic bit same_slot(int a, int b);
+    return keys[a].bucket == keys[b].bucket && keys[a].way == keys[b].way;
+  endfunction
+
   function automatic bit symbol_used(logic [55:0] key);
     foreach (keys[i])
       if (keys[i].key == key)
@@ -713,8 +717,8 @@ module norm_tb;
   end
 
   always @(posedge fabric_clk) begin
-    if (checks_on && !fabric_rst_n && fabric_reset_edges > 0 && ahb_hreadyout)
-      fail("ahb_hreadyout high while fabric_rst_n is low");
+    if (checks_on && !fabric_rst_n && fabric_reset_edges > 0 && (!ahb_hreadyout || ahb_hresp))
+      fail("ahb_hreadyout low or ahb_hresp high while fabric_rst_n is low");
     fabric_reset_edges = fabric_rst_n ? 0 : fabric_reset_edges + 1;
   end
 
@@ -1890,11 +1894,20 @@ module norm_tb;
       send_command(3'(OP_SUBSCRIBE), 8'hFF, -1, 0, 0, keys[ghost].id, 1, last_command);
       wait_settled();
       queue_lookup(8'hFF, ghost, 1'b0, 0, 0);
-      foreach (reload[k])
-        if (k == 3)
+      // a later ADD to the same bucket and way replaces the key, as reload 9 does to reload 3
+      foreach (reload[k]) begin
+        bit replaced;
+        replaced = 1'b0;
+        for (int j = k + 1; j < reload.size(); j++)
+          if (same_slot(reload[j], reload[k]))
+            replaced = 1'b1;
+        if (replaced)
           queue_lookup(8'hFF, reload[k], 1'b0, 0, 0);
         else
           queue_lookup(8'hFF, reload[k], 1'b1, keys[reload[k]].id, keys[reload[k]].way);
+      end
+      if (!same_slot(reload[9], reload[3]))
+        fail("reload 9 does not share the bucket and way of reload 3");
       wait_directed();
       $display("bench: the reload's ADDs reached every lane in order, and none of the ADDs cleared from the FIFO");
     end
@@ -1904,6 +1917,7 @@ module norm_tb;
       int busy[$];
       ahb_t busy_batch[$];
       int outcome [$];
+      int fates[$];
       for (int k = 0; k < 12; k++)
         busy.push_back(new_key(-1, k % 4, 1900 + 12 * phase + k, 4));
       fork
@@ -1950,26 +1964,42 @@ module norm_tb;
       foreach (busy[k])
         send_command(3'(OP_SUBSCRIBE), 8'hFF, -1, 0, 0, keys[busy[k]].id, 1, last_command);
       wait_settled();
-      outcome = {0, 0, 0};
+      outcome = {0, 0, 0, 0};
+      fates = {};
+      foreach (busy[k])
+        fates.push_back(2);
       foreach (busy_batch[i]) begin
         int k;
         if (busy_batch[i].addr != REG_DOORBELL)
           continue;
         k = (i - 4) / 5;
-        if (!busy_batch[i].error && busy_batch[i].t_start > core_release_cycle) begin
+        if (!busy_batch[i].error && busy_batch[i].t_start > core_release_cycle)
+          fates[k] = 0;
+        else if (busy_batch[i].error || busy_batch[i].t_end < core_assert_cycle)
+          fates[k] = 1;
+      end
+
+      // a later ADD that lands in the same bucket and way replaces the key, and one across the edge may
+      foreach (busy[k]) begin
+        int later;
+        later = 1;
+        for (int j = k + 1; j < busy.size(); j++)
+          if (same_slot(busy[j], busy[k]) && fates[j] != 1)
+            later = fates[j] == 0 ? 0 : (later == 0 ? 0 : 2);
+        if (fates[k] == 0 && later == 1) begin
           queue_lookup(8'hFF, busy[k], 1'b1, keys[busy[k]].id, keys[busy[k]].way);
           outcome[0]++;
-        end else if (busy_batch[i].error || busy_batch[i].t_end < core_assert_cycle) begin
+        end else if (fates[k] == 1 || (fates[k] == 0 && later == 0)) begin
           queue_lookup(8'hFF, busy[k], 1'b0, 0, 0);
-          outcome[1]++;
+          outcome[fates[k] == 1 ? 1 : 3]++;
         end else begin
           outcome[2]++;
         end
       end
       wait_directed();
-      $display("bench: core reset %0d under AHB traffic: %0d ADDs answered OKAY after the release and found, %0d lost as allowed, %0d across the edge",
-               phase, outcome[0], outcome[1], outcome[2]);
-      if (outcome[0] == 0)
+      $display("bench: core reset %0d under AHB traffic: %0d ADDs answered OKAY after the release and found, %0d lost as allowed, %0d across the edge, %0d replaced by a later ADD",
+               phase, outcome[0], outcome[1], outcome[2], outcome[3]);
+      if (outcome[0] + outcome[3] == 0)
         fail($sformatf("core reset %0d: no ADD was answered OKAY after the release", phase));
     end
 
@@ -2768,10 +2798,10 @@ module norm_tb;
   // reset with the slave returns to IDLE at once, the other one keeps waiting for the slave to end the
   // transfer, and the responses seen until then are returned.
   task automatic abandon_write(logic [11:0] addr, logic [31:0] data, bit master_reset, real offset,
-                               output string responses, output bit two_cycle_error);
+                               output string responses, output bit ended_okay);
     bit ready[$];
     bit response[$];
-    int count;
+    int edges;
     ahb_acquire();
     @(posedge fabric_clk);
     #(AHB_SKEW);
@@ -2788,22 +2818,25 @@ module norm_tb;
     ahb_hwdata = data;
     #(offset - AHB_SKEW);
     assert_fabric_reset();
-    repeat (6)
-      @(posedge fabric_clk);
-    #0.7;
-    release_fabric_reset();
     responses = "";
-    two_cycle_error = 1'b0;
+    ended_okay = 1'b0;
+    edges = 0;
     if (!master_reset) begin
       do begin
         @(posedge fabric_clk);
+        edges++;
         ready.push_back(ahb_hreadyout);
         response.push_back(ahb_hresp);
         responses = {responses, ahb_hreadyout ? (ahb_hresp ? " ERROR" : " OKAY") : (ahb_hresp ? " error" : " wait")};
       end while (!ahb_hreadyout && ready.size() < 40);
-      count = ready.size();
-      two_cycle_error = count >= 2 && ready[count - 1] && response[count - 1] && !ready[count - 2] && response[count - 2];
+      ended_okay = ready.size() == 1 && ready[0] && !response[0];
     end
+    while (edges < 6) begin
+      @(posedge fabric_clk);
+      edges++;
+    end
+    #0.7;
+    release_fabric_reset();
     ahb_release();
   endtask
 
@@ -2834,7 +2867,7 @@ module norm_tb;
       int probe;
       string what;
       string responses;
-      bit two_cycle_error;
+      bit ended_okay;
       ahb_t result;
       doorbell = variant % 2 == 0;
       master_reset = variant < 2;
@@ -2847,9 +2880,9 @@ module norm_tb;
       ahb_write(REG_ARG, {6'd0, keys[probe].way, 4'd0, 4'd2, 2'd0, keys[probe].id});
       wait_cycles($urandom_range(7));
       abandon_write(doorbell ? REG_DOORBELL : REG_KEY0, 32'h5A5A_0000 + 32'(variant), master_reset,
-                    0.5 + 0.4 * variant, responses, two_cycle_error);
-      if (!master_reset && !two_cycle_error)
-        fail($sformatf("%s: the slave answered%s, not a two-cycle ERROR", what, responses));
+                    0.5 + 0.4 * variant, responses, ended_okay);
+      if (!master_reset && !ended_okay)
+        fail($sformatf("%s: the slave answered%s, not OKAY at the first edge in reset", what, responses));
 
       // the next transfer completes normally, and the staging registers read as reset
       ahb_single(transfer(1'b1, REG_TEMPLATE0, 32'h0102_0304), result);
