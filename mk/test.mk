@@ -1,5 +1,5 @@
 # the test command of the README: every step runs, the summary counts them
-CI_STEPS := ci-function-lane ci-function-top ci-lane-place ci-floorplan-check ci-early-lane ci-top-synth ci-early-top
+CI_STEPS := ci-function-lane ci-function-top ci-fifo-reset-check ci-lane-place ci-floorplan-check ci-early-lane ci-top-synth ci-early-top
 SIGNOFF_JOBS ?= 8
 
 .PHONY: test $(CI_STEPS)
@@ -24,6 +24,9 @@ ci-function-lane:
 
 ci-function-top:
 	signoff run signoff/norm_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/ci/function-top
+
+# the command FIFO's resets, outside the bench
+ci-fifo-reset-check: fifo-reset-check
 
 # early sign-off of the constraints: the lane on its placed database, the top on its netlist
 ci-early-lane: ci-lane-place
