@@ -2341,6 +2341,8 @@ module norm_tb;
     end
     while (bursts_running > 0)
       @(posedge core_clk);
+    measure_wake(5, pool[0]);
+    directed_stopped_clock(6);
     finish_run();
   endtask
 
@@ -2561,6 +2563,7 @@ module norm_tb;
     wait_cycles(100);
     for (int l = 0; l < 4; l++)
       stream_left[l] = 0;
+    directed_early_retire();
     finish_run();
   endtask
 
@@ -2845,6 +2848,104 @@ module norm_tb;
     for (int l = 0; l < LANES; l++)
       stream_left[l] = 0;
     finish_run();
+  endtask
+
+  // directed cases from the Murphi models' counterexamples
+
+  // ADD and SUBSCRIBE pairs to one lane alone, each pair one more fabric cycle after the one before,
+  // so that an ADD reaches the broadcast at every phase of the lane's clock stopping once the
+  // previous pair has retired
+  task automatic directed_stopped_clock(int lane);
+    int sent[$];
+    for (int gap = 0; gap < 16; gap++) begin
+      sent.push_back(new_key(-1, gap % 4, 1500 + gap, gap));
+      add_entry(8'(1 << lane), sent[gap], 1'b1);
+      repeat (gap)
+        @(posedge fabric_clk);
+    end
+    wait_settled();
+    foreach (sent[i])
+      queue_lookup(8'(1 << lane), sent[i], 1'b1, 1500 + i, i % 4);
+    wait_directed();
+    $display("bench: 16 ADDs to lane %0d alone, pairs spaced 0 to 15 fabric cycles apart around its clock stopping, all found",
+             lane);
+  endtask
+
+  // first beat accepted and first event out on a lane left quiet for 300 cycles, in core cycles from
+  // the rise of rxN_tvalid, so a beat taken at the first edge counts 1
+  task automatic wake_latency(int lane, int key_index, output int accept_cycles, output int event_cycles);
+    message m;
+    longint offered;
+    wait_cycles(300);
+    m = key_message(lane, 1, key_index, 4);
+    m.expect_hit = 1'b1;
+    m.expect_id = keys[key_index].id;
+    m.expect_way = keys[key_index].way;
+    directed.push_back(m);
+    rx_queue[lane].push_back(m);
+    #0.1;
+    while (!rx_tvalid[lane]) begin
+      @(posedge core_clk);
+      #0.1;
+    end
+    offered = cycle - 1;
+    while (!m.seen_event && cycle < offered + 200)
+      @(posedge core_clk);
+    accept_cycles = int'(m.t_first - offered);
+    event_cycles = int'(last_taken[lane] - offered);
+    if (!m.seen_event) begin
+      event_cycles = -1;
+      fail($sformatf("no event within 200 cycles of a beat offered to the quiet lane %0d", lane));
+    end
+  endtask
+
+  task automatic measure_wake(int lane, int key_index);
+    int stopped_accept;
+    int stopped_event;
+    int running_accept;
+    int running_event;
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+    wake_latency(lane, key_index, stopped_accept, stopped_event);
+    ahb_write(REG_CLOCK_FORCE, 32'(1 << lane));
+    wake_latency(lane, key_index, running_accept, running_event);
+    ahb_write(REG_CLOCK_FORCE, 32'h0000_0000);
+    wait_directed();
+    $display("bench: lane %0d from a stopped clock: first beat accepted %0d and event out %0d core cycles after rx%0d_tvalid rose (clock forced on: %0d and %0d)",
+             lane, stopped_accept, stopped_event, lane, running_accept, running_event);
+    $display("FIGURE wake_accept_cycles %0d", stopped_accept);
+    $display("FIGURE wake_event_cycles %0d", stopped_event);
+  endtask
+
+  // An ADD of a new key over an occupied way while every lane looks the new key up, the lanes
+  // starting one cycle apart, so some lookup reads the ID memory between the ADD's way write and
+  // its ID write. Both IDs are subscribed, and the lookup must miss or return the new ID, never the
+  // old key's ID.
+  task automatic directed_early_retire();
+    command issued;
+    for (int round = 0; round < 6; round++) begin
+      int old;
+      int fresh;
+      old = new_key(-1, round % 4, 3500 + round, 1);
+      fresh = new_key(keys[old].bucket, round % 4, 3600 + round, 2);
+      add_entry(8'hFF, old, 1'b1);
+      send_command(3'(OP_SUBSCRIBE), 8'hFF, -1, 0, 0, 3600 + round, 1, issued);
+      wait_settled();
+      for (int l = 0; l < LANES; l++) begin
+        set_stream(l, 24, {1}, {fresh});
+        stream_gap_percent[l] = 0;
+        stream_fault_percent[l] = 0;
+        stream_extra[l] = 0;
+        wait_cycles(1);
+      end
+      wait_cycles(8 + round);
+      send_command(3'(OP_ADD), 8'hFF, fresh, round % 4, 2, 3600 + round, 1, issued);
+      while (stream_left[0] > 0 || stream_left[LANES - 1] > 0)
+        @(posedge core_clk);
+      wait_settled();
+      lookup_lanes(8'hFF, fresh, 1'b1, 3600 + round, round % 4);
+    end
+    $display("bench: 6 ADDs of a new key over an occupied way, looked up on every lane at every phase, never the old ID");
   endtask
 
   bit setup_done;
