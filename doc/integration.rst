@@ -3,8 +3,11 @@ Integration
 
 NORM is delivered as the hardened block ``norm_top``, which holds eight
 instances of the hardened partition ``norm_lane``. The chip sees only the
-ports of ``norm_top`` (see Interface, Top ports). This chapter gives what the
-chip needs to place, connect, time and power the block.
+ports of ``norm_top`` (see Interface, Top ports), and the top's flow is the
+only user of the lane's views. This chapter gives, for each level, what its
+parent needs to place, connect, time, test and power it. Every figure names
+the run it comes from. Figures of the top that are left to the final run are
+recorded in the README and in the runs when that run is made.
 
 Views
 -----
@@ -15,37 +18,130 @@ checkout under ``build/norm_lane/`` and ``build/norm_top/``: ``6_final.gds``,
 Liberty of each corner and the SDC of each mode under ``views/``. Each
 Liberty view is written in an OpenROAD session of its own corner, from the
 SDC without its driving cell, so that a fast view never carries slow
-clock-to-output times. None of the views is kept in the repository. At this
-revision the lane's views exist; the top is not yet routed.
+clock-to-output times. None of the views is kept in the repository.
 
 =========  ===================================  =========================================
 View       ``norm_top``                         ``norm_lane``
 =========  ===================================  =========================================
 GDS        final layout, lanes merged in        final layout
-LEF        abstract with pins on M5 and M6      abstract for the top, pins on M5 and M6
+LEF        abstract, pins on M5 and M6          abstract, pins on M5 and M6
 Liberty    SS, TT and FF                        SS, TT and FF, read by the top's flow
 netlist    final, with the lanes as instances   final
 SPEF       routed top                           routed lane
 SDC        ``func`` and ``shift``               ``func`` and ``shift``
 =========  ===================================  =========================================
 
-Liberty and timing figures that involve the memory macros rest on the
-macro's typical-only view and are estimates (see Architecture, Clocks and
-modes).
+The lane's hand-off views are those of the lane signed off in runs r07. The
+routed top of runs r08 was built on the lane of runs r05, before each
+constant load had its own tie cell, and the top's hand-off views come from
+the final run. The memories have no layout and stay black boxes in both GDS
+files. Liberty and timing figures that involve the memory rest on its
+typical-only view and are estimates (see Architecture, Clocks and modes).
+
+The obstructions of each abstract are widened to the whole outline, so that
+a parent's straps and wires keep off its margins. The lane's abstract
+obstructs M1 to M6 and leaves M7 free for the top's signals across it.
+
+Pins
+----
+
+Pins sit on the die edge, M5 on the south and north edges and M6 on the
+west and east edges. Positions are in um from the lower left corner of the
+level's own die.
+
+``norm_top``
+~~~~~~~~~~~~
+
+The die is 473.472 by 372.060 um (runs r06 and r08).
+
+================  =========================================================  ====  =====  ==================
+Edge              Ports                                                      Pins  Layer  Span, um
+================  =========================================================  ====  =====  ==================
+south             ``rx0_*`` to ``rx3_*``, in lane order west to east         304   M5     x 49.84 to 224.56
+south, centre     ``core_clk``, ``core_rst_n``                               2     M5     x 236.75, 236.84
+south             ``rx4_*`` to ``rx7_*``, in lane order west to east         304   M5     x 242.80 to 417.52
+north             ``ev0_*``                                                  130   M5     x 218.32 to 230.70
+north             ``ev1_*``                                                  130   M5     x 257.68 to 270.06
+west, north end   ``ahb_*``                                                  86    M6     y 236.05 to 246.93
+west, above AHB   ``fabric_clk``, ``fabric_rst_n``                           2     M6     y 247.06, 247.18
+east              ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``      82    M6     y 173.33 to 183.70
+================  =========================================================  ====  =====  ==================
+
+Each receive group has 76 pins, and groups 2k and 2k+1 lie under column k.
+Within a group and within each event stream the pins run west to east in
+name order, at a pitch of 96 nm.
+
+=========  ==================  =========  ==================
+Group      Span, um            Group      Span, um
+=========  ==================  =========  ==================
+``rx0_*``  x 49.84 to 57.04    ``rx4_*``  x 242.80 to 250.00
+``rx1_*``  x 101.68 to 108.88  ``rx5_*``  x 294.64 to 301.84
+``rx2_*``  x 165.52 to 172.72  ``rx6_*``  x 358.48 to 365.68
+``rx3_*``  x 217.36 to 224.56  ``rx7_*``  x 410.32 to 417.52
+=========  ==================  =========  ==================
+
+The flow places the pins from the edge rules of the top's configuration, so
+the spans above are those of the routed top of runs r08. The LEF of the
+final run is the reference.
+
+``norm_lane``
+~~~~~~~~~~~~~
+
+The die is 103.680 by 153.900 um (runs r07). Positions are given before the
+lane is mirrored in the top.
+
+===========  =================================================================  ====  =====  ==================
+Edge         Ports                                                              Pins  Layer  Span, um
+===========  =================================================================  ====  =====  ==================
+south        ``rx_tdata``, ``rx_tkeep``, ``rx_tlast``, ``rx_tready``,           76    M5     x 52.43 to 59.63
+             ``rx_tuser``, ``rx_tvalid``
+north        ``busy``, ``cmd_data``, ``cmd_op``, ``cmd_ready``, ``cmd_valid``   90    M5     x 41.20 to 49.74
+north        ``ev_tdata``, ``ev_tready``, ``ev_tvalid``                         127   M5     x 49.84 to 61.93
+north        ``stat_event``, ``stat_miss``, ``stat_msg``, ``stat_parse_err``,   6     M5     x 62.03 to 62.51
+             ``stat_rx_err``, ``stat_unsub``
+west         ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in``,            12    M6     y 75.54 to 76.94
+             ``scan_out``, ``test_mode``
+===========  =================================================================  ====  =====  ==================
+
+The north pins run west to east in the order of the table, and within each
+row in name order.
+
+Supply pins
+~~~~~~~~~~~
+
+======  ==========  ==============================================================
+Level   Layer       Shapes
+======  ==========  ==============================================================
+top     M9          vertical straps 1.6 um wide at a pitch of 25.0 um for each rail, over the whole die
+lane    M6          horizontal straps 0.288 um wide at a pitch of 5.4 um for each rail, x 1.296 to 102.384
+======  ==========  ==============================================================
 
 Lane instances
 --------------
 
 The top places ``u_lane0`` to ``u_lane7`` in four columns of two. Column k
 holds ``u_lane2k`` in the bottom row and ``u_lane2k+1`` in the top row.
-Lanes in columns 0 and 1 are placed MY and those in columns 2 and 3 R0. The
+Lanes in columns 0 and 1 are mirrored (MY) and those in columns 2 and 3 are
+placed R0, so every lane's west-edge pins face the central channel. The
 outline and the channels are derived in Architecture, Floorplan.
+
+===========  ================  ===========  ================
+Instance     Origin, um        Instance     Origin, um
+===========  ================  ===========  ================
+``u_lane0``  11.400, 11.136    ``u_lane4``  242.736, 11.136
+``u_lane1``  11.400, 177.024   ``u_lane5``  242.736, 177.024
+``u_lane2``  127.080, 11.136   ``u_lane6``  358.416, 11.136
+``u_lane3``  127.080, 177.024  ``u_lane7``  358.416, 177.024
+===========  ================  ===========  ================
+
+The origins are the lower left corners of the placed lanes in the routed top
+of runs r08.
 
 ===================  ======================================================
 Lane port            Connected to
 ===================  ======================================================
-``core_clk``         the lane's clock gate at the clock root
-``core_rst_n``       the core reset synchronizer's output
+``core_clk``         the output of the lane's clock gate beside its clock pin
+``core_rst_n``       the core reset, one register after the core synchronizer
 ``rx_*``             the lane's receive slice in the south band
 ``ev_*``             the merge stage above the lane's column
 ``cmd_*``            the command broadcast register beside the column
@@ -53,69 +149,348 @@ Lane port            Connected to
 ``busy``             the enable register of the lane's clock gate
 ``scan_in[3:0]``     ``scan_in[4L+3:4L]`` of the top, for lane L
 ``scan_out[3:0]``    ``scan_out[4L+3:4L]`` of the top, for lane L
-``test_mode``        ``test_mode``
+``test_mode``        ``test_mode``, unread inside the lane
 ``scan_en``          ``scan_en``
 ===================  ======================================================
 
-Clocks and resets
------------------
+Clocks
+------
 
-``core_clk`` (1.000 ns) and ``fabric_clk`` (2.500 ns) are asynchronous to
-each other and need no phase relation. Both run at 10 ns in ``shift``.
-``core_clk`` enters at the south centre of the block and ``fabric_clk`` on
-the west edge beside the AHB pins. The clock tree inside the block, from
-the port to every register, is held to 600 ps insertion and 100 ps skew.
+.. list-table::
+   :header-rows: 1
 
-``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted at any
-time. Each passes through a synchronizer in the top that asserts
-asynchronously and releases after two edges of its clock. The synchronizers
-are bypassed by ``test_mode`` and lie outside the scan chains. Every other
-flop has a synchronous reset, so each clock must run while its reset is
-released. What a reset of one domain alone does is given in Interface,
-Resets.
+   * - Clock
+     - Pin
+     - ``func``
+     - ``shift``
+     - Setup and hold uncertainty
+   * - ``core_clk`` of the top
+     - south centre, M5
+     - 1.000 ns
+     - 10 ns
+     - 30 ps, 10 ps
+   * - ``fabric_clk`` of the top
+     - west edge, M6
+     - 2.500 ns
+     - 10 ns
+     - 75 ps, 10 ps
+   * - ``core_clk`` of the lane
+     - west edge, M6
+     - 1.000 ns
+     - 10 ns
+     - 30 ps, 10 ps
+
+``core_clk`` and ``fabric_clk`` are asynchronous to each other and need no
+phase relation. Every path between them is internal to the block and bounded
+at 1.0 ns without a hold check.
+
+The port budgets below are counted from the mean clock arrival inside the
+level, not from its clock pin. The chip therefore sees the block's insertion
+between the pin and the registers, which the Liberty views carry. The tree
+of each level is held to the limits in the table, at SS with the 5% late
+derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+     - Run
+   * - lane, insertion from its clock pin
+     - 200 ps
+     - 198.5 ps
+     - runs r07, clock tree check
+   * - lane, skew
+     - 100 ps
+     - 67.5 ps
+     - runs r07, clock tree check
+   * - lane, clock latency and skew at sign-off
+     -
+     - 177.2 ps, 62.7 ps
+     - runs r07, sign-off
+   * - top, insertion from ``core_clk`` through the hierarchy
+     - 600 ps
+     - 609.4 ps
+     - runs r08, clock tree check
+   * - top, skew over the registers of both levels
+     - 100 ps
+     - 126.5 ps
+     - runs r08, clock tree check
+   * - top, lanes from their clock pins
+     - 200 ps
+     - 199.8 to 200.5 ps
+     - runs r08, clock tree check
+
+In the top the lanes' registers are balanced with the top's own registers
+through the hierarchy, not at the lanes' clock pins. The flow trims the lane
+gates so that the lanes' clock pins arrive together, and the taps of the
+top's registers to the mean arrival at the lanes' registers. On the extracted
+parasitics of runs r08 the lanes' registers were reached at a mean of
+529.1 ps from ``core_clk``, and the lanes' clock pins spread over 40.8 ps.
+The top's figures of runs r08 miss their limits and stand in the pending
+list.
 
 Port budgets
 ------------
 
-The block is timed with the budgets below, counted from the mean clock
-arrival at the port registers. The chip must meet the rest of each path.
-
-============================  ===========  ======================================
-Ports                         Mode         Input and output delay
-============================  ===========  ======================================
-``rxN_*``                     ``func``     450 ps (receive blocks adjacent)
-``evS_*``                     ``func``     550 ps (DMA across the die)
-``ahb_*``                     ``func``     1.0 ns
-``scan_*``                    ``func``     10% of the period
-every port                    ``shift``    30% of the period
-============================  ===========  ======================================
-
 Every input is taken as driven by ``BUFx4_ASAP7_75t_R`` and every output as
-loaded with 5 fF. Paths between ``core_clk`` and ``fabric_clk`` are internal
-to the block and bounded at 1.0 ns.
+loaded with 5 fF. Each delay is a maximum, and every minimum is 0. The chip
+or the top must meet the rest of each path. The slack column gives the worst
+setup slack at SS of the hand-off layout and is filled by the final run.
 
-Power
------
+``norm_top``
+~~~~~~~~~~~~
 
-The block's supply layer is M9. Its straps run over the whole die and must
-be fed at bumps 50 um apart for each rail, VDD and VSS. M8 straps below them
-join the lanes' M6 supply pins through M7. The static drop inside the block
-is held to 3% of 0.63 V at SS (see Architecture, Layers and power grid), so
-the chip's grid above M9 must add no more than its own share.
+.. list-table::
+   :header-rows: 1
 
-Scan
-----
+   * - Ports
+     - Clock
+     - Mode
+     - Input delay
+     - Output delay
+     - Slack at SS (final run)
+   * - ``rxN_tdata``, ``rxN_tkeep``, ``rxN_tlast``, ``rxN_tuser``, ``rxN_tvalid``, ``rxN_tready``
+     - ``core_clk``
+     - ``func``
+     - 450 ps
+     - 450 ps
+     - see README
+   * - ``evS_tready``, ``evS_tdata``, ``evS_tvalid``
+     - ``core_clk``
+     - ``func``
+     - 550 ps
+     - 550 ps
+     - see README
+   * - ``ahb_*``
+     - ``fabric_clk``
+     - ``func``
+     - 1,000 ps
+     - 1,000 ps
+     - see README
+   * - ``test_mode``, ``scan_en``, ``scan_in[37:0]``, ``scan_out[37:0]``
+     - ``core_clk``
+     - ``func``
+     - 100 ps
+     - 100 ps
+     - see README
+   * - ``scan_in[39:38]``, ``scan_out[39:38]``
+     - ``fabric_clk``
+     - ``func``
+     - 250 ps
+     - 250 ps
+     - see README
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - own clock
+     - ``func``
+     - 0, with at most 1,000 ps from the pin
+     -
+     - see README
+   * - every port but the resets
+     - own clock
+     - ``shift``
+     - 3,000 ps
+     - 3,000 ps
+     - see README
 
-The block has 40 chains on ``scan_in[39:0]`` and ``scan_out[39:0]``, with
-``scan_en`` and ``test_mode`` at 1 in shift. Chains 0 to 31 are the lanes'
-(chain 4L+c is chain c of lane L), 32 to 37 the top's ``core_clk`` flops and
-38 and 39 its ``fabric_clk`` flops. Every chain is shorter than 1,300 flops
-and inverts, because the scan flop has only a QN output. The lengths and
-inversions of each chain are read from the final netlist. ``scan_en`` also
-opens every clock gate. The ports sit on the east edge.
+In ``func`` ``test_mode`` and ``scan_en`` are held at 0, and the test ports'
+budgets are 10% of the period of their clock. In ``shift`` both clocks run at
+10 ns, ``test_mode`` and ``scan_en`` are held at 1, and both resets are held
+inactive, so no path starts at them. The resets are asserted asynchronously
+and released through synchronizers, so their pins carry the 1.0 ns crossing
+bound instead of a cycle budget and have no hold check.
+
+``norm_lane``
+~~~~~~~~~~~~~
+
+The lane's ports face registers of the top a short distance away. Inputs
+leave 40% of the period outside the lane and outputs 50%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input delay
+     - Output delay
+     - Slack at SS (final run)
+   * - ``rx_tdata``, ``rx_tkeep``, ``rx_tlast``, ``rx_tuser``, ``rx_tvalid``, ``rx_tready``
+     - ``func``
+     - 400 ps
+     - 500 ps
+     - at least +29.8 ps (runs r07)
+   * - ``cmd_valid``, ``cmd_op``, ``cmd_data``, ``cmd_ready``
+     - ``func``
+     - 400 ps
+     - 500 ps
+     - at least +29.8 ps (runs r07)
+   * - ``ev_tready``, ``ev_tdata``, ``ev_tvalid``
+     - ``func``
+     - 400 ps
+     - 500 ps
+     - at least +29.8 ps (runs r07)
+   * - ``stat_*``, ``busy``
+     - ``func``
+     -
+     - 500 ps
+     - at least +29.8 ps (runs r07)
+   * - ``core_rst_n``
+     - ``func``
+     - 400 ps
+     -
+     - at least +29.8 ps (runs r07)
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``func``
+     - 400 ps
+     - 500 ps
+     - at least +29.8 ps (runs r07)
+   * - every port
+     - ``shift``
+     - 4,000 ps
+     - 5,000 ps
+     - met, no figure recorded (runs r07)
+
+Runs r07 records the lane's worst setup slack, +29.8 ps in ``func`` at SS,
+which bounds the slack of every port group. In ``func`` ``scan_en`` is held
+at 0 and in ``shift`` at 1. Hold at sign-off was +7.7 ps at FF and +25.0 ps
+at SS (runs r07).
+
+Resets
+------
+
+Each domain has its own active-low reset pin and its own synchronizer in the
+top. A synchronizer clears asynchronously when its pin is asserted and
+releases after two edges of its clock. Its flops have an asynchronous clear,
+lie outside the scan chains and are bypassed by ``test_mode``. Every other
+reset in the block is synchronous, so each clock must run while its reset is
+asserted and released. At power-up both resets must be held for at least 8
+``fabric_clk`` cycles with both clocks running. The reset behaviour seen at
+the ports is specified in Interface, Resets.
+
+Core domain
+~~~~~~~~~~~
+
+#. ``core_rst_n`` clears the core synchronizer at once. ``rxN_tready`` falls
+   in the same cycle, because it is gated by the synchronizer's output.
+#. At the next ``core_clk`` edges the receive slices, the merger, the command
+   broadcast, the counters, CLOCK_FORCE and the core side of the command link
+   are reset. ``evS_tvalid`` is low from the first edge.
+#. Each lane's ``core_rst_n`` is the synchronizer's output delayed by one
+   register, so the lanes enter and leave reset one cycle after the top's
+   core logic. The lane's clock gate is held open while the top's core
+   reset or the lane's own reset is asserted, so the lane sees clock edges
+   throughout.
+#. The synchronizer releases at the second ``core_clk`` edge after the pin is
+   released, and the lanes one cycle later.
+#. Each lane then clears its six memories in 256 cycles. ``rxN_tready`` and
+   the lane's LANE_READY bit rise between 256 and 272 core cycles after the
+   release.
+
+The fabric side sees the core reset through a catch flop, which is cleared
+asynchronously by the core reset and so catches a pulse of any length,
+followed by two plain flops. STATUS bit 8 is set directly by the core reset,
+so a read shows it at once, and it falls at the third ``fabric_clk`` edge
+after the core synchronizer releases.
+
+Fabric domain
+~~~~~~~~~~~~~
+
+#. ``fabric_rst_n`` clears the fabric synchronizer and a one-stage bus reset
+   flop at once. While the bus reset is asserted ``ahb_hreadyout`` is high
+   and ``ahb_hresp`` is OKAY, and the state that decides the response is
+   cleared even when ``ahb_hready`` stays low.
+#. A transfer cut by the reset ends at the next ``fabric_clk`` edge with OKAY
+   and no effect. Its read data has no meaning.
+#. The bus reset releases at the first ``fabric_clk`` edge after the pin is
+   released, and the synchronizer at the second. An address phase sampled at
+   the first edge is kept, and its data phase is held with ``ahb_hreadyout``
+   low until the synchronizer releases.
+#. The staging registers and the fabric side of the command link are reset.
+   Tables, templates, counters and CLOCK_FORCE are kept.
+
+High ``ahb_hreadyout`` and OKAY during a fabric reset is the AHB-Lite rule
+for a slave in reset. It is in the RTL since runs r09. The routed top of runs
+r08 still holds ``ahb_hreadyout`` low in reset (see Open items).
+
+Command link
+~~~~~~~~~~~~
+
+Either reset flushes the command FIFO by a request and acknowledge
+handshake between the domains:
+
+#. The core side stops reading, at the first ``core_clk`` edge of a core
+   reset. A fabric reset
+   reaches it through a flag that the fabric side holds until the core side
+   has requested the flush, read through two flops.
+#. The core side raises the request, which the fabric side reads through two
+   flops. The fabric side clears its write pointer and its copy of the read
+   pointer while it sees the request, and acknowledges.
+#. The core side reads the acknowledge through two flops and clears the read
+   pointer and its copy of the write pointer.
+#. Once both resets are released the core side reads again, and then the
+   fabric side takes pushes again.
+
+A request rises only after the previous acknowledge has fallen, so a late
+acknowledge never starts a read from pointers that are not yet clear. The
+link is up again within 16 ``fabric_clk`` cycles of the release of either
+reset. Until then a DOORBELL write holds ``ahb_hreadyout`` low and an access
+to a core register waits. Commands still in the FIFO when the core side
+stops are lost (see Interface, Resets, Command link).
+
+Outputs in reset
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Reset
+     - During reset
+     - After release
+   * - ``rxN_tready``
+     - core
+     - low from the cycle in which ``core_rst_n`` is asserted
+     - low until lane N has cleared its memories, 256 to 272 core cycles
+   * - ``evS_tvalid``
+     - core
+     - low from the first ``core_clk`` edge
+     - high with the first event
+   * - ``evS_tdata``
+     - core
+     - no meaning while ``evS_tvalid`` is low
+     -
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - core
+     - a core register access or DOORBELL write answers ERROR while STATUS bit 8 is set, other accesses complete as usual
+     - as usual once STATUS bit 8 falls
+   * - ``ahb_hreadyout``
+     - fabric
+     - high
+     - high, or low for a transfer taken at the first edge until the synchronizer releases
+   * - ``ahb_hresp``
+     - fabric
+     - OKAY
+     - OKAY but for the errors of Interface, Register map
+   * - ``ahb_hrdata``
+     - fabric
+     - no meaning
+     - valid in the data phase of a read
+   * - lane ``rx_tready``, ``cmd_ready``
+     - lane
+     - low
+     - low until the memory clear ends, 256 cycles
+   * - lane ``ev_tvalid``, ``stat_*``
+     - lane
+     - low
+     - as in operation
+   * - lane ``busy``
+     - lane
+     - high
+     - high until the memory clear ends
 
 After a core reset
-------------------
+~~~~~~~~~~~~~~~~~~
 
 A core reset clears the lanes' memories and template rows. The host must
 wait until STATUS bit 8 is low and LANE_READY shows every lane ready, and
@@ -130,13 +505,199 @@ parse errors, misses or unsubscribed. A fabric reset alone keeps the tables,
 but the commands still in the FIFO are lost, and the host must send again
 every command that may not yet have been broadcast.
 
+Scan
+----
+
+The block has 40 chains on ``scan_in[39:0]`` and ``scan_out[39:0]``, on the
+east edge of the top. Every flop but the reset synchronizers' is on a chain.
+Each chain runs from ``scan_in[i]`` through its flops and a buffer to
+``scan_out[i]``, and inverts, because the scan flop has only a QN output.
+
+=============  ===============  =======================  ==================  ==========================
+Chains         Clock            Flops                    Chain length        Run
+=============  ===============  =======================  ==================  ==========================
+0 to 31        ``core_clk``     chain 4L+c is chain c    1,297 to 1,298      runs r07, lane scan shift
+               (lane's gated)   of lane L
+32 to 37       ``core_clk``     the top's core flops     1,124 to 1,125      runs r08, top scan shift
+38 and 39      ``fabric_clk``   the top's fabric flops   455                 runs r08, top scan shift
+=============  ===============  =======================  ==================  ==========================
+
+The top's scan shift simulation passed on the netlist of runs r08 at global
+route with 49,183 flops on the 40 chains. Every chain is under the limit of
+1,300 flops. The lane's four chains come from its 5,191 flops (runs r01), so
+any growth of the lane's flop count needs a fifth chain and new partition
+ports. The flow stitches the chains in placement order and, in the top,
+again tap by tap after the clock tree, so the lengths and inversions of the
+hand-off netlist are read from the final run.
+
+Shift follows the ``shift`` mode:
+
+- ``test_mode`` at 1, which bypasses the reset synchronizers,
+- ``scan_en`` at 1, which shifts every chain and opens every clock gate, the
+  lanes' gates in the top included,
+- ``core_rst_n`` and ``fabric_rst_n`` held inactive,
+- ``core_clk`` and ``fabric_clk`` at 10 ns (100 MHz), with 30% of the period
+  for the scan ports outside the block.
+
+In ``func`` both test controls must be held at 0.
+
+Power
+-----
+
+Power is taken at SS (0.63 V, 100 C). Full load is the bench's workload run,
+and idle is the same run with every lane quiet, as defined in Interface,
+Power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``norm_lane``
+     - ``norm_top``
+   * - power on the workload, memories included
+     - 34.0 mW, 30.3 mW of it the six memories (runs r07)
+     - final run, recorded in the README and the runs
+   * - standard cells at full load
+     - 5.212 mW (runs r10, the lane of runs r05)
+     - final run, recorded in the README and the runs
+   * - standard cells at idle
+     - 0.273 mW, leakage only (runs r10, the lane of runs r05)
+     - final run, recorded in the README and the runs
+   * - idle over full load, standard cells, eight lanes and the top
+     -
+     - limit 15%, final run
+
+The figures of the routed top of runs r08 by group, what still draws power
+when every lane is quiet, and the changes made since are given in Interface,
+Power. The memories' leakage, 0.773 mW a lane (runs r10), is outside the
+idle figures.
+
+The block's supply layer is M9. Its straps run over the whole die and must
+be fed at bumps 50 um apart for each rail, VDD and VSS. M8 straps below them
+join the lanes' M6 supply pins through M7.
+
+IR drop
+~~~~~~~
+
+Static IR drop inside the block is limited to 3% of 0.63 V (18.9 mV) on
+each rail, with each memory taken at 3 mW. The drops of the two levels add,
+so the lane is held to 0.5% (3.15 mV) and the top to 2.5% (15.75 mV). The
+drop in the chip's grid above M9 comes on top of it.
+
+=====  =======  ==========================================  =========
+Level  Limit    Measured                                    Run
+=====  =======  ==========================================  =========
+lane   0.5%     0.357% (2.25 mV)                            runs r07
+top    2.5%     final run, recorded in the README and runs
+=====  =======  ==========================================  =========
+
+Register map
+------------
+
+The registers, their addresses, domains and access rules are given in
+Interface, Register map. The clocking of each register domain and the
+counters' snapshot rule are given there as well.
+
+Size
+----
+
+The plan sized the lane at about 24,000 cells and the top at 15,000 cells of
+its own, 207,000 in all. The lane came out near its estimate once
+``PENDING_ENTRIES`` was set to 16, the end of its accepted range (runs r01).
+The top synthesizes to about twice its estimate, 27,278 cells with the lanes
+as black boxes. Its counters (six of 48 bits for each lane) and the merger's
+skid buffers (128-bit events in six stages) take most of it, so the placed
+total is about 222,000 cells (runs r01). No logic was added or removed to
+reach a size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - As built
+     - Run
+   * - lane, cells
+     - 24,000
+     - 23,533 synthesized, 23,890 placed
+     - runs r01
+   * - lane, cells routed
+     - 24,000
+     - 26,183, 4,113.3 um\ :sup:`2`
+     - runs r07
+   * - lane, flops
+     -
+     - 5,191
+     - runs r01
+   * - lane, outline
+     - core of 97 x 145 um at 52%
+     - core of 101.088 x 151.740 um in a die of 103.680 x 153.900 um, 51.9% used at floorplan and 54.6% routed
+     - runs r07
+   * - top, own cells synthesized
+     - 15,000
+     - 27,278
+     - runs r01
+   * - top, own cells placed
+     - 15,000
+     - 31,243
+     - runs r03
+   * - top, own cells routed
+     - 15,000
+     - 42,778, 5,940 of them hold buffers, 6,626.3 um\ :sup:`2`
+     - runs r08
+   * - top, die
+     - 444 x 334 um
+     - 473.472 x 372.060 um
+     - runs r06, r08
+   * - eight lanes and the top, placed
+     - 207,000
+     - about 222,000
+     - runs r01
+
+The top's die follows from the lanes as built, and its north band was
+raised from 22 to 40 um because its centre overflowed the global router
+(runs r06).
+
 Open items
 ----------
 
-The status of each of these is kept in the README.
+These stand in the pending list, each with the run that found it. The RTL
+and flow changes made since runs r08 address several of them, but each stays
+open until the final run has measured it.
 
-- Cell counts, ``PENDING_ENTRIES`` and the lane size from the first synthesis.
-- The project's clock tree script, which measures skew and insertion through
-  the hierarchy.
-- Sign-off of both levels.
-- Timing and power figures that rest on the memory's typical-only view.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+     - Run
+   * - top setup
+     - misses by 115.9 ps at SS on 203 of 17,124 endpoints, on the core register readout and the merge columns' data
+     - runs r08
+   * - top hold
+     - misses by 19.2 ps at FF on 158 endpoints, scan paths within the counters, and by 1.9 ps at TT and 0.2 ps at SS
+     - runs r08
+   * - flat timing across both levels
+     - misses setup by 115.9 ps at SS and hold by 19.5 ps at FF
+     - runs r08
+   * - top slew
+     - 46 pins over the limit at SS, the worst at 1.182 ns against 0.32 ns
+     - runs r08
+   * - top static IR drop
+     - 2.86% on VDD and 3.14% on VSS against 2.5%, at the clock root buffers in the channel crossing
+     - runs r08
+   * - clock tree through the hierarchy
+     - insertion 609.4 ps against 600 ps, skew 126.5 ps against 100 ps, the lanes 200.5 ps from their pins against 200 ps
+     - runs r08
+   * - idle power
+     - 31.7% of full load against 15% (top idle 20.2 mW)
+     - runs r08
+   * - gate-level ``core_reset`` run
+     - passes on the netlist synthesized from the current RTL from all four initial states. The final netlist is still that of runs r08, whose AHB slave holds ``ahb_hreadyout`` low in reset, so every run on it fails the bench's in-reset check until the top is routed again.
+     - runs r09
+   * - layer RC correlation
+     - median error 4.9% and 84.2% of the lane's nets over 20 um within 15%, against 90%. No per-layer table reached more than 88.8%.
+     - runs r07
+   * - command-path model counterexample
+     - the counterexample for a credit window of 2 is covered by bench runs only at other offsets. No port sequence is known that holds a lane at its credit threshold without retiring while a command to two lanes waits. The other counterexamples have directed bench cases.
+     - command-path model
