@@ -598,6 +598,130 @@ the lane's CLOCK_FORCE bit is set. ``scan_en`` opens every gate. A lane is
 busy from reset until its clear ends, and afterwards while its pipeline,
 output queue or pending buffer holds anything or a strobe is high.
 
+Power
+-----
+
+Power is specified for two cases of the top-level testbench. Full load is
+the ``workload`` run, with traffic on every lane and table updates during
+it. Idle is the same run with every ``rxN_tvalid`` held low and the AHB
+master idle from the release of the core reset on, so that no message and no
+command reaches the block. Each case is taken over 4,000 core cycles. Under
+full load the window starts 400 cycles after the first event. When idle it
+starts 1,500 cycles after the release, long after every lane's memory clear
+has ended.
+
+Switching activity comes from the testbench's simulation of the routed
+gate-level netlists (lane 0 and the top, the other lanes in RTL), as the
+toggles and the time at 1 of every net over the window. Clock nets take their
+activity from the same simulation, so a stopped lane clock draws no switching
+power. Power is computed on the routed layout with extracted parasitics at SS
+(0.63 V, 100 C). Only standard cells are counted, and the memories are left
+out. The block's figure is eight times lane 0 plus the top's own cells. Idle
+must be at most 15% of full load.
+
+The figures below are those of the routed top of runs r08, built on the lane
+of runs r05, as split by cell group in runs r10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Idle mW
+     - Full load mW
+   * - top clock network before the gates
+     - 2,787
+     - 16.872
+     - 16.872
+   * - top registers on the ungated clock
+     - 2,661
+     - 2.482
+     - 2.537
+   * - top clock gates
+     - 456
+     - 0.310
+     - 0.902
+   * - top registers behind gates
+     - 5,000
+     - 0.004
+     - 2.435
+   * - top combinational cells
+     - 25,934
+     - 0.000
+     - 4.446
+   * - top hold buffers
+     - 5,940
+     - 0.000
+     - 1.213
+   * - top leakage, all groups
+     -
+     - 0.510
+     - 0.451
+   * - lanes, dynamic
+     -
+     - 0.000
+     - 39.856
+   * - lanes, leakage
+     -
+     - 2.188
+     - 1.838
+   * - block
+     -
+     - 22.367
+     - 70.550
+
+Idle is therefore 22.4 mW against 70.6 mW at full load, or 31.7%. One lane
+draws 5.212 mW at full load and 0.273 mW idle, all of it leakage, of which
+0.120 mW is its 433 SLVT clock gates. The memories' leakage, 0.773 mW a lane,
+is not counted.
+
+With every lane quiet the lanes and the registers behind gates stop, and in
+the top only the clock network and the clock pins behind it switch. What
+remains is the following:
+
+- The clock network before the gates, 16.9 mW and three quarters of idle,
+  runs in both cases. Each of the 232 taps had a feed line of its own from
+  the root, a buffer every 100 um, which drew 8.8 mW. The tree below the taps
+  drew 4.7 mW and the taps' delay lines 2.5 mW.
+- The registers on the ungated clock drew 2.5 mW, most of it in the clock
+  pins of the counters' 2,304 count registers. Each counter was reset ahead
+  of its enable, a form that synthesis leaves without a clock gate.
+- Leakage was 2.7 mW, of which the 3,912 SLVT clock gates of the block took
+  1.1 mW.
+
+Two changes have been made since. Each counter's reset is folded into its
+enable, so that synthesis places the counters behind clock gates and their
+registers stop between strobes. The top's taps hang off a shared trunk along
+the channels, with a buffer every 70 um and at most six taps to a buffer, and
+the delay stages that every tap of a trunk buffer needs are placed once in
+front of its branch. The figures of the new layout will come from the final
+run.
+
+Between bursts the card's power budget can take the clock of every quiet
+lane as stopped. A lane's clock stops once its receive slice is empty, the
+lane is no longer busy and neither a command nor its CLOCK_FORCE bit needs
+it (see Clock gating). It starts again without refusing a beat. In the
+testbench's ``idle_counters`` run a four-beat message was offered to lane 5
+after 300 quiet cycles, and measured in core cycles from the rise of
+``rx5_tvalid``, a beat taken at the first edge counting as 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane clock
+     - First beat accepted
+     - Event taken on ``ev1``
+   * - stopped
+     - 1
+     - 19
+   * - forced on by CLOCK_FORCE
+     - 1
+     - 18
+
+A stopped clock thus costs one core cycle on the first message of a burst
+and nothing on its beats. CLOCK_FORCE keeps a lane's clock running where that
+cycle matters, and the lane then draws its clock power while it is quiet.
+
 Lane ports
 ----------
 
