@@ -237,17 +237,24 @@ proc write_timing_report {path} {
 # latest one. Then stages are added or taken behind each tap's first buffer until the mean arrival at its
 # registers lies within half a stage of the blocks' registers. Each round changes every line by its whole
 # offset between the two given commands, the second of which brings the parasitics up to date.
-proc insert_clock_buffer {block master name iterm} {
-    set net [$iterm getNet]
-    set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block ${name}_out]
-    $output setSigType CLOCK
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $iterm connect $output
-    $buffer setLocation {*}[[$iterm getInst] getLocation]
-    $buffer setPlacementStatus PLACED
+# the resizer's own commands edit the lines, because the parasitics estimate stops with an inconsistent
+# state (EST-0104) after edits made directly in the database during an incremental global route
+proc insert_clock_buffer {block master name loads location} {
+    set pins [lmap iterm $loads {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    # the resizer appends a number to the names it is given
+    set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -net [get_nets [[[lindex $loads 0] getNet] getName]] \
+        -load_pins $pins -location $location -buffer_name $name -net_name ${name}_out]
+    [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+}
+
+proc inst_location {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc remove_clock_buffer {inst} {
+    remove_buffers [list [get_cells [$inst getName]]]
 }
 
 # registers behind each tap, through the tap's buffers and clock gates
@@ -357,7 +364,7 @@ proc trim_clock_lines {tag begin update} {
             set gate [lindex [lmap iterm $gate {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
             for {set index 0} {$index < $count} {incr index} {
                 incr added
-                insert_clock_buffer $block $line_master ${cts_clock_port}_gate_line_${tag}$added [$gate findITerm CLK]
+                insert_clock_buffer $block $cts_delay_cell ${cts_clock_port}_gate_line_${tag}$added [list [$gate findITerm CLK]] [inst_location $gate]
             }
             incr changed
         }
@@ -393,7 +400,7 @@ proc trim_clock_lines {tag begin update} {
             uplevel #0 $begin
             for {set index 0} {$index < $count} {incr index} {
                 lset shared $side [expr {[lindex $shared $side] + 1}]
-                insert_clock_buffer $block $line_master [$root getName]_line_${tag}[lindex $shared $side] [$root findITerm A]
+                insert_clock_buffer $block $cts_delay_cell [$root getName]_line_${tag}[lindex $shared $side] [list [$root findITerm A]] [inst_location $root]
             }
             uplevel #0 $update
             set offsets [tap_offsets $taps]
@@ -421,17 +428,7 @@ proc trim_clock_lines {tag begin update} {
                 for {set index 0} {$index < $count} {incr index} {
                     incr added
                     set loads [lsearch -all -inline -not [[[$head findITerm Y] getNet] getITerms] [$head findITerm Y]]
-                    set buffer [odb::dbInst_create $block $line_master ${cts_clock_port}_tap${tap}_line_${tag}$added]
-                    set net [odb::dbNet_create $block ${cts_clock_port}_tap${tap}_line_${tag}${added}_out]
-                    $net setSigType CLOCK
-                    [$buffer findITerm A] connect [[$head findITerm Y] getNet]
-                    [$buffer findITerm Y] connect $net
-                    foreach iterm $loads {
-                        $iterm disconnect
-                        $iterm connect $net
-                    }
-                    $buffer setLocation {*}[$head getLocation]
-                    $buffer setPlacementStatus PLACED
+                    insert_clock_buffer $block $cts_delay_cell ${cts_clock_port}_tap${tap}_line_${tag}$added $loads [inst_location $head]
                 }
                 incr changed
             } else {
@@ -440,14 +437,7 @@ proc trim_clock_lines {tag begin update} {
                     if {[llength $stages] < 2} {
                         break
                     }
-                    set second [lindex $stages 1]
-                    set second_output [[$second findITerm Y] getNet]
-                    foreach iterm [lsearch -all -inline -not [$second_output getITerms] [$second findITerm Y]] {
-                        $iterm disconnect
-                        $iterm connect [[$head findITerm Y] getNet]
-                    }
-                    odb::dbInst_destroy $second
-                    odb::dbNet_destroy $second_output
+                    remove_clock_buffer [lindex $stages 1]
                     incr removed
                     incr changed
                 }

@@ -16,21 +16,23 @@ global_route -congestion_report_file $out/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts [lindex [stage_summary "global route before repair" $block $cts_clock_port] 0]
 
+# repair on global-route parasitics
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_1_congestion_design.rpt
+
 # gates and taps trimmed again on global-route parasitics
-# the lines were trimmed on placement parasitics, and the long feed lines come out faster once routed
+# The lines were trimmed on placement parasitics, and the long feed lines come out faster once routed.
+# The electrical repair comes first, because it stops on the parasitics state after an incremental route.
 if {[info exists cts_block_gates]} {
+    estimate_parasitics -global_routing
     trim_clock_lines grt {global_route -start_incremental} {
         detailed_placement
         global_route -end_incremental
         estimate_parasitics -global_routing
     }
 }
-
-# repair on global-route parasitics
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/5_1_congestion_design.rpt
 
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin
