@@ -194,14 +194,9 @@ set repair_setup_margin 10
 set repair_hold_margin 12
 set repair_slew_margin 25
 set route_adjustment 0.25
-# this pass routes the top with the setup it has at global route (-46.6 ps at SS, on the counter readout and
-# receive slice paths after the last incremental route), so that it reaches GDS and sign-off; the misses
-# stand in the final report
-set route_min_setup_slack -50
+# detailed routing starts only from slack at least this good at global route, in ps
+set route_min_setup_slack -15
 set route_min_hold_slack -5
-# the ECO's repair would route the whole top again (over an hour on global-route timing), and it has not yet
-# routed a repaired level clean (runs/r05), so the routed top goes to its final report as it is
-set eco_repair 0
 set final_max_slvt_pct 28
 set final_block_gds {build/norm_lane/6_final.gds}
 # the lanes' memories have no layout and stay black boxes in the GDS

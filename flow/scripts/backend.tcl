@@ -374,16 +374,17 @@ proc trim_clock_lines {tag begin update} {
     set pins [lmap {name entry} $arrivals {lindex $entry 1}]
     puts [format "%s: block clock pins from %.1f to %.1f ps after %d gate buffers" $tag [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $added]
 
-    # shared delay
+    # shared delay, after the tree only
     # where the taps hang off a root of their own and the block gates off another, a stage goes in front
     # of the gates' root while the latest tap is more than a stage late, and in front of the taps' root
-    # while even the latest tap is more than one and a half stages early
+    # while even the latest tap is more than one and a half stages early. Later stages leave it, since a
+    # stage in front of the gates' root at global route took the insertion to 580 ps of the 600 allowed.
     set taps [tap_registers $block $cts_clock_port]
     set offsets [tap_offsets $taps]
     set gate_root [$block findInst ${cts_clock_port}_gate_root]
     set tap_root [$block findInst ${cts_clock_port}_root]
     set shared {0 0}
-    if {$gate_root ne "NULL" && $tap_root ne "NULL"} {
+    if {$tag eq "cts" && $gate_root ne "NULL" && $tap_root ne "NULL"} {
         for {set round 0} {$round < 4 * $rounds} {incr round} {
             set earliest [tcl::mathfunc::min {*}[dict values $offsets]]
             if {$earliest < -$step} {
