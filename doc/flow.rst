@@ -115,29 +115,45 @@ The clock tree stage times both the slow and the fast corner. It buffers every
 port, swaps every clock gate for ``cts_gate``, and splits the registers of
 each gate into groups of at most ``cts_gate_fanout``, each driven by a copy of
 the gate placed at its centre. When ``cts_block_gates`` is set, the stage
-builds the top's own trunk: a spine from the clock port to the root at
-``cts_root_location``, buffered lines along the channels to each block gate
-and to each tap, and taps that each drive a group of the top's other sinks
-through a line of ``cts_delay_cell`` buffers. The root buffers of each arm of
-the crossing stand ``cts_root_spread`` apart along it, and the first buffers
-of its lines are spread out to ``cts_feed_spread``, so that they do not draw
-their current at one point. The clock pins of ``design_macros`` are taken off
-the net while ``clock_tree_synthesis`` runs and joined to the nearest leaf of
-the tree afterwards. Then the constraints are read again with propagated
-clocks. With block gates, a buffer is added in front of each gate whose block
-clock pin is more than half of ``cts_delay_step`` earlier than the latest one,
-and stages are added to or taken from each tap's line until the mean arrival
-at its registers lies within half a step of the mean arrival at the blocks'
-registers. With ``cts_restitch_by_tap`` the scan chains are stitched again tap
-by tap. Repair of slew, capacitance, setup and hold closes the stage.
+builds the top's own distribution. A spine runs from the clock port to the
+crossing at ``cts_root_location``. One root there drives a buffered line along
+the channels to each block gate, the first buffer ``cts_feed_spread`` out from
+the crossing. A second root drives a trunk of ``cts_feed_cell`` buffers along
+the channel between the rows and up and down each channel of
+``cts_channels_x``, with a buffer at least every ``cts_trunk_step``. The top's
+other sinks are split into taps, and each tap hangs off the last trunk buffer
+before it through a line of ``cts_delay_cell`` buffers. A trunk buffer serves
+at most ``cts_trunk_fanout`` taps, and copies beside it serve the rest. The
+clock pins of ``design_macros`` are taken off the net while
+``clock_tree_synthesis`` runs and joined to the nearest leaf of the tree
+afterwards. Then the constraints are read again with propagated clocks, and
+the lines are trimmed (see below). The stages that every tap of one trunk
+buffer has are then moved in front of its branch, the last of them a
+``cts_feed_cell``, and the lines are trimmed again. With
+``cts_restitch_by_tap`` the scan chains are stitched again tap by tap. Repair
+of slew, capacitance, setup and hold closes the stage.
+
+The trim is one procedure in ``backend.tcl``, run after the tree on placement
+parasitics, at global route on global-route parasitics and in the ECO once on
+extracted ones. Buffers go in front of each block gate whose block clock pin
+is more than half of ``cts_delay_step`` earlier than the latest pin of the
+first round. After the tree only, stages go in front of the gates' root while
+the latest tap is more than a step late against the mean arrival at the
+blocks' registers, and in front of the taps' root while even the latest tap is
+more than one and a half steps early. Then stages are added to or taken from
+each tap's line until the mean arrival at its registers lies within half a
+step of the blocks'. The trim inserts and removes buffers with the resizer's
+``insert_buffer`` and ``remove_buffers``, because edits made directly in the
+database during an incremental global route leave the parasitics estimate in
+a state in which every later repair stops (EST-0104).
 
 Routing
 ~~~~~~~
 
-Global routing stops on any overflow. With ``cts_block_gates`` it first trims
-the block gates and the taps again, as the clock tree stage does, on
-global-route parasitics, because the long feed lines come out faster once
-routed. It then repairs on global-route parasitics, routes the changes
+Global routing stops on any overflow. It repairs slew and capacitance on
+global-route parasitics first, since that repair also stops after an
+incremental route. With ``cts_block_gates`` it then trims the block gates and
+the taps again on global-route parasitics. It repairs setup and hold, routes the changes
 incrementally, and writes the worst setup slack at SS and the worst hold slack
 at SS and FF to ``5_1_grt_slack.txt``. The detailed route stage starts only
 when these are at least ``route_min_setup_slack`` and
@@ -150,12 +166,21 @@ a level with misses still reaches its GDS.
 ECO
 ~~~
 
-The ECO stage extracts the routed level with OpenRCX. When setup and hold are
-met at both corners, or when ``eco_repair`` is 0, it copies ``5_route.odb`` to
-``5_2_eco.odb`` unchanged. Otherwise it repairs on placement parasitics,
-legalizes with every unchanged cell locked, removes the wires of the nets
-whose pins or cells changed, refills the rows and routes again. In that case
-router markers or antenna violations fail the stage.
+The ECO stage extracts the routed level with OpenRCX in an OpenROAD session
+of its own, because extraction drops the router's patches from the database
+it runs on, and reads the SPEF into a session that holds the unextracted
+routed database. When setup and hold are met at SS and FF and no pin is over
+its slew, capacitance or fanout limit, or when ``eco_repair`` is 0, it copies
+``5_route.odb`` to ``5_2_eco.odb`` unchanged. Otherwise it sets the resizer's
+parasitics source to detailed routing, so that every net the repair leaves
+alone keeps its extracted parasitics, trims the clock lines once, repairs
+slew and capacitance, setup and hold, and legalizes with every unchanged cell
+locked. The nets whose pins or cells changed lose their wires and keep their
+guides, every other net keeps its wires and loses its guides, and the router
+runs. The level is then extracted again and its figures printed. Router
+markers, antenna violations or nets without wires fail the stage. The router
+still works over the whole die, so on the top a repair costs about as much as
+a routing pass.
 
 Finish and views
 ~~~~~~~~~~~~~~~~
@@ -356,20 +381,21 @@ Key                     Unit    Default   Meaning
 Scan and placement
 ~~~~~~~~~~~~~~~~~~
 
-========================  ========  =============  ============================================================
-Key                       Unit      Default        Meaning
-========================  ========  =============  ============================================================
-``scan_chains``           pairs     required       ``clock {indices}``: the chains of that clock's scan flops, by index of ``scan_in`` and ``scan_out``
-``scan_chain_limit``      flops     required       a chain of this many flops or more fails placement
-``scan_end_excluded``     patterns  required       instances that must not end a chain, such as a synchronizer's first stage; they move ahead of the last other flop
-``route_signal_layers``   layers    required       signal routing layers, from placement on
-``route_clock_layers``    layers    required       clock routing layers, from placement on
-``place_density``         fraction  required       target density of global placement
-``place_setup_margin``    ps        required       setup margin of the repair after placement
-``place_tie_separation``  um        no tie repair  each load of a tie cell gets a tie cell of its own at this separation
-``pin_cells``             pairs     none           ``ports {cells}``: cells held beside each matching port through global placement; ``driver`` is the port's driver, ``{cone NET}`` all logic behind ``NET``, anything else a cell pattern
-``placement_regions``     list      none           ``{name instance edge depth {seeds}}``: a strip of ``depth`` um along that edge of the instance, holding the seed registers, the registers they reach through logic and the logic that only these load, through global placement
-========================  ========  =============  ============================================================
+=============================  ========  =============  ============================================================
+Key                            Unit      Default        Meaning
+=============================  ========  =============  ============================================================
+``scan_chains``                pairs     required       ``clock {indices}``: the chains of that clock's scan flops, by index of ``scan_in`` and ``scan_out``
+``scan_chain_limit``           flops     required       a chain of this many flops or more fails placement
+``scan_end_excluded``          patterns  required       instances that must not end a chain, such as a synchronizer's first stage; they move ahead of the last other flop
+``route_signal_layers``        layers    required       signal routing layers, from placement on
+``route_clock_layers``         layers    required       clock routing layers, from placement on
+``place_density``              fraction  required       target density of global placement
+``place_setup_margin``         ps        required       setup margin of the repair after placement
+``place_tie_separation``       um        no tie repair  each load of a tie cell gets a tie cell of its own at this separation
+``place_repair_held_ports``    pairs     none           ``port value``: ports held by case analysis in ``design_sdc``, freed for the electrical repair after placement, since the resizer leaves a constant net alone
+``pin_cells``                  pairs     none           ``ports {cells}``: cells held beside each matching port through global placement; ``driver`` is the port's driver, ``{cone NET}`` all logic behind ``NET``, anything else a cell pattern
+``placement_regions``          list      none           ``{name instance edge depth {seeds}}``: a strip of ``depth`` um along that edge of the instance, holding the seed registers, the registers they reach through logic or through a clock gate and the logic that only these load, through global placement
+=============================  ========  =============  ============================================================
 
 Clock tree
 ~~~~~~~~~~
@@ -393,12 +419,11 @@ Key                      Unit       Default               Meaning
 ``cts_block_clock_pin``  pin        required with blocks  clock pin of the hardened blocks
 ``cts_root_location``    um, {x y}  -                     place of the root buffers, at a channel crossing
 ``cts_root_cell``        cell       -                     root buffer
-``cts_root_fanout``      lines      -                     lines that one root buffer drives
-``cts_channels_x``       um         -                     x of the channels that the feed lines run along
-``cts_feed_cell``        cell       -                     buffer of the spine and the feed lines
-``cts_feed_distance``    um         -                     distance between feed buffers
-``cts_root_spread``      um         -                     distance between the root buffers along each arm of the crossing, the first one this far from it
-``cts_feed_spread``      um         -                     the first buffers of the lines along one arm stand a quarter, a half, three quarters and all of this from the crossing, in turn
+``cts_feed_cell``        cell       -                     buffer of the spine, the gates' lines and the trunk
+``cts_feed_distance``    um         -                     distance between the buffers of the spine and the gates' lines
+``cts_feed_spread``      um         -                     distance of the first buffer of each gate's line from the crossing
+``cts_trunk_step``       um         -                     longest distance between two trunk buffers
+``cts_trunk_fanout``     taps       -                     taps that one trunk buffer drives; copies beside it drive more
 ``cts_taps``             taps       -                     the top's other sinks are split into groups of at most their count over this
 ``cts_tap_extent``       um         -                     most extent of a tap's group in x and y
 ``cts_delay_cell``       cell       -                     buffer of the taps' lines and of the gates' trimming

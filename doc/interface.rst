@@ -591,7 +591,7 @@ the reset.
 Clock gating
 ------------
 
-Each lane's clock is gated at the clock root. The gate is enabled from a
+Each lane's clock is gated by a clock gate beside the lane's clock pin. The gate is enabled from a
 register that is set while the lane's receive slice holds a beat, the lane
 is busy, the command broadcast requests the lane, the core is in reset, or
 the lane's CLOCK_FORCE bit is set. ``scan_en`` opens every gate. A lane is

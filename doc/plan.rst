@@ -125,11 +125,12 @@ Top
 The core and fabric resets each pass through a synchronizer that asserts
 asynchronously and releases through two flops. The synchronizer flops have
 an asynchronous clear, lie outside the scan chains and are bypassed by
-``test_mode``. ``rxN_tready`` is gated by the core synchronizer's output, and
-the AHB slave holds ``ahb_hreadyout`` low until a release has passed the
-fabric synchronizer, so no port completes a transfer while the logic behind
-it is in reset. Address phases taken while the fabric synchronizer holds
-reset are marked stale and answered with ERROR, without effect.
+``test_mode``. ``rxN_tready`` is gated by the core synchronizer's output, so
+no beat is accepted while the logic behind it is in reset. While
+``fabric_rst_n`` is asserted the AHB slave drives ``ahb_hreadyout`` high with
+an OKAY response, as AHB-Lite requires, and a transfer cut by the reset ends
+with OKAY and no effect. An address phase taken in the first cycle after the
+release is held until the fabric synchronizer releases and then completes.
 
 A reset acts asynchronously only on its own domain, whose logic stops. The
 other domain keeps running and sees the reset only at its own clock edges.
