@@ -1,8 +1,14 @@
 """Wire capacitance of the routed nets from the flow's per-layer RC against the extracted SPEF.
 
-Run as: openroad -python -exit scripts/rc_correlation.py ODB SPEF RC_TCL REPORT LIBERTY...
+Run as: openroad -python -exit scripts/rc_correlation.py [--global-route GRT_ODB [--density BASE SLOPE]]
+    ODB SPEF RC_TCL REPORT LIBERTY...
+
+With --global-route the judged estimate scales each layer's capacitance by the global route's track usage
+around the net, BASE + SLOPE * usage, with the coefficients fitted on this lane unless given.
 """
 
+import argparse
+import bisect
 import re
 import statistics
 import sys
@@ -70,7 +76,7 @@ def pin_capacitance(paths):
 
 
 def routed_lengths(path, pins):
-    """Centre-line length in um on each layer, and the input pin capacitance, of every routed net."""
+    """Centre-line length in um on each layer, and the input pin capacitance, of every routed net, with its extent in dbu."""
     database = odb.dbDatabase.create()
     odb.read_db(database, path)
     block = database.getChip().getBlock()
@@ -79,6 +85,7 @@ def routed_lengths(path, pins):
     wire_path = odb.dbWirePath()
     shape = odb.dbWirePathShape()
     nets = {}
+    extents = {}
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
             continue
@@ -86,10 +93,12 @@ def routed_lengths(path, pins):
         if wire is None:
             continue
         lengths = {}
+        corners = []
         paths.begin(wire)
         while paths.getNextPath(wire_path):
             while paths.getNextShape(shape):
                 box = shape.shape
+                corners.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
                 if box.isVia():
                     continue
                 width = box.xMax() - box.xMin()
@@ -107,7 +116,10 @@ def routed_lengths(path, pins):
                 load += pins[key]
         kind = "clock" if net.getSigType() == "CLOCK" or net.getNonDefaultRule() is not None else "signal"
         nets[net.getName().replace("\\", "")] = (kind, lengths, load, macro)
-    return block.getName(), nets
+        if corners:
+            extents[net.getName().replace("\\", "")] = tuple(function(corner[index] for corner in corners)
+                                                             for function, index in ((min, 0), (min, 1), (max, 2), (max, 3)))
+    return block.getName(), nets, extents
 
 
 def spef_capacitance(path):
@@ -190,26 +202,127 @@ def weighted_fit(rows, layers):
     return dict(zip(layers, solution))
 
 
+def track_usage(path):
+    """Global-route usage by other nets as a share of each layer's tracks in every net's gcells, and its guides' extent."""
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    block = database.getChip().getBlock()
+    grid = block.getGCellGrid()
+    if grid is None:
+        raise Failure(f"{path} holds no gcell grid")
+    columns = list(grid.getGridX()) + [block.getDieArea().xMax()]
+    rows = list(grid.getGridY()) + [block.getDieArea().yMax()]
+
+    def span(lines, low, high):
+        return range(max(bisect.bisect_right(lines, low) - 1, 0), min(bisect.bisect_left(lines, high), len(lines) - 1))
+
+    guides = {}
+    usage = {}
+    reach = {}
+    margin = max(max(numpy.diff(columns)), max(numpy.diff(rows)))
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        cells = {}
+        boxes = [guide.getBox() for guide in net.getGuides()]
+        for guide, box in zip(net.getGuides(), boxes):
+            layer = guide.getLayer().getName()
+            cells.setdefault(layer, set()).update(
+                (column, row) for column in span(columns, box.xMin(), box.xMax()) for row in span(rows, box.yMin(), box.yMax()))
+        for layer, held in cells.items():
+            count = usage.setdefault(layer, numpy.zeros((len(columns) - 1, len(rows) - 1)))
+            for cell in held:
+                count[cell] += 1
+        guides[net.getName().replace("\\", "")] = cells
+        # a detailed route strays from its guides by less than a gcell, a route of another placement by far more
+        if boxes:
+            reach[net.getName().replace("\\", "")] = (min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
+                                                       max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin)
+    if not guides or not usage:
+        raise Failure(f"{path} holds no global route guides")
+
+    tracks = {}
+    for layer in database.getTech().getLayers():
+        if layer.getName() not in usage or layer.getPitch() <= 0:
+            continue
+        across = numpy.diff(rows) if layer.getDirection() == "HORIZONTAL" else numpy.diff(columns)
+        tracks[layer.getName()] = numpy.broadcast_to(across[None, :] if layer.getDirection() == "HORIZONTAL" else across[:, None],
+                                                     usage[layer.getName()].shape) / layer.getPitch()
+
+    # a layer the detailed route used without a guide of its own is read over all of the net's gcells
+    density = {}
+    for name, cells in guides.items():
+        anywhere = set().union(*cells.values()) if cells else set()
+        shares = {}
+        for layer in usage:
+            held = cells.get(layer) or anywhere
+            if not held:
+                continue
+            others = [usage[layer][cell] - (1 if layer in cells else 0) for cell in held]
+            shares[layer] = min(float(numpy.mean(others) / numpy.mean([tracks[layer][cell] for cell in held])), 1.0)
+        density[name] = shares
+    return density, reach
+
+
+def density_terms(lengths, capacitance, shares):
+    """Constant and usage-scaled parts of a net's wire capacitance."""
+    constant = sum(length * capacitance[layer] for layer, length in lengths.items())
+    scaled = sum(length * capacitance[layer] * shares[layer] for layer, length in lengths.items())
+    return constant, scaled
+
+
+def density_fit(terms, extracted):
+    """BASE and SLOPE that best explain the extracted wire capacitance, each net weighted by its own total."""
+    matrix = numpy.array(terms)
+    target = numpy.array(extracted)
+    solution, _, _, _ = numpy.linalg.lstsq(matrix / target[:, None], numpy.ones(len(target)), rcond=None)
+    return tuple(float(value) for value in solution)
+
+
 def agreement(pairs):
     """Median absolute error and the share of nets within the tail limit, estimate against extracted."""
     errors = [abs(estimate / extracted - 1.0) for estimate, extracted in pairs]
     return statistics.median(errors), sum(1 for error in errors if error <= TAIL_LIMIT) / len(errors)
 
 
+def inside(inner, outer):
+    return inner is not None and outer[0] <= inner[0] and outer[1] <= inner[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
+
+
+def judge(median, within, failures):
+    if median > MEDIAN_LIMIT:
+        failures.append(f"median absolute error {100 * median:.1f}% over {100 * MEDIAN_LIMIT:.0f}%")
+    if within < TAIL_SHARE:
+        failures.append(f"only {100 * within:.1f}% of nets within {100 * TAIL_LIMIT:.0f}%")
+
+
 def main():
-    if len(sys.argv) < 6:
-        sys.exit("usage: rc_correlation.py ODB SPEF RC_TCL REPORT LIBERTY...")
-    odb_path, spef_path, rc_path, report_path = sys.argv[1:5]
+    parser = argparse.ArgumentParser(prog="rc_correlation.py")
+    parser.add_argument("--global-route", metavar="GRT_ODB")
+    parser.add_argument("--density", nargs=2, type=float, metavar=("BASE", "SLOPE"))
+    parser.add_argument("odb")
+    parser.add_argument("spef")
+    parser.add_argument("rc_tcl")
+    parser.add_argument("report")
+    parser.add_argument("liberty", nargs="+")
+    arguments = parser.parse_args()
+    if arguments.density and not arguments.global_route:
+        parser.error("--density needs --global-route")
+    odb_path, spef_path, rc_path, report_path = arguments.odb, arguments.spef, arguments.rc_tcl, arguments.report
     lines = []
     failures = []
+    density = None
     try:
         capacitance, wire_rc = flow_capacitance(rc_path)
-        pins = pin_capacitance(sys.argv[5:])
-        design, routed = routed_lengths(odb_path, pins)
+        pins = pin_capacitance(arguments.liberty)
+        design, routed, extents = routed_lengths(odb_path, pins)
         extracted = spef_capacitance(spef_path)
+        if arguments.global_route:
+            density, reach = track_usage(arguments.global_route)
     except (Failure, OSError, ValueError, KeyError) as error:
         failures.append(str(error))
         routed = {}
+        extents = {}
         extracted = {}
         design = "?"
         capacitance = {}
@@ -265,10 +378,8 @@ def main():
                 label = f"{label} ({len(subset)})"
                 lines.append(f"{label:28} {100 * median:11.1f}% {100 * within:10.1f}%")
         lines.append(f"{'limit':28} {100 * MEDIAN_LIMIT:11.0f}% {100 * TAIL_SHARE:10.0f}%")
-        if total_median > MEDIAN_LIMIT:
-            failures.append(f"median absolute error {100 * total_median:.1f}% over {100 * MEDIAN_LIMIT:.0f}%")
-        if total_within < TAIL_SHARE:
-            failures.append(f"only {100 * total_within:.1f}% of nets within {100 * TAIL_LIMIT:.0f}%")
+        if density is None:
+            judge(total_median, total_within, failures)
 
         # per layer
         fit = weighted_fit([(lengths, spef) for _, lengths, _, spef, _ in signal], layers)
@@ -306,6 +417,59 @@ def main():
             route = " ".join(f"{layer}:{lengths[layer]:.1f}" for layer in sorted(lengths, key=lambda name: int(name[1:])))
             lines.append(f"  {name}: flow {estimate:.3f} fF, extracted {spef:.3f} fF, {100 * (estimate / spef - 1):+.1f}%, "
                          f"pins {load:.3f} fF ({route})")
+
+    # estimate scaled by the global route's track usage
+    if density is not None and signal:
+        unguided = [row[0] for row in signal if any(layer not in density.get(row[0], {}) for layer in row[1])]
+        strays = [row[0] for row in signal if row[0] in reach and not inside(extents.get(row[0]), reach[row[0]])]
+        if unguided:
+            failures.append(f"{len(unguided)} signal nets have a routed layer without global route usage (first {unguided[0]})")
+        if strays:
+            failures.append(f"{len(strays)} signal nets are routed outside their global route guides (first {strays[0]})")
+        if not unguided and not strays:
+            terms = [density_terms(lengths, capacitance, density[name]) for name, lengths, _, _, _ in signal]
+            spefs = [row[3] for row in signal]
+            if arguments.density:
+                base, slope = arguments.density
+                origin = "given"
+            else:
+                base, slope = density_fit(terms, spefs)
+                origin = "fitted on this lane"
+            estimates = [base * constant + slope * scaled for constant, scaled in terms]
+            usage = {row[0]: scaled / constant for row, (constant, scaled) in zip(signal, terms)}
+            lines.append("")
+            lines.append(f"Estimate scaled by global route usage, layer capacitance times {base:.3f} + {slope:.3f} * usage ({origin}),")
+            lines.append(f"usage being the share of a layer's tracks taken by other nets in the net's gcells; median usage "
+                         f"{statistics.median([usage[name] for name in usage if name in macro_nets] or [0]):.2f} on memory pin nets, "
+                         f"{statistics.median([usage[name] for name in usage if name not in macro_nets] or [0]):.2f} on the others.")
+            lines.append("")
+            lines.append(f"{'compared':28} {'median error':>12} {'within 15%':>11}")
+            pairs = [(estimate + row[4], row[3] + row[4], row[0]) for estimate, row in zip(estimates, signal)]
+            judged = agreement([pair[:2] for pair in pairs])
+            lines.append(f"{'total, pins on both sides':28} {100 * judged[0]:11.1f}% {100 * judged[1]:10.1f}%")
+            wire = agreement([(estimate, row[3]) for estimate, row in zip(estimates, signal)])
+            lines.append(f"{'wire only':28} {100 * wire[0]:11.1f}% {100 * wire[1]:10.1f}%")
+            for label, subset in (("memory pin nets, total", [pair[:2] for pair in pairs if pair[2] in macro_nets]),
+                                  ("other nets, total", [pair[:2] for pair in pairs if pair[2] not in macro_nets])):
+                if subset:
+                    median, within = agreement(subset)
+                    label = f"{label} ({len(subset)})"
+                    lines.append(f"{label:28} {100 * median:11.1f}% {100 * within:10.1f}%")
+            if origin != "given":
+                # fitted on every other net and judged on the rest, to show what the fit itself adds
+                fold = density_fit(terms[0::2], spefs[0::2])
+                held = agreement([(fold[0] * constant + fold[1] * scaled + row[4], row[3] + row[4])
+                                  for (constant, scaled), row in zip(terms[1::2], signal[1::2])])
+                label = f"held-out half ({len(signal[1::2])})"
+                lines.append(f"{label:28} {100 * held[0]:11.1f}% {100 * held[1]:10.1f}%")
+            lines.append(f"{'limit':28} {100 * MEDIAN_LIMIT:11.0f}% {100 * TAIL_SHARE:10.0f}%")
+            judge(*judged, failures)
+            lines.append("")
+            lines.append("largest wire errors with usage:")
+            worst = sorted(zip(estimates, signal), key=lambda pair: -abs(pair[0] / pair[1][3] - 1.0))[:10]
+            for estimate, (name, lengths, _, spef, load) in worst:
+                lines.append(f"  {name}: estimate {estimate:.3f} fF, extracted {spef:.3f} fF, {100 * (estimate / spef - 1):+.1f}%, "
+                             f"usage {usage[name]:.2f}{', memory pin' if name in macro_nets else ''}")
 
     clock = rows["clock"]
     if clock:
