@@ -69,18 +69,22 @@ clock-tree-check:
 	done; \
 	if [ -n "$$failed" ]; then echo "clock tree check failed at$$failed"; exit 1; fi
 
-# the lane's worst endpoints at route, their slack at placement and after the tree, then the losses
+# a level's worst endpoints at route, their slack at placement and after the tree, then the losses
+# against the level's margin table; STAGE_LEVEL=norm_top measures the top
+STAGE_LEVEL ?= norm_lane
+STAGE_BUILD = $(if $(filter norm_top,$(STAGE_LEVEL)),$(TOP_BUILD),$(LANE_STAGES))
+STAGE_CHECKS = $(if $(filter norm_top,$(STAGE_LEVEL)),$(TOP_CHECKS),$(LANE_CHECKS))
 stage-margins:
-	@mkdir -p $(LANE_CHECKS)/timing
-	@rm -f $(LANE_CHECKS)/timing/stage_slack_*.txt $(LANE_CHECKS)/stage_margins.txt
+	@mkdir -p $(STAGE_CHECKS)/timing
+	@rm -f $(STAGE_CHECKS)/timing/stage_slack_*.txt $(STAGE_CHECKS)/stage_margins.txt
 	@for stage in route:6_final cts:4_cts place:3_placed; do \
 	  echo "endpoint slack at $${stage%%:*}"; \
-	  LEVEL=norm_lane NUM_THREADS=$(CHECK_THREADS) CHECK_DIR=$(LANE_CHECKS) ENDPOINTS=$(STAGE_ENDPOINTS) \
-	    STAGE=$${stage%%:*} DATABASE=$(LANE_STAGES)/$${stage##*:}.odb SPEF=$(LANE_STAGES)/6_final.spef \
-	    $(OPENROAD) scripts/timing_stage_slack.tcl > $(LANE_CHECKS)/timing/stage_$${stage%%:*}.log 2>&1 \
-	    || { tail -3 $(LANE_CHECKS)/timing/stage_$${stage%%:*}.log; exit 1; }; \
+	  LEVEL=$(STAGE_LEVEL) NUM_THREADS=$(CHECK_THREADS) CHECK_DIR=$(STAGE_CHECKS) ENDPOINTS=$(STAGE_ENDPOINTS) \
+	    STAGE=$${stage%%:*} DATABASE=$(STAGE_BUILD)/$${stage##*:}.odb SPEF=$(STAGE_BUILD)/6_final.spef \
+	    $(OPENROAD) scripts/timing_stage_slack.tcl > $(STAGE_CHECKS)/timing/stage_$${stage%%:*}.log 2>&1 \
+	    || { tail -3 $(STAGE_CHECKS)/timing/stage_$${stage%%:*}.log; exit 1; }; \
 	done
-	@LEVEL=norm_lane CHECK_DIR=$(LANE_CHECKS) STAGE_MARGIN_SHARE=$(STAGE_MARGIN_SHARE) \
+	@LEVEL=$(STAGE_LEVEL) CHECK_DIR=$(STAGE_CHECKS) STAGE_MARGIN_SHARE=$(STAGE_MARGIN_SHARE) \
 	  STAGE_MARGIN_PLACE=$(STAGE_MARGIN_PLACE) STAGE_MARGIN_CTS=$(STAGE_MARGIN_CTS) tclsh scripts/timing_stage_margins.tcl
 
 # flavour shares and utilization of each level's final database
