@@ -2617,6 +2617,7 @@ module norm_tb;
     for (int l = 0; l < 4; l++)
       stream_left[l] = 0;
     directed_early_retire();
+    directed_deep_pending(stable[3], other[3], 3103);
     finish_run();
   endtask
 
@@ -3002,6 +3003,83 @@ module norm_tb;
       lookup_lanes(8'hFF, fresh, 1'b1, 3600 + round, round % 4);
     end
     $display("bench: 6 ADDs of a new key over an occupied way, looked up on every lane at every phase, never the old ID");
+  endtask
+
+  // the staged command sent again and again, so the lanes' pending buffers stay at their credit limit
+  // and the commands staged after it enter at the deep end
+  function automatic void flood_subscribe(logic [7:0] mask, int id, int copies);
+    ahb_batch.push_back(write_of(REG_CTRL, {16'd0, mask, 5'd0, 3'(OP_SUBSCRIBE)}));
+    ahb_batch.push_back(write_of(REG_ARG, {18'd0, 14'(id)}));
+    repeat (copies)
+      ahb_batch.push_back(write_of(REG_DOORBELL, 32'd0));
+  endfunction
+
+  // two copies of the staged command and a STATUS read, a little faster than the lanes retire, so
+  // each read follows the push that fills the FIFO again and must show eight commands with the full
+  // bit, at a read pointer that moves on from group to group
+  function automatic void doorbells_with_status(int groups);
+    repeat (groups) begin
+      ahb_batch.push_back(write_of(REG_DOORBELL, 32'd0));
+      ahb_batch.push_back(write_of(REG_DOORBELL, 32'd0));
+      ahb_batch.push_back(transfer(1'b0, REG_STATUS, '0));
+    end
+  endfunction
+
+  // Table commands that sit in the deepest pending entries while lookups run. Lanes 0 to 3 look up
+  // the key that bucket A holds in way 3 while copies of an ADD to way 3 of bucket B, which differs in
+  // bucket bit 4 alone, fill the buffers, and the key must hit in every lookup. Then a key held in
+  // way 1 is added to way 0 under a new ID and deleted from way 1 right after, behind a backlog, while
+  // every lane looks it up. Each table prefix holds the key in some way, so every lookup must hit.
+  task automatic directed_deep_pending(int stable_way3, int other_way3, int other_id);
+    wait_settled();
+    for (int l = 0; l < 4; l++) begin
+      set_stream(l, 100000, {1}, {stable_way3});
+      stream_gap_percent[l] = 0;
+      stream_fault_percent[l] = 0;
+      stream_extra[l] = 0;
+    end
+    ahb_acquire();
+    flood_subscribe(8'h0F, other_id, 40);
+    push_command(3'(OP_ADD), 8'h0F, other_way3, 3, 5, other_id);
+    repeat (6)
+      ahb_batch.push_back(write_of(REG_DOORBELL, 32'd0));
+    doorbells_with_status(12);
+    ahb_run();
+    ahb_release();
+    wait_settled();
+    for (int l = 0; l < 4; l++)
+      stream_left[l] = 0;
+    wait_cycles(60);
+
+    for (int round = 0; round < 4; round++) begin
+      int moved;
+      int filler;
+      command issued;
+      moved = new_key(-1, 1, 3700 + round, 3);
+      add_entry(8'hFF, moved, 1'b1);
+      send_command(3'(OP_SUBSCRIBE), 8'hFF, -1, 0, 0, 3710 + round, 1, issued);
+      wait_settled();
+      for (int l = 0; l < LANES; l++) begin
+        set_stream(l, 100000, {1}, {moved});
+        stream_gap_percent[l] = 0;
+        stream_fault_percent[l] = 0;
+        stream_extra[l] = 0;
+      end
+      ahb_acquire();
+      flood_subscribe(8'hFF, 3710 + round, 50 + 2 * round);
+      doorbells_with_status(8);
+      push_command(3'(OP_ADD), 8'hFF, moved, 0, 7, 3710 + round);
+      ahb_batch.push_back(write_of(REG_CTRL, {16'd0, 8'hFF, 5'd0, 3'(OP_DELETE)}));
+      ahb_batch.push_back(write_of(REG_ARG, {6'd0, 2'd1, 24'd0}));
+      ahb_batch.push_back(write_of(REG_DOORBELL, 32'd0));
+      ahb_run();
+      ahb_release();
+      wait_settled();
+      for (int l = 0; l < LANES; l++)
+        stream_left[l] = 0;
+      wait_cycles(60);
+    end
+    $display("bench: bucket B and way moves held in the deepest pending entries while their buckets were looked up");
   endtask
 
   bit setup_done;
