@@ -3053,7 +3053,6 @@ module norm_tb;
 
     for (int round = 0; round < 4; round++) begin
       int moved;
-      int filler;
       command issued;
       moved = new_key(-1, 1, 3700 + round, 3);
       add_entry(8'hFF, moved, 1'b1);
