@@ -1,6 +1,8 @@
 name,figure,value
-norm_lane,bench_cycles,8615
+norm_lane,bench_cycles,8608
 norm_lane,bench_events_per_kcycle,2000
+norm_lane,bench_wake_accept_cycles,1
+norm_lane,bench_wake_event_cycles,19
 norm_lane,cell_area_um2,4113.3
 norm_lane,core_area_um2,15339.1
 norm_lane,die_area_um2,15956.4
@@ -8,7 +10,7 @@ norm_lane,excepted_endpoints,0
 norm_lane,exceptions,2
 norm_lane,hold_slack_ns,0.00773
 norm_lane,period_ns,1
-norm_lane,power_mw,33.9904
+norm_lane,power_mw,34.0091
 norm_lane,setup_slack_ns,0.029769
 norm_lane,synth_cells,23625
 norm_lane,timed_endpoints,22750
