@@ -86,6 +86,21 @@ foreach inst [$block getInsts] {
 # the new lines have no extracted parasitics to judge a second round by.
 global_route -start_incremental
 est::set_parasitics_src detailed_routing
+
+# the resizer legalizes each buffer it inserts, which needs the placer's grid, so the placer runs
+# once with every cell locked and moves nothing
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
 if {[info exists cts_block_gates]} {
     trim_clock_lines eco {} {}
 }
