@@ -27,12 +27,18 @@ norm_top   placement     4      -3.2        -5.9         -8.3      n/a       n/a
 norm_top   clock tree    2      -119.7      -5,037.0     +11.9     n/a       n/a    6,411.5   r08 (chains by tap)        
 norm_top   global route  2      -46.6       -320.9       +11.0     0         n/a    6,626.3   r08                        
 norm_top   route         1      -115.9      -3,796.9     -19.2     0         0      6,626.3   r08 (extracted, flow)      
+norm_lane  route         5      +29.8       0            +7.7      0         0      4,113.3   r14 (rebuilt, PASS)        
+norm_top   placement     5      +20.2       0            -8.3      n/a       n/a    4,916.7   r14 (lane of r14)          
+norm_top   clock tree    3      -78.3       -1,900.6     +11.8     n/a       n/a    5,931.8   r14 (trunk, r11)           
+norm_top   global route  3      +7.0        0            +9.7      0         n/a    5,986.5   r14                        
+norm_top   route         2      -62.8       -4,469.6     -11.7     0         2      5,986.5   r14 (extracted, flow)      
 =========  ============  =====  ==========  ===========  ========  ========  =====  ========  ===========================
 
 Area is standard-cell area without the memories. Overflow and DRC counts
 start with global and detailed routing; n/r marks a figure that the run did
-not record. Route rows 1, 3 and 4 give sign-off's own figures (setup at SS and
-hold at the worse of SS and FF on extracted parasitics), lane route row 2
-and the top's route row the flow's extracted figures (hold at FF), and the router checker's markers.
+not record. Lane route rows 1, 3, 4 and 5 give sign-off's own figures (setup
+at SS and hold at the worse of SS and FF on extracted parasitics), lane route
+row 2 and the top's route rows the flow's extracted figures (hold at FF), and
+the router checker's markers.
 Clock-tree and global-route rows give the flow's figures with propagated
 clocks, hold at FF.

@@ -1,0 +1,86 @@
+Lane rebuilt from the committed flow, and the top routed on it
+==============================================================
+
+The lane was built from the committed flow in a clean build folder, first at
+commit ``2f71492`` and again at commit ``4290717`` after the flow's top-only
+changes. Both builds gave the same netlist, DEF, LEF and Liberty views, byte
+for byte (the SPEF differs in its date line only). The lane reached global
+route at +16.7 ps of setup with 694 hold buffers, routed with no marker and
+passed the ECO through unchanged.
+
+``signoff run signoff/norm_lane.toml --record`` on that lane:
+
+.. code-block:: text
+
+   figures: ... synth_cells=23625 die_area_um2=15956 core_area_um2=15339 cell_area_um2=4113.3 power_mw=34.009
+            period_ns=1 setup_slack_ns=0.029769 hold_slack_ns=0.00773 ...
+   SIGNOFF PASS norm_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The die area goal of 16,000 um2 is among the checks passed. The lane's own
+checks on the same build: scan shift PASS (4 chains, 5,191 flops, longest
+1,298), reset simulation PASS (10 control outputs known), clock tree PASS
+(insertion 198.5 ps from its pin, skew 67.5 ps), stage margins PASS (999 and
+991 of 1,000 endpoints within 60 and 30 ps), SLVT 2.5% and utilization 54.6%.
+
+The top was then built from synthesis on this lane's views with the flow of
+commit ``4290717``: the RTL with the counter readout registered by column,
+the counters behind clock gates and the AHB reset rule, and the clock trunk,
+shared delay and trims of runs r11.
+
+===============================  ==================  ==================
+Figure (flow, SS, hold at FF)    run r08             this run
+===============================  ==================  ==================
+placement WNS, cells             -3.2, 30,654        +20.2, 29,189
+after tree: cells, hold buffers  41,187, 5,249       37,081, 4,131
+after tree: insertion, skew      542.4, 74.4         570.0, 76.3
+global route: setup, hold        -46.6, +11.0        +7.0, +9.7
+global route: cells, area um2    42,778, 6,626.3     37,477, 5,986.5
+global route: hold buffers       5,940               4,400
+global route: insertion, skew    573.1, 97.3         584.6, 82.8
+global route: lanes' pins        28.2 apart          12.7 apart
+router markers                   0                   2
+extracted: setup, hold           -115.9, -19.2       -62.8, -11.7
+extracted: insertion, skew       596.8, 117.4        575.0, 108.8
+extracted: lanes' pins           40.8 apart          38.7 apart
+===============================  ==================  ==================
+
+Detailed routing started from the global route at +7.0 ps, within the -15 ps
+that the lane also uses, and ran in 1 h 20 min at 12 threads (16,490, 2,214,
+1,754 and 60 markers after the first four iterations). Two markers remained,
+M6 shorts against the lane's own M6 shapes, which the top carries as
+obstructions.
+
+.. code-block:: text
+
+   eco before repair: 37477 cells, 5986.5 um2, SLVT 2.3%, LVT 13.1%, hold buffers 4400, setup SS WNS -62.8 TNS -4469.6,
+                      hold FF WNS -11.7 TNS -131.2, hold SS WNS 12.9, clock insertion 575.0, skew 108.8,
+                      own registers insertion 539.9 skew 68.1 mean 497.9, block registers mean 513.7, block pins spread 38.7
+
+Setup at SS on extracted parasitics is half the miss of run r08, and the top's
+own registers are 68.1 ps apart instead of 113.9 ps. The lanes' clock pins
+spread from 12.7 ps at global route to 38.7 ps extracted: each block gate
+still has a line of its own from the crossing, and those lines carry the
+estimate's error as the taps' lines did in r08.
+
+The first ECO stopped when its trim inserted a buffer: the resizer legalizes
+each buffer it adds, and with no placement run in the session the placer
+failed (a floating point exception in pointOffMacro). Commit ``2920dd0``
+starts the placer once with every cell locked before the trim, and the ECO
+was started again from the routed database.
+
+Hold buffers at global route by the start and end of their chain:
+
+==============================  =========  =========
+Origin                          run r08    this run
+==============================  =========  =========
+input ports                     3,565      3,450
+registers, to a scan input      747        353
+registers, to other pins        887        176
+logic                           471        95
+lane outputs                    175        320
+==============================  =========  =========
+
+The ports remain the largest group. An input is timed from a reference
+register at the mean arrival of each corner; at FF the taps, trimmed at SS,
+come up to 50 ps after that reference, because lines of wire and lines of
+cells scale differently between the corners.

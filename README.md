@@ -19,83 +19,96 @@ top is in `doc/images/norm_top_placed.png`.
 ## Status
 
 The design is **not signed off**. The lane is: `signoff run
-signoff/norm_lane.toml` gave SIGNOFF PASS with 27 checks passed on the lane
-built with a tie cell for each constant load (runs/r07). The top is placed,
-clock-treed and globally routed on the routed lane's views with no overflow;
-detailed routing ended with no marker, and its GDS (the lane's merged in) and hand-off views come from make (runs/r08). Its first full `signoff run` ended FAIL with 23 checks passed, among them DRC, LVS, routing, equivalence, crossings, bench, coverage and mutants; it misses setup by 115.9 ps at SS, hold by 19.2 ps at FF, 46 slew pins and static IR drop (3.14% against 2.5%), and the core_reset run fails at gate level. Every miss stands in `signoff/pending`. The RTL is frozen at commit `6bd4b09` (see below). Open
-items stand in `signoff/pending`.
+signoff/norm_lane.toml --record` gave SIGNOFF PASS with 28 checks passed on
+the lane built in a clean build folder from the flow of commit `4290717`
+(runs/r14, `runs/signoff.csv`), and its own checks pass. The top has been
+rebuilt on that lane with a new clock distribution (a trunk for the taps,
+shared delay, trims after the tree, at global route and in the ECO; runs/r11)
+and the counter readout registered by column. It reached global route at +7.0
+ps of setup and +9.7 ps of hold with 4,400 hold buffers, and detailed routing
+ended with two router markers. On extracted parasitics it misses setup by
+62.8 ps at SS and hold by 11.7 ps at FF (115.9 and 19.2 ps in runs/r08); the
+ECO repair on extracted parasitics was running at this stop (see Open items).
+The top has no sign-off run on this layout yet. Every miss stands in
+`signoff/pending`.
 
 Figures come from the runs named in each row. "Lane run" is the lane built
-with the flow of commit `199dfc9` and signed off by
-`signoff run signoff/norm_lane.toml --record` (runs/r07, recorded in
-`runs/signoff.csv`). "Top run" is the top built with the flow of commit
-`cef68d8` on the views of the lane of commit `f6dc344`, the lane of runs/r05
-with its single tie cell (runs/r08).
+from the flow of commit `4290717` and signed off by `signoff run
+signoff/norm_lane.toml --record` (runs/r14; its netlist, DEF and views are
+identical to those of the build from commit `2f71492`). "Top run" is the top
+built with the flow of commit `4290717` on that lane (runs/r14), its figures
+from the flow's own reports; "r08" is the previous routed top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV (lane) | 1.0 GHz | +29.8 ps, TNS 0 | lane run, sign-off |
-| hold at FF and SS (lane) | no violation | +7.7 ps at FF, +25.0 ps at SS | lane run, sign-off |
+| hold at FF and SS (lane) | no violation | +7.7 ps at FF | lane run, sign-off |
 | lane clock insertion from its pin, skew | 200 ps, 100 ps | 198.5 ps, 67.5 ps (SS, derated) | lane run, `make clock-tree-check` |
-| clock skew and insertion through the hierarchy | 100 ps, 600 ps | 609.4 ps insertion and 126.5 ps skew on the routed top; 573.1 and 97.3 ps at global route (flow) | top run |
-| top setup and hold | 1.0 GHz, no violation | setup -115.9 ps at SS, hold -19.2 ps at FF (sign-off, extracted); flat across both levels the same at SS and -19.5 ps hold at FF | top run |
+| top setup and hold, extracted | 1.0 GHz, no violation | setup -62.8 ps at SS (TNS -4,470 ps), hold -11.7 ps at FF, before the ECO repair (r08: -115.9 and -19.2 ps) | top run, flow |
+| top setup and hold at global route | | +7.0 ps at SS, +9.7 ps at FF (r08: -46.6 and +11.0 ps) | top run, flow |
+| clock insertion and skew through the hierarchy | 600 ps, 100 ps | 575.0 ps and 108.8 ps extracted, 584.6 and 82.8 ps at global route; the lanes' pins 38.7 ps apart extracted (r08: 596.8 and 117.4 ps, 40.8 ps) | top run, flow |
 | lane DRC, LVS, routing | clean | clean; 0 router markers | lane run, sign-off |
-| top routing | clean | 0 router markers; DRC, LVS and routing pass at sign-off | top run |
+| top routing | clean | 2 router markers (M6 shorts against a lane obstruction) | top run |
 | slew, capacitance, fanout (lane) | Liberty limits | none over | lane run, sign-off |
-| lane static IR drop | 0.5% | 0.357% (2.25 mV) | lane run, sign-off |
-| lane power at SS, workload | for the record | 34.0 mW, 30.3 mW of it the six memories | lane run, sign-off |
-| idle standard-cell power | at most 15% of full load | 6.7% (estimate: routed lane, placed top) | `make idle-power`, commit `58fd343` |
-| layer RC against OpenRCX, nets over 20 um | median 5%, 90% within 15% | median 4.9%, 84.2% within 15% | lane run, `make rc-correlation`, pending |
+| lane static IR drop | 0.5% | 0.357% | lane run, sign-off |
+| top static IR drop | 2.5% | 3.14% in r08 at the stacked clock roots, which the trunk removes; not yet measured on the new layout | r08 |
+| lane power at SS, workload | for the record | 34.0 mW | lane run, sign-off |
+| idle standard-cell power | at most 15% of full load | 31.7% on r08 (22.4 of 70.6 mW); the counters are now gated and the feed lines replaced, not yet measured | runs/r10 |
+| layer RC against OpenRCX, nets over 20 um | median 5%, 90% within 15% | stock table 4.9%, 84.2%; an estimate scaled by global-route usage gives 2.5%, 93.7% but is not adopted | lane run, runs/r12, pending |
 | stage margins, 1,000 worst lane endpoints | 95% within the margin | place 60 ps: 999; tree 30 ps: 991 | lane run, `make stage-margins` |
-| SLVT share | at most 28% at each level | lane 2.5%; top 2.4% at global route | lane run `make cell-mix`, top run |
-| lane utilization, aspect | 52%, about 1.5:1 | 51.9% at floorplan, 54.6% routed; 103.7 x 153.9 um | lane run |
-| scan chains | under 1,300 flops each | lane 1,297 to 1,298 (four chains); top 1,124 to 1,125 (six core chains) and 455 (two fabric chains) | lane run `make scan-sim`, top run placement |
+| SLVT share, utilization (lane) | at most 28% | 2.5%, 54.6% | lane run, `make cell-mix` |
+| die area | lane 16,000 um2, top 176,200 um2 | lane 15,956 um2, top 176,160 um2 | lane run sign-off, top floorplan |
+| scan chains | under 1,300 flops each | lane 1,297 to 1,298, scan shift PASS; top six core chains and two fabric chains | lane run `make scan-sim`, top placement |
 | lane latency, last beat to event | 14 cycles | 10 or 11 cycles | bench, every message without contention |
 | events per 1,000 core cycles, both streams | at least 1995 | 2000 | bench `+test=workload` |
-| bench runs on RTL and netlists | every run passes | 12 of 12 at both levels; gate-level 24 of 24 (lane) | sign-off bench and gatesim, lane run |
-| mutants caught, all and control | 26 of 30, 14 of 20 | lane 29 of 30 and 19 of 20; top 30 of 30 and 19 of 20 | sign-off mutants, lane run and top function run |
-| coverage, lines and branches | 90% | lane 100% and 100%; top 100% and 100% | sign-off coverage, lane run and top function run |
-| planned size | about 24,000 cells a lane, 207,000 in all | 26,183 a lane routed; top 30,654 placed, 42,778 at global route with 5,940 hold buffers | lane run, top run |
+| wake-up from a stopped lane clock | for the record | first beat accepted after 1 core cycle, first event after 19 | bench `+test=idle_counters` |
+| bench runs on RTL and netlists | every run passes | 12 of 12 at both levels; gate-level 24 of 24 (lane) | lane run; top function runs of the helpers' branches |
+| mutants caught, all and control | 26 of 30, 14 of 20 | lane 30 of 30 and 19 of 20; top 30 of 30 and 19 of 20 | runs/r13 |
+| coverage, lines and branches | 90% | lane 100% and 100%; top 99.6% and 99.7% | runs/r13 |
+| planned size | about 24,000 cells a lane, 207,000 in all | 26,183 a lane routed; top 29,189 placed, 37,477 at global route with 4,400 hold buffers (r08: 42,778 and 5,940) | lane run, top run |
 | command path and lane pipeline models | no error, no deadlock | 844,236 and 2,555,472 states, no error | `make model` |
 
-"Top function run" is `signoff run signoff/norm_top.toml --only
-lock,design,bench,mutants,coverage` on the RTL of commit `6bd4b09`, run with
-the top run.
+## RTL changes after the freeze
 
-## RTL freeze
+The RTL was frozen at commit `6bd4b09`. Three changes followed, each with its
+reason:
 
-The RTL is frozen at commit `6bd4b09`, the reset and command-link change that
-the second review of the plan called for. The lane's RTL has not changed since
-commit `6533c28` but for a comment. From here on an RTL change needs a reason
-from a report, a review finding or a failing test, and coverage runs in CI.
+- Commit `c652e1d`: the counter readout is registered by column of two lanes
+  (the routed top's worst setup path, -115.9 ps, ran a 48-way select across
+  the die), and each counter's reset is folded into its enable, so that
+  synthesis gates its clock (the counters were 8.3 mW of idle clock power,
+  runs/r10).
+- Commit `c14235c`: `ahb_hreadyout` is high and `ahb_hresp` OKAY while
+  `fabric_rst_n` is asserted, whatever `ahb_hready` does (the reset
+  simulation left both unknown; AHB-Lite requires it), runs/r09.
+- The bench follows the specification in three places: lookups of a key that
+  a later ADD replaced in its slot (the gate-level core_reset failure,
+  runs/r09), counter reads across a core reset, and new directed cases for a
+  command to a stopping lane clock, early retire and the mutants that had
+  survived (runs/r13).
 
 ## Open items
 
-- The top's sign-off (runs/r08): setup, hold, slew, static IR drop and the
-  gate-level core_reset run fail, and the lane's check of the top (levels)
-  stays open until the top is built on the signed-off lane. The top was built
-  on the lane of commit `f6dc344`, before each constant load got its own tie
-  cell. Its own checks fail on clock insertion and skew, idle power (31.7%),
-  flat timing and the AHB outputs in the reset simulation; its scan shift
-  simulation passes (40 chains, 49,183 flops).
-- The top's clock through the hierarchy: the lanes' clock pins spread by 5 ps
-  after the tree and by 28 ps at global route, because the gates and taps are
-  trimmed on placement parasitics. Trimming them again on global-route
-  parasitics is the next step.
-- The top's hold buffers: 5,249 after the tree, against 11,520 before the
-  chains were stitched by tap, and 5,940 at global route. Of the 2,455 chains
-  of hold buffers after the tree, about 1,200 start at input ports or their
-  port buffers and 760 at the top's registers.
-- The top routes at -50 ps of setup at global route this pass (its
-  configuration), and its ECO repair is off; the lane's ECO repair has not yet
-  routed clean (runs/r05).
-- The layer RC correlation (`signoff/pending`): a per-layer table fitted to
-  extraction reached 87.5% of nets within 15% and no per-layer table more
-  than 88.8% (runs/r07).
-- The stage margins are recorded in `flow/config/norm_lane.margins.tcl`; the
-  repairs after placement and after the tree still use 20 and 10 ps.
-- The Murphi models' counterexamples are bench cases only in part
-  (`signoff/pending`).
+- The top's ECO repair on extracted parasitics (setup -62.8 ps at SS, hold
+  -11.7 ps at FF, skew 108.8 ps with the lanes' pins 38.7 ps apart, two
+  router markers) was running at this stop. Its router works over the whole
+  die, so it costs about one routing pass (runs/r11). The top's finish,
+  views, full sign-off and own checks (flat timing, clock tree, scan and
+  reset simulation, idle power, IR drop) follow it.
+- Of the top's 4,400 hold buffers at global route, 3,450 start at input
+  ports (3,565 of 5,940 in r08). An input is timed from a reference register
+  at the mean arrival, and at FF the taps trimmed at SS come up to 50 ps after
+  it, because lines of wire and lines of cells scale apart between corners.
+  Scan paths between registers now take 353 (747 in r08), other register
+  paths 176 (887), paths from logic 95 (471) and from the lanes 320 (175).
+- The block gates' lines are still one line per lane from the crossing; their
+  pins spread from 12.7 ps at global route to 38.7 ps extracted.
+- A margin table for the top is not yet recorded; `make stage-margins
+  STAGE_LEVEL=norm_top` measures it once the top is routed and extracted.
+- The layer RC correlation (`signoff/pending`, runs/r12).
+- The credit window of 2 from the Murphi model has no directed bench case
+  (`signoff/pending`); a lane's sixteenth pending entry and a one-edge lane
+  reset in test mode are not reached by the bench (runs/r13).
 - The top synthesizes to about twice the plan's 15,000 cells; see runs/r01.
 
 ## Building
@@ -121,12 +134,19 @@ layer RC correlation). `make signoff` builds both levels to GDS, runs
 part passes. `make model` runs the Murphi models (outside CI; it
 installs nothing, so `apt-get install rumur` first).
 
+`make views` also writes `views/manifest.json` beside each level's hand-off
+views, with each file's checksum and the commit it came from. `make
+power-groups` splits idle and full-load power by group and unit (runs/r10).
+
 The test command is `make test`, which `.ci/run` calls. It runs the
 function checks of `signoff` at both levels (lock, design, bench, mutants,
-coverage), the lane's flow through placement, which fails on an unconstrained
-endpoint, an unmatched constraint, an illegal macro or an unconnected supply,
-the floorplan and scan check, and `signoff run --early` at both levels, and
-closes with a count of passed and failed steps.
+coverage), the check that each side of the command FIFO is cleared only at
+its own clock edge (`make fifo-reset-check`), the lane's flow through
+placement, which fails on an unconstrained endpoint, an unmatched constraint,
+an illegal macro or an unconnected supply, the floorplan and scan check,
+`signoff run --early` at both levels, and the check that no stage script names
+a level or an instance (`make flow-generic-check`), and closes with a count of
+passed and failed steps. The flow is described in `doc/flow.rst`.
 
 ## Tools
 
