@@ -84,7 +84,6 @@ foreach inst [$block getInsts] {
 # With the source set to detailed routing the resizer keeps the extracted parasitics of every net that
 # it does not edit. The clock lines are trimmed in one round, a stage for each step of offset, because
 # the new lines have no extracted parasitics to judge a second round by.
-global_route -start_incremental
 est::set_parasitics_src detailed_routing
 
 # the resizer legalizes each buffer it inserts, which needs the placer's grid, so the placer runs
@@ -109,6 +108,9 @@ repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin
 
 # only new and resized cells move, so the others are locked around the legalization
+# The incremental global route starts only here, because on the routed top the resizer's parasitic
+# updates inside it met full routing resources (GRT-0232) and left the estimate inconsistent (EST-0104).
+global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -123,7 +125,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $out/5_2_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/5_2_eco_congestion.rpt
 
 # the touched nets lose their wires and keep their guides, every other net keeps its wires and loses
 # its guides, so that the router routes the touched nets alone
