@@ -65,8 +65,15 @@ estimate's error as the taps' lines did in r08.
 The first ECO stopped when its trim inserted a buffer: the resizer legalizes
 each buffer it adds, and with no placement run in the session the placer
 failed (a floating point exception in pointOffMacro). Commit ``2920dd0``
-starts the placer once with every cell locked before the trim, and the ECO
-was started again from the routed database.
+starts the placer once with every cell locked before the trim. The second ECO
+trimmed the lanes' gates (seven buffers, pins 381.3 to 406.6 ps apart on the
+estimate with the new buffers unextracted) and stopped in the taps' trim: the
+resizer's parasitic update ran inside the incremental global route, which
+found the routed top's resources full (GRT-0232), and the estimate was left
+inconsistent (EST-0104). Commit ``c9c6e04`` starts the incremental global
+route only before the legalization, with congestion allowed at its end, and
+the ECO was started a third time; it was still running when this record was
+written.
 
 Hold buffers at global route by the start and end of their chain:
 
