@@ -62,7 +62,7 @@ cannot see inside the lanes.
    * - R7
      - serious
      - At ``core_rst_n`` assertion ``rxN_tready`` stayed high until the next edge of a synchronously reset flop, so the receive path completed a beat that was then discarded. An AHB transfer in the first cycle after ``fabric_rst_n`` release was sampled into registers still held in reset and completed OKAY, but was lost.
-     - Reset synchronizers assert asynchronously, outside the chains and bypassed by ``test_mode``. ``rxN_tready`` is gated by the synchronizer output. The AHB slave captures the address phase in flops that the synchronized reset does not clear, and holds ``ahb_hreadyout`` low until the release has passed the synchronizer.
+     - Reset synchronizers assert asynchronously, outside the chains and bypassed by ``test_mode``. ``rxN_tready`` is gated by the synchronizer output. An address phase in the first cycle after the release is held with ``ahb_hreadyout`` low until the release has passed the synchronizer, and then completes. While ``fabric_rst_n`` is asserted the slave drives ``ahb_hreadyout`` high with OKAY (runs r09).
      - ``+test=core_reset`` and ``+test=fabric_reset`` (a beat offered across each assertion, an access in the first cycle after each release)
      - covered
    * - R8
@@ -76,13 +76,13 @@ cannot see inside the lanes.
      - The insertion budget left out the port's driver (about 47 ps) and gave 40 ps to root and gate, which take about 95 ps. With a 295 um branch the total was 592 ps, and 622 ps with the 5% late derate, over the 600 ps limit.
      - Lanes in columns 0 and 1 are placed MY, so every clock pin faces the centre and the longest branch falls to about 200 um. The top's clock cells are LVT on M6 and M7, and the lane keeps its own insertion within 200 ps. The budget is 482 ps, 506 ps with the derate.
      - ``make clock-tree-check`` and ``make flat-timing`` on both levels' final netlists and SPEF
-     - partly: the lane's insertion is 197.2 ps from its pin (200 allowed); the top's tree reached 590.0 ps of insertion and 114.7 ps of skew at global route, and the top is not routed yet
+     - partly: the lane's insertion is 198.5 ps from its pin (200 allowed, runs r14); the routed top reached 575.0 ps of insertion and 108.8 ps of skew on extracted parasitics before its ECO (runs r14), with the lanes' pins 38.7 ps apart
    * - R10
      - serious
      - Power, idle power and IR drop were planned at TT, while every target is stated at SS, 0.63 V, 100 C. Leakage there is about 13 times TT's (SLVT about 96 nW a cell), so at the 28% SLVT cap leakage alone takes most of the 15% idle allowance, which a TT figure hides.
      - Power, idle power and IR drop are measured at SS, the power corner set in the limits. Cells are RVT unless a path needs faster, SLVT is planned well below the cap, and leakage is recovered by Vt swap after route. IR drop is shared as 3.15 mV in the lane and 15.75 mV in the top.
      - signoff power and ir at SS, ``make idle-power`` at SS with activity from the workload and a quiet window
-     - partly: the lane passes power and IR drop in sign-off (0.357%), and idle power came to 6.7% with the top's parasitics estimated from placement
+     - partly: the lane passes power and IR drop in sign-off (0.357%); the routed top of runs r08 missed idle power (31.7%, runs r10) and IR drop (3.14% at the stacked clock roots), both fixed at their causes since and not yet measured on the new layout
    * - R11
      - minor
      - Three 42 um macros with a 10 um halo between them need 146 um in a 145 um lane.
