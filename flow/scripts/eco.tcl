@@ -86,6 +86,11 @@ foreach inst [$block getInsts] {
 # the new lines have no extracted parasitics to judge a second round by.
 est::set_parasitics_src detailed_routing
 
+# the global router's callbacks on every edit need its grid, so it is started on the routed level and
+# closed again at once
+global_route -start_incremental
+global_route -end_incremental -allow_congestion
+
 # the resizer legalizes each buffer it inserts, which needs the placer's grid, so the placer runs
 # once with every cell locked and moves nothing
 set locked {}
@@ -108,8 +113,9 @@ repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin
 
 # only new and resized cells move, so the others are locked around the legalization
-# The incremental global route starts only here, because on the routed top the resizer's parasitic
-# updates inside it met full routing resources (GRT-0232) and left the estimate inconsistent (EST-0104).
+# The incremental global route stays closed through the repair, because on the routed top the resizer's
+# parasitic updates inside it met full routing resources (GRT-0232) and left the estimate inconsistent
+# (EST-0104).
 global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
