@@ -180,7 +180,10 @@ guides, every other net keeps its wires and loses its guides, and the router
 runs. The level is then extracted again and its figures printed. Router
 markers, antenna violations or nets without wires fail the stage. The router
 still works over the whole die, so on the top a repair costs about as much as
-a routing pass.
+a routing pass. The repair path has not yet completed on a routed level: on
+the routed top the electrical repair stops with RSZ-0074, because the global
+route rebuilt from the routed database's guides does not reach every pin
+(runs/r14).
 
 Finish and views
 ~~~~~~~~~~~~~~~~

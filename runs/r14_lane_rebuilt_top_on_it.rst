@@ -71,9 +71,24 @@ estimate with the new buffers unextracted) and stopped in the taps' trim: the
 resizer's parasitic update ran inside the incremental global route, which
 found the routed top's resources full (GRT-0232), and the estimate was left
 inconsistent (EST-0104). Commit ``c9c6e04`` starts the incremental global
-route only before the legalization, with congestion allowed at its end, and
-the ECO was started a third time; it was still running when this record was
-written.
+route only before the legalization, with congestion allowed at its end. The
+third ECO stopped at its first inserted buffer: with no global route in the
+session the router's callback dereferenced an empty grid (a segmentation fault
+in addDirtyNet). Commit ``4b95428`` opens and closes the global router once
+before the edits. The fourth ECO trimmed the gates and the taps (251 tap
+stages on estimates in which the new buffers have no parasitics) and stopped
+in the electrical repair:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'wire108/Y' and net 'net108' at grid
+                    (213465, 341145): found route to 1 pins, expected 2
+
+The resizer builds its trees from the global routes, and the global route
+rebuilt from the routed database's guides does not reach every pin. This is
+the error that stopped the ECO of runs r05 too. The ECO stage therefore has not
+yet repaired a routed level, and the top has no finish, views or sign-off
+run on this layout.
 
 Hold buffers at global route by the start and end of their chain:
 
