@@ -82,32 +82,12 @@ foreach inst [$block getInsts] {
 
 # repair on extracted parasitics
 # With the source set to detailed routing the resizer keeps the extracted parasitics of every net that
-# it does not edit. The clock lines are trimmed in one round, a stage for each step of offset, because
-# the new lines have no extracted parasitics to judge a second round by.
+# it does not edit.
 est::set_parasitics_src detailed_routing
 
-# the global router's callbacks on every edit need its grid, so it is started on the routed level and
-# closed again at once
-global_route -start_incremental
-global_route -end_incremental -allow_congestion
-
-# the resizer legalizes each buffer it inserts, which needs the placer's grid, so the placer runs
-# once with every cell locked and moves nothing
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-if {[info exists cts_block_gates]} {
-    trim_clock_lines eco {} {}
-}
+# The clock lines are not trimmed here yet: insert_buffer on the routed top needs the global router's
+# grid, and a global route rebuilt from the routed database's guides does not reach every pin, which
+# stops the repairs below (RSZ-0074, runs/r14).
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin
