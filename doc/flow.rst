@@ -134,8 +134,8 @@ buffer has are then moved in front of its branch, the last of them a
 of slew, capacitance, setup and hold closes the stage.
 
 The trim is one procedure in ``backend.tcl``, run after the tree on placement
-parasitics, at global route on global-route parasitics and in the ECO once on
-extracted ones. Buffers go in front of each block gate whose block clock pin
+parasitics and at global route on global-route parasitics. The ECO does not
+trim yet (see below). Buffers go in front of each block gate whose block clock pin
 is more than half of ``cts_delay_step`` earlier than the latest pin of the
 first round. After the tree only, stages go in front of the gates' root while
 the latest tap is more than a step late against the mean arrival at the
@@ -173,16 +173,20 @@ routed database. When setup and hold are met at SS and FF and no pin is over
 its slew, capacitance or fanout limit, or when ``eco_repair`` is 0, it copies
 ``5_route.odb`` to ``5_2_eco.odb`` unchanged. Otherwise it sets the resizer's
 parasitics source to detailed routing, so that every net the repair leaves
-alone keeps its extracted parasitics, trims the clock lines once, repairs
-slew and capacitance, setup and hold, and legalizes with every unchanged cell
-locked. The nets whose pins or cells changed lose their wires and keep their
-guides, every other net keeps its wires and loses its guides, and the router
-runs. The level is then extracted again and its figures printed. Router
-markers, antenna violations or nets without wires fail the stage. The router
-still works over the whole die, so on the top a repair costs about as much as
-a routing pass. The repair path has not yet completed on a routed level: on
-the routed top the electrical repair stops with RSZ-0074, because the global
-route rebuilt from the routed database's guides does not reach every pin
+alone keeps its extracted parasitics, repairs slew and capacitance, setup and
+hold with no global route in the session, and legalizes with every unchanged
+cell locked inside an incremental global route, which gives the changed nets
+their guides. The nets whose pins or cells changed lose their wires and keep
+their guides, every other net keeps its wires and loses its guides, and the
+router runs. The level is then extracted again and its figures printed.
+Router markers, antenna violations or nets without wires fail the stage. The
+router still works over the whole die, so on the top a repair costs about as
+much as a routing pass.
+
+The clock lines are not trimmed in the ECO. On the routed top the trim's
+``insert_buffer`` needed the global router's grid, and with a global route
+rebuilt from the routed database's guides the electrical repair after it
+stopped with RSZ-0074, because that route does not reach every pin
 (runs/r14).
 
 Finish and views
