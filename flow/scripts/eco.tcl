@@ -85,11 +85,11 @@ foreach inst [$block getInsts] {
 # it does not edit.
 est::set_parasitics_src detailed_routing
 
-# The clock lines are not trimmed here yet: insert_buffer on the routed top needs the global router's
-# grid, and a global route rebuilt from the routed database's guides does not reach every pin, which
-# stops the repairs below (RSZ-0074, runs/r14).
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
-repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
+# The clock lines are not trimmed and slew is not repaired here yet: insert_buffer and the electrical
+# repair both build on the global router, whose routes rebuilt from the routed database do not reach
+# every pin (RSZ-0074), and without them the electrical repair stops in the router (runs/r14). Setup is
+# repaired by sizing and threshold swaps alone, since buffering builds on the same routes.
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin
 
 # only new and resized cells move, so the others are locked around the legalization
