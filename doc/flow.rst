@@ -173,8 +173,9 @@ routed database. When setup and hold are met at SS and FF and no pin is over
 its slew, capacitance or fanout limit, or when ``eco_repair`` is 0, it copies
 ``5_route.odb`` to ``5_2_eco.odb`` unchanged. Otherwise it sets the resizer's
 parasitics source to detailed routing, so that every net the repair leaves
-alone keeps its extracted parasitics, repairs slew and capacitance, setup and
-hold with no global route in the session, and legalizes with every unchanged
+alone keeps its extracted parasitics, repairs setup by sizing and threshold
+swaps and hold with buffers, with no global route in the session, and
+legalizes with every unchanged
 cell locked inside an incremental global route, which gives the changed nets
 their guides. The nets whose pins or cells changed lose their wires and keep
 their guides, every other net keeps its wires and loses its guides, and the
@@ -183,11 +184,12 @@ Router markers, antenna violations or nets without wires fail the stage. The
 router still works over the whole die, so on the top a repair costs about as
 much as a routing pass.
 
-The clock lines are not trimmed in the ECO. On the routed top the trim's
-``insert_buffer`` needed the global router's grid, and with a global route
-rebuilt from the routed database's guides the electrical repair after it
-stopped with RSZ-0074, because that route does not reach every pin
-(runs/r14).
+The clock lines are not trimmed and slew is not repaired in the ECO, and
+setup is not repaired by buffering. On the routed top the trim's
+``insert_buffer`` needed the global router's grid; with a global route
+rebuilt from the routed database's guides the electrical repair stopped with
+RSZ-0074, because that route does not reach every pin, and without one it
+crashed in the router (runs/r14).
 
 Finish and views
 ~~~~~~~~~~~~~~~~

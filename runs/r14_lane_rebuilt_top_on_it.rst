@@ -86,9 +86,13 @@ in the electrical repair:
 
 The resizer builds its trees from the global routes, and the global route
 rebuilt from the routed database's guides does not reach every pin. This is
-the error that stopped the ECO of runs r05 too. The ECO stage therefore has not
-yet repaired a routed level, and the top has no finish, views or sign-off
-run on this layout.
+the error that stopped the ECO of runs r05 too. Without any global route in
+the session the electrical repair crashed in the router instead
+(getPinGridPositions, from makeBufferedNetGroute). Commit ``a939ebb`` leaves
+the trim and the electrical repair out of the ECO and repairs setup by sizing
+and threshold swaps alone and hold with buffers, the repair that had worked on
+extracted parasitics with no global route (runs r11); the fifth ECO runs that
+way.
 
 Hold buffers at global route by the start and end of their chain:
 
