@@ -89,7 +89,7 @@ est::set_parasitics_src detailed_routing
 # repair both build on the global router, whose routes rebuilt from the routed database do not reach
 # every pin (RSZ-0074), and without them the electrical repair stops in the router (runs/r14). Setup is
 # repaired by sizing and threshold swaps alone, since buffering builds on the same routes.
-repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin
 
 # only new and resized cells move, so the others are locked around the legalization
