@@ -85,10 +85,26 @@ foreach inst [$block getInsts] {
 # it does not edit.
 est::set_parasitics_src detailed_routing
 
-# The clock lines are not trimmed and slew is not repaired here yet: insert_buffer and the electrical
-# repair both build on the global router, whose routes rebuilt from the routed database do not reach
-# every pin (RSZ-0074), and without them the electrical repair stops in the router (runs/r14). Setup is
-# repaired by sizing and threshold swaps alone, since buffering builds on the same routes.
+# The router's callbacks on every edit need its grid, so it is started on the routed level and closed
+# again at once, and the clock lines are trimmed once. Slew is not repaired here and setup only by sizing
+# and threshold swaps, because the electrical repair, buffering and buffer removal build their trees from
+# global routes, and those rebuilt from the routed database do not reach every pin (RSZ-0074, runs/r14).
+global_route -start_incremental
+global_route -end_incremental -allow_congestion
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+if {[info exists cts_block_gates]} {
+    trim_clock_lines eco {} {}
+}
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin
 
