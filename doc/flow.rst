@@ -134,8 +134,8 @@ buffer has are then moved in front of its branch, the last of them a
 of slew, capacitance, setup and hold closes the stage.
 
 The trim is one procedure in ``backend.tcl``, run after the tree on placement
-parasitics and at global route on global-route parasitics. The ECO does not
-trim yet (see below). Buffers go in front of each block gate whose block clock pin
+parasitics, at global route on global-route parasitics and in the ECO once on
+extracted ones. Buffers go in front of each block gate whose block clock pin
 is more than half of ``cts_delay_step`` earlier than the latest pin of the
 first round. After the tree only, stages go in front of the gates' root while
 the latest tap is more than a step late against the mean arrival at the
@@ -173,22 +173,22 @@ routed database. When setup and hold are met at SS and FF and no pin is over
 its slew, capacitance or fanout limit, or when ``eco_repair`` is 0, it copies
 ``5_route.odb`` to ``5_2_eco.odb`` unchanged. Otherwise it sets the resizer's
 parasitics source to detailed routing, so that every net the repair leaves
-alone keeps its extracted parasitics, repairs setup by sizing and threshold
-swaps and hold with buffers, with no global route in the session, and
-legalizes with every unchanged
-cell locked inside an incremental global route, which gives the changed nets
-their guides. The nets whose pins or cells changed lose their wires and keep
-their guides, every other net keeps its wires and loses its guides, and the
-router runs. The level is then extracted again and its figures printed.
-Router markers, antenna violations or nets without wires fail the stage. The
-router still works over the whole die, so on the top a repair costs about as
-much as a routing pass.
+alone keeps its extracted parasitics. The global router is started on the
+routed level and closed again at once, because its callbacks on every edit
+need its grid, and the clock lines are trimmed once. Setup is repaired by
+sizing and threshold swaps and hold with buffers. The unchanged cells are
+locked around the legalization, inside an incremental global route that
+gives the changed nets their guides. The nets whose pins or cells changed lose
+their wires and keep their guides, every other net keeps its wires and loses
+its guides, and the router runs. The level is then extracted again and its
+figures printed. Router markers, antenna violations or nets without wires
+fail the stage. The router still works over the whole die, so on the top a
+repair costs about as much as a routing pass.
 
-The clock lines are not trimmed and slew is not repaired in the ECO, and
-setup is not repaired by buffering. On the routed top the trim's
-``insert_buffer`` needed the global router's grid; with a global route
-rebuilt from the routed database's guides the electrical repair stopped with
-RSZ-0074, because that route does not reach every pin, and without one it
+Slew and capacitance are not repaired in the ECO, and setup is not repaired by
+buffering or buffer removal. These repairs build their trees from global
+routes, and on the routed top a global route rebuilt from the routed
+database's guides does not reach every pin (RSZ-0074), while without one they
 crashed in the router (runs/r14).
 
 Finish and views

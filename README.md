@@ -23,7 +23,7 @@ signoff/norm_lane.toml --record` gave SIGNOFF PASS with 28 checks passed on
 the lane built in a clean build folder from the flow of commit `4290717`
 (runs/r14, `runs/signoff.csv`), and its own checks pass. The top has been
 rebuilt on that lane with a new clock distribution (a trunk for the taps,
-shared delay, trims after the tree and at global route; runs/r11)
+shared delay, trims after the tree, at global route and in the ECO; runs/r11)
 and the counter readout registered by column. It reached global route at +7.0
 ps of setup and +9.7 ps of hold with 4,400 hold buffers, and detailed routing
 ended with two router markers. On extracted parasitics it misses setup by
