@@ -91,22 +91,24 @@ the session the electrical repair crashed in the router instead
 (getPinGridPositions, from makeBufferedNetGroute). Commit ``a939ebb`` leaves
 the trim and the electrical repair out of the ECO and repairs setup by sizing
 and threshold swaps alone and hold with buffers, the repair that had worked on
-extracted parasitics with no global route (runs r11); the fifth ECO runs that
-way.
+extracted parasitics with no global route (runs r11). Without a global route
+in the session, a cell swap of the setup repair then crashed in the router's
+callback (addDirtyNet from swapMaster), and buffer removal in
+getPinGridPositions. Commit ``06beb78`` starts the router on the routed level
+and closes it again, trims the clock lines once, and keeps the setup repair to
+sizing and threshold swaps. The seventh ECO got through its repairs:
 
-Hold buffers at global route by the start and end of their chain:
+.. code-block:: text
 
-==============================  =========  =========
-Origin                          run r08    this run
-==============================  =========  =========
-input ports                     3,565      3,450
-registers, to a scan input      747        353
-registers, to other pins        887        176
-logic                           471        95
-lane outputs                    175        320
-==============================  =========  =========
+   eco: block clock pins from 381.3 to 406.6 ps after 7 gate buffers
+   eco: 179 taps of 1 to 14 stages after 251 added and 0 taken, their registers from 18.3 ps before to 11.0 ps
+        after the blocks' registers
+   setup repair  final | 0 removed | 444 resized | 0 inserted | WNS 10.044 | column_data[441]/D
+   [INFO RSZ-0051] Resized 444 instances: 151 up, 0 up match, 0 down, 293 VT
+   hold repair   final | 36 resized or inserted | WNS 12.020 | u_lane7/rx_tlast
+   eco: 1425 nets to route again, 38226 kept as routed
 
-The ports remain the largest group. An input is timed from a reference
-register at the mean arrival of each corner; at FF the taps, trimmed at SS,
-come up to 50 ps after that reference, because lines of wire and lines of
-cells scale differently between the corners.
+These figures are the resizer's, on extracted parasitics for every net it did
+not touch and without parasitics for the new clock buffers, so they are not a
+result. The router was working on the 1,425 nets when this record was
+written; the extraction after it gives the ECO's figures.
