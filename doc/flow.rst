@@ -189,7 +189,9 @@ Slew and capacitance are not repaired in the ECO, and setup is not repaired by
 buffering or buffer removal. These repairs build their trees from global
 routes, and on the routed top a global route rebuilt from the routed
 database's guides does not reach every pin (RSZ-0074), while without one they
-crashed in the router (runs/r14).
+crashed in the router (runs/r14). On the routed top the ECO's router then
+stopped on a resized register without a pin access point (DRT-1231), so the
+stage has not yet completed a repair there.
 
 Finish and views
 ~~~~~~~~~~~~~~~~

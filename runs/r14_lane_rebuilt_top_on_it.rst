@@ -110,5 +110,15 @@ sizing and threshold swaps. The seventh ECO got through its repairs:
 
 These figures are the resizer's, on extracted parasitics for every net it did
 not touch and without parasitics for the new clock buffers, so they are not a
-result. The router was working on the 1,425 nets when this record was
-written; the extraction after it gives the ECO's figures.
+result. The router then worked over the whole die and stopped halfway through
+its first pass, with 5,362 markers:
+
+.. code-block:: text
+
+   Completing 50% with 5362 violations.
+   [ERROR DRT-1231] Pin u_fifo\/entries\[6\]\[55\]$_DFF_P_/SE does not have access point
+
+So no ECO has completed on the routed top, and there are no figures after
+one. The pin is on a register that the setup repair resized; a resized cell
+needs pin access computed again before the router can reach it. The top has no
+finish, views or sign-off run on this layout.

@@ -28,8 +28,8 @@ and the counter readout registered by column. It reached global route at +7.0
 ps of setup and +9.7 ps of hold with 4,400 hold buffers, and detailed routing
 ended with two router markers. On extracted parasitics it misses setup by
 62.8 ps at SS and hold by 11.7 ps at FF (115.9 and 19.2 ps in runs/r08); the
-ECO repair on extracted parasitics was routing its changes at this stop (see
-Open items), so the top has no sign-off run on this layout. Every miss stands in
+ECO repair on extracted parasitics does not yet complete on it (see Open
+items), so the top has no sign-off run on this layout. Every miss stands in
 `signoff/pending`.
 
 Figures come from the runs named in each row. "Lane run" is the lane built
@@ -91,15 +91,17 @@ reason:
 
 - The top's ECO repair on extracted parasitics (setup -62.8 ps at SS, hold
   -11.7 ps at FF, skew 108.8 ps with the lanes' pins 38.7 ps apart, 25 slew
-  pins, two router markers) stopped six times on tool faults in the resizer
-  and the global router, each avoided in turn (runs/r14). The seventh run got
-  through its repairs (444 cells resized, 36 hold buffers, the clock lines
-  trimmed, 1,425 nets to route again) and its router was working at this stop,
-  so there are no figures after the ECO yet. It repairs setup by sizing alone
-  and leaves slew to the report, because the repairs that build on global
-  routes cannot run on the routed top. The top's finish, views, full sign-off
-  and own checks (flat timing, clock tree, scan and reset simulation, idle
-  power, IR drop) follow it.
+  pins, two router markers) has not completed. It stopped six times on
+  resizer and global-router faults, each avoided in turn, and the seventh run
+  got through its repairs (444 cells resized, 36 hold buffers, the clock lines
+  trimmed, 1,425 nets to route again) but its router stopped halfway through
+  its first pass with 5,362 markers on a resized register without a pin access
+  point (DRT-1231), runs/r14. The ECO repairs setup by sizing alone and leaves
+  slew to the report, because the repairs that build on global routes cannot
+  run on the routed top, and its router works over the whole die. `make
+  final` on the top stops there, so the top has no finish, views, full
+  sign-off or own checks (flat timing, clock tree, scan and reset simulation,
+  idle power, IR drop) on this layout.
 - Of the top's 4,400 hold buffers at global route, 3,450 start at input
   ports (3,565 of 5,940 in r08). An input is timed from a reference register
   at the mean arrival, and at FF the taps trimmed at SS come up to 50 ps after
