@@ -13,8 +13,10 @@ eight times in `norm_top`.
 ![norm_lane routed](doc/images/norm_lane_routed.png)
 
 The picture is the routed lane (103.7 x 153.9 um): the two memory columns at
-the edges, the logic between them, the M6 supply straps across. The placed
-top is in `doc/images/norm_top_placed.png`.
+the edges, the logic between them, the M6 supply straps across. The top after
+detailed routing on that lane, before its ECO (runs/r14, 473.5 x 372.1 um),
+is in `doc/images/norm_top_routed.png`, drawn by `flow/scripts/picture.tcl`
+from the routed database.
 
 ## Status
 
