@@ -134,8 +134,8 @@ buffer has are then moved in front of its branch, the last of them a
 of slew, capacitance, setup and hold closes the stage.
 
 The trim is one procedure in ``backend.tcl``, run after the tree on placement
-parasitics, at global route on global-route parasitics and in the ECO once on
-extracted ones. Buffers go in front of each block gate whose block clock pin
+parasitics and at global route on global-route parasitics (not in the ECO, see
+below). Buffers go in front of each block gate whose block clock pin
 is more than half of ``cts_delay_step`` earlier than the latest pin of the
 first round. After the tree only, stages go in front of the gates' root while
 the latest tap is more than a step late against the mean arrival at the
@@ -175,23 +175,41 @@ its slew, capacitance or fanout limit, or when ``eco_repair`` is 0, it copies
 parasitics source to detailed routing, so that every net the repair leaves
 alone keeps its extracted parasitics. The global router is started on the
 routed level and closed again at once, because its callbacks on every edit
-need its grid, and the clock lines are trimmed once. Setup is repaired by
-sizing and threshold swaps and hold with buffers. The unchanged cells are
-locked around the legalization, inside an incremental global route that
-gives the changed nets their guides. The nets whose pins or cells changed lose
-their wires and keep their guides, every other net keeps its wires and loses
-its guides, and the router runs. The level is then extracted again and its
-figures printed. Router markers, antenna violations or nets without wires
-fail the stage. The router still works over the whole die, so on the top a
-repair costs about as much as a routing pass.
+need its grid. The repair then runs in four steps:
 
-Slew and capacitance are not repaired in the ECO, and setup is not repaired by
-buffering or buffer removal. These repairs build their trees from global
-routes, and on the routed top a global route rebuilt from the routed
-database's guides does not reach every pin (RSZ-0074), while without one they
-crashed in the router (runs/r14). On the routed top the ECO's router then
-stopped on a resized register without a pin access point (DRT-1231), so the
-stage has not yet completed a repair there.
+1. Hold buffers come out of failing setup paths. A buffer named by the hold
+   repair is a candidate when the worst setup slack through it is under the
+   setup margin; candidates are taken worst first, and one goes when the
+   worst hold slack through it at any corner, less its own least delay and
+   3 ps, still keeps the hold margin. The slack is read again after each
+   removal, so a chain loses only as many buffers as its hold allows. The
+   netlist is edited directly, because the resizer's ``remove_buffers`` stops
+   on the routed level where it builds the joined net from global routes that
+   do not reach the new loads (GRT-0703); an incremental global route then
+   gives the joined nets their routes.
+2. Drivers of pins over the slew limit are swapped for the next larger size
+   of their kind, in up to three rounds, and a load pin still over the limit
+   gets a buffer halfway from its driver, since on a long net most of the
+   slew is the wire's own.
+3. Setup is repaired by sizing and threshold swaps, and hold with buffers.
+4. The unchanged cells are locked around the legalization, inside an
+   incremental global route that gives the changed nets their guides.
+
+Every net then loses its wires and keeps its guides, and the router routes
+the level again from them. With the untouched nets kept as routed, the router
+still worked over the whole die and stopped on a register beside a resized
+one without a pin access point (DRT-1231, runs/r14); routing from the guides
+computes every pin's access afresh, at the cost of a full detailed route. The
+level is then extracted again and its figures printed. Router markers,
+antenna violations or nets without wires fail the stage.
+
+The clock lines are not trimmed in the ECO, since the buffers a trim adds have
+no parasitics until the level is routed again, and every repair after it
+would time a clock that is not the one routed. Setup is not repaired by
+buffering, and capacitance is not repaired: those repairs build their trees
+from global routes, and on the routed top a global route rebuilt from the
+routed database's guides does not reach every pin (RSZ-0074), while without
+one they crashed in the router (runs/r14).
 
 Finish and views
 ~~~~~~~~~~~~~~~~
