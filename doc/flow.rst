@@ -35,7 +35,7 @@ placement       ``place``      ``place.tcl``         ``3_placed.odb``, ``3_place
 clock tree      ``cts``        ``cts.tcl``           ``4_cts.odb``, ``4_cts_timing.txt``
 global route    ``grt``        ``grt.tcl``           ``5_1_grt.odb``, ``5_1_grt_timing.txt``, ``5_1_grt_slack.txt``, ``5_1_congestion*.rpt``
 detailed route  ``route``      ``route.tcl``         ``5_route.odb``, ``5_route_drc.rpt``, ``5_route_maze.log``, ``5_route_antenna.rpt``, ``5_route_misses.txt``
-ECO             ``eco``        ``eco.tcl``           ``5_2_eco.odb``, ``5_2_eco_input.spef``, ``5_2_eco_limits.txt``, and after a repair ``5_2_eco_drc.rpt``, ``5_2_eco_antenna.rpt``, ``5_2_eco_congestion.rpt``
+ECO             ``eco``        ``eco.tcl``           ``5_2_eco.odb``, ``5_2_eco_input.spef``, ``5_2_eco_limits.txt``, and after a repair ``5_2_eco_slew.txt``, ``5_2_eco_drc.rpt``, ``5_2_eco_misses.txt``, ``5_2_eco_antenna.rpt``, ``5_2_eco_congestion.rpt``
 finish          ``final``      ``finish.tcl``        ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``, ``6_final.gds``, ``6_final_timing.txt``, ``6_final_misses.txt``
 hand-off views  ``views``      ``finish.tcl``        ``views/LEVEL.lef``, ``views/LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``, ``views/sdc/``, ``views/manifest.json``
 lane abstract   ``abstract``   ``abstract.tcl``      ``build/norm_lane/``: ``norm_lane.lef``, ``norm_lane_SS.lib``, ``_TT.lib``, ``_FF.lib``, ``abstract_sdc/``
@@ -134,8 +134,8 @@ buffer has are then moved in front of its branch, the last of them a
 of slew, capacitance, setup and hold closes the stage.
 
 The trim is one procedure in ``backend.tcl``, run after the tree on placement
-parasitics and at global route on global-route parasitics (not in the ECO, see
-below). Buffers go in front of each block gate whose block clock pin
+parasitics, at global route on global-route parasitics and in the ECO once on
+extracted ones. Buffers go in front of each block gate whose block clock pin
 is more than half of ``cts_delay_step`` earlier than the latest pin of the
 first round. After the tree only, stages go in front of the gates' root while
 the latest tap is more than a step late against the mean arrival at the
@@ -175,41 +175,51 @@ its slew, capacitance or fanout limit, or when ``eco_repair`` is 0, it copies
 parasitics source to detailed routing, so that every net the repair leaves
 alone keeps its extracted parasitics. The global router is started on the
 routed level and closed again at once, because its callbacks on every edit
-need its grid. The repair then runs in four steps:
+need its grid. The repair then runs in five steps:
 
 1. Hold buffers come out of failing setup paths. A buffer named by the hold
    repair is a candidate when the worst setup slack through it is under the
-   setup margin; candidates are taken worst first, and one goes when the
-   worst hold slack through it at any corner, less its own least delay and
-   3 ps, still keeps the hold margin. The slack is read again after each
+   ECO's setup margin; candidates are taken worst first, and one goes when
+   the worst hold slack through it at any corner, less its own least delay
+   and 3 ps, still keeps the hold margin. The slack is read again after each
    removal, so a chain loses only as many buffers as its hold allows. The
    netlist is edited directly, because the resizer's ``remove_buffers`` stops
    on the routed level where it builds the joined net from global routes that
    do not reach the new loads (GRT-0703); an incremental global route then
    gives the joined nets their routes.
-2. Drivers of pins over the slew limit are swapped for the next larger size
-   of their kind, in up to three rounds, and a load pin still over the limit
-   gets a buffer halfway from its driver, since on a long net most of the
-   slew is the wire's own.
-3. Setup is repaired by sizing and threshold swaps, and hold with buffers.
-4. The unchanged cells are locked around the legalization, inside an
+2. On a level with block gates, the gates take the ``cts_gate`` cell and the
+   clock lines are trimmed once on the extracted arrivals (see the trim
+   above). The buffers a trim adds stand beside the gate or tap head that
+   they extend, so their unextracted nets are short.
+3. Pins over the slew limit less ``repair_slew_margin`` get their drivers
+   swapped for the next larger size of their kind, in up to three rounds, and
+   a load pin still over it gets a buffer halfway from its driver, since on a
+   long net most of the slew is the wire's own. The margin is needed because
+   the reroute gives every net new wires.
+4. Setup is repaired by sizing and threshold swaps, and hold with buffers.
+   The ECO's setup margin is ``repair_setup_margin`` plus 20 ps, because the
+   reroute moved the worst setup by 15.6 ps on the top (runs/r15).
+5. The unchanged cells are locked around the legalization, inside an
    incremental global route that gives the changed nets their guides.
 
 Every net then loses its wires and keeps its guides, and the router routes
 the level again from them. With the untouched nets kept as routed, the router
 still worked over the whole die and stopped on a register beside a resized
 one without a pin access point (DRT-1231, runs/r14); routing from the guides
-computes every pin's access afresh, at the cost of a full detailed route. The
-level is then extracted again and its figures printed. Router markers,
-antenna violations or nets without wires fail the stage.
+computes every pin's access afresh, at the cost of a full detailed route.
+A net that the routed level's marker report names gets guides on the
+marker's layer and the one above over the whole span of its guides there,
+because on the top two nets were shorted against a lane's M6 shapes in every
+pass, where their guides climbed to M7 at a wall of those shapes. The level
+is then extracted again and its figures printed. Router markers, antenna
+violations and nets without wires are written to ``5_2_eco_misses.txt`` and
+left to sign-off, as after routing, since a failed stage loses its database
+to make.
 
-The clock lines are not trimmed in the ECO, since the buffers a trim adds have
-no parasitics until the level is routed again, and every repair after it
-would time a clock that is not the one routed. Setup is not repaired by
-buffering, and capacitance is not repaired: those repairs build their trees
-from global routes, and on the routed top a global route rebuilt from the
-routed database's guides does not reach every pin (RSZ-0074), while without
-one they crashed in the router (runs/r14).
+Setup is not repaired by buffering, and capacitance is not repaired: those
+repairs build their trees from global routes, and on the routed top a global
+route rebuilt from the routed database's guides does not reach every pin
+(RSZ-0074), while without one they crashed in the router (runs/r14).
 
 Finish and views
 ~~~~~~~~~~~~~~~~

@@ -128,6 +128,42 @@ proc recover_hold_buffers {block setup_margin hold_margin} {
         $removed $count [llength $candidates] $before [sta::worst_slack -max -corner ss] [sta::worst_slack -min -corner ff]]
 }
 
+# a pin or port by the name that a report prints
+# A flat instance name holds slashes and brackets, which the database keeps escaped and a pattern would read
+# as hierarchy and sets.
+proc exact_pin {name} {
+    set split [string last / $name]
+    set pin ""
+    if {$split < 0} {
+        # a port stands for the cell pin that drives its net
+        set bterm [[ord::get_db_block] findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+            foreach iterm [[$bterm getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+        }
+    } else {
+        set inst [string map [list / {\/} {[} {\[} {]} {\]}] [string range $name 0 [expr {$split - 1}]]]
+        set pin [sta::find_pin $inst/[string range $name [expr {$split + 1}] end]]
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "no pin $name"
+    }
+    return $pin
+}
+
+# pins over the slew limit less the repair's margin
+# The reroute from guides gives every net new wires, and on the top of runs/r15 eight pins that had passed
+# came out up to 92 ps over the limit, so the ECO repairs against the margin that the stages before it use.
+proc tight_slew_report {report margin} {
+    set limit [sta::max_slew_check_limit]
+    set_max_transition [expr {$limit * (1.0 - $margin / 100.0)}] [current_design]
+    report_check_types -max_slew -violators > $report
+    return $limit
+}
+
 # each cell that drives a pin over the slew limit is swapped for the next larger size of its kind, in up to
 # three rounds
 proc size_up_slew_drivers {block report} {
@@ -145,9 +181,10 @@ proc size_up_slew_drivers {block report} {
                 continue
             }
             if {$section && [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-                set net [get_nets -of_objects [get_pins $pin]]
+                set net [get_nets -of_objects [exact_pin $pin]]
                 foreach driver [get_pins -of_objects $net -filter "direction==output"] {
-                    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+                    set cell [get_cells -of_objects $driver]
+                    dict set drivers [get_full_name $cell] $cell
                 }
             }
         }
@@ -155,25 +192,25 @@ proc size_up_slew_drivers {block report} {
             break
         }
         set changed 0
-        foreach name [dict keys $drivers] {
-            set inst [$block findInst $name]
+        dict for {name cell} $drivers {
+            set inst [sta::sta_to_db_inst $cell]
             set master [[$inst getMaster] getName]
             if {![regexp {^([A-Z0-9a-z]+?)x([0-9p]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> kind drive fast flavour]} {
                 continue
             }
             set strength [string map {p .} $drive]
             set best ""
-            foreach cell [get_lib_cells ${kind}x*$flavour] {
-                set candidate [get_name $cell]
+            foreach lib_cell [get_lib_cells ${kind}x*$flavour] {
+                set candidate [get_name $lib_cell]
                 if {[regexp "^${kind}x(\[0-9p\]+)${fast}${flavour}\$" $candidate -> other]
-                        && [string map {p .} $other] > $strength && ![get_property $cell dont_use]} {
+                        && [string map {p .} $other] > $strength && ![get_property $lib_cell dont_use]} {
                     if {$best eq "" || [string map {p .} $other] < [lindex $best 1]} {
                         set best [list $candidate [string map {p .} $other]]
                     }
                 }
             }
             if {$best ne ""} {
-                replace_cell [get_cells $name] [lindex [get_lib_cells [lindex $best 0]] 0]
+                replace_cell $cell [lindex [get_lib_cells [lindex $best 0]] 0]
                 incr changed
             }
         }
@@ -202,7 +239,7 @@ proc buffer_slew_loads {block report buffer_cell} {
             continue
         }
         if {$section && [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-            set sta_pin [get_pins $pin]
+            set sta_pin [exact_pin $pin]
             if {[get_property $sta_pin direction] ne "input"} {
                 continue
             }
@@ -215,11 +252,11 @@ proc buffer_slew_loads {block report buffer_cell} {
         if {$driver eq ""} {
             continue
         }
-        set points [list [inst_location [$block findInst [get_full_name [get_cells -of_objects $driver]]]]]
+        set points [list [inst_location [sta::sta_to_db_inst [get_cells -of_objects $driver]]]]
         set x 0.0
         set y 0.0
         foreach pin $pins {
-            lassign [inst_location [$block findInst [get_full_name [get_cells -of_objects $pin]]]] px py
+            lassign [inst_location [sta::sta_to_db_inst [get_cells -of_objects $pin]]] px py
             set x [expr {$x + $px / [llength $pins]}]
             set y [expr {$y + $py / [llength $pins]}]
         }
@@ -229,6 +266,55 @@ proc buffer_slew_loads {block report buffer_cell} {
             -location [list [expr {($dx + $x) / 2.0}] [expr {($dy + $y) / 2.0}]] -buffer_name eco_slew$added -net_name eco_slew${added}_net
     }
     puts "eco: $added buffers halfway to loads still over the slew limit"
+}
+
+# nets that the router left with markers get guides on their marker's layer and the one above over the
+# span of their guides on those layers
+# On the top the router shorted two nets against a lane's M6 shapes, where their guides climbed to M7 at a
+# wall of those shapes, in every one of 64 passes, twice (runs/r14 and r15).
+proc widen_marker_guides {block report top_layer} {
+    set tech [[ord::get_db] getTech]
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set widened 0
+    foreach {match name layer_name} [regexp -all -inline {net:(\S+)\s+bbox = \([^)]*\) - \([^)]*\) on Layer (\S+)} $text] {
+        set net [$block findNet $name]
+        set layer [$tech findLayer $layer_name]
+        if {$net eq "NULL" || $layer eq "NULL"} {
+            continue
+        }
+        set layers [list $layer]
+        set above [$layer getUpperLayer]
+        while {$above ne "NULL" && [$above getType] ne "ROUTING"} {
+            set above [$above getUpperLayer]
+        }
+        if {$above ne "NULL" && [$above getRoutingLevel] <= [[$tech findLayer $top_layer] getRoutingLevel]} {
+            lappend layers $above
+        }
+        set box {}
+        foreach guide [$net getGuides] {
+            if {[$guide getLayer] ni $layers} {
+                continue
+            }
+            set rect [$guide getBox]
+            if {$box eq {}} {
+                set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            } else {
+                lassign $box x0 y0 x1 y1
+                set box [list [expr {min($x0, [$rect xMin])}] [expr {min($y0, [$rect yMin])}] \
+                    [expr {max($x1, [$rect xMax])}] [expr {max($y1, [$rect yMax])}]]
+            }
+        }
+        if {$box eq {}} {
+            continue
+        }
+        foreach guide_layer $layers {
+            odb::dbGuide_create $net $guide_layer $guide_layer [odb::Rect x {*}$box] 0
+        }
+        incr widened
+    }
+    puts "eco: $widened nets with router markers get wider guides"
 }
 
 remove_fillers
@@ -246,9 +332,9 @@ est::set_parasitics_src detailed_routing
 # The router's callbacks on every edit need its grid, so it is started on the routed level and closed
 # again at once. Setup is repaired only by sizing and threshold swaps and slew by sizing drivers up,
 # because the electrical repair, buffering and buffer removal build their trees from global routes, and
-# those rebuilt from the routed database do not reach every pin (RSZ-0074, runs/r14). The clock lines are
-# not trimmed here: the buffers that a trim adds have no parasitics until the level is routed again, so
-# every repair after it would time a clock that is not the one routed (251 tap stages in runs/r14).
+# those rebuilt from the routed database do not reach every pin (RSZ-0074, runs/r14). The reroute from
+# guides moved the worst setup from +10.2 ps on the resizer's figures to -5.4 ps extracted (runs/r15), so
+# setup is repaired to 20 ps beyond the stage margin.
 global_route -start_incremental
 global_route -end_incremental -allow_congestion
 
@@ -259,7 +345,8 @@ global_route -end_incremental -allow_congestion
 # by 62.8 ps. A buffer goes when the worst hold slack through it at any corner, less its own least delay
 # and 3 ps, keeps the hold margin. The candidates are taken worst setup first, and the slack is read
 # again after each removal, so a chain loses only as many buffers as its hold allows.
-recover_hold_buffers $block $repair_setup_margin $repair_hold_margin
+set eco_setup_margin [expr {$repair_setup_margin + 20}]
+recover_hold_buffers $block $eco_setup_margin $repair_hold_margin
 global_route -start_incremental
 global_route -end_incremental -allow_congestion
 set locked {}
@@ -273,13 +360,27 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+# block gates and clock lines on extracted parasitics
+# The block gates come from the RTL at x2 and drove the lanes' clock pins at 45 ps of slew, where the
+# lanes' own constraints put an x4 buffer, and the lanes' trees measured 201.2 to 201.9 ps from the pin
+# against 198.5 ps alone, so the gates take the tree's own gate cell. The lines are then trimmed once: the
+# taps came out up to 40 ps earlier extracted than on global-route parasitics, and one lane's pin 26 ps
+# later than the rest (runs/r14).
+if {[info exists cts_block_gates]} {
+    foreach gate [get_cells $cts_block_gates] {
+        replace_cell $gate [lindex [get_lib_cells */$cts_gate] 0]
+    }
+    trim_clock_lines eco {} {}
+}
+
 # drivers over the slew limit are sized up, since the electrical repair cannot run here
-report_check_types -max_slew -violators > $out/5_2_eco_slew.txt
+set slew_limit [tight_slew_report $out/5_2_eco_slew.txt $repair_slew_margin]
 size_up_slew_drivers $block $out/5_2_eco_slew.txt
 buffer_slew_loads $block $out/5_2_eco_slew.txt [lindex $kit_buffer 0]
+set_max_transition $slew_limit [current_design]
 
-repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $eco_setup_margin
 
 # only new and resized cells move, so the others are locked around the legalization
 # The incremental global route stays closed through the repair, because on the routed top the resizer's
@@ -324,6 +425,9 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $touched nets touched by the repair, $kept untouched, all routed again from their guides"
+if {[file exists $out/5_route_drc.rpt]} {
+    widen_marker_guides $block $out/5_route_drc.rpt $max_routing_layer
+}
 
 set fill_cells {}
 foreach cell $kit_fill_cells {
@@ -372,10 +476,14 @@ extract $out/5_2_eco.odb $out/5_2_eco_output.spef
 puts [lindex [stage_summary "eco after repair" $block $cts_clock_port] 0]
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/5_2_eco_limits.txt
 
-if {$failures ne {}} {
-    puts "eco: [llength $failures] failures"
-    foreach failure $failures {
-        puts "  $failure"
-    }
-    exit 1
+# misses are written down and left to sign-off, as after routing, so that the level still gets its GDS
+# (the make target of a failed stage is deleted, which lost a routed ECO in runs/r15)
+set channel [open $out/5_2_eco_misses.txt w]
+foreach failure $failures {
+    puts $channel $failure
+}
+close $channel
+puts "eco: [llength $failures] misses in $out/5_2_eco_misses.txt"
+foreach failure $failures {
+    puts "  $failure"
 }
