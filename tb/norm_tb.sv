@@ -2618,6 +2618,7 @@ module norm_tb;
       stream_left[l] = 0;
     directed_early_retire();
     directed_deep_pending(stable[3], other[3], 3103);
+    directed_full_pending();
     finish_run();
   endtask
 
@@ -3024,6 +3025,57 @@ module norm_tb;
       ahb_batch.push_back(transfer(1'b0, REG_STATUS, '0));
     end
   endfunction
+
+  // Copies of one SUBSCRIBE hold every pending buffer at its credit limit and fill the FIFO. The three
+  // TEMPLATE copies behind them retire one a cycle, so the buffer stays at 13 entries while the FIFO
+  // streams into it, and the subscriptions that follow fill it to 16. The deeper ones name the IDs of
+  // unsubscribed keys, so a subscription lost in the last entry shows as a missing event.
+  task automatic directed_full_pending();
+    int found[$];
+    int base;
+
+    // with lanes 0 to 3 forced on, their slot phase differs from lanes 4 to 7, and the broadcast
+    // then follows the later group, so the earlier one never fills
+    ahb_write(REG_CLOCK_FORCE, 32'd0);
+
+    base = $urandom_range(255);
+    for (int round = 0; round < 2; round++) begin
+      found.delete();
+      for (int i = 0; i < 16; i++) begin
+        found.push_back(new_key((base + 64 * round + i) % 256, i % 4, 3800 + 32 * round + i, 0));
+        add_entry(8'hFF, found[i], 1'b0);
+      end
+      wait_settled();
+
+      ahb_acquire();
+      flood_subscribe(8'hFF, 3799, 60 + round);
+      ahb_batch.push_back(write_of(REG_CTRL, {16'd0, 8'hFF, 5'd0, 3'(OP_TEMPLATE)}));
+      ahb_batch.push_back(write_of(REG_TEMPLATE0, {2'd0, layouts[1].quantity, 2'd0, layouts[1].price, 2'd0,
+                                                   layouts[1].side, 2'd0, layouts[1].symbol}));
+      ahb_batch.push_back(write_of(REG_TEMPLATE1, {12'd0, 4'd1, 6'd0, layouts[1].valid, layouts[1].yields, 1'b0,
+                                                   layouts[1].last}));
+      repeat (3)
+        ahb_batch.push_back(write_of(REG_DOORBELL, 32'd0));
+
+      // more copies first, because a new ID costs a bus cycle and the FIFO must not run dry before
+      // the buffer fills
+      ahb_batch.push_back(write_of(REG_CTRL, {16'd0, 8'hFF, 5'd0, 3'(OP_SUBSCRIBE)}));
+      repeat (12)
+        ahb_batch.push_back(write_of(REG_DOORBELL, 32'd0));
+      foreach (found[i]) begin
+        ahb_batch.push_back(write_of(REG_ARG, {18'd0, 14'(3800 + 32 * round + i)}));
+        ahb_batch.push_back(write_of(REG_DOORBELL, 32'd0));
+      end
+      ahb_run();
+      ahb_release();
+      wait_settled();
+
+      foreach (found[i])
+        queue_lookup(8'hFF, found[i], 1'b1, 3800 + 32 * round + i, i % 4);
+      wait_directed();
+    end
+    $display("bench: 2 rounds of subscriptions streamed into full pending buffers, every one found");
+  endtask
 
   // Table commands that sit in the deepest pending entries while lookups run. Lanes 0 to 3 look up
   // the key that bucket A holds in way 3 while copies of an ADD to way 3 of bucket B, which differs in
