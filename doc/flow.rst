@@ -211,7 +211,13 @@ A net that the routed level's marker report names gets guides on the
 marker's layer and the one above over the whole span of its guides there,
 because on the top two nets were shorted against a lane's M6 shapes in every
 pass, where their guides climbed to M7 at a wall of those shapes. The level
-is then extracted again and its figures printed. Router markers, antenna
+is then extracted again and its figures printed, and a session of its own
+swaps threshold flavours on the extracted level: the drivers of pins over the
+slew limit go one flavour faster in up to two rounds, and setup is repaired
+by threshold swaps alone. A flavour keeps the cell's outline and pins, so the
+routing stays valid, and the session fails if any cell changed kind or size.
+It was added because the reroute of run 11 (runs/r15) left eight endpoints
+behind buffers whose nets had no parasitics when the repair sized them. Router markers, antenna
 violations and nets without wires are written to ``5_2_eco_misses.txt`` and
 left to sign-off, as after routing, since a failed stage loses its database
 to make.

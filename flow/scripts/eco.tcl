@@ -13,6 +13,109 @@ if {[info exists ::env(ECO_EXTRACT)]} {
     exit
 }
 
+# a pin or port by the name that a report prints
+# A flat instance name holds slashes and brackets, which the database keeps escaped and a pattern would read
+# as hierarchy and sets.
+proc exact_pin {name} {
+    set split [string last / $name]
+    set pin ""
+    if {$split < 0} {
+        # a port stands for the cell pin that drives its net
+        set bterm [[ord::get_db_block] findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+            foreach iterm [[$bterm getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+        }
+    } else {
+        set inst [string map [list / {\/} {[} {\[} {]} {\]}] [string range $name 0 [expr {$split - 1}]]]
+        set pin [sta::find_pin $inst/[string range $name [expr {$split + 1}] end]]
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "no pin $name"
+    }
+    return $pin
+}
+
+# threshold swaps on the routed and extracted level, in a session of its own
+# A swap between the kit's flavours keeps the cell's outline and pins, so the routing stays as it is. After
+# the reroute of runs/r15 the worst paths ran through new buffers that had no parasitics when the repair
+# sized them, and the slew repair's far-load buffers were too weak for their wires.
+if {[info exists ::env(ECO_SWAP)]} {
+    load_libraries {ss ff}
+    read_db $out/5_2_eco.odb
+    set block [ord::get_db_block]
+    read_constraints
+    source build/kit/rc.tcl
+    set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+    set_dont_use_cells
+    foreach corner {ss ff} {
+        read_spef -corner $corner $out/5_2_eco_output.spef
+    }
+    est::set_parasitics_src detailed_routing
+    global_route -start_incremental
+    global_route -end_incremental -allow_congestion
+    puts [lindex [stage_summary "swap before" $block $cts_clock_port] 0]
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+
+    # drivers of pins over the slew limit, one flavour faster a round
+    set swapped 0
+    for {set round 0} {$round < 2} {incr round} {
+        report_check_types -max_slew -violators > $out/5_2_eco_swap_slew.txt
+        set channel [open $out/5_2_eco_swap_slew.txt]
+        set text [read $channel]
+        close $channel
+        set drivers {}
+        foreach {match pin} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $text] {
+            foreach driver [get_pins -of_objects [get_nets -of_objects [exact_pin $pin]] -filter "direction==output"] {
+                set cell [get_cells -of_objects $driver]
+                dict set drivers [get_full_name $cell] $cell
+            }
+        }
+        dict for {name cell} $drivers {
+            set master [get_property $cell ref_name]
+            set faster [string map {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} $master]
+            if {$faster ne $master && [get_lib_cells -quiet $faster] ne ""} {
+                replace_cell $cell [lindex [get_lib_cells $faster] 0]
+                incr swapped
+            }
+        }
+    }
+    puts "eco: $swapped slew drivers swapped to a faster flavour, [sta::max_slew_violation_count] pins left over the limit"
+    repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
+        -skip_buffer_removal -skip_size_down -skip_last_gasp
+
+    # every change must keep the cell's kind and size
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $before $name]} {
+            error "swap added $name"
+        }
+        set old [dict get $before $name]
+        if {$old ne $master} {
+            if {[regsub {_ASAP7_75t_[A-Z]+$} $old ""] ne [regsub {_ASAP7_75t_[A-Z]+$} $master ""]} {
+                error "swap changed $name from $old to $master"
+            }
+            incr changed
+        }
+    }
+    if {[dict size $before] != [llength [$block getInsts]]} {
+        error "swap removed cells"
+    }
+    puts "eco: $changed cells swapped to another flavour"
+    puts [lindex [stage_summary "swap after" $block $cts_clock_port] 0]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/5_2_eco_limits.txt
+    write_db $out/5_2_eco.odb
+    exit
+}
+
 proc extract {odb spef} {
     exec env ECO_EXTRACT=$odb ECO_SPEF=$spef openroad -exit -no_init flow/scripts/eco.tcl >@ stdout 2>@ stderr
     foreach corner {ss ff} {
@@ -126,32 +229,6 @@ proc recover_hold_buffers {block setup_margin hold_margin} {
     }
     puts [format "eco: %d of %d hold buffers taken out, %d of them on paths under the setup margin; setup SS %.1f to %.1f ps, hold FF %.1f ps" \
         $removed $count [llength $candidates] $before [sta::worst_slack -max -corner ss] [sta::worst_slack -min -corner ff]]
-}
-
-# a pin or port by the name that a report prints
-# A flat instance name holds slashes and brackets, which the database keeps escaped and a pattern would read
-# as hierarchy and sets.
-proc exact_pin {name} {
-    set split [string last / $name]
-    set pin ""
-    if {$split < 0} {
-        # a port stands for the cell pin that drives its net
-        set bterm [[ord::get_db_block] findBTerm $name]
-        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-            foreach iterm [[$bterm getNet] getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-                }
-            }
-        }
-    } else {
-        set inst [string map [list / {\/} {[} {\[} {]} {\]}] [string range $name 0 [expr {$split - 1}]]]
-        set pin [sta::find_pin $inst/[string range $name [expr {$split + 1}] end]]
-    }
-    if {$pin eq "NULL" || $pin eq ""} {
-        error "no pin $name"
-    }
-    return $pin
 }
 
 # pins over the slew limit less the repair's margin
@@ -271,7 +348,7 @@ proc buffer_slew_loads {block report buffer_cell} {
 # nets that the router left with markers get guides on their marker's layer and the one above over the
 # span of their guides on those layers
 # On the top the router shorted two nets against a lane's M6 shapes, where their guides climbed to M7 at a
-# wall of those shapes, in every one of 64 passes, twice (runs/r14 and r15).
+# wall of those shapes, in every pass of the route and of the reroute (runs/r14 and r15).
 proc widen_marker_guides {block report top_layer} {
     set tech [[ord::get_db] getTech]
     set channel [open $report]
@@ -475,6 +552,7 @@ if {$unrouted > 0} {
 extract $out/5_2_eco.odb $out/5_2_eco_output.spef
 puts [lindex [stage_summary "eco after repair" $block $cts_clock_port] 0]
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/5_2_eco_limits.txt
+exec env ECO_SWAP=1 openroad -exit -no_init flow/scripts/eco.tcl >@ stdout 2>@ stderr
 
 # misses are written down and left to sign-off, as after routing, so that the level still gets its GDS
 # (the make target of a failed stage is deleted, which lost a routed ECO in runs/r15)
