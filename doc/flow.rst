@@ -217,7 +217,11 @@ slew limit go one flavour faster in up to two rounds, and setup is repaired
 by threshold swaps alone. A flavour keeps the cell's outline and pins, so the
 routing stays valid, and the session fails if any cell changed kind or size.
 It was added because the reroute of run 11 (runs/r15) left eight endpoints
-behind buffers whose nets had no parasitics when the repair sized them. Router markers, antenna
+behind buffers whose nets had no parasitics when the repair sized them. That
+session dropped the wires of the nets around the cells it swapped, so a third
+session routes every net without wires again with the other wires kept; on
+the top its router worked over the whole die, and it has not yet completed
+there. Router markers, antenna
 violations and nets without wires are written to ``5_2_eco_misses.txt`` and
 left to sign-off, as after routing, since a failed stage loses its database
 to make.

@@ -211,25 +211,28 @@ derate.
      - runs r07, sign-off
    * - top, insertion from ``core_clk`` through the hierarchy
      - 600 ps
-     - 609.4 ps
-     - runs r08, clock tree check
+     - 581.9 ps
+     - runs r15, clock tree check
    * - top, skew over the registers of both levels
      - 100 ps
-     - 126.5 ps
-     - runs r08, clock tree check
+     - 87.7 ps
+     - runs r15, clock tree check
    * - top, lanes from their clock pins
      - 200 ps
-     - 199.8 to 200.5 ps
-     - runs r08, clock tree check
+     - 196.1 to 196.9 ps
+     - runs r15, clock tree check
 
 In the top the lanes' registers are balanced with the top's own registers
 through the hierarchy, not at the lanes' clock pins. The flow trims the lane
 gates so that the lanes' clock pins arrive together, and the taps of the
-top's registers to the mean arrival at the lanes' registers. On the extracted
-parasitics of runs r08 the lanes' registers were reached at a mean of
-529.1 ps from ``core_clk``, and the lanes' clock pins spread over 40.8 ps.
-The top's figures of runs r08 miss their limits and stand in the pending
-list.
+top's registers to the mean arrival at the lanes' registers, after the tree,
+at global route and once more in the ECO on extracted parasitics. The lane
+gates are ICGx4 cells in the routed top (the RTL instantiates ICGx2, and the
+ECO swaps them). On the extracted parasitics of runs r15 the lanes' clock
+pins spread over 19.5 ps and the lanes' registers were reached at a mean of
+523.2 ps from ``core_clk`` (flow figures). The clock tree check of that
+layout meets every limit above but fails as a whole, because seven nets of
+that layout have no wires (see the pending list).
 
 Port budgets
 ------------
@@ -410,8 +413,11 @@ Fabric domain
    Tables, templates, counters and CLOCK_FORCE are kept.
 
 High ``ahb_hreadyout`` and OKAY during a fabric reset is the AHB-Lite rule
-for a slave in reset. It is in the RTL since runs r09. The routed top of runs
-r08 still holds ``ahb_hreadyout`` low in reset (see Open items).
+for a slave in reset. It is in the RTL since runs r09, and the reset
+simulation passes on the routed top of runs r15. Synthesis merges the bus
+reset flop with the first stage of the fabric reset synchronizer, which fails
+sign-off's crossings check (runs r15); the two registers are to be kept apart
+in the RTL.
 
 Command link
 ~~~~~~~~~~~~
@@ -518,12 +524,12 @@ Chains         Clock            Flops                    Chain length        Run
 =============  ===============  =======================  ==================  ==========================
 0 to 31        ``core_clk``     chain 4L+c is chain c    1,297 to 1,298      runs r07, lane scan shift
                (lane's gated)   of lane L
-32 to 37       ``core_clk``     the top's core flops     1,124 to 1,125      runs r08, top scan shift
-38 and 39      ``fabric_clk``   the top's fabric flops   455                 runs r08, top scan shift
+32 to 37       ``core_clk``     the top's core flops     1,156 to 1,157      runs r15, top scan shift
+38 and 39      ``fabric_clk``   the top's fabric flops   454 to 455          runs r15, top scan shift
 =============  ===============  =======================  ==================  ==========================
 
-The top's scan shift simulation passed on the netlist of runs r08 at global
-route with 49,183 flops on the 40 chains. Every chain is under the limit of
+The top's scan shift simulation passed on the final netlist of runs r15 with
+49,375 flops on the 40 chains. Every chain is under the limit of
 1,300 flops. The lane's four chains come from its 5,191 flops (runs r01), so
 any growth of the lane's flop count needs a fifth chain and new partition
 ports. The flow stitches the chains in placement order and, in the top,

@@ -32,6 +32,8 @@ norm_top   placement     5      +20.2       0            -8.3      n/a       n/a
 norm_top   clock tree    3      -78.3       -1,900.6     +11.8     n/a       n/a    5,931.8   r14 (trunk, r11)           
 norm_top   global route  3      +7.0        0            +9.7      0         n/a    5,986.5   r14                        
 norm_top   route         2      -62.8       -4,469.6     -11.7     0         2      5,986.5   r14 (extracted, flow)      
+norm_top   ECO           9      -5.4        -5.4         +6.5      n/a       2      5,969.3   r15 (rerouted, flow)       
+norm_top   ECO           11     -7.4        -7.4         +5.1      n/a       1      6,021.7   r15 (swaps, sign-off)      
 =========  ============  =====  ==========  ===========  ========  ========  =====  ========  ===========================
 
 Area is standard-cell area without the memories. Overflow and DRC counts
@@ -39,6 +41,8 @@ start with global and detailed routing; n/r marks a figure that the run did
 not record. Lane route rows 1, 3, 4 and 5 give sign-off's own figures (setup
 at SS and hold at the worse of SS and FF on extracted parasitics), lane route
 row 2 and the top's route rows the flow's extracted figures (hold at FF), and
-the router checker's markers.
+the router checker's markers. The top's ECO rows are the ECO runs of runs
+r15: run 9 with the flow's extracted figures, run 11 after its threshold swaps
+with sign-off's figures (hold at the worst corner).
 Clock-tree and global-route rows give the flow's figures with propagated
 clocks, hold at FF.

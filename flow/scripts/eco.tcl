@@ -116,6 +116,30 @@ if {[info exists ::env(ECO_SWAP)]} {
     exit
 }
 
+# nets left without wires by the swaps are routed again, in a session of its own
+# The swap session's cell swaps left the nets of the swapped cells without wires on the top (runs/r15),
+# so the router runs once more for those nets, with every other wire kept.
+if {[info exists ::env(ECO_ROUTE)]} {
+    read_db $out/5_2_eco.odb
+    set block [ord::get_db_block]
+    set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+    set open {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+            lappend open [$net getName]
+        }
+    }
+    puts "eco: [llength $open] nets without wires after the swaps: [lrange $open 0 9]"
+    if {$open ne {}} {
+        detailed_route -output_drc $out/5_2_eco_drc.rpt -verbose 1
+        write_db $out/5_2_eco.odb
+    }
+    exit
+}
+
 proc extract {odb spef} {
     exec env ECO_EXTRACT=$odb ECO_SPEF=$spef openroad -exit -no_init flow/scripts/eco.tcl >@ stdout 2>@ stderr
     foreach corner {ss ff} {
@@ -553,6 +577,7 @@ extract $out/5_2_eco.odb $out/5_2_eco_output.spef
 puts [lindex [stage_summary "eco after repair" $block $cts_clock_port] 0]
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/5_2_eco_limits.txt
 exec env ECO_SWAP=1 openroad -exit -no_init flow/scripts/eco.tcl >@ stdout 2>@ stderr
+exec env ECO_ROUTE=1 openroad -exit -no_init flow/scripts/eco.tcl >@ stdout 2>@ stderr
 
 # misses are written down and left to sign-off, as after routing, so that the level still gets its GDS
 # (the make target of a failed stage is deleted, which lost a routed ECO in runs/r15)

@@ -13,61 +13,66 @@ eight times in `norm_top`.
 ![norm_lane routed](doc/images/norm_lane_routed.png)
 
 The picture is the routed lane (103.7 x 153.9 um): the two memory columns at
-the edges, the logic between them, the M6 supply straps across. The top after
-detailed routing on that lane, before its ECO (runs/r14, 473.5 x 372.1 um),
-is in `doc/images/norm_top_routed.png`, drawn by `flow/scripts/picture.tcl`
-from the routed database.
+the edges, the logic between them, the M6 supply straps across. The top on
+that lane after its ECO (runs/r15, 473.5 x 372.1 um) is in
+`doc/images/norm_top_routed.png`, drawn by `flow/scripts/picture.tcl` from the
+final database.
 
 ## Status
 
 The design is **not signed off**. The lane is: `signoff run
 signoff/norm_lane.toml --record` gave SIGNOFF PASS with 28 checks passed on
 the lane built in a clean build folder from the flow of commit `4290717`
-(runs/r14, `runs/signoff.csv`), and its own checks pass. The top has been
-rebuilt on that lane with a new clock distribution (a trunk for the taps,
-shared delay, trims after the tree, at global route and in the ECO; runs/r11)
-and the counter readout registered by column. It reached global route at +7.0
-ps of setup and +9.7 ps of hold with 4,400 hold buffers, and detailed routing
-ended with two router markers. On extracted parasitics it misses setup by
-62.8 ps at SS and hold by 11.7 ps at FF (115.9 and 19.2 ps in runs/r08); the
-ECO repair on extracted parasitics does not yet complete on it (see Open
-items), so the top has no sign-off run on this layout. Every miss stands in
+(runs/r14, `runs/signoff.csv`), and its own checks pass. The top, built on
+that lane and routed in runs/r14, went through the ECO of runs/r15 (hold
+buffers taken off failing paths, lane gates and clock lines trimmed on
+extracted arrivals, slew and setup repair, the whole top routed again, then
+threshold swaps). `signoff run signoff/norm_top.toml --record` on it passed
+hold, IR drop, clocks, power, equivalence, bench, gate-level simulation and
+coverage, and failed on seven nets that the swap session left without wires
+(parasitics, lvs, routing), one M6 short against a lane, a fabric reset
+crossing that synthesis formed by merging two registers of the RTL, setup
+by 7.4 ps on one endpoint and five slew pins. The crossing needs an RTL
+change and so a new layout of the top. Every miss stands in
 `signoff/pending`.
 
 Figures come from the runs named in each row. "Lane run" is the lane built
 from the flow of commit `4290717` and signed off by `signoff run
 signoff/norm_lane.toml --record` (runs/r14; its netlist, DEF and views are
 identical to those of the build from commit `2f71492`). "Top run" is the top
-built with the flow of commit `4290717` on that lane (runs/r14), its figures
-from the flow's own reports; "r08" is the previous routed top.
+routed in runs/r14 on that lane and repaired by the ECO of commit `d1109ac`
+(runs/r15), with sign-off's figures where the row says so; "r14" is the same
+top before its ECO.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV (lane) | 1.0 GHz | +29.8 ps, TNS 0 | lane run, sign-off |
 | hold at FF and SS (lane) | no violation | +7.7 ps at FF | lane run, sign-off |
+| four-state reset simulation | control outputs known in reset | PASS at both levels (lane 10, top 12 outputs) | lane run, top run, `make reset-sim` |
 | lane clock insertion from its pin, skew | 200 ps, 100 ps | 198.5 ps, 67.5 ps (SS, derated) | lane run, `make clock-tree-check` |
-| top setup and hold, extracted | 1.0 GHz, no violation | setup -62.8 ps at SS (TNS -4,470 ps), hold -11.7 ps at FF, before the ECO repair (r08: -115.9 and -19.2 ps) | top run, flow |
-| top setup and hold at global route | | +7.0 ps at SS, +9.7 ps at FF (r08: -46.6 and +11.0 ps) | top run, flow |
-| clock insertion and skew through the hierarchy | 600 ps, 100 ps | 575.0 ps and 108.8 ps extracted, 584.6 and 82.8 ps at global route; the lanes' pins 38.7 ps apart extracted (r08: 596.8 and 117.4 ps, 40.8 ps) | top run, flow |
+| top setup and hold, extracted | 1.0 GHz, no violation | setup -7.4 ps at SS on one endpoint, hold met at every corner (r14 before the ECO: -62.8 and -11.7 ps) | top run, sign-off |
+| top setup and hold at global route | | +7.0 ps at SS, +9.7 ps at FF | r14, flow |
+| clock insertion and skew through the hierarchy | 600 ps, 100 ps | 581.9 ps and 87.7 ps; each lane 196.1 to 196.9 ps from its pin (r14: 595.2 and 123.5 ps, lanes up to 201.9 ps); the check fails on the seven nets without wires | top run, `make clock-tree-check` |
 | lane DRC, LVS, routing | clean | clean; 0 router markers | lane run, sign-off |
-| top routing | clean | 2 router markers (M6 shorts against a lane obstruction) | top run |
+| top routing | clean | seven nets without wires after the ECO's swap session, one M6 short against lane 1 | top run, sign-off |
 | slew, capacitance, fanout (lane) | Liberty limits | none over | lane run, sign-off |
+| slew, capacitance, fanout (top) | Liberty limits | five pins over the slew limit, worst 0.4955 ns (r14: 25, worst 0.409 ns) | top run, sign-off |
 | lane static IR drop | 0.5% | 0.357% | lane run, sign-off |
-| top static IR drop | 2.5% | 3.14% in r08 at the stacked clock roots, which the trunk removes; not yet measured on the new layout | r08 |
+| top static IR drop | 2.5% | 2.39% on VDD, 2.33% on VSS (r08: 3.14% at the stacked clock roots) | top run, sign-off |
 | lane power at SS, workload | for the record | 34.0 mW | lane run, sign-off |
 | idle standard-cell power | at most 15% of full load | 31.7% on r08 (22.4 of 70.6 mW); the counters are now gated and the feed lines replaced, not yet measured | runs/r10 |
 | layer RC against OpenRCX, nets over 20 um | median 5%, 90% within 15% | stock table 4.9%, 84.2%; an estimate scaled by global-route usage gives 2.5%, 93.7% but is not adopted | lane run, runs/r12, pending |
 | stage margins, 1,000 worst lane endpoints | 95% within the margin | place 60 ps: 999; tree 30 ps: 991 | lane run, `make stage-margins` |
-| SLVT share, utilization (lane) | at most 28% | 2.5%, 54.6% | lane run, `make cell-mix` |
+| SLVT share, utilization | at most 28% | lane 2.5%, 54.6%; top 2.9%, 77.0% | lane run, top run, `make cell-mix` |
 | die area | lane 16,000 um2, top 176,200 um2 | lane 15,956 um2, top 176,160 um2 | lane run sign-off, top floorplan |
-| scan chains | under 1,300 flops each | lane 1,297 to 1,298, scan shift PASS; top six core chains and two fabric chains | lane run `make scan-sim`, top placement |
+| scan chains | under 1,300 flops each | lane 4 chains, 1,297 to 1,298 flops; top 40 chains, 49,375 flops, longest 1,298; scan shift PASS at both levels | lane run, top run, `make scan-sim` |
 | lane latency, last beat to event | 14 cycles | 10 or 11 cycles | bench, every message without contention |
 | events per 1,000 core cycles, both streams | at least 1995 | 2000 | bench `+test=workload` |
 | wake-up from a stopped lane clock | for the record | first beat accepted after 1 core cycle, first event after 19 | bench `+test=idle_counters` |
-| bench runs on RTL and netlists | every run passes | 12 of 12 at both levels; gate-level 24 of 24 (lane) | lane run; top function runs of the helpers' branches |
-| mutants caught, all and control | 26 of 30, 14 of 20 | lane 30 of 30 and 19 of 20; top 30 of 30 and 19 of 20 | runs/r13 |
+| bench runs on RTL and netlists | every run passes | 12 of 12 at both levels; gate-level 24 of 24 at both levels, synthesized and final | lane run, top run sign-off |
+| mutants caught, all and control | 26 of 30, 14 of 20 | lane 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | runs/r15 |
 | coverage, lines and branches | 90% | lane 100% and 100%; top 99.6% and 99.7% | runs/r13 |
-| planned size | about 24,000 cells a lane, 207,000 in all | 26,183 a lane routed; top 29,189 placed, 37,477 at global route with 4,400 hold buffers (r08: 42,778 and 5,940) | lane run, top run |
+| planned size | about 24,000 cells a lane, 207,000 in all | 26,183 a lane routed; top 37,681 routed with 4,323 hold buffers (r14 at global route: 37,477 and 4,400) | lane run, top run |
 | command path and lane pipeline models | no error, no deadlock | 844,236 and 2,555,472 states, no error | `make model` |
 
 ## RTL changes after the freeze
@@ -82,42 +87,45 @@ reason:
   runs/r10).
 - Commit `c14235c`: `ahb_hreadyout` is high and `ahb_hresp` OKAY while
   `fabric_rst_n` is asserted, whatever `ahb_hready` does (the reset
-  simulation left both unknown; AHB-Lite requires it), runs/r09.
+  simulation left both unknown; AHB-Lite requires it), runs/r09. Its bus
+  reset flop is merged by synthesis into the fabric reset synchronizer, a
+  fault found by sign-off in runs/r15 and not yet mended.
 - The bench follows the specification in three places: lookups of a key that
   a later ADD replaced in its slot (the gate-level core_reset failure,
   runs/r09), counter reads across a core reset, and new directed cases for a
   command to a stopping lane clock, early retire and the mutants that had
-  survived (runs/r13).
+  survived (runs/r13). The pending run now also fills a lane's pending
+  buffer to all 16 entries (runs/r15).
 
 ## Open items
 
-- The top's ECO repair on extracted parasitics (setup -62.8 ps at SS, hold
-  -11.7 ps at FF, skew 108.8 ps with the lanes' pins 38.7 ps apart, 25 slew
-  pins, two router markers) has not completed. It stopped six times on
-  resizer and global-router faults, each avoided in turn, and the seventh run
-  got through its repairs (444 cells resized, 36 hold buffers, the clock lines
-  trimmed, 1,425 nets to route again) but its router stopped halfway through
-  its first pass with 5,362 markers on a resized register without a pin access
-  point (DRT-1231), runs/r14. The ECO repairs setup by sizing alone and leaves
-  slew to the report, because the repairs that build on global routes cannot
-  run on the routed top, and its router works over the whole die. `make
-  final` on the top stops there, so the top has no finish, views, full
-  sign-off or own checks (flat timing, clock tree, scan and reset simulation,
-  idle power, IR drop) on this layout.
-- Of the top's 4,400 hold buffers at global route, 3,450 start at input
-  ports (3,565 of 5,940 in r08). An input is timed from a reference register
-  at the mean arrival, and at FF the taps trimmed at SS come up to 50 ps after
-  it, because lines of wire and lines of cells scale apart between corners.
-  Scan paths between registers now take 353 (747 in r08), other register
-  paths 176 (887), paths from logic 95 (471) and from the lanes 320 (175).
-- The block gates' lines are still one line per lane from the crossing; their
-  pins spread from 12.7 ps at global route to 38.7 ps extracted.
-- A margin table for the top is not yet recorded; `make stage-margins
-  STAGE_LEVEL=norm_top` measures it once the top is routed and extracted.
+- The fabric reset crossing. Synthesis merges the AHB bus reset flop
+  (`u_fabric_bus_reset`, commit `c14235c`) with the first stage of the fabric
+  reset synchronizer, because both are reset by `fabric_rst_n` and load 1 at
+  every `fabric_clk` edge. The first stage then feeds the AHB slave and its
+  clock gates, which sign-off's crossings check fails (runs/r15). The two
+  registers must be kept apart in the RTL, and the top synthesized and laid
+  out again.
+- The top's ECO (runs/r15). Its threshold-swap session dropped the wires of
+  the seven nets around the cells it swapped; a third session that routes
+  such nets again (`ECO_ROUTE`) is in the stage, but its run on this layout
+  was stopped at the landing, so it has not completed anywhere. The slew
+  step's halfway buffers were too weak for their nets (five pins over the
+  limit, and a BUFx2 on a merge column path that the setup repair sized
+  without parasitics). Setup misses by 7.4 ps on one receive slice endpoint.
+- One M6 short against lane 1's own M6 shapes at a wall of those shapes near
+  x = 97 um, where the router has shorted one net or another in every route.
+- Of the top's hold buffers at global route, 3,450 of 4,400 start at input
+  ports, because the taps trimmed at SS come up to 50 ps after the input
+  reference register at FF; the ECO took 507 of them off failing setup paths
+  on extracted parasitics, and the cause before routing stands.
+- Idle power, the top's margin table and the flat timing on a complete
+  layout (`signoff/pending`).
 - The layer RC correlation (`signoff/pending`, runs/r12).
 - The credit window of 2 from the Murphi model has no directed bench case
-  (`signoff/pending`); a lane's sixteenth pending entry and a one-edge lane
-  reset in test mode are not reached by the bench (runs/r13).
+  (`signoff/pending`). Top mutant 105 needs a reset that reaches a lane for a
+  single edge, which only `test_mode` high gives, outside the specified modes
+  (runs/r15).
 - The top synthesizes to about twice the plan's 15,000 cells; see runs/r01.
 
 ## Building
