@@ -189,7 +189,7 @@ flat timing                 setup -22.0 ps at SS, no hold miss; FAIL also   -115
 cell mix                    SLVT 2.9%, utilization 77.0%, PASS               2.4%, 77.3% (r08)
 stage margins (top)         stopped on the seven drivers without            not measured
                             parasitics
-idle power                  run after this record, see the README            31.7% (r08)
+idle power                  15.1% of full load (8.6 of 56.9 mW), FAIL       31.7% (r08)
 ==========================  ==============================================  ===============================
 
 Nets without wires

@@ -60,7 +60,7 @@ top before its ECO.
 | lane static IR drop | 0.5% | 0.357% | lane run, sign-off |
 | top static IR drop | 2.5% | 2.39% on VDD, 2.33% on VSS (r08: 3.14% at the stacked clock roots) | top run, sign-off |
 | lane power at SS, workload | for the record | 34.0 mW | lane run, sign-off |
-| idle standard-cell power | at most 15% of full load | 31.7% on r08 (22.4 of 70.6 mW); the counters are now gated and the feed lines replaced, not yet measured | runs/r10 |
+| idle standard-cell power | at most 15% of full load | 15.1% (8.6 of 56.9 mW at SS; r08: 31.7%) | top run, `make idle-power` |
 | layer RC against OpenRCX, nets over 20 um | median 5%, 90% within 15% | stock table 4.9%, 84.2%; an estimate scaled by global-route usage gives 2.5%, 93.7% but is not adopted | lane run, runs/r12, pending |
 | stage margins, 1,000 worst lane endpoints | 95% within the margin | place 60 ps: 999; tree 30 ps: 991 | lane run, `make stage-margins` |
 | SLVT share, utilization | at most 28% | lane 2.5%, 54.6%; top 2.9%, 77.0% | lane run, top run, `make cell-mix` |
@@ -119,8 +119,12 @@ reason:
   ports, because the taps trimmed at SS come up to 50 ps after the input
   reference register at FF; the ECO took 507 of them off failing setup paths
   on extracted parasitics, and the cause before routing stands.
-- Idle power, the top's margin table and the flat timing on a complete
-  layout (`signoff/pending`).
+- Idle power is 15.1% of full load against 15% (31.7% in r08): the top's own
+  cells draw 6.4 of the 8.6 mW idle, 6.1 mW of it combinational, where the
+  clock network is counted (in runs/r10 the clock before the gates was most
+  of the idle power; the new layout has not been split by group). The top's
+  margin table and the flat timing wait for a layout without open nets
+  (`signoff/pending`).
 - The layer RC correlation (`signoff/pending`, runs/r12).
 - The credit window of 2 from the Murphi model has no directed bench case
   (`signoff/pending`). Top mutant 105 needs a reset that reaches a lane for a
