@@ -619,8 +619,8 @@ power. Power is computed on the routed layout with extracted parasitics at SS
 out. The block's figure is eight times lane 0 plus the top's own cells. Idle
 must be at most 15% of full load.
 
-The figures below are those of the routed top of runs r08, built on the lane
-of runs r05, as split by cell group in runs r10.
+The figures below are those of the top of runs r15 after its ECO, on the
+lane of runs r14, split by cell group (``make power-groups``).
 
 .. list-table::
    :header-rows: 1
@@ -630,72 +630,54 @@ of runs r05, as split by cell group in runs r10.
      - Idle mW
      - Full load mW
    * - top clock network before the gates
-     - 2,787
-     - 16.872
-     - 16.872
-   * - top registers on the ungated clock
-     - 2,661
-     - 2.482
-     - 2.537
+     - 1,207
+     - 5.188
+     - 5.188
    * - top clock gates
-     - 456
-     - 0.310
-     - 0.902
+     - 674
+     - 0.469
+     - 1.176
+   * - top registers on the ungated clock
+     - 358
+     - 0.255
+     - 0.296
    * - top registers behind gates
-     - 5,000
+     - 7,495
      - 0.004
-     - 2.435
+     - 2.481
    * - top combinational cells
-     - 25,934
-     - 0.000
-     - 4.446
+     - 23,624
+     - 0.001
+     - 4.496
    * - top hold buffers
-     - 5,940
+     - 4,323
      - 0.000
-     - 1.213
+     - 0.961
    * - top leakage, all groups
      -
-     - 0.510
-     - 0.451
+     - 0.480
+     - 0.418
    * - lanes, dynamic
      -
      - 0.000
-     - 39.856
+     - 40.021
    * - lanes, leakage
      -
-     - 2.188
-     - 1.838
+     - 2.195
+     - 1.844
    * - block
      -
-     - 22.367
-     - 70.550
+     - 8.591
+     - 56.882
 
-Idle is therefore 22.4 mW against 70.6 mW at full load, or 31.7%. One lane
-draws 5.212 mW at full load and 0.273 mW idle, all of it leakage, of which
-0.120 mW is its 433 SLVT clock gates. The memories' leakage, 0.773 mW a lane,
-is not counted.
-
-With every lane quiet the lanes and the registers behind gates stop, and in
-the top only the clock network and the clock pins behind it switch. What
-remains is the following:
-
-- The clock network before the gates, 16.9 mW and three quarters of idle,
-  runs in both cases. Each of the 232 taps had a feed line of its own from
-  the root, a buffer every 100 um, which drew 8.8 mW. The tree below the taps
-  drew 4.7 mW and the taps' delay lines 2.5 mW.
-- The registers on the ungated clock drew 2.5 mW, most of it in the clock
-  pins of the counters' 2,304 count registers. Each counter was reset ahead
-  of its enable, a form that synthesis leaves without a clock gate.
-- Leakage was 2.7 mW, of which the 3,912 SLVT clock gates of the block took
-  1.1 mW.
-
-Two changes have been made since. Each counter's reset is folded into its
-enable, so that synthesis places the counters behind clock gates and their
-registers stop between strobes. The top's taps hang off a shared trunk along
-the channels, with a buffer every 70 um and at most six taps to a buffer, and
-the delay stages that every tap of a trunk buffer needs are placed once in
-front of its branch. The figures of the new layout will come from the final
-run.
+Idle is therefore 8.6 mW against 56.9 mW at full load, or 15.1%, over the
+limit by 0.06 mW. With every lane quiet the lanes and the registers behind
+gates stop, and the top's clock network before the gates, 5.2 mW, is three
+fifths of what remains; its tree buffers draw 2.4 mW and the taps' delay
+buffers 1.2 mW. The lanes' leakage is a quarter. The memories' leakage is not
+counted. In runs r08 the same split gave 22.4 mW idle against 70.6 mW (31.7%),
+16.9 mW of it the clock network before the gates, before the taps were hung
+off a shared trunk and the counters put behind clock gates.
 
 Between bursts the card's power budget can take the clock of every quiet
 lane as stopped. A lane's clock stops once its receive slice is empty, the

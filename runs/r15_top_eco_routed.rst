@@ -192,6 +192,13 @@ stage margins (top)         stopped on the seven drivers without            not 
 idle power                  15.1% of full load (8.6 of 56.9 mW), FAIL       31.7% (r08)
 ==========================  ==============================================  ===============================
 
+With the new pending rows, ``signoff run --only crossings,parasitics,electrical,slack,gatesim,ir,routing,lvs``
+in a folder of its own reported gatesim and ir PASS and the other six OPEN.
+The idle power split by group (``make power-groups``) puts the top's clock
+network before the gates at 5.188 mW of the 8.591 mW idle (16.872 of 22.367
+mW in runs r08), the lanes' leakage at 2.195 mW, and the top's hold buffers at
+0.961 mW of full load.
+
 Nets without wires
 ------------------
 
