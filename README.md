@@ -28,8 +28,8 @@ that lane and routed in runs/r14, went through the ECO of runs/r15 (hold
 buffers taken off failing paths, lane gates and clock lines trimmed on
 extracted arrivals, slew and setup repair, the whole top routed again, then
 threshold swaps). `signoff run signoff/norm_top.toml --record` on it passed
-hold, IR drop, clocks, power, equivalence, bench, gate-level simulation and
-coverage, and failed on seven nets that the swap session left without wires
+hold, IR drop, DRC, clocks, power, equivalence, bench, gate-level simulation,
+coverage and mutants, and failed on seven nets that the swap session left without wires
 (parasitics, lvs, routing), one M6 short against a lane, a fabric reset
 crossing that synthesis formed by merging two registers of the RTL, setup
 by 7.4 ps on one endpoint and five slew pins. The crossing needs an RTL
@@ -54,7 +54,7 @@ top before its ECO.
 | top setup and hold at global route | | +7.0 ps at SS, +9.7 ps at FF | r14, flow |
 | clock insertion and skew through the hierarchy | 600 ps, 100 ps | 581.9 ps and 87.7 ps; each lane 196.1 to 196.9 ps from its pin (r14: 595.2 and 123.5 ps, lanes up to 201.9 ps); the check fails on the seven nets without wires | top run, `make clock-tree-check` |
 | lane DRC, LVS, routing | clean | clean; 0 router markers | lane run, sign-off |
-| top routing | clean | seven nets without wires after the ECO's swap session, one M6 short against lane 1 | top run, sign-off |
+| top DRC, LVS, routing | clean | DRC clean; seven nets without wires after the ECO's swap session (open in LVS and routing), one M6 short against lane 1 | top run, sign-off |
 | slew, capacitance, fanout (lane) | Liberty limits | none over | lane run, sign-off |
 | slew, capacitance, fanout (top) | Liberty limits | five pins over the slew limit, worst 0.4955 ns (r14: 25, worst 0.409 ns) | top run, sign-off |
 | lane static IR drop | 0.5% | 0.357% | lane run, sign-off |
