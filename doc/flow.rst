@@ -409,6 +409,7 @@ Key                           Unit           Default                            
 ``macro_keepout``             um             required                            width of the strip along every macro edge with signal pins, kept free of cells and of wires below the pins' layer; 0 for none
 ``macro_grid``                um, {x y}      required                            grid of the macro origins; the first macro of a column is snapped up and later ones down
 ``block_shape_obstructions``  triples        none                                ``master lef layer``: that layer's obstructions in ``lef`` become routing obstructions over each instance of ``master``, less those over its signal pins
+``block_shape_tile``          um             0 (off)                             each of those obstructions is widened along its layer's direction to whole tiles of this size from the die's origin, within the block and off its pins, so that the global router counts the tracks that a narrow shape blocks; the global router's tile (15 M3 tracks, 0.57 um)
 ``pin_layers``                layers         required                            ``{horizontal vertical}`` pin layers
 ``pin_rules``                 list           required                            ``{edge {reference fraction} {reference fraction} {ports}}``: the ports matching the glob patterns, not placed by an earlier rule, in order along the edge between the two points; a reference is ``die`` or an instance
 ============================  =============  ==================================  ============================================================

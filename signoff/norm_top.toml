@@ -55,6 +55,12 @@ to = ["u_core_reset.stages"]
 reason = "core reset pin, asserted asynchronously and released through the core reset synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["fabric_rst_n"]
+to = ["fabric_bus_in_reset"]
+reason = "the port reset as the AHB bus sees it, a single flop and no synchronizer: set while fabric_rst_n is low and cleared at the first fabric_clk edge after the release, so that an address phase sampled at that edge is held until the fabric synchronizer releases one edge later. A release at the sampling edge may leave it metastable for that cycle; either value it resolves to is a legal answer (the transfer ends with OKAY and no effect, or is held). It drives ahb_hreadyout and the address-phase enables of the AHB slave only"
+
+[[crossing]]
 scheme = "reset"
 from = ["fabric_rst_n"]
 to = ["u_fabric_reset.stages"]

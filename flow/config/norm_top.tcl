@@ -14,6 +14,8 @@ if {[info exists ::env(LANE_VIEW)] && $::env(LANE_VIEW) eq "abstract"} {
     set lane_views build/norm_lane/views
     set design_block_lefs {build/norm_top/norm_lane.lef}
     set block_shape_obstructions {norm_lane build/norm_top/norm_lane_shapes.lef M6}
+    # the global router's tile, 15 M3 tracks, to which those shapes are widened along M6
+    set block_shape_tile 0.57
 }
 set design_block_libs(ss) $lane_views/norm_lane_SS.lib
 set design_block_libs(tt) $lane_views/norm_lane_TT.lib
@@ -193,6 +195,9 @@ set cts_max_skew 100
 set repair_setup_margin 10
 set repair_hold_margin 12
 set repair_slew_margin 25
+# repeaters at most 120 um apart: after routing, 160 um from a BUFx16f gave 265 ps of slew and 230 um from a
+# BUFx8 435 ps, against 320 ps (runs/r15)
+set repair_max_wire_length 120
 set route_adjustment 0.25
 # detailed routing starts only from slack at least this good at global route, in ps
 set route_min_setup_slack -15

@@ -456,3 +456,15 @@ proc trim_clock_lines {tag begin update} {
         $tag [dict size $offsets] [tcl::mathfunc::min {*}$stages] [tcl::mathfunc::max {*}$stages] $added $removed \
         [tcl::mathfunc::max {*}$values] [expr {-[tcl::mathfunc::min {*}$values]}]]
 }
+
+# the electrical repair's longest wire between repeaters, where the configuration sets one
+# A net's slew grows with the square of its length: on the routed top of runs/r15 a BUFx16f reached 265 ps
+# at a load 160 um away and a BUFx8 435 ps at 230 um, against 320 ps, where the repair's own estimate had
+# let them pass.
+proc wire_length_args {} {
+    global repair_max_wire_length
+    if {[info exists repair_max_wire_length]} {
+        return [list -max_wire_length $repair_max_wire_length]
+    }
+    return {}
+}

@@ -667,7 +667,7 @@ if {[info exists cts_restitch_by_tap] && $cts_restitch_by_tap} {
 puts [lindex [stage_summary "cts before repair" $block $cts_clock_port] 0]
 
 # timing repair at both corners
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin {*}[wire_length_args]
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin
 detailed_placement

@@ -163,12 +163,26 @@ if {[info exists block_shape_obstructions]} {
         set rects $kept
 
         set copies 0
+        set widened_count 0
         foreach inst $macros {
             if {[[$inst getMaster] getName] ne $master_name} {
                 continue
             }
             set box [$inst getBBox]
             set orient [$inst getOrient]
+            # the block's signal pins on the layer, where they stand in the die
+            set placed_pins($inst) {}
+            foreach pin $pins {
+                lassign $pin x0 y0 x1 y1
+                switch $orient {
+                    R0 {set placed [list [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]]}
+                    MY {set placed [list [expr {[$box xMax] - $x1}] [expr {[$box yMin] + $y0}] [expr {[$box xMax] - $x0}] [expr {[$box yMin] + $y1}]]}
+                    MX {set placed [list [expr {[$box xMin] + $x0}] [expr {[$box yMax] - $y1}] [expr {[$box xMin] + $x1}] [expr {[$box yMax] - $y0}]]}
+                    R180 {set placed [list [expr {[$box xMax] - $x1}] [expr {[$box yMax] - $y1}] [expr {[$box xMax] - $x0}] [expr {[$box yMax] - $y0}]]}
+                    default {error "block [$inst getName] has orientation $orient"}
+                }
+                lappend placed_pins($inst) $placed
+            }
             foreach rect $rects {
                 lassign [lmap value $rect {expr {round($value * $dbu)}}] x0 y0 x1 y1
                 switch $orient {
@@ -178,11 +192,44 @@ if {[info exists block_shape_obstructions]} {
                     R180 {set placed [list [expr {[$box xMax] - $x1}] [expr {[$box yMax] - $y1}] [expr {[$box xMax] - $x0}] [expr {[$box yMax] - $y0}]]}
                     default {error "block [$inst getName] has orientation $orient"}
                 }
+                # Along the layer's direction a shape is widened to whole global-routing tiles, within the
+                # block and off its pins: the global router counts a narrow shape as a fraction of a tile's
+                # tracks, and sent wires across a column of the lane's M6 shapes that the detailed router
+                # could not pass, so that it left a short there in every run (runs/r15).
+                if {[info exists block_shape_tile] && $block_shape_tile > 0} {
+                    set tile [expr {round($block_shape_tile * $dbu)}]
+                    set widened $placed
+                    if {[$layer getDirection] eq "HORIZONTAL"} {
+                        set axis {0 2}
+                        set limits [list [$box xMin] [$box xMax]]
+                    } else {
+                        set axis {1 3}
+                        set limits [list [$box yMin] [$box yMax]]
+                    }
+                    lassign $axis low high
+                    lset widened $low [expr {max([lindex $limits 0], [lindex $placed $low] / $tile * $tile)}]
+                    lset widened $high [expr {min([lindex $limits 1], ([lindex $placed $high] + $tile - 1) / $tile * $tile)}]
+                    lassign $widened wx0 wy0 wx1 wy1
+                    set clear 1
+                    foreach pin $placed_pins($inst) {
+                        lassign $pin px0 py0 px1 py1
+                        if {$wx0 < $px1 && $px0 < $wx1 && $wy0 < $py1 && $py0 < $wy1} {
+                            set clear 0
+                            break
+                        }
+                    }
+                    if {$clear} {
+                        if {$widened ne $placed} {
+                            incr widened_count
+                        }
+                        set placed $widened
+                    }
+                }
                 odb::dbObstruction_create $block $layer {*}$placed
             }
             incr copies
         }
-        puts "floorplan: [llength $rects] $layer_name shapes of $master_name over $copies copies"
+        puts "floorplan: [llength $rects] $layer_name shapes of $master_name over $copies copies, $widened_count of them widened to whole routing tiles"
     }
 }
 

@@ -17,7 +17,7 @@ estimate_parasitics -global_routing
 puts [lindex [stage_summary "global route before repair" $block $cts_clock_port] 0]
 
 # repair on global-route parasitics
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin {*}[wire_length_args]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_1_congestion_design.rpt

@@ -162,14 +162,20 @@ module norm_top
     .rst_sync_n(fabric_rst_sync_n)
   );
 
-  // the port reset as the AHB bus sees it, released at the first fabric edge
-  norm_reset_sync #(.STAGES(1)) u_fabric_bus_reset (
-    .clk(fabric_clk),
-    .rst_n(fabric_rst_n),
-    .enable(1'b1),
-    .test_mode(test_mode),
-    .rst_sync_n(fabric_bus_rst_n)
-  );
+  // The port reset as the AHB bus sees it: a flop set while fabric_rst_n is low and cleared at the
+  // first fabric edge after the release, one edge before the synchronizer releases. It is a set flop
+  // and the synchronizer's first stage a reset flop, so synthesis keeps the two apart: that stage may
+  // feed only the second.
+  logic                                   fabric_bus_in_reset;
+
+  always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
+    if (!fabric_rst_n)
+      fabric_bus_in_reset <= 1'b1;
+    else
+      fabric_bus_in_reset <= 1'b0;
+  end
+
+  assign fabric_bus_rst_n = test_mode ? fabric_rst_n : !fabric_bus_in_reset;
 
   // command link
   // each side sees the other's reset only through synchronizers, and the FIFO
