@@ -39,24 +39,62 @@ proc exact_pin {name} {
     return $pin
 }
 
+# signal nets with two or more pins and no wires
+proc nets_without_wires {block} {
+    set open {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+            lappend open [$net getName]
+        }
+    }
+    return $open
+}
+
+# the same cell one flavour faster, or "" where there is none that may be used
+proc faster_master {name} {
+    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+        if {[string match *$from $name]} {
+            set candidate [string range $name 0 end-[string length $from]]$to
+            set lib_cell [lindex [get_lib_cells -quiet */$candidate] 0]
+            if {$lib_cell ne "" && ![get_property $lib_cell dont_use]} {
+                return $candidate
+            }
+        }
+    }
+    return ""
+}
+
+# a swap by the database alone
+# The resizer's replace_cell left the nets of the swapped cells without wires on the routed top (runs/r15).
+# dbInst swapMaster keeps every wire, and the timing engine keeps the net's extracted parasitics.
+proc swap_faster {inst} {
+    set faster [faster_master [[$inst getMaster] getName]]
+    if {$faster eq ""} {
+        return 0
+    }
+    $inst swapMaster [[ord::get_db] findMaster $faster]
+    return 1
+}
+
 # threshold swaps on the routed and extracted level, in a session of its own
 # A swap between the kit's flavours keeps the cell's outline and pins, so the routing stays as it is. After
 # the reroute of runs/r15 the worst paths ran through new buffers that had no parasitics when the repair
-# sized them, and the slew repair's far-load buffers were too weak for their wires.
+# sized them, and the slew repair's far-load buffers were too weak for their wires. The session neither
+# routes nor calls the resizer, and fails if a net loses its wires or a cell changes kind or size.
 if {[info exists ::env(ECO_SWAP)]} {
     load_libraries {ss ff}
     read_db $out/5_2_eco.odb
     set block [ord::get_db_block]
-    read_constraints
     source build/kit/rc.tcl
-    set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
     set_dont_use_cells
     foreach corner {ss ff} {
         read_spef -corner $corner $out/5_2_eco_output.spef
     }
-    est::set_parasitics_src detailed_routing
-    global_route -start_incremental
-    global_route -end_incremental -allow_congestion
+    read_constraints
+    set open_before [nets_without_wires $block]
     puts [lindex [stage_summary "swap before" $block $cts_clock_port] 0]
     set before {}
     foreach inst [$block getInsts] {
@@ -78,19 +116,71 @@ if {[info exists ::env(ECO_SWAP)]} {
             }
         }
         dict for {name cell} $drivers {
-            set master [get_property $cell ref_name]
-            set faster [string map {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} $master]
-            if {$faster ne $master && [get_lib_cells -quiet $faster] ne ""} {
-                replace_cell $cell [lindex [get_lib_cells $faster] 0]
-                incr swapped
-            }
+            incr swapped [swap_faster [sta::sta_to_db_inst $cell]]
         }
     }
     puts "eco: $swapped slew drivers swapped to a faster flavour, [sta::max_slew_violation_count] pins left over the limit"
-    repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
-        -skip_buffer_removal -skip_size_down -skip_last_gasp
 
-    # every change must keep the cell's kind and size
+    # setup by threshold swaps along the worst paths
+    # Each round takes the paths under the margin, worst first, and on each the cell with the longest stage
+    # delay that has a faster flavour. A swap that makes hold at either corner worse than before the
+    # session, and below zero, is taken back.
+    set hold_floor [expr {min(0.0, [sta::worst_slack -min -corner ff], [sta::worst_slack -min -corner ss])}]
+    set setup_swaps 0
+    set reverted 0
+    set tried {}
+    set start_slack [sta::worst_slack -max -corner ss]
+    for {set round 0} {$round < 40} {incr round} {
+        set paths [find_timing_paths -path_delay max -corner ss -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $repair_setup_margin -sort_by_slack]
+        if {[llength $paths] == 0} {
+            break
+        }
+        # the candidates are read from every path before any swap, since a swap invalidates the paths
+        set candidates {}
+        foreach path $paths {
+            set best ""
+            set best_delay -1.0
+            set previous ""
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                set arrival [get_property $point arrival]
+                if {$previous ne "" && ![$pin is_top_level_port] && [$pin is_driver]} {
+                    set delay [expr {$arrival - $previous}]
+                    set inst [sta::sta_to_db_inst [$pin instance]]
+                    if {$delay > $best_delay && ![dict exists $tried [$inst getName]]
+                            && [faster_master [[$inst getMaster] getName]] ne ""} {
+                        set best $inst
+                        set best_delay $delay
+                    }
+                }
+                set previous $arrival
+            }
+            if {$best ne "" && ![dict exists $candidates [$best getName]]} {
+                dict set candidates [$best getName] $best
+            }
+        }
+        set changed 0
+        dict for {name best} $candidates {
+            dict set tried $name 1
+            set old [$best getMaster]
+            swap_faster $best
+            if {min([sta::worst_slack -min -corner ff], [sta::worst_slack -min -corner ss]) < $hold_floor} {
+                $best swapMaster $old
+                incr reverted
+            } else {
+                incr changed
+            }
+        }
+        incr setup_swaps $changed
+        if {$changed == 0} {
+            break
+        }
+    }
+    puts [format "eco: %d threshold swaps for setup (%d taken back for hold), setup SS %.1f to %.1f ps" \
+        $setup_swaps $reverted $start_slack [sta::worst_slack -max -corner ss]]
+
+    # every change must keep the cell's kind and size, and every net its wires
     set changed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -109,7 +199,11 @@ if {[info exists ::env(ECO_SWAP)]} {
     if {[dict size $before] != [llength [$block getInsts]]} {
         error "swap removed cells"
     }
-    puts "eco: $changed cells swapped to another flavour"
+    set open_after [nets_without_wires $block]
+    if {[llength $open_after] > [llength $open_before]} {
+        error "the swaps left [expr {[llength $open_after] - [llength $open_before]}] more nets without wires: [lrange $open_after 0 9]"
+    }
+    puts "eco: $changed cells swapped to another flavour, [llength $open_after] nets without wires as before"
     puts [lindex [stage_summary "swap after" $block $cts_clock_port] 0]
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/5_2_eco_limits.txt
     write_db $out/5_2_eco.odb
@@ -123,15 +217,7 @@ if {[info exists ::env(ECO_ROUTE)]} {
     read_db $out/5_2_eco.odb
     set block [ord::get_db_block]
     set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
-    set open {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-            lappend open [$net getName]
-        }
-    }
+    set open [nets_without_wires $block]
     puts "eco: [llength $open] nets without wires after the swaps: [lrange $open 0 9]"
     if {$open ne {}} {
         detailed_route -output_drc $out/5_2_eco_drc.rpt -verbose 1
@@ -150,14 +236,18 @@ proc extract {odb spef} {
 load_libraries {ss ff}
 read_db $out/5_route.odb
 set block [ord::get_db_block]
-read_constraints
 source build/kit/rc.tcl
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set_dont_use_cells
 set failures {}
 
 # extracted parasitics of the routed level
+# The constraints are read after them, as sign-off reads them: the port budgets count from the register
+# at the clock's mean arrival, which the constraints pick when they are read. Read before the parasitics,
+# they took another register, and the flow read setup on the routed top of runs/r15 at +2.0 ps where
+# sign-off read -7.4 ps; read after them, -5.9 ps.
 extract $out/5_route.odb $out/5_2_eco_input.spef
+read_constraints
 lassign [stage_summary "eco before repair" $block $cts_clock_port] summary
 puts $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/5_2_eco_limits.txt
@@ -326,9 +416,20 @@ proc size_up_slew_drivers {block report} {
 
 # a load pin still over the slew limit at the end of a long net gets a buffer halfway from the driver
 # A larger driver does not help there: on the routed top of runs/r14 a BUFx3 drove an AND4 155 um away at
-# 346 ps of slew after three sizes up, most of it the wire's own.
+# 346 ps of slew after three sizes up, most of it the wire's own. On the top of runs/r15 the halfway points
+# of some nets fell on a lane, and the legalizer moved their BUFx2 buffers up to 80 um away, where their
+# inputs reached 435 ps: the buffer now takes the point nearest halfway on the line from the driver to
+# its loads that lies off every block, and is a BUFx4f.
 proc buffer_slew_loads {block report buffer_cell} {
     set dbu [$block getDbUnitsPerMicron]
+    set blocks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend blocks [list [expr {[$box xMin] / double($dbu) - 2}] [expr {[$box yMin] / double($dbu) - 2}] \
+                [expr {[$box xMax] / double($dbu) + 2}] [expr {[$box yMax] / double($dbu) + 2}]]
+        }
+    }
     set channel [open $report]
     set lines [split [read $channel] \n]
     close $channel
@@ -348,12 +449,13 @@ proc buffer_slew_loads {block report buffer_cell} {
         }
     }
     set added 0
+    set moved 0
     dict for {net pins} $loads {
         set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction==output"] 0]
         if {$driver eq ""} {
             continue
         }
-        set points [list [inst_location [sta::sta_to_db_inst [get_cells -of_objects $driver]]]]
+        lassign [inst_location [sta::sta_to_db_inst [get_cells -of_objects $driver]]] dx dy
         set x 0.0
         set y 0.0
         foreach pin $pins {
@@ -361,12 +463,36 @@ proc buffer_slew_loads {block report buffer_cell} {
             set x [expr {$x + $px / [llength $pins]}]
             set y [expr {$y + $py / [llength $pins]}]
         }
-        lassign [lindex $points 0] dx dy
+        # halfway, or the nearest fraction of the line to it that is off every block
+        set spot {}
+        foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9} {
+            set t [expr {0.5 + 0.05 * $step}]
+            set bx [expr {$dx + ($x - $dx) * $t}]
+            set by [expr {$dy + ($y - $dy) * $t}]
+            set inside 0
+            foreach box $blocks {
+                lassign $box x0 y0 x1 y1
+                if {$bx > $x0 && $bx < $x1 && $by > $y0 && $by < $y1} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                set spot [list $bx $by]
+                if {$step != 0} {
+                    incr moved
+                }
+                break
+            }
+        }
+        if {$spot eq {}} {
+            set spot [list [expr {($dx + $x) / 2.0}] [expr {($dy + $y) / 2.0}]]
+        }
         incr added
         insert_buffer -buffer_cell [lindex [get_lib_cells */$buffer_cell] 0] -net [get_nets $net] -load_pins $pins \
-            -location [list [expr {($dx + $x) / 2.0}] [expr {($dy + $y) / 2.0}]] -buffer_name eco_slew$added -net_name eco_slew${added}_net
+            -location $spot -buffer_name eco_slew$added -net_name eco_slew${added}_net
     }
-    puts "eco: $added buffers halfway to loads still over the slew limit"
+    puts "eco: $added buffers on the way to loads still over the slew limit, $moved of them off halfway to stay off the blocks"
 }
 
 # nets that the router left with markers get guides on their marker's layer and the one above over the
@@ -477,7 +603,7 @@ if {[info exists cts_block_gates]} {
 # drivers over the slew limit are sized up, since the electrical repair cannot run here
 set slew_limit [tight_slew_report $out/5_2_eco_slew.txt $repair_slew_margin]
 size_up_slew_drivers $block $out/5_2_eco_slew.txt
-buffer_slew_loads $block $out/5_2_eco_slew.txt [lindex $kit_buffer 0]
+buffer_slew_loads $block $out/5_2_eco_slew.txt BUFx4f_ASAP7_75t_R
 set_max_transition $slew_limit [current_design]
 
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal

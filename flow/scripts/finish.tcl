@@ -43,10 +43,10 @@ if {[info exists ::env(CORNER)]} {
         puts $channel [join $kept \n]
         close $channel
     }
+    read_spef $out/6_final.spef
     set ::clock_tree_built 1
     read_sdc $views/sdc/[file tail $design_sdc]
     set_propagated_clock [all_clocks]
-    read_spef $out/6_final.spef
     write_timing_model -library_name ${design_top}_$corner $views/${design_top}_$corner.lib
     exit
 }
@@ -54,7 +54,6 @@ if {[info exists ::env(CORNER)]} {
 load_libraries {ss ff}
 read_db $out/5_2_eco.odb
 set block [ord::get_db_block]
-read_constraints
 set failures {}
 
 # final database, netlist and DEF
@@ -71,6 +70,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/6_final.spef
 read_spef -corner ss $out/6_final.spef
 read_spef -corner ff $out/6_final.spef
+# after the parasitics, as sign-off reads them, so that the port budgets count from the same register
+read_constraints
 
 # timing on extracted parasitics
 lassign [stage_summary final $block $cts_clock_port] summary figures
