@@ -193,9 +193,11 @@ need its grid. The repair then runs in five steps:
    they extend, so their unextracted nets are short.
 3. Pins over the slew limit less ``repair_slew_margin`` get their drivers
    swapped for the next larger size of their kind, in up to three rounds, and
-   a load pin still over it gets a buffer halfway from its driver, since on a
-   long net most of the slew is the wire's own. The margin is needed because
-   the reroute gives every net new wires.
+   a load pin still over it gets a BUFx4f on the way from its driver, since on
+   a long net most of the slew is the wire's own. The buffer stands at the
+   point nearest halfway on the line from the driver to the loads that lies
+   off every block, because a legalizer moved buffers placed on a lane up to
+   80 um. The margin is needed because the reroute gives every net new wires.
 4. Setup is repaired by sizing and threshold swaps, and hold with buffers.
    The ECO's setup margin is ``repair_setup_margin`` plus 20 ps, because the
    reroute moved the worst setup by 15.6 ps on the top (runs/r15).
@@ -213,15 +215,24 @@ because on the top two nets were shorted against a lane's M6 shapes in every
 pass, where their guides climbed to M7 at a wall of those shapes. The level
 is then extracted again and its figures printed, and a session of its own
 swaps threshold flavours on the extracted level: the drivers of pins over the
-slew limit go one flavour faster in up to two rounds, and setup is repaired
-by threshold swaps alone. A flavour keeps the cell's outline and pins, so the
-routing stays valid, and the session fails if any cell changed kind or size.
-It was added because the reroute of run 11 (runs/r15) left eight endpoints
-behind buffers whose nets had no parasitics when the repair sized them. That
-session dropped the wires of the nets around the cells it swapped, so a third
-session routes every net without wires again with the other wires kept; on
-the top its router worked over the whole die, and it has not yet completed
-there. Router markers, antenna
+slew limit go one flavour faster in up to two rounds, and on each path under
+the setup margin the cell with the longest stage delay goes one flavour
+faster, round by round, unless that makes hold worse than before the session
+and negative. A flavour keeps the cell's outline and pins, so the routing
+stays valid. The swaps are made by ``dbInst swapMaster`` alone, with no global
+route and no resizer call, because the resizer's ``replace_cell`` dropped the
+wires of the nets around the cells it swapped (runs/r15). The session fails if
+any cell changed kind or size or a net lost its wires. It was added because
+the reroute of run 11 (runs/r15) left eight endpoints behind buffers whose
+nets had no parasitics when the repair sized them. A third session routes
+any net without wires again with the other wires kept; on the top of runs/r15
+its router worked over the whole die and did not complete.
+
+Every session of the ECO and the finish stage reads the constraints after the
+parasitics, as sign-off does. The port budgets count from the register at the
+clock's mean arrival, which the constraints pick when they are read; read
+before the parasitics, they took another register, and the flow's setup on
+the routed top of runs/r15 was 9.4 ps better than sign-off's. Router markers, antenna
 violations and nets without wires are written to ``5_2_eco_misses.txt`` and
 left to sign-off, as after routing, since a failed stage loses its database
 to make.
@@ -490,6 +501,7 @@ Key                        Unit      Default   Meaning
 ``repair_setup_margin``    ps        required  setup margin of the repairs after the tree, at global route and in the ECO
 ``repair_hold_margin``     ps        required  hold margin of the same repairs
 ``repair_slew_margin``     %         required  slew and capacitance margin of the same repairs
+``repair_max_wire_length`` um        none      longest wire between repeaters in the electrical repair after the tree; none leaves it to the repair's own estimate
 ``route_adjustment``       fraction  required  share of the signal layers' routing resources that global routing leaves unused
 ``route_min_setup_slack``  ps        required  detailed routing starts only from at least this setup slack at SS
 ``route_min_hold_slack``   ps        required  detailed routing starts only from at least this hold slack at SS and FF

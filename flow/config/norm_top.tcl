@@ -195,9 +195,6 @@ set cts_max_skew 100
 set repair_setup_margin 10
 set repair_hold_margin 12
 set repair_slew_margin 25
-# repeaters at most 120 um apart: after routing, 160 um from a BUFx16f gave 265 ps of slew and 230 um from a
-# BUFx8 435 ps, against 320 ps (runs/r15)
-set repair_max_wire_length 120
 set route_adjustment 0.25
 # detailed routing starts only from slack at least this good at global route, in ps
 set route_min_setup_slack -15

@@ -17,7 +17,9 @@ estimate_parasitics -global_routing
 puts [lindex [stage_summary "global route before repair" $block $cts_clock_port] 0]
 
 # repair on global-route parasitics
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin {*}[wire_length_args]
+# The longest wire is left to the tree's repair: here every repeater on a long wire reran the global
+# router for its nets, and the repair had not finished 1,463 long wires after 20 minutes.
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_1_congestion_design.rpt
