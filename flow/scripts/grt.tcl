@@ -41,6 +41,15 @@ repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_1_congestion_timing.rpt
+
+# a second setup round after the legalization
+# On the top the repair reached -8.2 ps, and the hold buffers' legalization and the reroute of the
+# moved nets took it to -40.7 ps.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_1_congestion_timing.rpt
 global_connect
 
 estimate_parasitics -global_routing
