@@ -597,6 +597,23 @@ if {[info exists cts_block_gates]} {
     foreach gate [get_cells $cts_block_gates] {
         replace_cell $gate [lindex [get_lib_cells */$cts_gate] 0]
     }
+
+    # tap lines one size down
+    # Every stage of the taps' lines toggles at the clock rate, and their 514 BUFx4 stages drew 1.17 of the
+    # 8.59 mW that the top burned idle (runs/r15). As BUFx2 they took the top's power down by 0.44 mW idle
+    # and at full load, and brought the taps' registers 13.5 ps earlier on average, which the trim then
+    # makes up with stages of the tree's own delay cell (244 where 175 had been added without the swap).
+    set line_cell [string map {BUFx4 BUFx2} $cts_delay_cell]
+    set smaller 0
+    if {$line_cell ne $cts_delay_cell && [get_lib_cells -quiet */$line_cell] ne ""} {
+        foreach inst [$block getInsts] {
+            if {[string match ${cts_clock_port}_tap*_line* [$inst getName]] && [[$inst getMaster] getName] eq $cts_delay_cell} {
+                $inst swapMaster [[ord::get_db] findMaster $line_cell]
+                incr smaller
+            }
+        }
+    }
+    puts "eco: $smaller tap line stages from $cts_delay_cell to $line_cell"
     trim_clock_lines eco {} {}
 }
 
