@@ -154,7 +154,9 @@ Global routing stops on any overflow. It repairs slew and capacitance on
 global-route parasitics first, since that repair also stops after an
 incremental route. With ``cts_block_gates`` it then trims the block gates and
 the taps again on global-route parasitics. It repairs setup and hold, routes the changes
-incrementally, and writes the worst setup slack at SS and the worst hold slack
+incrementally, and repairs setup once more, because on the top the hold
+buffers' legalization and the reroute of the moved nets took setup from
+-8.2 to -40.7 ps (runs/r16). It writes the worst setup slack at SS and the worst hold slack
 at SS and FF to ``5_1_grt_slack.txt``. The detailed route stage starts only
 when these are at least ``route_min_setup_slack`` and
 ``route_min_hold_slack``, and otherwise exits with an error. It fills the rows
@@ -187,9 +189,11 @@ need its grid. The repair then runs in five steps:
    on the routed level where it builds the joined net from global routes that
    do not reach the new loads (GRT-0703); an incremental global route then
    gives the joined nets their routes.
-2. On a level with block gates, the gates take the ``cts_gate`` cell and the
-   clock lines are trimmed once on the extracted arrivals (see the trim
-   above). The buffers a trim adds stand beside the gate or tap head that
+2. On a level with block gates, the gates take the ``cts_gate`` cell, the
+   taps' line stages of ``cts_delay_cell`` go one size down (BUFx4 to BUFx2),
+   and the clock lines are trimmed once on the extracted arrivals (see the
+   trim above). Every line stage toggles at the clock rate, and the smaller
+   stages took 0.44 mW off the top's idle power of runs/r15 before the trim. The buffers a trim adds stand beside the gate or tap head that
    they extend, so their unextracted nets are short.
 3. Pins over the slew limit less ``repair_slew_margin`` get their drivers
    swapped for the next larger size of their kind, in up to three rounds, and

@@ -34,6 +34,13 @@ norm_top   global route  3      +7.0        0            +9.7      0         n/a
 norm_top   route         2      -62.8       -4,469.6     -11.7     0         2      5,986.5   r14 (extracted, flow)      
 norm_top   ECO           9      -5.4        -5.4         +6.5      n/a       2      5,969.3   r15 (rerouted, flow)       
 norm_top   ECO           11     -7.4        -7.4         +5.1      n/a       1      6,021.7   r15 (swaps, sign-off)      
+norm_top   placement     6      +23.2       0            -8.3      n/a       n/a    4,959.8   r16 (bus reset flop apart) 
+norm_top   clock tree    4      -106.3      -8,813.6     +11.8     n/a       n/a    6,265.2   r16 (wire limit 120 um)    
+norm_top   global route  4      -29.3       -623.9       +11.8     0         n/a    6,324.5   r16 (limit at tree only)   
+norm_top   clock tree    5      -104.6      -3,528.6     +11.9     n/a       n/a    5,894.4   r16 (no wire limit)        
+norm_top   global route  5      -40.7       -321.1       +12.0     0         n/a    5,952.2   r16                        
+norm_top   global route  6      +10.3       0            +12.0     0         n/a    5,952.4   r16 (second setup round)   
+norm_top   route         3      n/r         n/r          n/r       0         0      5,952.4   r16                        
 =========  ============  =====  ==========  ===========  ========  ========  =====  ========  ===========================
 
 Area is standard-cell area without the memories. Overflow and DRC counts

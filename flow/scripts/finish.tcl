@@ -43,10 +43,10 @@ if {[info exists ::env(CORNER)]} {
         puts $channel [join $kept \n]
         close $channel
     }
-    read_spef $out/6_final.spef
     set ::clock_tree_built 1
     read_sdc $views/sdc/[file tail $design_sdc]
     set_propagated_clock [all_clocks]
+    read_spef $out/6_final.spef
     write_timing_model -library_name ${design_top}_$corner $views/${design_top}_$corner.lib
     exit
 }

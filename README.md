@@ -77,7 +77,7 @@ top before its ECO.
 
 ## RTL changes after the freeze
 
-The RTL was frozen at commit `6bd4b09`. Three changes followed, each with its
+The RTL was frozen at commit `6bd4b09`. Four changes followed, each with its
 reason:
 
 - Commit `c652e1d`: the counter readout is registered by column of two lanes
@@ -88,8 +88,11 @@ reason:
 - Commit `c14235c`: `ahb_hreadyout` is high and `ahb_hresp` OKAY while
   `fabric_rst_n` is asserted, whatever `ahb_hready` does (the reset
   simulation left both unknown; AHB-Lite requires it), runs/r09. Its bus
-  reset flop is merged by synthesis into the fabric reset synchronizer, a
-  fault found by sign-off in runs/r15 and not yet mended.
+  reset flop was merged by synthesis into the fabric reset synchronizer, a
+  fault found by sign-off in runs/r15.
+- Commit `44353e5`: the bus reset flop is `fabric_bus_in_reset`, a set flop
+  whose inverse is the bus reset, so synthesis keeps it apart from the
+  synchronizer's first stage; its function is unchanged (runs/r16).
 - The bench follows the specification in three places: lookups of a key that
   a later ADD replaced in its slot (the gate-level core_reset failure,
   runs/r09), counter reads across a core reset, and new directed cases for a
