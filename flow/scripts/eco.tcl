@@ -414,12 +414,33 @@ proc size_up_slew_drivers {block report} {
     puts "eco: $sized drivers sized up for slew, [sta::max_slew_violation_count] pins left over the limit"
 }
 
-# a load pin still over the slew limit at the end of a long net gets a buffer halfway from the driver
+proc off_blocks {blocks px py} {
+    foreach box $blocks {
+        lassign $box x0 y0 x1 y1
+        if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# the point a given length along the path from the driver over the corner to the loads
+proc path_point {dx dy corner x y first along} {
+    lassign $corner cx cy
+    if {$along <= $first} {
+        set t [expr {$first > 0 ? $along / $first : 0.0}]
+        return [list [expr {$dx + ($cx - $dx) * $t}] [expr {$dy + ($cy - $dy) * $t}]]
+    }
+    set second [expr {abs($x - $cx) + abs($y - $cy)}]
+    set t [expr {$second > 0 ? ($along - $first) / $second : 0.0}]
+    return [list [expr {$cx + ($x - $cx) * $t}] [expr {$cy + ($y - $cy) * $t}]]
+}
+
+# a load pin still over the slew limit at the end of a long net gets BUFx4f repeaters from the driver
 # A larger driver does not help there: on the routed top of runs/r14 a BUFx3 drove an AND4 155 um away at
 # 346 ps of slew after three sizes up, most of it the wire's own. On the top of runs/r15 the halfway points
 # of some nets fell on a lane, and the legalizer moved their BUFx2 buffers up to 80 um away, where their
-# inputs reached 435 ps: the buffer now takes the point nearest halfway on the line from the driver to
-# its loads that lies off every block, and is a BUFx4f.
+# inputs reached 435 ps.
 proc buffer_slew_loads {block report buffer_cell} {
     set dbu [$block getDbUnitsPerMicron]
     set blocks {}
@@ -463,36 +484,53 @@ proc buffer_slew_loads {block report buffer_cell} {
             set x [expr {$x + $px / [llength $pins]}]
             set y [expr {$y + $py / [llength $pins]}]
         }
-        # halfway, or the nearest fraction of the line to it that is off every block
-        set spot {}
-        foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9} {
-            set t [expr {0.5 + 0.05 * $step}]
-            set bx [expr {$dx + ($x - $dx) * $t}]
-            set by [expr {$dy + ($y - $dy) * $t}]
-            set inside 0
-            foreach box $blocks {
-                lassign $box x0 y0 x1 y1
-                if {$bx > $x0 && $bx < $x1 && $by > $y0 && $by < $y1} {
-                    set inside 1
+        # repeaters along an L-shaped path to the loads, at most 100 um apart, each at the nearest point of
+        # the path within 80 um along it that lies off every block
+        # A single buffer halfway left the first half of a 223 um net at 427 ps of slew (runs/r16).
+        set corners [list [list $x $dy] [list $dx $y]]
+        set corner [lindex $corners 0]
+        foreach candidate $corners {
+            if {![off_blocks $blocks {*}$candidate]} {
+                continue
+            }
+            set corner $candidate
+            break
+        }
+        set first [expr {abs([lindex $corner 0] - $dx) + abs([lindex $corner 1] - $dy)}]
+        set length [expr {$first + abs($x - [lindex $corner 0]) + abs($y - [lindex $corner 1])}]
+        set count [expr {max(1, int(ceil($length / 100.0)) - 1)}]
+        set targets $pins
+        for {set index $count} {$index >= 1} {incr index -1} {
+            set wanted [expr {$length * $index / ($count + 1.0)}]
+            set spot {}
+            set steps 0
+            for {set step 1} {$step <= 40} {incr step} {
+                lappend steps $step [expr {-$step}]
+            }
+            foreach step $steps {
+                set along [expr {min($length, max(0.0, $wanted + 2.0 * $step))}]
+                set point [path_point $dx $dy $corner $x $y $first $along]
+                if {[off_blocks $blocks {*}$point]} {
+                    set spot $point
+                    if {$step != 0} {
+                        incr moved
+                    }
                     break
                 }
             }
-            if {!$inside} {
-                set spot [list $bx $by]
-                if {$step != 0} {
-                    incr moved
-                }
-                break
+            if {$spot eq {}} {
+                set spot [path_point $dx $dy $corner $x $y $first $wanted]
             }
+            incr added
+            insert_buffer -buffer_cell [lindex [get_lib_cells */$buffer_cell] 0] -net [get_nets $net] -load_pins $targets \
+                -location $spot -buffer_name eco_slew$added -net_name eco_slew${added}_net
+            # the buffer's own name gets a number appended, so it is found as the new driver of the loads
+            set repeater [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $targets 0]] \
+                -filter "direction==output"]]
+            set targets [get_pins -of_objects $repeater -filter "direction==input"]
         }
-        if {$spot eq {}} {
-            set spot [list [expr {($dx + $x) / 2.0}] [expr {($dy + $y) / 2.0}]]
-        }
-        incr added
-        insert_buffer -buffer_cell [lindex [get_lib_cells */$buffer_cell] 0] -net [get_nets $net] -load_pins $pins \
-            -location $spot -buffer_name eco_slew$added -net_name eco_slew${added}_net
     }
-    puts "eco: $added buffers on the way to loads still over the slew limit, $moved of them off halfway to stay off the blocks"
+    puts "eco: $added buffers on the way to loads still over the slew limit, $moved of them moved along their path to stay off the blocks"
 }
 
 # nets that the router left with markers get guides on their marker's layer and the one above over the
