@@ -41,6 +41,8 @@ norm_top   clock tree    5      -104.6      -3,528.6     +11.9     n/a       n/a
 norm_top   global route  5      -40.7       -321.1       +12.0     0         n/a    5,952.2   r16                        
 norm_top   global route  6      +10.3       0            +12.0     0         n/a    5,952.4   r16 (second setup round)   
 norm_top   route         3      n/r         n/r          n/r       0         0      5,952.4   r16                        
+norm_top   ECO           12     -48.6       n/r          +4.4      n/a       0      n/r       r16 (rerouted, flow)       
+norm_top   ECO           13     +0.3        0            +4.4      n/a       0      5,990.8   r16 (swaps, flow)          
 =========  ============  =====  ==========  ===========  ========  ========  =====  ========  ===========================
 
 Area is standard-cell area without the memories. Overflow and DRC counts
@@ -50,6 +52,8 @@ at SS and hold at the worse of SS and FF on extracted parasitics), lane route
 row 2 and the top's route rows the flow's extracted figures (hold at FF), and
 the router checker's markers. The top's ECO rows are the ECO runs of runs
 r15: run 9 with the flow's extracted figures, run 11 after its threshold swaps
-with sign-off's figures (hold at the worst corner).
+with sign-off's figures (hold at the worst corner); runs 12 and 13 are the
+ECO of runs/r16 after its reroute and after its swap session, with the flow's
+extracted figures (hold at FF).
 Clock-tree and global-route rows give the flow's figures with propagated
 clocks, hold at FF.

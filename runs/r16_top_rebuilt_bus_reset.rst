@@ -81,3 +81,62 @@ legalization and the reroute of the moved nets took it to -40.7 ps, on a
 lane's ``ev_tvalid`` to the enable of a clock gate copy through four
 long-wire repeaters. The route stage's gate stopped both B and C. Run D repairs setup
 once more after that legalization.
+
+Run D reached +10.3 ps at SS with no negative slack and +12.0 ps of hold at
+FF at global route, with no overflow, at 5,952.4 um2. The detailed route
+ended with no marker.
+
+ECO and finish
+--------------
+
+The figures below were read from the logs of the ECO and finish stages of
+run D in the session that ran them; the machine was replaced afterwards, so
+the logs are not kept, and runs/r17 builds the same flow again.
+
+=========================================  =====================================
+Step                                       Result
+=========================================  =====================================
+extracted, before the repair               setup -59.9 ps at SS (TNS -1,155 ps), hold -0.1 ps at FF
+hold buffers off failing setup paths       38 removed
+taps' line stages one size down            312, BUFx4 to BUFx2
+trim of taps and lane gates                147 cells added
+slew                                       678 drivers sized up, 94 far-load buffers (37 moved off halfway)
+setup and hold repair                      87 hold buffers
+reroute of the touched nets                0 markers
+extracted, after the reroute               setup -48.6 ps at SS, hold +4.4 ps at FF
+swap session                               6 slew drivers, 26 setup swaps, 0 nets without wires
+final (flow, extracted)                    setup +0.3 ps at SS, hold +4.4 ps at FF and +24.6 ps at SS
+final size                                 37,187 cells, 5,990.8 um2, 4,283 hold buffers, SLVT 2.8%
+clock at the finish stage                  insertion 551.3 ps, skew 84.5 ps
+pins over the slew limit (flow)            2
+=========================================  =====================================
+
+Sign-off
+--------
+
+``signoff run signoff/norm_top.toml --record`` on that final database was cut
+off with the machine, so it has no record in ``runs/signoff.csv``. Before it
+stopped it had passed lock, placement, size, structure, grid, design, equiv,
+macros, corners, bench (16 of 16), clocks, exceptions, constrained, sdc,
+coverage, power, gatesim (24 of 24), rtl and ir. Crossings, parasitics,
+slack, lvs and routing failed only because ``signoff/pending`` still held
+rows for items of runs/r15 that now passed (the fabric reset crossing, the
+seven nets without wires, the setup miss and the M6 short). Electrical
+failed on two pins over the slew limit:
+
+.. code-block:: text
+
+   eco_slew3216580/A   0.4266 ns   (limit 0.32 ns at SS)
+   eco_slew5816606/A   0.3414 ns
+
+Both are inputs of far-load buffers placed at about (123.4, 81) um, 223 um
+from their drivers, two BUFx8 at about (260, 167) um: one buffer halfway
+still leaves the first half of such a net too long. The ECO now places
+repeaters along an L-shaped path, at most 100 um apart and off the blocks
+(commit ``ba28915``). DRC, LVS, mutants, levels and the goals had not run
+when the run stopped.
+
+The project's own checks on the same database: ``make clock-tree-check``
+passed (insertion 566.2 ps, skew 82.9 ps, each lane 196.1 to 197.1 ps from
+its pin) and ``make cell-mix`` passed (SLVT 2.8%, utilization 77.0%). Idle
+power and flat timing were cut off with the machine.
