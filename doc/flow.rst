@@ -197,11 +197,14 @@ need its grid. The repair then runs in five steps:
    they extend, so their unextracted nets are short.
 3. Pins over the slew limit less ``repair_slew_margin`` get their drivers
    swapped for the next larger size of their kind, in up to three rounds, and
-   a load pin still over it gets a BUFx4f on the way from its driver, since on
-   a long net most of the slew is the wire's own. The buffer stands at the
-   point nearest halfway on the line from the driver to the loads that lies
-   off every block, because a legalizer moved buffers placed on a lane up to
-   80 um. The margin is needed because the reroute gives every net new wires.
+   a load pin still over it gets BUFx4f repeaters on the way from its driver,
+   since on a long net most of the slew is the wire's own. They follow an
+   L-shaped path from the driver to the loads, over a corner off the blocks,
+   one for every 100 um of it, each at the point of the path nearest its
+   even share (within 80 um along it) that lies off every block, because a
+   legalizer moved buffers placed on a lane up to 80 um. One buffer halfway
+   left its own input at 427 ps on a 223 um net (runs/r16). The margin is
+   needed because the reroute gives every net new wires.
 4. Setup is repaired by sizing and threshold swaps, and hold with buffers.
    The ECO's setup margin is ``repair_setup_margin`` plus 20 ps, because the
    reroute moved the worst setup by 15.6 ps on the top (runs/r15).
