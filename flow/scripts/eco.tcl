@@ -265,11 +265,17 @@ incr misses [sta::max_fanout_violation_count]
 if {$misses == 0} {
     puts "eco: setup, hold and electrical limits met, nothing to repair"
     file copy -force $out/5_route.odb $out/5_2_eco.odb
+    # a copy keeps the routed database's time, which is older than the stage's hash, so make would run
+    # the stage again every time
+    file mtime $out/5_2_eco.odb [clock seconds]
     exit
 }
 if {[info exists eco_repair] && !$eco_repair} {
     puts "eco: misses left to the final report, since this level's configuration turns the repair off"
     file copy -force $out/5_route.odb $out/5_2_eco.odb
+    # a copy keeps the routed database's time, which is older than the stage's hash, so make would run
+    # the stage again every time
+    file mtime $out/5_2_eco.odb [clock seconds]
     exit
 }
 
