@@ -1,0 +1,56 @@
+Both levels rebuilt from the committed flow, with the ECO's far-load repeaters
+================================================================================
+
+The machine that held the builds of runs/r14 to r16 was replaced, so both
+levels were built again from an empty build folder with the committed flow of
+commit ``ba28915``: the flow of runs/r16 plus the ECO's far-load repeaters
+along an L-shaped path (see runs/r16, sign-off). ``make lane-final`` and then
+``make top-final``, eight threads for placement and the stages after it.
+
+Lane
+----
+
+The lane came out as in runs/r14: 26,183 cells, 4,113.3 um2, setup +29.8 ps at
+SS and hold +7.6 ps at FF before its ECO, which found nothing to repair.
+``signoff run signoff/norm_lane.toml --record`` gave SIGNOFF PASS with 28
+checks passed (bench 15 of 15, gatesim 24 of 24) and the same 16 figures as
+runs/r14 in ``runs/signoff.csv``. Its own checks pass:
+
+.. code-block:: text
+
+   scan shift norm_lane: PASS, 4 chains, 5191 flops, longest 1298
+   reset simulation norm_lane: PASS, 10 control outputs known
+   stage          margin (ps)      p50      p90      p95      p99      max  missing within margin   result
+   place to route          60     18.5     50.5     52.2     54.0     66.6        0   999 of 1000     pass
+   cts to route            30    -15.5     21.3     24.2     28.1     43.6        0   991 of 1000     pass
+   cell-mix PASS, clock-tree-check PASS (norm_lane)
+
+Top
+---
+
+The top's placement and tree repeated runs/r16 exactly: placement +23.2 ps
+at SS (4,959.8 um2), after the tree -104.6 ps, TNS -3,528.6 ps, 5,894.4 um2,
+insertion 542.6 ps and skew 76.9 ps.
+Global route repeated runs/r16 as well: +10.3 ps at SS with no negative
+slack, hold +12.0 ps at FF, no overflow, 36,891 cells and 5,952.4 um2.
+
+The first detailed route, at eight threads, was stopped after 83 minutes by a
+faulty command that was meant to wait for it, and the top's route, ECO and
+finish then ran at fourteen threads (``make top-final BACKEND_THREADS=14``).
+That route also ended with no violation, and its extracted figures equalled
+those of runs/r16: setup -59.9 ps at SS (TNS -1,155.4 ps), hold -0.1 ps at
+FF, insertion 560.8 ps and skew 107.3 ps before the ECO.
+
+ECO
+---
+
+The ECO's steps up to the slew repair repeated runs/r16 (38 hold buffers
+taken out, 312 tap line stages from BUFx4 to BUFx2, 147 trim cells, 678
+drivers sized up for slew with 118 pins left over the limit). The far-load
+step then placed 110 repeaters, where runs/r16 placed 94 single buffers:
+
+.. code-block:: text
+
+   eco: 678 drivers sized up for slew, 118 pins left over the limit
+   eco: 110 buffers on the way to loads still over the slew limit, 10 of them moved along their path to stay off the blocks
+   eco: 2025 nets touched by the repair, 36891 untouched, all routed again from their guides

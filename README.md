@@ -22,8 +22,10 @@ final database.
 
 The design is **not signed off**. The lane is: `signoff run
 signoff/norm_lane.toml --record` gave SIGNOFF PASS with 28 checks passed on
-the lane built in a clean build folder from the flow of commit `4290717`
-(runs/r14, `runs/signoff.csv`), and its own checks pass. The top was built
+the lane built from an empty build folder with the flow of commit `ba28915`
+(runs/r17, `runs/signoff.csv`; the same figures as runs/r14), and its own
+checks pass (scan shift, reset simulation, clock tree, stage margins, cell
+mix). The top was built
 again on that lane in runs/r16, with the AHB bus reset flop kept apart from
 the fabric reset synchronizer (commit `44353e5`), the lane's M6 shapes
 widened to whole routing tiles and an ECO whose swap session keeps every
@@ -39,9 +41,9 @@ again from the committed flow with it. Every miss stands in
 `signoff/pending`.
 
 Figures come from the runs named in each row. "Lane run" is the lane built
-from the flow of commit `4290717` and signed off by `signoff run
-signoff/norm_lane.toml --record` (runs/r14; its netlist, DEF and views are
-identical to those of the build from commit `2f71492`). "Top run" is the top
+from an empty build folder with the flow of commit `ba28915` and signed off
+by `signoff run signoff/norm_lane.toml --record` (runs/r17), with the same
+figures as the lane of runs/r14 (flow of commit `4290717`). "Top run" is the top
 built on that lane from the RTL of commit `44353e5` and the flow of commit
 `8026b18` (runs/r16), with the flow's figures unless the row says sign-off;
 its sign-off run was cut off, so its figures from sign-off were not
@@ -73,7 +75,7 @@ repaired by the ECO of runs/r15.
 | lane latency, last beat to event | 14 cycles | 10 or 11 cycles | bench, every message without contention |
 | events per 1,000 core cycles, both streams | at least 1995 | 2000 | bench `+test=workload` |
 | wake-up from a stopped lane clock | for the record | first beat accepted after 1 core cycle, first event after 19 | bench `+test=idle_counters` |
-| bench runs on RTL and netlists | every run passes | top 16 of 16, gate-level 24 of 24 (synthesized and final); the lane's bench and gate-level runs passed in its sign-off | lane run, top run sign-off |
+| bench runs on RTL and netlists | every run passes | top 16 of 16, gate-level 24 of 24 (synthesized and final); lane 15 of 15, gate-level 24 of 24 | lane run, top run sign-off |
 | mutants caught, all and control | 26 of 30, 14 of 20 | lane 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | runs/r15 |
 | coverage, lines and branches | 90% | lane 100% and 100%; top 99.6% and 99.7% | runs/r13 |
 | planned size | about 24,000 cells a lane, 207,000 in all | 26,183 a lane routed; top 37,187 routed with 4,283 hold buffers | lane run, top run |
