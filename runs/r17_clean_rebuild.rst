@@ -54,3 +54,23 @@ step then placed 110 repeaters, where runs/r16 placed 94 single buffers:
    eco: 678 drivers sized up for slew, 118 pins left over the limit
    eco: 110 buffers on the way to loads still over the slew limit, 10 of them moved along their path to stay off the blocks
    eco: 2025 nets touched by the repair, 36891 untouched, all routed again from their guides
+
+Setup repair on the extracted parasitics then found 187 endpoints under the
+margin (worst -35.5 ps, ``column_data[408]``) and resized 300 cells (68 up,
+232 threshold swaps) to an estimate of +30.1 ps; hold repair added 87
+buffers. The reroute of the whole top from its guides ended with no router
+marker. After it, and after the swap session:
+
+.. code-block:: text
+
+   eco after repair: 37203 cells, 5993.3 um2, SLVT 2.9%, LVT 12.5%, hold buffers 4283, setup SS WNS -37.3 TNS -266.5, hold FF WNS 4.7 TNS 0.0, hold SS WNS 36.2, clock insertion 550.8, skew 87.8
+   eco: 3 slew drivers swapped to a faster flavour, 0 pins left over the limit
+   eco: 18 threshold swaps for setup (0 taken back for hold), setup SS -37.3 to 10.8 ps
+   eco: 21 cells swapped to another flavour, 0 nets without wires as before
+   final: 37203 cells, 5993.3 um2, SLVT 2.9%, LVT 12.6%, hold buffers 4283, setup SS WNS 10.8 TNS 0.0, hold FF WNS 4.7 TNS 0.0, hold SS WNS 26.6, clock insertion 550.8, skew 87.8
+   finish: 0 misses in build/norm_top/6_final_misses.txt
+
+No pin is left over the slew limit, where runs/r16 ended with two (0.4266 and
+0.3414 ns at the inputs of halfway buffers): the repeaters every 100 um took
+the long nets' first halves under the limit. The views and their manifest
+were written (15 views of norm_top).
