@@ -43,6 +43,10 @@ norm_top   global route  6      +10.3       0            +12.0     0         n/a
 norm_top   route         3      n/r         n/r          n/r       0         0      5,952.4   r16                        
 norm_top   ECO           12     -48.6       n/r          +4.4      n/a       0      n/r       r16 (rerouted, flow)       
 norm_top   ECO           13     +0.3        0            +4.4      n/a       0      5,990.8   r16 (swaps, flow)          
+norm_lane  route         6      +29.8       0            +7.7      0         0      4,113.3   r17 (empty folder, PASS)   
+norm_top   route         4      -59.9       -1,155.4     -0.1      0         0      5,952.4   r17 (extracted, flow)      
+norm_top   ECO           14     -37.3       -266.5       +4.7      n/a       0      5,993.3   r17 (rerouted, flow)       
+norm_top   ECO           15     +10.8       0            +4.7      n/a       0      5,993.3   r17 (swaps, flow)          
 =========  ============  =====  ==========  ===========  ========  ========  =====  ========  ===========================
 
 Area is standard-cell area without the memories. Overflow and DRC counts
@@ -54,6 +58,6 @@ the router checker's markers. The top's ECO rows are the ECO runs of runs
 r15: run 9 with the flow's extracted figures, run 11 after its threshold swaps
 with sign-off's figures (hold at the worst corner); runs 12 and 13 are the
 ECO of runs/r16 after its reroute and after its swap session, with the flow's
-extracted figures (hold at FF).
+extracted figures (hold at FF), and runs 14 and 15 the same for runs/r17.
 Clock-tree and global-route rows give the flow's figures with propagated
 clocks, hold at FF.

@@ -74,3 +74,57 @@ No pin is left over the slew limit, where runs/r16 ended with two (0.4266 and
 0.3414 ns at the inputs of halfway buffers): the repeaters every 100 um took
 the long nets' first halves under the limit. The views and their manifest
 were written (15 views of norm_top).
+
+The project's own checks on the top
+-----------------------------------
+
+==========================  ====================================================================
+Check                       Result on the top of runs/r17
+==========================  ====================================================================
+scan shift                  PASS, 40 chains, 49,375 flops, longest 1,298
+reset simulation            PASS, 12 control outputs known
+clock tree                  PASS: core_clk insertion 565.8 ps, skew 84.5 ps; fabric_clk 278.9
+                            and 71.2 ps; each lane 196.1 to 197.1 ps from its pin
+cell mix                    PASS: SLVT 2.9%, utilization 77.0%
+flat timing                 FAIL at SS: setup -10.5 ps, TNS -78.4 ps, 16 endpoints; TT and FF
+                            pass (setup +79.3 ps at TT; hold +41.3, +22.5 and +4.7 ps)
+stage margins               FAIL against the lane's margins: place to route 609 of 1,000
+                            within 60 ps (p95 173.5 ps), tree to route 896 within 30 ps
+                            (p95 45.7 ps)
+==========================  ====================================================================
+
+Every setup miss of the flat run is a receive slice register
+(``lane_rx_tdata``) behind an ``rx*_tdata`` input port, led by
+``rx5_tdata[35]`` to ``lane_rx_tdata[355]`` at -10.5 ps. The port's input
+delay counts from the register that ``at_mean_arrival`` picks, and in the
+flat session, which holds the lanes' registers too, that is a lane register
+clocked at 534.7 ps:
+
+.. code-block:: text
+
+   534.7 ^ u_lane0/u_parser/u_templates/row_symbol[15][1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   984.7 v input external delay
+  1374.4 v lane_rx_tdata[355]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+  -10.5   slack (VIOLATED)
+
+Sign-off's slack check on the top, which reads the lanes as Liberty views,
+passed these ports. The paths that cross the lane boundary between registers
+keep +4.4 ps (top to lane, ``u_lane_clock2/slice_holds`` to
+``u_lane2/rx_tready``) and +5.7 ps (lane to top, ``u_lane4/ev_tvalid`` to a
+merge column clock gate) at SS. Which register a flat session should take as
+the ports' reference is not settled, and the check stays failed.
+
+``make idle-power`` passed: idle standard-cell power is 14.3% of full load
+at SS (8.070 of 56.334 mW; runs/r15: 15.1%), the top's own cells 5.876 mW
+idle against 6.396 mW in runs/r15. The ECO's smaller tap line stages (commit
+``dfd891f``) are among the changes since runs/r15; the split by group (``make
+power-groups``) was not run on this top:
+
+.. code-block:: text
+
+   case        cycles  nets sim    pins   seq mW  comb mW  leak mW  cells mW
+   lane_full     4000    100.0%   99.7%    1.143    4.090    0.231     5.233
+   lane_idle     4000    100.0%   99.7%    0.023    0.251    0.274     0.274
+   top_full      4000    100.0%   99.1%    2.877   11.592    0.426    14.469
+   top_idle      4000    100.0%   99.1%    0.290    5.586    0.487     5.876
+   idle over full load: 14.3% (limit 15%)

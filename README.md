@@ -44,41 +44,43 @@ Figures come from the runs named in each row. "Lane run" is the lane built
 from an empty build folder with the flow of commit `ba28915` and signed off
 by `signoff run signoff/norm_lane.toml --record` (runs/r17), with the same
 figures as the lane of runs/r14 (flow of commit `4290717`). "Top run" is the top
-built on that lane from the RTL of commit `44353e5` and the flow of commit
-`8026b18` (runs/r16), with the flow's figures unless the row says sign-off;
-its sign-off run was cut off, so its figures from sign-off were not
-recorded. "r15" is the top before the RTL change, routed in runs/r14 and
-repaired by the ECO of runs/r15.
+built on that lane in the same build folder, from the RTL of commit
+`44353e5` and the flow of commit `ba28915` (runs/r17: placement, tree and
+global route at eight threads, detailed route, ECO and finish at fourteen),
+with the flow's figures unless the row says sign-off. "r16" is the same top
+with the ECO's single far-load buffers (runs/r16), "r15" the top before the
+RTL change (runs/r15).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV (lane) | 1.0 GHz | +29.8 ps, TNS 0 | lane run, sign-off |
 | hold at FF and SS (lane) | no violation | +7.7 ps at FF | lane run, sign-off |
-| four-state reset simulation | control outputs known in reset | PASS at both levels (lane 10, top 12 outputs) | lane run, r15, `make reset-sim`; the top's synthesized netlist of runs/r16 |
+| four-state reset simulation | control outputs known in reset | PASS at both levels (lane 10, top 12 outputs) | lane run, top run, `make reset-sim` |
 | lane clock insertion from its pin, skew | 200 ps, 100 ps | 198.5 ps, 67.5 ps (SS, derated) | lane run, `make clock-tree-check` |
-| top setup and hold, extracted | 1.0 GHz, no violation | +0.3 ps at SS, hold +4.4 ps at FF, +24.6 ps at SS after the ECO (-59.9 and -0.1 ps before it); sign-off's slack check found no miss | top run |
+| top setup and hold, extracted | 1.0 GHz, no violation | +10.8 ps at SS, hold +4.7 ps at FF and +26.6 ps at SS after the ECO (-59.9 and -0.1 ps before it); sign-off's slack check passed, 33 of 33 items | top run |
 | top setup and hold at global route | | +10.3 ps at SS, +12.0 ps at FF | top run |
-| clock insertion and skew through the hierarchy | 600 ps, 100 ps | 566.2 ps and 82.9 ps; each lane 196.1 to 197.1 ps from its pin, PASS (r08: 609.4 and 126.5 ps) | top run, `make clock-tree-check` |
+| clock insertion and skew through the hierarchy | 600 ps, 100 ps | core_clk 565.8 ps and 84.5 ps, fabric_clk 278.9 and 71.2 ps; each lane 196.1 to 197.1 ps from its pin, PASS (r08: 609.4 and 126.5 ps) | top run, `make clock-tree-check` |
+| flat timing across both levels | no violation | setup -10.5 ps at SS on 16 receive slice registers behind input ports, whose budget the flat session references to a lane register; +4.4 and +5.7 ps across the lane boundary; hold +4.7 ps at FF; FAIL | top run, `make flat-timing` |
 | lane DRC, LVS, routing | clean | clean; 0 router markers | lane run, sign-off |
-| top DRC, LVS, routing | clean | 0 router markers after the route and the ECO's reroute, no net without wires; sign-off's lvs and routing found no miss; DRC not run (cut off; clean on r15) | top run |
+| top DRC, LVS, routing | clean | 0 router markers after the route and the ECO's reroute, no net without wires; sign-off's lvs (7 of 7) and routing (6 of 6) passed | top run, sign-off |
 | slew, capacitance, fanout (lane) | Liberty limits | none over | lane run, sign-off |
-| slew, capacitance, fanout (top) | Liberty limits | two pins over the slew limit, 0.4266 and 0.3414 ns (r15: five, worst 0.4955 ns) | top run, sign-off |
+| slew, capacitance, fanout (top) | Liberty limits | none over; electrical 13 of 13 (r16: two pins, worst 0.4266 ns; r15: five) | top run, sign-off |
 | lane static IR drop | 0.5% | 0.357% | lane run, sign-off |
 | top static IR drop | 2.5% | passed in sign-off (figure not recorded); r15: 2.39% on VDD, 2.33% on VSS (r08: 3.14% at the stacked clock roots) | top run and r15, sign-off |
 | lane power at SS, workload | for the record | 34.0 mW | lane run, sign-off |
-| idle standard-cell power | at most 15% of full load | 15.1% (8.6 of 56.9 mW at SS; r08: 31.7%) | r15, `make idle-power` |
+| idle standard-cell power | at most 15% of full load | 14.3% (8.070 of 56.334 mW at SS), PASS (r15: 15.1%; r08: 31.7%) | top run, `make idle-power` |
 | layer RC against OpenRCX, nets over 20 um | median 5%, 90% within 15% | stock table 4.9%, 84.2%; an estimate scaled by global-route usage gives 2.5%, 93.7% but is not adopted | lane run, runs/r12, pending |
-| stage margins, 1,000 worst lane endpoints | 95% within the margin | place 60 ps: 999; tree 30 ps: 991 | lane run, `make stage-margins` |
-| SLVT share, utilization | at most 28% | lane 2.5%, 54.6%; top 2.8%, 77.0% | lane run, top run, `make cell-mix` |
+| stage margins, 1,000 worst endpoints | 95% within the margin | lane: place 60 ps 999, tree 30 ps 991; top, against the same margins: place 609 (p95 173.5 ps), tree 896 (p95 45.7 ps), FAIL | lane run, top run, `make stage-margins` |
+| SLVT share, utilization | at most 28% | lane 2.5%, 54.6%; top 2.9%, 77.0% | lane run, top run, `make cell-mix` |
 | die area | lane 16,000 um2, top 176,200 um2 | lane 15,956 um2, top 176,160 um2 | lane run sign-off, top floorplan |
-| scan chains | under 1,300 flops each | lane 4 chains, 1,297 to 1,298 flops; top 40 chains, 49,375 flops, longest 1,298; scan shift PASS at both levels | lane run, r15, `make scan-sim` |
+| scan chains | under 1,300 flops each | lane 4 chains, 1,297 to 1,298 flops; top 40 chains, 49,375 flops, longest 1,298; scan shift PASS at both levels | lane run, top run, `make scan-sim` |
 | lane latency, last beat to event | 14 cycles | 10 or 11 cycles | bench, every message without contention |
 | events per 1,000 core cycles, both streams | at least 1995 | 2000 | bench `+test=workload` |
 | wake-up from a stopped lane clock | for the record | first beat accepted after 1 core cycle, first event after 19 | bench `+test=idle_counters` |
 | bench runs on RTL and netlists | every run passes | top 16 of 16, gate-level 24 of 24 (synthesized and final); lane 15 of 15, gate-level 24 of 24 | lane run, top run sign-off |
 | mutants caught, all and control | 26 of 30, 14 of 20 | lane 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | runs/r15 |
 | coverage, lines and branches | 90% | lane 100% and 100%; top 99.6% and 99.7% | runs/r13 |
-| planned size | about 24,000 cells a lane, 207,000 in all | 26,183 a lane routed; top 37,187 routed with 4,283 hold buffers | lane run, top run |
+| planned size | about 24,000 cells a lane, 207,000 in all | 26,183 a lane routed; top 37,203 routed with 4,283 hold buffers | lane run, top run |
 | command path and lane pipeline models | no error, no deadlock | 844,236 and 2,555,472 states, no error | `make model` |
 
 ## RTL changes after the freeze
