@@ -502,18 +502,18 @@ Key                      Unit       Default               Meaning
 Repair and routing
 ~~~~~~~~~~~~~~~~~~
 
-=========================  ========  ========  ============================================================
-Key                        Unit      Default   Meaning
-=========================  ========  ========  ============================================================
-``repair_setup_margin``    ps        required  setup margin of the repairs after the tree, at global route and in the ECO
-``repair_hold_margin``     ps        required  hold margin of the same repairs
-``repair_slew_margin``     %         required  slew and capacitance margin of the same repairs
-``repair_max_wire_length`` um        none      longest wire between repeaters in the electrical repair after the tree; none leaves it to the repair's own estimate
-``route_adjustment``       fraction  required  share of the signal layers' routing resources that global routing leaves unused
-``route_min_setup_slack``  ps        required  detailed routing starts only from at least this setup slack at SS
-``route_min_hold_slack``   ps        required  detailed routing starts only from at least this hold slack at SS and FF
-``eco_repair``             0 or 1    1         0 passes a level that misses setup or hold through the ECO stage unrepaired
-=========================  ========  ========  ============================================================
+==========================  ========  ========  ============================================================
+Key                         Unit      Default   Meaning
+==========================  ========  ========  ============================================================
+``repair_setup_margin``     ps        required  setup margin of the repairs after the tree, at global route and in the ECO
+``repair_hold_margin``      ps        required  hold margin of the same repairs
+``repair_slew_margin``      %         required  slew and capacitance margin of the same repairs
+``repair_max_wire_length``  um        none      longest wire between repeaters in the electrical repair after the tree; none leaves it to the repair's own estimate
+``route_adjustment``        fraction  required  share of the signal layers' routing resources that global routing leaves unused
+``route_min_setup_slack``   ps        required  detailed routing starts only from at least this setup slack at SS
+``route_min_hold_slack``    ps        required  detailed routing starts only from at least this hold slack at SS and FF
+``eco_repair``              0 or 1    1         0 passes a level that misses setup or hold through the ECO stage unrepaired
+==========================  ========  ========  ============================================================
 
 Finish
 ~~~~~~

@@ -211,16 +211,20 @@ derate.
      - runs r07, sign-off
    * - top, insertion from ``core_clk`` through the hierarchy
      - 600 ps
-     - 581.9 ps
-     - runs r15, clock tree check
+     - 565.8 ps
+     - runs r17, clock tree check
    * - top, skew over the registers of both levels
      - 100 ps
-     - 87.7 ps
-     - runs r15, clock tree check
+     - 84.5 ps
+     - runs r17, clock tree check
+   * - top, ``fabric_clk`` insertion and skew
+     - 600 ps, 100 ps
+     - 278.9 ps, 71.2 ps
+     - runs r17, clock tree check
    * - top, lanes from their clock pins
      - 200 ps
-     - 196.1 to 196.9 ps
-     - runs r15, clock tree check
+     - 196.1 to 197.1 ps
+     - runs r17, clock tree check
 
 In the top the lanes' registers are balanced with the top's own registers
 through the hierarchy, not at the lanes' clock pins. The flow trims the lane
@@ -228,11 +232,10 @@ gates so that the lanes' clock pins arrive together, and the taps of the
 top's registers to the mean arrival at the lanes' registers, after the tree,
 at global route and once more in the ECO on extracted parasitics. The lane
 gates are ICGx4 cells in the routed top (the RTL instantiates ICGx2, and the
-ECO swaps them). On the extracted parasitics of runs r15 the lanes' clock
-pins spread over 19.5 ps and the lanes' registers were reached at a mean of
-523.2 ps from ``core_clk`` (flow figures). The clock tree check of that
-layout meets every limit above but fails as a whole, because seven nets of
-that layout have no wires (see the pending list).
+ECO swaps them). On the final database of runs r17 the lanes' clock pins
+spread over 17.7 ps and the lanes' registers were reached at a mean of
+509.3 ps from ``core_clk`` (flow figures, extracted); the clock tree check
+of that layout passes.
 
 Port budgets
 ------------
@@ -414,10 +417,10 @@ Fabric domain
 
 High ``ahb_hreadyout`` and OKAY during a fabric reset is the AHB-Lite rule
 for a slave in reset. It is in the RTL since runs r09, and the reset
-simulation passes on the routed top of runs r15. Synthesis merges the bus
-reset flop with the first stage of the fabric reset synchronizer, which fails
-sign-off's crossings check (runs r15); the two registers are to be kept apart
-in the RTL.
+simulation passes on the routed top of runs r17. The bus reset flop is
+``fabric_bus_in_reset``, a set flop kept apart from the fabric reset
+synchronizer's first stage (runs r16), and sign-off's crossings check passes
+on the top of runs r17.
 
 Command link
 ~~~~~~~~~~~~
@@ -524,11 +527,11 @@ Chains         Clock            Flops                    Chain length        Run
 =============  ===============  =======================  ==================  ==========================
 0 to 31        ``core_clk``     chain 4L+c is chain c    1,297 to 1,298      runs r07, lane scan shift
                (lane's gated)   of lane L
-32 to 37       ``core_clk``     the top's core flops     1,156 to 1,157      runs r15, top scan shift
-38 and 39      ``fabric_clk``   the top's fabric flops   454 to 455          runs r15, top scan shift
+32 to 37       ``core_clk``     the top's core flops     1,156 to 1,157      runs r17, top scan shift
+38 and 39      ``fabric_clk``   the top's fabric flops   454 to 455          runs r17, top scan shift
 =============  ===============  =======================  ==================  ==========================
 
-The top's scan shift simulation passed on the final netlist of runs r15 with
+The top's scan shift simulation passed on the final netlist of runs r17 with
 49,375 flops on the 40 chains. Every chain is under the limit of
 1,300 flops. The lane's four chains come from its 5,191 flops (runs r01), so
 any growth of the lane's flop count needs a fifth chain and new partition
@@ -564,14 +567,14 @@ Power.
      - 34.0 mW, 30.3 mW of it the six memories (runs r07)
      - final run, recorded in the README and the runs
    * - standard cells at full load
-     - 5.212 mW (runs r10, the lane of runs r05)
-     - final run, recorded in the README and the runs
+     - 5.233 mW (runs r17)
+     - 14.469 mW the top's own cells, 56.334 mW with eight lanes (runs r17)
    * - standard cells at idle
-     - 0.273 mW, leakage only (runs r10, the lane of runs r05)
-     - final run, recorded in the README and the runs
+     - 0.274 mW, leakage only (runs r17)
+     - 5.876 mW the top's own cells, 8.070 mW with eight lanes (runs r17)
    * - idle over full load, standard cells, eight lanes and the top
      -
-     - limit 15%, final run
+     - 14.3% against a limit of 15% (runs r17, ``make idle-power``)
 
 The figures of the routed top of runs r08 by group, what still draws power
 when every lane is quiet, and the changes made since are given in Interface,
@@ -590,12 +593,12 @@ each rail, with each memory taken at 3 mW. The drops of the two levels add,
 so the lane is held to 0.5% (3.15 mV) and the top to 2.5% (15.75 mV). The
 drop in the chip's grid above M9 comes on top of it.
 
-=====  =======  ==========================================  =========
-Level  Limit    Measured                                    Run
-=====  =======  ==========================================  =========
-lane   0.5%     0.357% (2.25 mV)                            runs r07
-top    2.5%     final run, recorded in the README and runs
-=====  =======  ==========================================  =========
+=====  =======  ================================================  =========
+Level  Limit    Measured                                          Run
+=====  =======  ================================================  =========
+lane   0.5%     0.357% (2.25 mV)                                  runs r07
+top    2.5%     2.39% on VDD (15.1 mV), 2.33% on VSS (14.7 mV)    runs r17
+=====  =======  ================================================  =========
 
 Register map
 ------------
