@@ -607,8 +607,13 @@ whose 95th percentiles were 54.0 ps after placement and 24.5 ps after the
 tree. No stage reads the table. The repairs use their own margins
 (``place_setup_margin`` and ``repair_setup_margin``).
 
-``make stage-margins`` measures the losses on the lane (the target always
-takes ``LEVEL=norm_lane``). ``scripts/timing_stage_slack.tcl`` runs once a
+``flow/config/norm_top.margins.tcl`` holds the top to the same margins. On
+the top of runs/r17 the 95th percentiles were 173.5 ps after placement and
+45.7 ps after the tree, so the top fails them (see the pending list).
+
+``make stage-margins`` measures the losses on the lane, and ``make
+stage-margins STAGE_LEVEL=norm_top`` on the top, whose report goes to
+``build/norm_top/checks/stage_margins.txt``. ``scripts/timing_stage_slack.tcl`` runs once a
 stage, at SS in functional mode with the functional SDC:
 
 1. At route it reads ``6_final.odb`` with ``6_final.spef`` and propagated
