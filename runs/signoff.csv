@@ -19,16 +19,16 @@ norm_top,bench_cycles,8608
 norm_top,bench_events_per_kcycle,2000
 norm_top,bench_wake_accept_cycles,1
 norm_top,bench_wake_event_cycles,19
-norm_top,cell_area_um2,6021.69
+norm_top,cell_area_um2,5993.31
 norm_top,core_area_um2,174179
 norm_top,die_area_um2,176160
-norm_top,excepted_endpoints,644
+norm_top,excepted_endpoints,648
 norm_top,exceptions,9
-norm_top,hold_slack_ns,0.005129
+norm_top,hold_slack_ns,0.004668
 norm_top,max_delays_ns,1
 norm_top,period_ns,1
-norm_top,power_mw,284.282
-norm_top,setup_slack_ns,-0.007374
-norm_top,synth_cells,27434
-norm_top,timed_endpoints,36127
-norm_top,wire_length_um,665827
+norm_top,power_mw,283.768
+norm_top,setup_slack_ns,0.010837
+norm_top,synth_cells,27364
+norm_top,timed_endpoints,36113
+norm_top,wire_length_um,674140

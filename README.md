@@ -14,31 +14,33 @@ eight times in `norm_top`.
 
 The picture is the routed lane (103.7 x 153.9 um): the two memory columns at
 the edges, the logic between them, the M6 supply straps across. The top on
-that lane after its ECO (runs/r15, 473.5 x 372.1 um) is in
+that lane after its ECO (runs/r17, 473.5 x 372.1 um) is in
 `doc/images/norm_top_routed.png`, drawn by `flow/scripts/picture.tcl` from the
 final database.
 
 ## Status
 
-The design is **not signed off**. The lane is: `signoff run
-signoff/norm_lane.toml --record` gave SIGNOFF PASS with 28 checks passed on
-the lane built from an empty build folder with the flow of commit `ba28915`
-(runs/r17, `runs/signoff.csv`; the same figures as runs/r14), and its own
-checks pass (scan shift, reset simulation, clock tree, stage margins, cell
-mix). The top was built
-again on that lane in runs/r16, with the AHB bus reset flop kept apart from
-the fabric reset synchronizer (commit `44353e5`), the lane's M6 shapes
-widened to whole routing tiles and an ECO whose swap session keeps every
-wire: global route +10.3 ps at SS with no overflow, detailed route with no
-marker, and after the ECO +0.3 ps at SS and +4.4 ps of hold at FF (flow,
-extracted). Its `signoff run signoff/norm_top.toml --record` was cut off
-with the machine before DRC, LVS, mutants, levels and the goals had run; of
-the checks that ran, only electrical failed, on two pins over the slew limit
-(0.4266 and 0.3414 ns against 0.32 ns), inputs of far-load buffers that the
-ECO put halfway along 223 um nets. The ECO now places repeaters at most 100
-um apart along such nets (commit `ba28915`); runs/r17 builds both levels
-again from the committed flow with it. Every miss stands in
-`signoff/pending`.
+**Both levels pass sign-off** (runs/r17, `runs/signoff.csv`), built from an
+empty build folder with the committed flow of commit `ba28915`, the top on
+the lane of the same build:
+
+- `signoff run signoff/norm_lane.toml --record`: SIGNOFF PASS, 28 checks
+  passed, setup +29.8 ps and hold +7.7 ps (the same figures as runs/r14).
+- `signoff run signoff/norm_top.toml --record`: SIGNOFF PASS, 29 checks
+  passed, setup +10.8 ps and hold +4.7 ps, no pin over the slew limit, DRC,
+  LVS, routing, IR drop (2.39%), crossings, equivalence, bench (16 of 16),
+  gate-level runs (24 of 24), coverage, mutants, levels and the die-area
+  goals passed.
+
+The block is not yet released. Of the project's own checks, scan shift, the
+reset simulation, the clock tree through the hierarchy, the cell mix and
+idle power (14.3% of full load) pass, and the stage margins at the lane. Two
+fail on the top and stand in `signoff/pending` with their figures: flat
+timing (setup -10.5 ps at SS on 16 receive slice registers behind input
+ports, whose budget the flat session references to a lane register) and the
+top's stage margins (its placement does not hold the lane's 60 and 30 ps).
+The layer RC correlation and the Murphi credit-window case stay open as
+before. `make signoff` therefore does not pass, and release 1.0 is not cut.
 
 Figures come from the runs named in each row. "Lane run" is the lane built
 from an empty build folder with the flow of commit `ba28915` and signed off
@@ -57,17 +59,17 @@ RTL change (runs/r15).
 | hold at FF and SS (lane) | no violation | +7.7 ps at FF | lane run, sign-off |
 | four-state reset simulation | control outputs known in reset | PASS at both levels (lane 10, top 12 outputs) | lane run, top run, `make reset-sim` |
 | lane clock insertion from its pin, skew | 200 ps, 100 ps | 198.5 ps, 67.5 ps (SS, derated) | lane run, `make clock-tree-check` |
-| top setup and hold, extracted | 1.0 GHz, no violation | +10.8 ps at SS, hold +4.7 ps at FF and +26.6 ps at SS after the ECO (-59.9 and -0.1 ps before it); sign-off's slack check passed, 33 of 33 items | top run |
+| top setup and hold, extracted | 1.0 GHz, no violation | sign-off: setup +10.8 ps, hold +4.7 ps (flow: +10.8 ps at SS, hold +4.7 ps at FF and +26.6 ps at SS after the ECO; -59.9 and -0.1 ps before it) | top run, sign-off |
 | top setup and hold at global route | | +10.3 ps at SS, +12.0 ps at FF | top run |
 | clock insertion and skew through the hierarchy | 600 ps, 100 ps | core_clk 565.8 ps and 84.5 ps, fabric_clk 278.9 and 71.2 ps; each lane 196.1 to 197.1 ps from its pin, PASS (r08: 609.4 and 126.5 ps) | top run, `make clock-tree-check` |
 | flat timing across both levels | no violation | setup -10.5 ps at SS on 16 receive slice registers behind input ports, whose budget the flat session references to a lane register; +4.4 and +5.7 ps across the lane boundary; hold +4.7 ps at FF; FAIL | top run, `make flat-timing` |
 | lane DRC, LVS, routing | clean | clean; 0 router markers | lane run, sign-off |
-| top DRC, LVS, routing | clean | 0 router markers after the route and the ECO's reroute, no net without wires; sign-off's lvs (7 of 7) and routing (6 of 6) passed | top run, sign-off |
+| top DRC, LVS, routing | clean | clean: drc 3 of 3, lvs 7 of 7, routing 6 of 6; 0 router markers after the route and the ECO's reroute | top run, sign-off |
 | slew, capacitance, fanout (lane) | Liberty limits | none over | lane run, sign-off |
 | slew, capacitance, fanout (top) | Liberty limits | none over; electrical 13 of 13 (r16: two pins, worst 0.4266 ns; r15: five) | top run, sign-off |
 | lane static IR drop | 0.5% | 0.357% | lane run, sign-off |
-| top static IR drop | 2.5% | passed in sign-off (figure not recorded); r15: 2.39% on VDD, 2.33% on VSS (r08: 3.14% at the stacked clock roots) | top run and r15, sign-off |
-| lane power at SS, workload | for the record | 34.0 mW | lane run, sign-off |
+| top static IR drop | 2.5% | 2.39% on VDD, 2.33% on VSS (r08: 3.14% at the stacked clock roots) | top run, sign-off |
+| power at SS, workload, memories included | for the record | lane 34.0 mW, top 283.8 mW | lane run, top run, sign-off |
 | idle standard-cell power | at most 15% of full load | 14.3% (8.070 of 56.334 mW at SS), PASS (r15: 15.1%; r08: 31.7%) | top run, `make idle-power` |
 | layer RC against OpenRCX, nets over 20 um | median 5%, 90% within 15% | stock table 4.9%, 84.2%; an estimate scaled by global-route usage gives 2.5%, 93.7% but is not adopted | lane run, runs/r12, pending |
 | stage margins, 1,000 worst endpoints | 95% within the margin | lane: place 60 ps 999, tree 30 ps 991; top, against the same margins: place 609 (p95 173.5 ps), tree 896 (p95 45.7 ps), FAIL | lane run, top run, `make stage-margins` |
@@ -110,16 +112,16 @@ reason:
 
 ## Open items
 
-- Slew at the top: two pins over the limit on runs/r16 (see Status). The
-  repeaters of commit `ba28915` have not yet run on a routed top.
-- Sign-off of the top of runs/r16 was cut off before DRC, LVS, mutants,
-  levels and the goals; those checks passed on the top of runs/r15 (mutants,
-  DRC) or have not run on this RTL (levels, goals).
-- Idle power is 15.1% of full load against 15% on the top of runs/r15 (31.7%
-  in r08); the run on runs/r16 was cut off. Flat timing across the hierarchy
-  missed setup by 22.0 ps on runs/r15, whose layout had nets without wires;
-  it has not run on a layout without them.
-- Of the top's hold buffers at global route, most start at input ports,
+- Flat timing across both levels misses setup by 10.5 ps at SS on 16
+  receive slice registers (`lane_rx_tdata`) behind the `rx*_tdata` input
+  ports; their budget counts from the register that `at_mean_arrival`
+  picks, a lane register at 534.7 ps in the flat session. Sign-off's slack
+  check on the top passes them (runs/r17).
+- Stage margins of the top against the lane's: 609 of the 1,000 worst
+  endpoints lose at most 60 ps from placement to route, 896 at most 30 ps
+  from the tree; 950 are needed. The top's placement (+23.2 ps) and tree
+  (-104.6 ps after its repair) do not reach the lane's margin (runs/r17).
+- Most of the top's hold buffers at global route start at input ports,
   because the taps trimmed at SS come up to 50 ps after the input reference
   register at FF; the ECO takes those on failing setup paths off on
   extracted parasitics, and the cause before routing stands (runs/r15).
@@ -128,6 +130,8 @@ reason:
   (`signoff/pending`). Top mutant 105 needs a reset that reaches a lane for a
   single edge, which only `test_mode` high gives, outside the specified modes
   (runs/r15).
+- Release 1.0 (`signoff run --release` at both levels from a clean
+  checkout, release notes) waits for the items above.
 - The top synthesizes to about twice the plan's 15,000 cells; see runs/r01.
 
 ## Building
