@@ -128,3 +128,36 @@ power-groups``) was not run on this top:
    top_full      4000    100.0%   99.1%    2.877   11.592    0.426    14.469
    top_idle      4000    100.0%   99.1%    0.290    5.586    0.487     5.876
    idle over full load: 14.3% (limit 15%)
+
+Sign-off of the top
+-------------------
+
+The first ``signoff run signoff/norm_top.toml --record`` failed electrical
+only because ``signoff/pending`` still held the slew row of runs/r16, under
+which nothing failed any more. It was stopped, the row removed and the run
+started again; it ended in SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  crossings    13 of 13 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        33 of 33 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        2 of 2 items passed
+   SIGNOFF PASS norm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its recorded figures (``runs/signoff.csv``): setup slack +10.8 ps, hold
+slack +4.7 ps, 5,993.3 um2 of cells, 283.8 mW at SS on the workload with the
+memories, 674,140 um of wire. IR drop was 2.39% on VDD and 2.33% on VSS;
+mutant 105 survives as in runs/r15.
+
+``signoff run --release`` was not run at either level, and ``make signoff``
+was not run, since flat timing, the top's stage margins and the layer RC
+correlation fail and would fail it.
