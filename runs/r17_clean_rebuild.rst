@@ -37,7 +37,10 @@ slack, hold +12.0 ps at FF, no overflow, 36,891 cells and 5,952.4 um2.
 The first detailed route, at eight threads, was stopped after 83 minutes by a
 faulty command that was meant to wait for it, and the top's route, ECO and
 finish then ran at fourteen threads (``make top-final BACKEND_THREADS=14``).
-That route also ended with no violation, and its extracted figures equalled
+The top's ECO ran the script of commit ``837b828``,
+which differs from that of ``ba28915`` only where a level has nothing to
+repair (the copied database gets the current time, so make does not run the
+stage again). That route also ended with no violation, and its extracted figures equalled
 those of runs/r16: setup -59.9 ps at SS (TNS -1,155.4 ps), hold -0.1 ps at
 FF, insertion 560.8 ps and skew 107.3 ps before the ECO.
 

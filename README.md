@@ -48,7 +48,9 @@ by `signoff run signoff/norm_lane.toml --record` (runs/r17), with the same
 figures as the lane of runs/r14 (flow of commit `4290717`). "Top run" is the top
 built on that lane in the same build folder, from the RTL of commit
 `44353e5` and the flow of commit `ba28915` (runs/r17: placement, tree and
-global route at eight threads, detailed route, ECO and finish at fourteen),
+global route at eight threads, detailed route, ECO and finish at fourteen;
+its ECO ran the script of commit `837b828`, which differs only where a level
+has nothing to repair),
 with the flow's figures unless the row says sign-off. "r16" is the same top
 with the ECO's single far-load buffers (runs/r16), "r15" the top before the
 RTL change (runs/r15).
