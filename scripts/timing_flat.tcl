@@ -9,7 +9,11 @@ set lines [list "Flat timing of norm_top at [string toupper $corner] in function
 foreach name {TOP_NETLIST TOP_SPEF LANE_NETLIST LANE_SPEF} {
     lappend lines [format "%-13s %s" $name $::env($name)]
 }
-lappend lines [format "%-13s %s" lanes $lanes] [format "%-13s %s" parasitics $annotation] ""
+lappend lines [format "%-13s %s" lanes $lanes] [format "%-13s %s" parasitics $annotation]
+foreach {clock label} $::flat_port_references {
+    lappend lines [format "%-13s %s: %s" "port budgets" $clock $label]
+}
+lappend lines ""
 
 # constraint faults, unconstrained endpoints among them
 sta::redirect_string_begin
@@ -38,13 +42,31 @@ foreach side $sides {
     }
 }
 
+# the worst endpoints of the whole design, wherever they lie
+sta::set_report_path_format full_clock_expanded
+sta::set_report_path_digits 1
+set details {}
+foreach side $sides {
+    set paths [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+    lappend lines "" "worst [dict get $check_names $side] paths"
+    if {$paths eq ""} {
+        fail "no [dict get $check_names $side] path"
+        continue
+    }
+    lappend lines [format "%10s  %s" "slack (ps)" "startpoint -> endpoint"]
+    foreach path [lrange $paths 0 9] {
+        lappend lines [format "%10.1f  %s -> %s" [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    sta::redirect_string_begin
+    sta::report_path_end [lindex $paths 0]
+    lappend details [sta::redirect_string_end]
+}
+
 # paths across the lane boundary, in both directions
 # a search frees the paths of the one before, so the worst path is reported at once
 set lane_inputs [get_pins -filter "direction == input" [lmap lane $lanes {string cat $lane /*}]]
 set lane_outputs [get_pins -filter "direction == output" [lmap lane $lanes {string cat $lane /*}]]
-sta::set_report_path_format full_clock_expanded
-sta::set_report_path_digits 1
-set details {}
 foreach side $sides {
     foreach {direction through} [list "top to lane" $lane_inputs "lane to top" $lane_outputs] {
         set paths [find_timing_paths -through $through -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
