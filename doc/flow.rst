@@ -331,7 +331,8 @@ Target                         Builds or runs
 ``clean-level``                removes ``build/LEVEL``
 ``flow-generic-check``         the check that no stage script names a level or an instance
 ``sim-checks``                 ``scan-sim`` and ``reset-sim`` at both levels on the final netlists
-``timing-checks``              ``flat-timing``, ``clock-tree-check``, ``stage-margins``, ``cell-mix``
+``timing-checks``              ``flat-timing``, ``clock-tree-check``, ``stage-margins`` at both levels, ``cell-mix``
+``port-slack``                 worst slack by port group of each level at SS, TT and FF, for the integration notes
 ``top-estimate``               netlist and estimated SPEF of the placed top for ``flat-timing``
 ``power-rc``                   ``idle-power`` and ``rc-correlation``
 ``signoff``                    ``top-final``, the ``signoff`` command at both levels, then every own check
@@ -633,6 +634,34 @@ report goes to ``build/norm_lane/checks/stage_margins.txt`` with the 50th,
 and ``STAGE_MARGIN_CTS`` on the make command line replace the recorded
 margins, and ``LANE_STAGES`` points the check at another build folder of the
 lane. A margin missing from the table fails the check.
+
+Flat timing and port slack
+--------------------------
+
+``make flat-timing`` times the top at SS, TT and FF in ``sta``, one session
+a corner, with each lane instance linked to the lane's final netlist and read
+with the lane's SPEF (``read_spef -path``), so that paths across the lane
+boundary meet the lanes' real registers. Setup is checked at SS and TT and
+hold at every corner; ``FLAT_MIN_SLACK`` is the least slack that passes (0).
+The report, ``build/norm_top/checks/flat_timing_CORNER.txt``, lists the ten
+worst paths of the whole design and of each direction across the boundary.
+
+The port budgets count from the mean clock arrival at the level's registers,
+as the constraints ask (``at_mean_arrival``). Sign-off reads the layout, in
+which the lanes and the memories are blocks whose clock pins are left out of
+that mean. A netlist session sees the lanes' registers as registers of the
+design, so ``scripts/timing_load.tcl`` leaves the pins inside the lanes and
+those of memories out of the register list while the constraints are read,
+and restores it afterwards. On the top and the lane of runs/r17 the sessions
+then take the same reference registers as sign-off's effective SDC at every
+corner; the reports name them. Without it a lane register at 534.7 ps became
+the reference of every top port at SS, and the receive inputs missed by
+10.5 ps.
+
+``make port-slack`` writes the worst setup and hold slack of each port group
+of both levels to ``build/LEVEL/checks/port_slack_CORNER.txt``, in the same
+sessions, for the integration notes. A group without a constrained path fails
+it; the resets have no hold check by the constraints.
 
 Manifest
 --------

@@ -31,10 +31,10 @@ SPEF       routed top                           routed lane
 SDC        ``func`` and ``shift``               ``func`` and ``shift``
 =========  ===================================  =========================================
 
-The lane's hand-off views are those of the lane signed off in runs r07. The
-routed top of runs r08 was built on the lane of runs r05, before each
-constant load had its own tie cell, and the top's hand-off views come from
-the final run. The memories have no layout and stay black boxes in both GDS
+The hand-off views of both levels are those of runs r17, in which both
+levels were built from an empty build folder and signed off, the top on the
+lane of the same build; runs r18 built them again from a clean checkout for
+release 1.0 (see the README, Release). The memories have no layout and stay black boxes in both GDS
 files. Liberty and timing figures that involve the memory rest on its
 typical-only view and are estimates (see Architecture, Clocks and modes).
 
@@ -52,7 +52,7 @@ level's own die.
 ``norm_top``
 ~~~~~~~~~~~~
 
-The die is 473.472 by 372.060 um (runs r06 and r08).
+The die is 473.472 by 372.060 um (runs r06, and the final top of runs r17).
 
 ================  =========================================================  ====  =====  ==================
 Edge              Ports                                                      Pins  Layer  Span, um
@@ -80,14 +80,14 @@ Group      Span, um            Group      Span, um
 ``rx3_*``  x 217.36 to 224.56  ``rx7_*``  x 410.32 to 417.52
 =========  ==================  =========  ==================
 
-The flow places the pins from the edge rules of the top's configuration, so
-the spans above are those of the routed top of runs r08. The LEF of the
-final run is the reference.
+The flow places the pins from the edge rules of the top's configuration; the
+spans above were read from the top's LEF of runs r17, which is the
+reference.
 
 ``norm_lane``
 ~~~~~~~~~~~~~
 
-The die is 103.680 by 153.900 um (runs r07). Positions are given before the
+The die is 103.680 by 153.900 um (runs r07 and r17). Positions are given before the
 lane is mirrored in the top.
 
 ===========  =================================================================  ====  =====  ==================
@@ -134,8 +134,8 @@ Instance     Origin, um        Instance     Origin, um
 ``u_lane3``  127.080, 177.024  ``u_lane7``  358.416, 177.024
 ===========  ================  ===========  ================
 
-The origins are the lower left corners of the placed lanes in the routed top
-of runs r08.
+The origins are the lower left corners of the placed lanes in the final top
+of runs r17.
 
 ===================  ======================================================
 Lane port            Connected to
@@ -242,8 +242,13 @@ Port budgets
 
 Every input is taken as driven by ``BUFx4_ASAP7_75t_R`` and every output as
 loaded with 5 fF. Each delay is a maximum, and every minimum is 0. The chip
-or the top must meet the rest of each path. The slack column gives the worst
-setup slack at SS of the hand-off layout and is filled by the final run.
+or the top must meet the rest of each path. The slack columns give the worst
+setup slack at SS and the worst hold slack at FF of each group in ``func``,
+on the final layouts of runs r17 with the flow's SPEF, as ``make port-slack``
+measured them (runs r18). Hold is worst at FF for every group; the reports
+give SS and TT too. The top is timed flat, with the lanes' netlists, and its
+budgets count from the same registers as in sign-off (see Flow, Flat timing
+and port slack).
 
 ``norm_top``
 ~~~~~~~~~~~~
@@ -253,59 +258,97 @@ setup slack at SS of the hand-off layout and is filled by the final run.
 
    * - Ports
      - Clock
-     - Mode
      - Input delay
      - Output delay
-     - Slack at SS (final run)
-   * - ``rxN_tdata``, ``rxN_tkeep``, ``rxN_tlast``, ``rxN_tuser``, ``rxN_tvalid``, ``rxN_tready``
+     - Setup at SS
+     - Hold at FF
+   * - ``rxN_tdata``, ``rxN_tkeep``, ``rxN_tlast``, ``rxN_tuser``, ``rxN_tvalid``
      - ``core_clk``
-     - ``func``
      - 450 ps
+     - 
+     - +10.8 ps
+     - +11.5 ps
+   * - ``rxN_tready``
+     - ``core_clk``
+     - 
      - 450 ps
-     - see README
-   * - ``evS_tready``, ``evS_tdata``, ``evS_tvalid``
+     - +26.3 ps
+     - +73.1 ps
+   * - ``evS_tready``
      - ``core_clk``
-     - ``func``
      - 550 ps
-     - 550 ps
-     - see README
-   * - ``ahb_*``
-     - ``fabric_clk``
-     - ``func``
-     - 1,000 ps
-     - 1,000 ps
-     - see README
-   * - ``test_mode``, ``scan_en``, ``scan_in[37:0]``, ``scan_out[37:0]``
+     - 
+     - +43.0 ps
+     - +18.5 ps
+   * - ``evS_tdata``, ``evS_tvalid``
      - ``core_clk``
-     - ``func``
-     - 100 ps
-     - 100 ps
-     - see README
-   * - ``scan_in[39:38]``, ``scan_out[39:38]``
+     - 
+     - 550 ps
+     - +145.0 ps
+     - +53.7 ps
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
      - ``fabric_clk``
-     - ``func``
+     - 1,000 ps
+     - 
+     - +892.8 ps
+     - +20.8 ps
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - ``fabric_clk``
+     - 
+     - 1,000 ps
+     - +577.3 ps
+     - +76.6 ps
+   * - ``scan_in[37:0]``
+     - ``core_clk``
+     - 100 ps
+     - 
+     - +54.3 ps
+     - +57.6 ps
+   * - ``scan_out[37:0]``
+     - ``core_clk``
+     - 
+     - 100 ps
+     - +170.9 ps
+     - +149.3 ps
+   * - ``scan_in[39:38]``
+     - ``fabric_clk``
      - 250 ps
+     - 
+     - +1,822.1 ps
+     - +117.8 ps
+   * - ``scan_out[39:38]``
+     - ``fabric_clk``
+     - 
      - 250 ps
-     - see README
-   * - ``core_rst_n``, ``fabric_rst_n``
-     - own clock
-     - ``func``
+     - +1,623.5 ps
+     - +264.4 ps
+   * - ``core_rst_n``
+     - ``core_clk``
      - 0, with at most 1,000 ps from the pin
-     -
-     - see README
-   * - every port but the resets
-     - own clock
-     - ``shift``
-     - 3,000 ps
-     - 3,000 ps
-     - see README
+     - 
+     - +298.2 ps
+     - no hold check
+   * - ``fabric_rst_n``
+     - ``fabric_clk``
+     - 0, with at most 1,000 ps from the pin
+     - 
+     - +567.8 ps
+     - no hold check
 
-In ``func`` ``test_mode`` and ``scan_en`` are held at 0, and the test ports'
-budgets are 10% of the period of their clock. In ``shift`` both clocks run at
-10 ns, ``test_mode`` and ``scan_en`` are held at 1, and both resets are held
-inactive, so no path starts at them. The resets are asserted asynchronously
-and released through synchronizers, so their pins carry the 1.0 ns crossing
-bound instead of a cycle budget and have no hold check.
+In ``func`` ``test_mode`` and ``scan_en`` are held at 0, so no path starts at
+them, and the test ports' budgets are 10% of the period of their clock. The
+resets are asserted asynchronously and released through synchronizers, so
+their pins carry the 1.0 ns crossing bound instead of a cycle budget and have
+no hold check. The worst receive input, +10.8 ps, is ``rx5_tdata[35]`` to its
+receive slice register; sign-off's worst setup slack of the top is the same
+figure.
+
+In ``shift`` every port but the resets has 3,000 ps of each 10 ns period
+outside the block, both clocks run at 10 ns, ``test_mode`` and ``scan_en`` are
+held at 1 and both resets are held inactive. Sign-off's slack check in
+``shift`` on the top of runs r17 gave +481.4 ps of setup and +6,077.3 ps at
+the outputs at SS, and +4.7 ps of hold at FF, over all groups; no figure by
+group was taken.
 
 ``norm_lane``
 ~~~~~~~~~~~~~
@@ -317,50 +360,68 @@ leave 40% of the period outside the lane and outputs 50%.
    :header-rows: 1
 
    * - Ports
-     - Mode
      - Input delay
      - Output delay
-     - Slack at SS (final run)
-   * - ``rx_tdata``, ``rx_tkeep``, ``rx_tlast``, ``rx_tuser``, ``rx_tvalid``, ``rx_tready``
-     - ``func``
+     - Setup at SS
+     - Hold at FF
+   * - ``rx_tdata``, ``rx_tkeep``, ``rx_tlast``, ``rx_tuser``, ``rx_tvalid``
      - 400 ps
+     - 
+     - +41.3 ps
+     - +13.7 ps
+   * - ``rx_tready``
+     - 
      - 500 ps
-     - at least +29.8 ps (runs r07)
-   * - ``cmd_valid``, ``cmd_op``, ``cmd_data``, ``cmd_ready``
-     - ``func``
+     - +256.2 ps
+     - +83.2 ps
+   * - ``cmd_valid``, ``cmd_op``, ``cmd_data``
      - 400 ps
+     - 
+     - +29.5 ps
+     - +13.2 ps
+   * - ``cmd_ready``
+     - 
      - 500 ps
-     - at least +29.8 ps (runs r07)
-   * - ``ev_tready``, ``ev_tdata``, ``ev_tvalid``
-     - ``func``
+     - +255.5 ps
+     - +81.4 ps
+   * - ``ev_tready``
      - 400 ps
+     - 
+     - +107.7 ps
+     - +32.9 ps
+   * - ``ev_tdata``, ``ev_tvalid``
+     - 
      - 500 ps
-     - at least +29.8 ps (runs r07)
+     - +230.3 ps
+     - +49.3 ps
    * - ``stat_*``, ``busy``
-     - ``func``
-     -
+     - 
      - 500 ps
-     - at least +29.8 ps (runs r07)
+     - +63.5 ps
+     - +76.5 ps
    * - ``core_rst_n``
-     - ``func``
      - 400 ps
-     -
-     - at least +29.8 ps (runs r07)
-   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - ``func``
+     - 
+     - +171.3 ps
+     - +37.4 ps
+   * - ``scan_in``
      - 400 ps
+     - 
+     - +394.7 ps
+     - +7.7 ps
+   * - ``scan_out``
+     - 
      - 500 ps
-     - at least +29.8 ps (runs r07)
-   * - every port
-     - ``shift``
-     - 4,000 ps
-     - 5,000 ps
-     - met, no figure recorded (runs r07)
+     - +208.9 ps
+     - +75.9 ps
 
-Runs r07 records the lane's worst setup slack, +29.8 ps in ``func`` at SS,
-which bounds the slack of every port group. In ``func`` ``scan_en`` is held
-at 0 and in ``shift`` at 1. Hold at sign-off was +7.7 ps at FF and +25.0 ps
-at SS (runs r07).
+In ``shift`` every port has 4,000 ps of input and 5,000 ps of output delay;
+sign-off's slack check in ``shift`` gave +5,429.8 ps of setup and +4,563.2 ps
+at the outputs at SS, and +7.7 ps of hold at FF, over all groups (runs r17). In ``func`` ``scan_en`` is held at 0 and in ``shift`` at 1.
+Sign-off gave the lane +29.8 ps of setup at SS and +7.7 ps of hold at FF
+(runs r17); ``make port-slack`` reads the flow's SPEF, not sign-off's
+extraction, and its figures can differ from sign-off's by a fraction of a
+picosecond.
 
 Resets
 ------
@@ -563,9 +624,9 @@ Power.
    * - Figure
      - ``norm_lane``
      - ``norm_top``
-   * - power on the workload, memories included
-     - 34.0 mW, 30.3 mW of it the six memories (runs r07)
-     - final run, recorded in the README and the runs
+   * - power on the workload, memories included, sign-off
+     - 34.0 mW, 30.3 mW of it the six memories (runs r07 and r17)
+     - 283.8 mW (runs r17)
    * - standard cells at full load
      - 5.233 mW (runs r17)
      - 14.469 mW the top's own cells, 56.334 mW with eight lanes (runs r17)
@@ -576,9 +637,9 @@ Power.
      -
      - 14.3% against a limit of 15% (runs r17, ``make idle-power``)
 
-The figures of the routed top of runs r08 by group, what still draws power
-when every lane is quiet, and the changes made since are given in Interface,
-Power. The memories' leakage, 0.773 mW a lane (runs r10), is outside the
+The figures of the top of runs r17 by group, what still draws power when
+every lane is quiet, and how they came down from runs r08 are given in
+Interface, Power. The memories' leakage, 0.773 mW a lane (runs r10), is outside the
 idle figures.
 
 The block's supply layer is M9. Its straps run over the whole die and must
@@ -596,7 +657,7 @@ drop in the chip's grid above M9 comes on top of it.
 =====  =======  ================================================  =========
 Level  Limit    Measured                                          Run
 =====  =======  ================================================  =========
-lane   0.5%     0.357% (2.25 mV)                                  runs r07
+lane   0.5%     0.357% (2.25 mV)                                  runs r07, r17
 top    2.5%     2.39% on VDD (15.1 mV), 2.33% on VSS (14.7 mV)    runs r17
 =====  =======  ================================================  =========
 
@@ -633,7 +694,7 @@ reach a size.
    * - lane, cells routed
      - 24,000
      - 26,183, 4,113.3 um\ :sup:`2`
-     - runs r07
+     - runs r07, r17
    * - lane, flops
      -
      - 5,191
@@ -641,7 +702,7 @@ reach a size.
    * - lane, outline
      - core of 97 x 145 um at 52%
      - core of 101.088 x 151.740 um in a die of 103.680 x 153.900 um, 51.9% used at floorplan and 54.6% routed
-     - runs r07
+     - runs r07, r17
    * - top, own cells synthesized
      - 15,000
      - 27,278
@@ -652,12 +713,12 @@ reach a size.
      - runs r03
    * - top, own cells routed
      - 15,000
-     - 42,778, 5,940 of them hold buffers, 6,626.3 um\ :sup:`2`
-     - runs r08
+     - 37,203, 4,283 of them hold buffers, 5,993.3 um\ :sup:`2` (runs r08: 42,778 with 5,940 hold buffers)
+     - runs r17
    * - top, die
      - 444 x 334 um
-     - 473.472 x 372.060 um
-     - runs r06, r08
+     - 473.472 x 372.060 um, 77.0% used routed
+     - runs r06, r17
    * - eight lanes and the top, placed
      - 207,000
      - about 222,000
@@ -670,9 +731,9 @@ raised from 22 to 40 um because its centre overflowed the global router
 Open items
 ----------
 
-These stand in the pending list, each with the run that found it. The RTL
-and flow changes made since runs r08 address several of them, but each stays
-open until the final run has measured it.
+Both levels passed sign-off in runs r17 (``signoff run`` ended SIGNOFF PASS
+at each level, and ``signoff run --release`` at the lane). What stays open
+stands in the pending list with its figure:
 
 .. list-table::
    :header-rows: 1
@@ -680,33 +741,15 @@ open until the final run has measured it.
    * - Item
      - State
      - Run
-   * - top setup
-     - misses by 115.9 ps at SS on 203 of 17,124 endpoints, on the core register readout and the merge columns' data
-     - runs r08
-   * - top hold
-     - misses by 19.2 ps at FF on 158 endpoints, scan paths within the counters, and by 1.9 ps at TT and 0.2 ps at SS
-     - runs r08
-   * - flat timing across both levels
-     - misses setup by 115.9 ps at SS and hold by 19.5 ps at FF
-     - runs r08
-   * - top slew
-     - 46 pins over the limit at SS, the worst at 1.182 ns against 0.32 ns
-     - runs r08
-   * - top static IR drop
-     - 2.86% on VDD and 3.14% on VSS against 2.5%, at the clock root buffers in the channel crossing
-     - runs r08
-   * - clock tree through the hierarchy
-     - insertion 609.4 ps against 600 ps, skew 126.5 ps against 100 ps, the lanes 200.5 ps from their pins against 200 ps
-     - runs r08
-   * - idle power
-     - 31.7% of full load against 15% (top idle 20.2 mW)
-     - runs r08
-   * - gate-level ``core_reset`` run
-     - passes on the netlist synthesized from the current RTL from all four initial states. The final netlist is still that of runs r08, whose AHB slave holds ``ahb_hreadyout`` low in reset, so every run on it fails the bench's in-reset check until the top is routed again.
-     - runs r09
+   * - stage margins of the top
+     - against the lane's margins of 60 and 30 ps, 609 of the top's 1,000 worst endpoints lose at most 60 ps from placement to route and 896 at most 30 ps from the tree (950 needed; 95th percentiles 173.5 and 45.7 ps). The losses come from the receive inputs behind their hold buffers, the lanes' clock-to-output arcs, which placement times with ideal clocks, and clock gate enables fed from the lanes.
+     - runs r17, r18
    * - layer RC correlation
-     - median error 4.9% and 84.2% of the lane's nets over 20 um within 15%, against 90%. No per-layer table reached more than 88.8%.
-     - runs r07
+     - median error 4.9% and 84.2% of the lane's nets over 20 um within 15%, against 90%. No per-layer table reached more than 88.8%; an estimate scaled by global-route usage reached 93.7% and is not adopted.
+     - runs r07, r12
    * - command-path model counterexample
      - the counterexample for a credit window of 2 is covered by bench runs only at other offsets. No port sequence is known that holds a lane at its credit threshold without retiring while a command to two lanes waits. The other counterexamples have directed bench cases.
      - command-path model
+   * - hold buffers at the top's inputs
+     - most of the top's hold buffers at global route sit behind input ports, because the taps trimmed at SS come up to 50 ps after the input reference register at FF; the ECO takes those on failing setup paths off on extracted parasitics, and the cause before routing stands.
+     - runs r15

@@ -619,8 +619,9 @@ power. Power is computed on the routed layout with extracted parasitics at SS
 out. The block's figure is eight times lane 0 plus the top's own cells. Idle
 must be at most 15% of full load.
 
-The figures below are those of the top of runs r15 after its ECO, on the
-lane of runs r14, split by cell group (``make power-groups``).
+The figures below are those of the top of runs r17 after its ECO, on the
+lane of the same build, split by cell group (``make power-groups``, run on
+that build in runs r18).
 
 .. list-table::
    :header-rows: 1
@@ -630,33 +631,33 @@ lane of runs r14, split by cell group (``make power-groups``).
      - Idle mW
      - Full load mW
    * - top clock network before the gates
-     - 1,207
-     - 5.188
-     - 5.188
+     - 1,108
+     - 4.667
+     - 4.667
    * - top clock gates
-     - 674
-     - 0.469
-     - 1.176
+     - 666
+     - 0.462
+     - 1.174
    * - top registers on the ungated clock
-     - 358
+     - 359
      - 0.255
-     - 0.296
+     - 0.295
    * - top registers behind gates
      - 7,495
      - 0.004
-     - 2.481
+     - 2.554
    * - top combinational cells
-     - 23,624
-     - 0.001
-     - 4.496
-   * - top hold buffers
-     - 4,323
+     - 23,292
      - 0.000
-     - 0.961
+     - 4.353
+   * - top hold buffers
+     - 4,283
+     - 0.000
+     - 1.000
    * - top leakage, all groups
      -
-     - 0.480
-     - 0.418
+     - 0.487
+     - 0.426
    * - lanes, dynamic
      -
      - 0.000
@@ -667,17 +668,23 @@ lane of runs r14, split by cell group (``make power-groups``).
      - 1.844
    * - block
      -
-     - 8.591
-     - 56.882
+     - 8.071
+     - 56.334
 
-Idle is therefore 8.6 mW against 56.9 mW at full load, or 15.1%, over the
-limit by 0.06 mW. With every lane quiet the lanes and the registers behind
-gates stop, and the top's clock network before the gates, 5.2 mW, is three
-fifths of what remains; its tree buffers draw 2.4 mW and the taps' delay
-buffers 1.2 mW. The lanes' leakage is a quarter. The memories' leakage is not
-counted. In runs r08 the same split gave 22.4 mW idle against 70.6 mW (31.7%),
-16.9 mW of it the clock network before the gates, before the taps were hung
-off a shared trunk and the counters put behind clock gates.
+Idle is therefore 8.07 mW against 56.33 mW at full load, or 14.3%, within
+the limit of 15%. With every lane quiet the lanes and the registers behind
+gates stop, and the top's clock network before the gates, 4.7 mW, is 58% of
+what remains: its tree buffers draw 2.5 mW, the taps' delay buffers 0.8 mW
+and the rest of the network 1.2 mW. Split by the units that it clocks, the
+receive slices (1.1 mW) and the counters (1.1 mW) take the most. The lanes'
+leakage is 27% of idle. The memories' leakage is not counted. In runs r15
+the same split gave 8.59 mW idle against 56.88 mW (15.1%), with 5.19 mW in the
+clock network before the gates; its taps' delay buffers drew 1.2 mW then
+and 0.77 mW now, after the ECO's smaller tap line stages, which is 0.43 of
+the 0.52 mW difference. In runs r08 it gave 22.4 mW idle against
+70.6 mW (31.7%), 16.9 mW of it the clock network before the gates, before
+the taps were hung off a shared trunk and the counters put behind clock
+gates.
 
 Between bursts the card's power budget can take the clock of every quiet
 lane as stopped. A lane's clock stops once its receive slice is empty, the

@@ -26,14 +26,15 @@ STAGE_MARGIN_SHARE ?= 95
 CELL_MIX_LEVELS ?= norm_lane norm_top
 MAX_SLVT_PCT ?= 28
 
-.PHONY: timing-checks flat-timing clock-tree-check stage-margins cell-mix top-estimate
+.PHONY: port-slack timing-checks flat-timing clock-tree-check stage-margins cell-mix top-estimate
 
-# every check runs, then the target fails if any did
+# every check runs, the stage margins at both levels, then the target fails if any did
 timing-checks:
 	@failed=""; \
 	for check in flat-timing clock-tree-check stage-margins cell-mix; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) --no-print-directory stage-margins STAGE_LEVEL=norm_top || failed="$$failed stage-margins-top"; \
 	if [ -n "$$failed" ]; then echo "timing checks failed:$$failed"; exit 1; fi; \
 	echo "timing checks passed"
 
@@ -51,6 +52,25 @@ flat-timing:
 	  grep -E "^(FAIL|PASS|Error)" $(TOP_CHECKS)/timing/flat_$$corner.log || true; \
 	done; \
 	if [ -n "$$failed" ]; then echo "flat timing failed at$$failed"; exit 1; fi
+
+# worst slack by port group at each corner, for the integration notes; fails on a group without a path
+PORT_LEVELS ?= norm_lane norm_top
+port-slack:
+	@failed=""; \
+	for level in $(PORT_LEVELS); do \
+	  checks=$$([ $$level = norm_top ] && echo $(TOP_CHECKS) || echo $(LANE_CHECKS)); \
+	  mkdir -p $$checks/timing; \
+	  for corner in $(FLAT_CORNERS); do \
+	    echo "port slack of $$level at $$corner"; \
+	    rm -f $$checks/port_slack_$$corner.txt; \
+	    if ! LEVEL=$$level CORNER=$$corner CHECK_DIR=$$checks $(FLAT_INPUTS) \
+	        $(STA) scripts/timing_ports.tcl > $$checks/timing/ports_$$corner.log 2>&1; then \
+	      failed="$$failed $$level/$$corner"; \
+	    fi; \
+	    grep -E "^(FAIL|PASS|Error)" $$checks/timing/ports_$$corner.log || true; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "port slack failed at$$failed"; exit 1; fi
 
 # the lane alone from its clock pin, then the top with the lanes in place
 clock-tree-check:

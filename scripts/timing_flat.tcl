@@ -10,7 +10,7 @@ foreach name {TOP_NETLIST TOP_SPEF LANE_NETLIST LANE_SPEF} {
     lappend lines [format "%-13s %s" $name $::env($name)]
 }
 lappend lines [format "%-13s %s" lanes $lanes] [format "%-13s %s" parasitics $annotation]
-foreach {clock label} $::flat_port_references {
+foreach {clock label} $::port_references {
     lappend lines [format "%-13s %s: %s" "port budgets" $clock $label]
 }
 lappend lines ""

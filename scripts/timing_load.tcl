@@ -33,30 +33,39 @@ proc read_flat {corner} {
     return $lanes
 }
 
-# The top's port budgets count from the mean clock arrival at the registers of the top, as in the top's
-# sign-off, where each lane is a block read by its Liberty view and its registers are no part of that mean.
-# In the flat session the lanes' registers, four out of five of all, would join the mean and move the reference
-# by the lane's own insertion (a lane register at 534.7 ps was taken at SS on runs/r17), which shifts every port
-# budget of the top. So while the top's constraints are read, the register list that the reference is taken from
-# leaves out the pins inside the lanes; afterwards it is whole again. Register paths into, out of and inside the
-# lanes are timed as before.
-proc top_registers_only {lanes} {
+# Port budgets count from the mean clock arrival at a level's registers ('at_mean_arrival' in the
+# constraints). Sign-off reads the layout, where the memories and, at the top, the lanes are blocks, and
+# leaves their clock pins out of that mean. These sessions read netlists, where the lanes' registers are
+# registers of the design, four out of five of the top's (a lane register at 534.7 ps became the reference of
+# every top port at SS on runs/r17), and the memories count as registers too. So while a level's constraints
+# are read, the register list that the reference is taken from leaves out the pins inside the lanes and those
+# of memories; afterwards it is whole again, and register paths into, out of and inside the lanes and to the
+# memories are timed as before.
+proc registers_as_signoff {prefixes} {
     rename ::sta::all_registers ::sta::all_registers_whole
-    set ::flat_lane_prefixes [lmap lane $lanes {string cat $lane /}]
+    set ::block_prefixes $prefixes
     proc ::sta::all_registers {args} {
         set found {}
         foreach object [::sta::all_registers_whole {*}$args] {
             set name [get_full_name $object]
             set inside 0
-            foreach prefix $::flat_lane_prefixes {
+            foreach prefix $::block_prefixes {
                 if {[string first $prefix $name] == 0} {
                     set inside 1
                     break
                 }
             }
-            if {!$inside} {
-                lappend found $object
+            if {$inside} {
+                continue
             }
+            if {[catch {$object instance} instance]} {
+                set instance $object
+            }
+            set cell [get_property $instance liberty_cell]
+            if {$cell ne "" && [get_property $cell is_memory]} {
+                continue
+            }
+            lappend found $object
         }
         return $found
     }
@@ -67,32 +76,37 @@ proc all_registers_restore {} {
     rename ::sta::all_registers_whole ::sta::all_registers
 }
 
+# reads a level's constraints with the port reference taken as sign-off takes it, and keeps the reference
+# registers in port_references as clock and pin name
+proc read_level_constraints {sdc prefixes} {
+    registers_as_signoff $prefixes
+    set code [catch {quiet "constraints" [list read_sdc $sdc]} result]
+    all_registers_restore
+    if {$code} {
+        error $result
+    }
+    set ::port_references {}
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        lassign [split $key ,] clock label
+        foreach prefix $prefixes {
+            if {[string first $prefix $label] == 0} {
+                error "port reference $label of $clock lies inside [string trimright $prefix /]"
+            }
+        }
+        lappend ::port_references $clock $label
+    }
+    if {![llength $::port_references]} {
+        error "$sdc took no port reference"
+    }
+}
+
 proc read_flat_constraints {lanes} {
     # the top's constraints name no memory, so the lane's derates are read first for the memory's 10%.
     # The top's own 5% then applies to every other cell.
     quiet "lane derates" {read_sdc constraints/norm_lane.derates.sdc}
     set ::clock_tree_built 1
-    top_registers_only $lanes
-    set code [catch {quiet "top constraints" {read_sdc constraints/norm_top.func.sdc}} result]
-    all_registers_restore
-    if {$code} {
-        error $result
-    }
+    read_level_constraints constraints/norm_top.func.sdc [lmap lane $lanes {string cat $lane /}]
     set_propagated_clock [all_clocks]
-    # the registers that the port budgets count from, as the top's constraints chose them
-    set ::flat_port_references {}
-    foreach key [lsort [array names ::clock_arrival::chosen]] {
-        lassign [split $key ,] clock label
-        foreach lane $lanes {
-            if {[string first $lane/ $label] == 0} {
-                error "port reference $label of $clock lies inside $lane"
-            }
-        }
-        lappend ::flat_port_references $clock $label
-    }
-    if {![llength $::flat_port_references]} {
-        error "the top's constraints took no port reference"
-    }
 }
 
 proc read_lane {corner} {
@@ -104,6 +118,6 @@ proc read_lane {corner} {
     quiet "lane SPEF" {read_spef $lane_spef}
     check_annotation
     set ::clock_tree_built 1
-    quiet "lane constraints" {read_sdc constraints/norm_lane.func.sdc}
+    read_level_constraints constraints/norm_lane.func.sdc {}
     set_propagated_clock [all_clocks]
 }

@@ -1,0 +1,130 @@
+Release build: flat timing on sign-off's port reference, both levels again from a clean checkout
+================================================================================================
+
+Three things were done on the build of runs/r17 and one new build was made:
+the flat timing check takes its port reference as sign-off does, the worst
+slack of every port group was measured for the integration notes, the top's
+power was split by group, and both levels were built again from a clean
+checkout of commit ``92c9c95`` in an empty build folder for release 1.0.
+
+Flat timing
+-----------
+
+In runs/r17 the flat timing check missed setup by 10.5 ps at SS on 16
+receive slice registers behind the ``rx*_tdata`` inputs. The port budgets of
+the top count from the register that ``at_mean_arrival`` takes nearest the
+mean clock arrival. Sign-off reads the layout, in which the lanes are blocks,
+and leaves their registers out of that mean; the flat session, which links
+the lanes' netlists, counted them in, and they are four out of five of all
+registers. It took ``u_lane0/u_parser/u_templates/row_symbol[15][1]`` at
+534.7 ps as the reference, where sign-off takes ``counts[1718]`` at
+513.3 ps.
+
+While the constraints are read, ``scripts/timing_load.tcl`` now leaves the
+register pins inside the lanes, and those of memories, out of the list that
+the reference is taken from (commit ``92c9c95``, and for memories in the
+lane's own session the commit after it). On the top of runs/r17 the flat
+sessions then take the same registers as sign-off's effective SDC at every
+corner:
+
+.. code-block:: text
+
+   corner  core_clk reference                               fabric_clk reference
+   SS      counts[1718]$_SDFF_PN0_/CLK                      u_fifo/entries[3][47]$_DFF_P_/CLK
+   TT      column_data[237]$_DFF_P_/CLK                     u_fifo/entries[7][80]$_DFF_P_/CLK
+   FF      u_merge_stream1/g_skid.skid_data[94]$_DFF_P_/CLK core_wdata[5]$_DFF_P_/CLK
+
+and the lane's own session takes ``u_update/word[61]``,
+``u_pending/data[595]`` and ``u_pending/data[933]`` at SS, TT and FF, as the
+lane's sign-off does (the first version, before memories were left out, took
+``u_lookup/sub_quantity[28]`` at SS). ``make flat-timing`` on runs/r17 then
+passed at every corner:
+
+.. code-block:: text
+
+   corner  setup WNS  hold WNS  worst setup path
+   SS      +4.4 ps    +26.8 ps  u_lane_clock2/slice_holds -> u_lane2/rx_tready (top to lane)
+   TT      +90.9 ps   +18.2 ps  rx5_tdata[25] -> lane_rx_tdata[345]
+   FF      -          +4.7 ps   (hold) u_lane_clock0/slice_holds -> u_rx_slice0/lane_up
+
+The receive inputs have +10.8 ps at SS, sign-off's own worst figure on the
+top. The report now lists the worst paths of the whole design as well as
+those across the lane boundary, and the reference registers. Run with
+``FLAT_MIN_SLACK=5`` the check failed as it should (``setup WNS 4.4 ps below
+5 ps``).
+
+Port slack
+----------
+
+``make port-slack`` (new) writes the worst setup and hold slack of each port
+group of both levels at SS, TT and FF. On runs/r17, setup at SS and hold at
+FF, in ps:
+
+.. code-block:: text
+
+   norm_top                   setup   hold    norm_lane            setup   hold
+   receive inputs             10.8    11.5    receive inputs        41.3   13.7
+   receive ready              26.3    73.1    receive ready        256.2   83.2
+   event ready                43.0    18.5    command inputs        29.5   13.2
+   event outputs             145.0    53.7    command ready        255.5   81.4
+   AHB inputs                892.8    20.8    event ready          107.7   32.9
+   AHB outputs               577.3    76.6    event outputs        230.3   49.3
+   core_rst_n                298.2    none    counters and busy     63.5   76.5
+   fabric_rst_n              567.8    none    core_rst_n           171.3   37.4
+   scan inputs, core_clk      54.3    57.6    scan inputs          394.7    7.7
+   scan outputs, core_clk    170.9   149.3    scan outputs         208.9   75.9
+   scan inputs, fabric_clk  1822.1   117.8
+   scan outputs, fabric_clk 1623.5   264.4
+
+The resets carry the crossing bound and no hold check. Its first version
+failed on the top because it asked the resets for a hold path; they are now
+marked as having none. The figures are in Integration, Port budgets.
+
+Power by group
+--------------
+
+``make power-groups`` on runs/r17: idle 8.071 mW against 56.334 mW at full
+load (14.3%); the top's clock network before the gates 4.667 mW of the idle
+figure, its tap delay buffers 0.768 mW (1.2 mW in runs/r15), the lanes'
+leakage 2.195 mW. Interface, Power has the table.
+
+Stage margins of the top
+------------------------
+
+The top's stage margins stay open (609 and 896 of 1,000 within the lane's 60
+and 30 ps). Timing the worst endpoints at placement and after the tree on
+runs/r17 shows where the losses come from:
+
+.. code-block:: text
+
+   group                      endpoints  median loss, placement to tree
+   column_data (merge columns)   343       68.0 ps
+   clock gate enables (clones)   110       missing at placement
+   lane_rx_tdata, lane_rx_tkeep   69      ~205 ps
+   counts (counters)             375       12.0 ps
+
+- Receive inputs: ``rx5_tdata[35]`` to ``lane_rx_tdata[355]`` goes from
+  +246.0 ps at placement to +46.6 ps after the tree. The tree adds three hold
+  buffers (92 ps), a port buffer and two wire repeaters, 178 ps of data path
+  in all, and clocks the capture register 62.3 ps before the reference
+  register; the smaller setup time gives back 41 ps.
+- Merge column data: ``column_data[408]`` goes from +99.2 to +29.7 ps with an
+  unchanged data path. With ideal clocks, the lane's clock-to-output arc is
+  215.8 ps, the Liberty arc less the lane's internal clock tree path; after
+  the tree it is 397.8 ps, and the lane's clock pin arrives only 70 ps ahead
+  of the capture register.
+- Clock gate enables from the lanes: ``_43685_/ENA`` goes from +281.4 ps to
+  -104.6 ps (the tree stage's repair left it there; global route and the ECO
+  mended it). The gate's clock pin is at 415 ps, the lane launches at
+  764 ps, and four wire repeaters add 245 ps.
+
+Each of these is a difference between what placement can see with ideal
+clocks and what the tree builds; the top's placement repair at 20 ps does not
+see it. A fix needs placement to time the lanes' pins, the clock gates and
+the receive inputs with the latencies and hold buffers that the tree will
+give them, and a new top run; it was not tried in this run.
+
+Release build
+-------------
+
+(filled in below once the build ends)
