@@ -76,13 +76,13 @@ cannot see inside the lanes.
      - The insertion budget left out the port's driver (about 47 ps) and gave 40 ps to root and gate, which take about 95 ps. With a 295 um branch the total was 592 ps, and 622 ps with the 5% late derate, over the 600 ps limit.
      - Lanes in columns 0 and 1 are placed MY, so every clock pin faces the centre and the longest branch falls to about 200 um. The top's clock cells are LVT on M6 and M7, and the lane keeps its own insertion within 200 ps. The budget is 482 ps, 506 ps with the derate.
      - ``make clock-tree-check`` and ``make flat-timing`` on both levels' final netlists and SPEF
-     - partly: the lane's insertion is 198.5 ps from its pin (200 allowed, runs r14); the routed top reached 575.0 ps of insertion and 108.8 ps of skew on extracted parasitics before its ECO (runs r14), with the lanes' pins 38.7 ps apart
+     - covered: the lane's insertion is 198.5 ps from its pin (200 allowed); on the final top of runs r17 insertion through the hierarchy is 565.8 ps and skew 84.5 ps over the registers of both levels, each lane 196.1 to 197.1 ps from its pin (clock tree check passed), and flat timing passed at SS, TT and FF (runs r18). Before its ECO the top had 575.0 ps and 108.8 ps (runs r14)
    * - R10
      - serious
      - Power, idle power and IR drop were planned at TT, while every target is stated at SS, 0.63 V, 100 C. Leakage there is about 13 times TT's (SLVT about 96 nW a cell), so at the 28% SLVT cap leakage alone takes most of the 15% idle allowance, which a TT figure hides.
      - Power, idle power and IR drop are measured at SS, the power corner set in the limits. Cells are RVT unless a path needs faster, SLVT is planned well below the cap, and leakage is recovered by Vt swap after route. IR drop is shared as 3.15 mV in the lane and 15.75 mV in the top.
      - signoff power and ir at SS, ``make idle-power`` at SS with activity from the workload and a quiet window
-     - partly: the lane passes power and IR drop in sign-off (0.357%); the routed top of runs r08 missed idle power (31.7%, runs r10) and IR drop (3.14% at the stacked clock roots), both fixed at their causes since and not yet measured on the new layout
+     - covered: the lane passes power and IR drop in sign-off (0.357%); the final top of runs r17 passes IR drop in sign-off (2.39% on VDD, 2.33% on VSS) and idle power is 14.3% of full load at SS (``make idle-power``). The routed top of runs r08 had missed both (31.7% and 3.14%, runs r10)
    * - R11
      - minor
      - Three 42 um macros with a 10 um halo between them need 146 um in a 145 um lane.
