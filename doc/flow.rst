@@ -349,7 +349,18 @@ Variable             Default          Meaning
 ``PLACE_THREADS``    8                threads of placement
 ``BACKEND_THREADS``  8                threads of the stages from the clock tree to finish
 ``LANE_VIEW``        ``final``        views of the lane that the top is built on: ``final`` (routed) or ``abstract`` (placed)
+``SIGNOFF_FLAGS``    none             flags of the ``signoff run`` of ``make signoff``; ``--release`` applies the release bars
 ===================  ===============  ============================================================
+
+Runs repeat exactly at a fixed thread count. The release build of runs r18
+ran the lane at eight threads, the top's placement, tree and global route at
+eight and its detailed route and ECO at fourteen (``make cts grt
+LEVEL=norm_top``, then ``make top-final BACKEND_THREADS=14``), as runs r17
+did, and repeated the figures of runs r17 at every stage it reached. The
+whole build of both levels takes about five hours on fifteen cores: the lane
+about 25 minutes alone, the top's placement, tree and global route 34
+minutes, its detailed route stage 1 h 50 min, its ECO 1 h 52 min (it routes the touched nets in passes over the whole die), finish and views 5 minutes, and the
+lane's ``signoff run --release`` 23 minutes beside the top's placement.
 
 Hardened blocks
 ~~~~~~~~~~~~~~~

@@ -6,8 +6,9 @@ instances of the hardened partition ``norm_lane``. The chip sees only the
 ports of ``norm_top`` (see Interface, Top ports), and the top's flow is the
 only user of the lane's views. This chapter gives, for each level, what its
 parent needs to place, connect, time, test and power it. Every figure names
-the run it comes from. Figures of the top that are left to the final run are
-recorded in the README and in the runs when that run is made.
+the run it comes from: the final layouts of both levels are those of runs
+r17. The release build of runs r18, from a clean checkout, repeated the lane
+and the top as far as it went (see the README, Release).
 
 Views
 -----
@@ -33,8 +34,9 @@ SDC        ``func`` and ``shift``               ``func`` and ``shift``
 
 The hand-off views of both levels are those of runs r17, in which both
 levels were built from an empty build folder and signed off, the top on the
-lane of the same build; runs r18 built them again from a clean checkout for
-release 1.0 (see the README, Release). The memories have no layout and stay black boxes in both GDS
+lane of the same build. Release 1.0 is not cut; runs r18 repeated the lane
+and the top's stages up to its ECO from a clean checkout (see the README,
+Release). The memories have no layout and stay black boxes in both GDS
 files. Liberty and timing figures that involve the memory rest on its
 typical-only view and are estimates (see Architecture, Clocks and modes).
 
@@ -598,7 +600,7 @@ The top's scan shift simulation passed on the final netlist of runs r17 with
 any growth of the lane's flop count needs a fifth chain and new partition
 ports. The flow stitches the chains in placement order and, in the top,
 again tap by tap after the clock tree, so the lengths and inversions of the
-hand-off netlist are read from the final run.
+hand-off netlist are those of the final run (runs r17).
 
 Shift follows the ``shift`` mode:
 
@@ -732,7 +734,8 @@ Open items
 ----------
 
 Both levels passed sign-off in runs r17 (``signoff run`` ended SIGNOFF PASS
-at each level, and ``signoff run --release`` at the lane). What stays open
+at each level), and ``signoff run --release`` passed at the lane of the
+release build (runs r18); the top's release run has not been made. What stays open
 stands in the pending list with its figure:
 
 .. list-table::

@@ -47,11 +47,16 @@ norm_lane  route         6      +29.8       0            +7.7      0         0  
 norm_top   route         4      -59.9       -1,155.4     -0.1      0         0      5,952.4   r17 (extracted, flow)      
 norm_top   ECO           14     -37.3       -266.5       +4.7      n/a       0      5,993.3   r17 (rerouted, flow)       
 norm_top   ECO           15     +10.8       0            +4.7      n/a       0      5,993.3   r17 (swaps, flow)          
+norm_lane  route         7      +29.8       0            +7.7      0         0      4,113.3   r18 (clean checkout, PASS) 
+norm_top   placement     7      +23.2       0            -8.3      n/a       n/a    4,959.8   r18 (clean checkout)       
+norm_top   clock tree    6      -104.6      -3,528.6     +11.9     n/a       n/a    5,894.4   r18                        
+norm_top   global route  7      +10.3       0            +12.0     0         n/a    5,952.4   r18                        
+norm_top   route         5      -59.9       -1,155.4     -0.1      0         0      5,952.4   r18 (extracted, flow)      
 =========  ============  =====  ==========  ===========  ========  ========  =====  ========  ===========================
 
 Area is standard-cell area without the memories. Overflow and DRC counts
 start with global and detailed routing; n/r marks a figure that the run did
-not record. Lane route rows 1, 3, 4 and 5 give sign-off's own figures (setup
+not record. Lane route rows 1, 3, 4, 5, 6 and 7 give sign-off's own figures (setup
 at SS and hold at the worse of SS and FF on extracted parasitics), lane route
 row 2 and the top's route rows the flow's extracted figures (hold at FF), and
 the router checker's markers. The top's ECO rows are the ECO runs of runs

@@ -5,7 +5,7 @@ Three things were done on the build of runs/r17 and one new build was made:
 the flat timing check takes its port reference as sign-off does, the worst
 slack of every port group was measured for the integration notes, the top's
 power was split by group, and both levels were built again from a clean
-checkout of commit ``92c9c95`` in an empty build folder for release 1.0.
+checkout of commit ``75686e7`` in an empty build folder for release 1.0.
 
 Flat timing
 -----------
@@ -127,4 +127,67 @@ give them, and a new top run; it was not tried in this run.
 Release build
 -------------
 
-(filled in below once the build ends)
+Both levels were built for release 1.0 from a clean checkout of commit
+``75686e7`` in an empty build folder. The flow inputs of that commit (RTL,
+constraints, configurations, stage scripts, kit set-up) are those of
+runs/r17; only the margin table of the top, which no stage reads, was added.
+An earlier try at ``92c9c95`` reproduced the lane and the top's placement,
+tree and global route exactly and was lost in its detailed route when the
+machine was restarted; this build started over.
+
+.. code-block:: text
+
+   step                                      threads  started  ended
+   make lane-final                                 8    19:59  20:48   beside a CI run
+   make top-synth                                  -    19:59  19:59
+   make top-place                                  8    20:48  21:02
+   make cts LEVEL=norm_top                         8    21:02  21:09
+   make grt LEVEL=norm_top                         8    21:09  21:22
+   make top-final BACKEND_THREADS=14              14    21:22  01:08
+   signoff run signoff/norm_lane.toml --release    -    20:53  21:16   beside the top's placement
+
+Lane. The lane came out as in runs/r17: 26,183 cells, 4,113.3 um2, setup
++29.8 ps at SS and hold +7.6 ps at FF, no router marker, the ECO with
+nothing to repair. ``signoff run signoff/norm_lane.toml --release`` ended
+SIGNOFF PASS with 29 checks passed (not applicable: frozen, antenna, rebuilt,
+levels, faults) and the figures of runs/r17: setup +29.769 ps, hold
++7.73 ps, 22,750 timed endpoints, power 34.009 mW, die 15,956 um2, bench 15
+of 15, gate-level runs 24 of 24.
+
+Top, up to global route. Synthesis gave 27,372 cells. Placement, tree and
+global route repeated runs/r17: +23.2 ps at placement (29,178 cells, 4,959.8
+um2), -104.6 ps after the tree and its repair (36,430 cells, 5,894.4 um2),
++10.3 ps at global route with hold +12.0 ps at FF and no overflow (36,891
+cells, 5,952.4 um2, 4,234 hold buffers).
+
+Top, route to finish. The detailed route stage took 1 h 50 min (the router
+1 h 45 min, 16,169 markers after its first pass, none after its last) and
+ended as in runs/r17: extracted setup -59.9 ps at SS (TNS -1,155.4 ps), hold
+-0.1 ps at FF. The ECO (23:12 to 01:04) repeated runs/r17 step by step:
+
+.. code-block:: text
+
+   eco: 38 of 4234 hold buffers taken out, 123 of them on paths under the setup margin
+   eco: 312 tap line stages from BUFx4_ASAP7_75t_L to BUFx2_ASAP7_75t_L
+   eco: 678 drivers sized up for slew, 118 pins left over the limit
+   eco: 110 buffers on the way to loads still over the slew limit, 10 of them moved along their path to stay off the blocks
+   eco: 2025 nets touched by the repair, 36891 untouched, all routed again from their guides
+   eco: 0 router markers
+   eco: 18 threshold swaps for setup (0 taken back for hold), setup SS -37.3 to 10.8 ps
+   final: 37203 cells, 5993.3 um2, SLVT 2.9%, LVT 12.6%, hold buffers 4283, setup SS WNS 10.8 TNS 0.0,
+          hold FF WNS 4.7 TNS 0.0, hold SS WNS 26.6, clock insertion 550.8, skew 87.8
+
+Its router took 16,094 markers after the first pass to none after the last.
+Finish wrote the GDS, netlist and SPEF, and the views the LEF, Liberty at
+SS, TT and FF, the SDC by mode and ``views/manifest.json`` at ``75686e7``.
+
+Sign-off of the release build. After the finish, ``signoff run
+signoff/norm_top.toml --release`` and the project's own checks (``make
+sim-checks``, ``make timing-checks``, ``make power-rc``, then ``make
+port-slack``) ran side by side, instead of one after another under ``make
+signoff``, so that they could end before the session's landing.
+
+When this record was written the top's release run had passed its first 14
+checks (lock, size, placement, structure, design, grid, crossings,
+equivalence, parasitics, electrical, slack, corners) and was still running.
+

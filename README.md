@@ -32,15 +32,14 @@ the lane of the same build:
   gate-level runs (24 of 24), coverage, mutants, levels and the die-area
   goals passed.
 
-The block is not yet released. Of the project's own checks, scan shift, the
-reset simulation, the clock tree through the hierarchy, the cell mix and
-idle power (14.3% of full load) pass, and the stage margins at the lane. Two
-fail on the top and stand in `signoff/pending` with their figures: flat
-timing (setup -10.5 ps at SS on 16 receive slice registers behind input
-ports, whose budget the flat session references to a lane register) and the
-top's stage margins (its placement does not hold the lane's 60 and 30 ps).
-The layer RC correlation and the Murphi credit-window case stay open as
-before. `make signoff` therefore does not pass, and release 1.0 is not cut.
+The block is not yet released (see Release). Of the project's own checks,
+scan shift, the reset simulation, the clock tree through the hierarchy, flat
+timing across both levels (since commit `92c9c95`, runs/r18), the cell mix
+and idle power (14.3% of full load) pass, and the stage margins at the lane.
+The top's stage margins fail (its placement does not hold the lane's 60 and
+30 ps) and stand in `signoff/pending` with their figures, as do the layer RC
+correlation and the Murphi credit-window case. `make signoff` therefore does
+not pass.
 
 Figures come from the runs named in each row. "Lane run" is the lane built
 from an empty build folder with the flow of commit `ba28915` and signed off
@@ -64,7 +63,7 @@ RTL change (runs/r15).
 | top setup and hold, extracted | 1.0 GHz, no violation | sign-off: setup +10.8 ps, hold +4.7 ps (flow: +10.8 ps at SS, hold +4.7 ps at FF and +26.6 ps at SS after the ECO; -59.9 and -0.1 ps before it) | top run, sign-off |
 | top setup and hold at global route | | +10.3 ps at SS, +12.0 ps at FF | top run |
 | clock insertion and skew through the hierarchy | 600 ps, 100 ps | core_clk 565.8 ps and 84.5 ps, fabric_clk 278.9 and 71.2 ps; each lane 196.1 to 197.1 ps from its pin, PASS (r08: 609.4 and 126.5 ps) | top run, `make clock-tree-check` |
-| flat timing across both levels | no violation | setup -10.5 ps at SS on 16 receive slice registers behind input ports, whose budget the flat session references to a lane register; +4.4 and +5.7 ps across the lane boundary; hold +4.7 ps at FF; FAIL | top run, `make flat-timing` |
+| flat timing across both levels | no violation | setup +4.4 ps at SS, +90.9 ps at TT; hold +26.8, +18.2 and +4.7 ps at SS, TT and FF; PASS, with the port references that sign-off takes (r17 before the fix: -10.5 ps at SS on 16 receive slice registers) | top run, `make flat-timing` at commit `92c9c95` (runs/r18) |
 | lane DRC, LVS, routing | clean | clean; 0 router markers | lane run, sign-off |
 | top DRC, LVS, routing | clean | clean: drc 3 of 3, lvs 7 of 7, routing 6 of 6; 0 router markers after the route and the ECO's reroute | top run, sign-off |
 | slew, capacitance, fanout (lane) | Liberty limits | none over | lane run, sign-off |
@@ -86,6 +85,26 @@ RTL change (runs/r15).
 | coverage, lines and branches | 90% | lane 100% and 100%; top 99.6% and 99.7% | runs/r13 |
 | planned size | about 24,000 cells a lane, 207,000 in all | 26,183 a lane routed; top 37,203 routed with 4,283 hold buffers | lane run, top run |
 | command path and lane pipeline models | no error, no deadlock | 844,236 and 2,555,472 states, no error | `make model` |
+
+## Release
+
+Release 1.0 is not cut. Its build started from a clean checkout of commit
+`75686e7` in an empty build folder (runs/r18; the flow inputs of that commit
+are those of runs/r17):
+
+| Step | Result | Run |
+|---|---|---|
+| `make lane-final` | the lane of runs/r17: 26,183 cells, 4,113.3 um2, setup +29.8 ps, hold +7.6 ps, no router marker | r18 |
+| `signoff run signoff/norm_lane.toml --release` | SIGNOFF PASS, 29 checks passed (not applicable: frozen, antenna, rebuilt, levels, faults); setup +29.8 ps, hold +7.7 ps, 34.0 mW, die 15,956 um2 | r18 |
+| top placement, tree, global route | the figures of runs/r17: +23.2, -104.6 and +10.3 ps | r18 |
+| top detailed route | 0 markers; extracted setup -59.9 ps, hold -0.1 ps, as in runs/r17 | r18 |
+| top ECO, finish, views | the ECO and finish of runs/r17: 37,203 cells, 5,993.3 um2, 4,283 hold buffers, setup +10.8 ps at SS, hold +4.7 ps at FF, 0 router markers; LEF, Liberty, SDC and manifest written | r18 |
+| `signoff run signoff/norm_top.toml --release` | running when this was written (started 01:07 after the finish); its first 14 checks, among them slack, electrical, crossings and equivalence, had passed | r18 |
+
+The whole build takes about five hours at the thread counts that repeat
+runs/r17 (the top's detailed route stage alone 1 h 50 min at fourteen threads),
+so a release needs a session that starts it first and runs nothing beside
+it. The open items of the release are those under Open items.
 
 ## RTL changes after the freeze
 
@@ -114,11 +133,6 @@ reason:
 
 ## Open items
 
-- Flat timing across both levels misses setup by 10.5 ps at SS on 16
-  receive slice registers (`lane_rx_tdata`) behind the `rx*_tdata` input
-  ports; their budget counts from the register that `at_mean_arrival`
-  picks, a lane register at 534.7 ps in the flat session. Sign-off's slack
-  check on the top passes them (runs/r17).
 - Stage margins of the top against the lane's: 609 of the 1,000 worst
   endpoints lose at most 60 ps from placement to route, 896 at most 30 ps
   from the tree; 950 are needed. The top's placement (+23.2 ps) and tree
@@ -132,8 +146,9 @@ reason:
   (`signoff/pending`). Top mutant 105 needs a reset that reaches a lane for a
   single edge, which only `test_mode` high gives, outside the specified modes
   (runs/r15).
-- Release 1.0 (`signoff run --release` at both levels from a clean
-  checkout, release notes) waits for the items above.
+- Release 1.0: the release build from a clean checkout reached the top's
+  ECO; the top's `signoff run --release` and release notes wait for a build
+  that completes (see Release).
 - The top synthesizes to about twice the plan's 15,000 cells; see runs/r01.
 
 ## Building
