@@ -52,6 +52,8 @@ norm_top   placement     7      +23.2       0            -8.3      n/a       n/a
 norm_top   clock tree    6      -104.6      -3,528.6     +11.9     n/a       n/a    5,894.4   r18                        
 norm_top   global route  7      +10.3       0            +12.0     0         n/a    5,952.4   r18                        
 norm_top   route         5      -59.9       -1,155.4     -0.1      0         0      5,952.4   r18 (extracted, flow)      
+norm_top   ECO           16     -37.3       -266.5       +4.7      n/a       0      5,993.3   r18 (rerouted, flow)       
+norm_top   ECO           17     +10.8       0            +4.7      n/a       0      5,993.3   r18 (swaps, flow)          
 =========  ============  =====  ==========  ===========  ========  ========  =====  ========  ===========================
 
 Area is standard-cell area without the memories. Overflow and DRC counts
@@ -63,6 +65,7 @@ the router checker's markers. The top's ECO rows are the ECO runs of runs
 r15: run 9 with the flow's extracted figures, run 11 after its threshold swaps
 with sign-off's figures (hold at the worst corner); runs 12 and 13 are the
 ECO of runs/r16 after its reroute and after its swap session, with the flow's
-extracted figures (hold at FF), and runs 14 and 15 the same for runs/r17.
+extracted figures (hold at FF), and runs 14 and 15 the same for runs/r17,
+runs 16 and 17 for runs/r18.
 Clock-tree and global-route rows give the flow's figures with propagated
 clocks, hold at FF.

@@ -187,7 +187,19 @@ sim-checks``, ``make timing-checks``, ``make power-rc``, then ``make
 port-slack``) ran side by side, instead of one after another under ``make
 signoff``, so that they could end before the session's landing.
 
-When this record was written the top's release run had passed its first 14
-checks (lock, size, placement, structure, design, grid, crossings,
-equivalence, parasitics, electrical, slack, corners) and was still running.
+At the landing (01:46) the top's release run had passed 26 checks (lock,
+size, placement, structure, design, grid, crossings, equiv, parasitics,
+electrical, slack, corners, macros, bench 16 of 16, coverage, lvs,
+exceptions, clocks, constrained, sdc, routing, gatesim 24 of 24, rtl, power,
+ir, mutants), none had failed, three were not applicable (rebuilt, frozen,
+antenna), and drc, levels, goals and record had not reported: no verdict.
+
+The own checks on this build repeated runs/r17: ``make sim-checks`` passed
+(scan shift 40 chains, 49,375 flops; reset simulation 12 outputs), ``make
+timing-checks`` failed only on the top's stage margins (609 and 896 of
+1,000; flat timing passed at SS, TT and FF with setup +4.4 and +90.9 ps and
+hold +26.8, +18.2 and +4.7 ps; clock tree 565.8 ps and 84.5 ps, lanes 196.1
+to 197.1 ps; cell mix SLVT 2.9%, 77.0%; lane stage margins pass), and
+``make power-rc`` failed only on the RC correlation (84.2% within 15%;
+idle power 14.3%, 8.070 of 56.334 mW).
 

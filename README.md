@@ -99,12 +99,15 @@ are those of runs/r17):
 | top placement, tree, global route | the figures of runs/r17: +23.2, -104.6 and +10.3 ps | r18 |
 | top detailed route | 0 markers; extracted setup -59.9 ps, hold -0.1 ps, as in runs/r17 | r18 |
 | top ECO, finish, views | the ECO and finish of runs/r17: 37,203 cells, 5,993.3 um2, 4,283 hold buffers, setup +10.8 ps at SS, hold +4.7 ps at FF, 0 router markers; LEF, Liberty, SDC and manifest written | r18 |
-| `signoff run signoff/norm_top.toml --release` | running when this was written (started 01:07 after the finish); its first 14 checks, among them slack, electrical, crossings and equivalence, had passed | r18 |
+| `signoff run signoff/norm_top.toml --release` | running at the landing (started 01:07 after the finish): 26 checks passed, none failed (among them slack, electrical, LVS, routing, bench 16 of 16, gatesim 24 of 24, coverage, power, IR, mutants), 3 not applicable; DRC, levels, goals and record had not reported, so no verdict | r18 |
 
-The whole build takes about five hours at the thread counts that repeat
-runs/r17 (the top's detailed route stage alone 1 h 50 min at fourteen threads),
-so a release needs a session that starts it first and runs nothing beside
-it. The open items of the release are those under Open items.
+Own checks on the release build: scan shift and reset simulation PASS at
+both levels, flat timing PASS at SS, TT and FF, clock tree PASS, cell mix
+PASS, idle power PASS (14.3%), lane stage margins PASS; the top's stage
+margins FAIL (609 and 896 of 1,000) and the layer RC correlation FAIL (84.2%),
+as in runs/r17. The build took 19:59 to 01:09 (the top's detailed route stage
+1 h 50 min and its ECO 1 h 52 min at fourteen threads), so the top's release
+run could not end before the landing. The open items of the release are those under Open items.
 
 ## RTL changes after the freeze
 
