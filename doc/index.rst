@@ -15,3 +15,7 @@ The specification has four chapters:
 The flow that builds the block is a chapter of its own:
 
 - Flow (``flow.rst``): the stages, make targets, configuration keys, kit set-up, stage margins, manifest and the bring-up of a new block.
+
+The release notes:
+
+- Release 1.0 (``release-1.0.rst``): what the release holds, the build behind each figure, what is signed off and what stays open.

@@ -7,8 +7,9 @@ ports of ``norm_top`` (see Interface, Top ports), and the top's flow is the
 only user of the lane's views. This chapter gives, for each level, what its
 parent needs to place, connect, time, test and power it. Every figure names
 the run it comes from: the final layouts of both levels are those of runs
-r17. The release build of runs r18, from a clean checkout, repeated the lane
-and the top as far as it went (see the README, Release).
+r17. The release build of runs r18 (release 1.0, commit ``75686e7``), from
+a clean checkout, repeated both levels with the same figures, and
+``signoff run --release`` passed at both levels on it (see Release 1.0).
 
 Views
 -----
@@ -34,9 +35,9 @@ SDC        ``func`` and ``shift``               ``func`` and ``shift``
 
 The hand-off views of both levels are those of runs r17, in which both
 levels were built from an empty build folder and signed off, the top on the
-lane of the same build. Release 1.0 is not cut; runs r18 repeated the lane
-and the top's stages up to its ECO from a clean checkout (see the README,
-Release). The memories have no layout and stay black boxes in both GDS
+lane of the same build. Release 1.0 hands over the views of runs r18, built
+from a clean checkout of commit ``75686e7`` with the same figures (see
+Release 1.0). The memories have no layout and stay black boxes in both GDS
 files. Liberty and timing figures that involve the memory rest on its
 typical-only view and are estimates (see Architecture, Clocks and modes).
 
@@ -734,9 +735,9 @@ Open items
 ----------
 
 Both levels passed sign-off in runs r17 (``signoff run`` ended SIGNOFF PASS
-at each level), and ``signoff run --release`` passed at the lane of the
-release build (runs r18); the top's release run has not been made. What stays open
-stands in the pending list with its figure:
+at each level), and ``signoff run --release`` passed at both levels of the
+release build (runs r18, release 1.0). What stays open stands in the pending
+list with its figure:
 
 .. list-table::
    :header-rows: 1

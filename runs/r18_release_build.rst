@@ -193,6 +193,27 @@ electrical, slack, corners, macros, bench 16 of 16, coverage, lvs,
 exceptions, clocks, constrained, sdc, routing, gatesim 24 of 24, rtl, power,
 ir, mutants), none had failed, three were not applicable (rebuilt, frozen,
 antenna), and drc, levels, goals and record had not reported: no verdict.
+The end of the session stopped it.
+
+The build folder and the checkout were left as they were, with nothing
+rebuilt, and the next session ran the top's release run again on them (02:21
+to 03:03, 42 minutes; ``signoff`` 1.6d, as for the lane's). It ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2499 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=27364 die_area_um2=1.7616e+05 cell_area_um2=5993.3 power_mw=283.77
+            period_ns=1 setup_slack_ns=0.010837 hold_slack_ns=0.004668 timed_endpoints=36113
+   SIGNOFF PASS norm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The 26 checks that had passed before passed again with the same items, and
+``levels`` judged the lane's release run of the same build. With both levels
+passing ``signoff run --release`` from a clean checkout, release 1.0 is
+commit ``75686e7``. Neither release run writes into the repository.
 
 The own checks on this build repeated runs/r17: ``make sim-checks`` passed
 (scan shift 40 chains, 49,375 flops; reset simulation 12 outputs), ``make

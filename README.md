@@ -32,7 +32,10 @@ the lane of the same build:
   gate-level runs (24 of 24), coverage, mutants, levels and the die-area
   goals passed.
 
-The block is not yet released (see Release). Of the project's own checks,
+**Release 1.0 is cut at commit `75686e7`** (see Release): from a clean
+checkout of that commit in an empty build folder (runs/r18), `signoff run
+--release` ended SIGNOFF PASS at both levels (lane 29 checks, top 30 checks),
+with the figures of runs/r17 at every stage. Of the project's own checks,
 scan shift, the reset simulation, the clock tree through the hierarchy, flat
 timing across both levels (since commit `92c9c95`, runs/r18), the cell mix
 and idle power (14.3% of full load) pass, and the stage margins at the lane.
@@ -88,9 +91,10 @@ RTL change (runs/r15).
 
 ## Release
 
-Release 1.0 is not cut. Its build started from a clean checkout of commit
-`75686e7` in an empty build folder (runs/r18; the flow inputs of that commit
-are those of runs/r17):
+Release 1.0 is commit `75686e7`. Its build (runs/r18) made every hand-off
+view from a clean checkout of that commit in an empty build folder; the flow
+inputs of that commit are those of runs/r17. Release notes:
+`doc/release-1.0.rst`.
 
 | Step | Result | Run |
 |---|---|---|
@@ -98,16 +102,24 @@ are those of runs/r17):
 | `signoff run signoff/norm_lane.toml --release` | SIGNOFF PASS, 29 checks passed (not applicable: frozen, antenna, rebuilt, levels, faults); setup +29.8 ps, hold +7.7 ps, 34.0 mW, die 15,956 um2 | r18 |
 | top placement, tree, global route | the figures of runs/r17: +23.2, -104.6 and +10.3 ps | r18 |
 | top detailed route | 0 markers; extracted setup -59.9 ps, hold -0.1 ps, as in runs/r17 | r18 |
-| top ECO, finish, views | the ECO and finish of runs/r17: 37,203 cells, 5,993.3 um2, 4,283 hold buffers, setup +10.8 ps at SS, hold +4.7 ps at FF, 0 router markers; LEF, Liberty, SDC and manifest written | r18 |
-| `signoff run signoff/norm_top.toml --release` | running at the landing (started 01:07 after the finish): 26 checks passed, none failed (among them slack, electrical, LVS, routing, bench 16 of 16, gatesim 24 of 24, coverage, power, IR, mutants), 3 not applicable; DRC, levels, goals and record had not reported, so no verdict | r18 |
+| top ECO, finish, views | the ECO and finish of runs/r17: 37,203 cells, 5,993.3 um2, 4,283 hold buffers, setup +10.8 ps at SS, hold +4.7 ps at FF, 0 router markers; GDS, LEF, Liberty, SDC and manifest written | r18 |
+| `signoff run signoff/norm_top.toml --release` | SIGNOFF PASS, 30 checks passed (not applicable: frozen, antenna, rebuilt, faults): setup +10.8 ps, hold +4.7 ps, DRC, LVS, routing, IR, bench 16 of 16, gatesim 24 of 24, coverage, mutants, levels and the die-area goals; 42 min | r18 |
 
 Own checks on the release build: scan shift and reset simulation PASS at
 both levels, flat timing PASS at SS, TT and FF, clock tree PASS, cell mix
 PASS, idle power PASS (14.3%), lane stage margins PASS; the top's stage
 margins FAIL (609 and 896 of 1,000) and the layer RC correlation FAIL (84.2%),
-as in runs/r17. The build took 19:59 to 01:09 (the top's detailed route stage
-1 h 50 min and its ECO 1 h 52 min at fourteen threads), so the top's release
-run could not end before the landing. The open items of the release are those under Open items.
+as in runs/r17. These are in `signoff/pending` with the Murphi credit-window
+case, so `make signoff`, which needs every own check, does not pass on this
+release.
+
+The build took 5 h 10 min on fifteen cores (the top's detailed route stage
+1 h 50 min and its ECO 1 h 52 min at fourteen threads). The parts of `make
+signoff` ran side by side rather than under `make signoff`, which was not run
+as one command. The top's first release run on this build was cut off by the
+end of a working session before its DRC had reported; the run was started
+again on the same checkout and build folder, with nothing rebuilt in
+between.
 
 ## RTL changes after the freeze
 
@@ -149,9 +161,8 @@ reason:
   (`signoff/pending`). Top mutant 105 needs a reset that reaches a lane for a
   single edge, which only `test_mode` high gives, outside the specified modes
   (runs/r15).
-- Release 1.0: the release build from a clean checkout reached the top's
-  ECO; the top's `signoff run --release` and release notes wait for a build
-  that completes (see Release).
+- `make signoff` does not pass while the top's stage margins and the layer
+  RC correlation fail; it has not been run as one command on a clean build.
 - The top synthesizes to about twice the plan's 15,000 cells; see runs/r01.
 
 ## Building
