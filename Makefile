@@ -19,7 +19,12 @@ CORNERS := SS TT FF
 ABSTRACT := $(LANE)/norm_lane.lef $(foreach corner,$(CORNERS),$(LANE)/norm_lane_$(corner).lib)
 LANE_LIBS := $(foreach corner,$(CORNERS),$(LANE)/views/norm_lane_$(corner).lib)
 LANE_VIEWS := build/norm_top/norm_lane.lef build/norm_top/norm_lane_shapes.lef $(LANE_LIBS)
-COMMON := flow/scripts/load.tcl $(CONFIG) $(KIT)/kit.hash
+# options on make's command line that the top's configuration reads, kept in a file so that a stage reruns
+# when they change
+PLACE_CLOCK_MODEL ?= 0
+export PLACE_CLOCK_MODEL
+OPTIONS := $(if $(filter norm_top,$(LEVEL)),$(OUT)/options.txt)
+COMMON := flow/scripts/load.tcl $(CONFIG) $(KIT)/kit.hash $(OPTIONS)
 LANE_INPUTS := flow/scripts/load.tcl flow/config/norm_lane.tcl $(KIT)/kit.hash $(wildcard constraints/norm_lane.*.sdc)
 
 # the top is built on the routed lane's views, or with LANE_VIEW=abstract on the abstract from the
@@ -67,7 +72,12 @@ $(OUT)/1_synth.v: $(OUT)/synth.hash
 	LEVEL=$(LEVEL) yosys -c flow/scripts/synth.tcl 2>&1 | tee $(OUT)/logs/synth.log > /dev/null
 	grep -E "cells$$|Chip area" $(OUT)/synth_stat.txt
 
-$(OUT)/floorplan.hash: FORCE | $(OUT)/1_synth.v $(BLOCKS)
+build/norm_top/options.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo 'PLACE_CLOCK_MODEL=$(PLACE_CLOCK_MODEL)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(OUT)/floorplan.hash: FORCE | $(OUT)/1_synth.v $(BLOCKS) $(OPTIONS)
 	$(call hash,$@,$(OUT)/1_synth.v flow/scripts/floorplan.tcl $(COMMON) $(BLOCKS) $(KIT)/tracks.tcl)
 
 $(OUT)/2_floorplan.odb: $(OUT)/floorplan.hash
@@ -87,7 +97,7 @@ $(OUT)/2_scan.odb: $(OUT)/scan.hash
 	$(call run,scan,$(NUM_THREADS))
 
 $(OUT)/place.hash: FORCE | $(OUT)/2_scan.odb
-	$(call hash,$@,$(OUT)/2_scan.odb flow/scripts/place.tcl $(COMMON) $(SDC) $(BLOCKS) $(KIT)/rc.tcl)
+	$(call hash,$@,$(OUT)/2_scan.odb flow/scripts/place.tcl flow/scripts/backend.tcl $(COMMON) $(SDC) $(BLOCKS) $(KIT)/rc.tcl)
 
 $(OUT)/3_placed.odb: $(OUT)/place.hash
 	$(call run,place,$(PLACE_THREADS))

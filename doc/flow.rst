@@ -102,8 +102,20 @@ in ``scan_chains`` are ordered along 10 um strips in alternating directions
 and cut into chains of equal length. Each chain runs from ``scan_in[i]``
 through its flops and a buffer ``scan_out_buffer_i`` to ``scan_out[i]``, and
 ends at whichever of its two ends lies nearer that port. Tie cells are split
-by load when ``place_tie_separation`` is set. Electrical repair, setup repair
-without SLVT cells and legalization follow. The stage writes its database and
+by load when ``place_tie_separation`` is set. With ``place_clock_model`` the
+stage then buffers every port and swaps and copies the clock gates, as the
+clock tree stage does otherwise (see below), and times its ideal clocks with
+the latencies that the tree will give: a hardened block's clock pin launches
+late and captures early by half the span of the block's own tree (the
+Liberty view's shortest and longest clock tree path), since the tree balances
+the top's registers to the middle of that span; a gate's clock pin leads its
+registers by ``place_gate_clock_lead``, and a block gate's leads the top's
+registers by that and the middle of the block's tree. The latencies are set
+from the start of the stage, so that global placement is timed with them
+too. Electrical repair, setup repair without SLVT cells and legalization
+follow. With ``place_fixed_port_nets`` the net from each input port to its
+port buffer is marked do-not-touch, so that the hold repairs of later stages
+put their buffers behind the port buffer, on the loads that need them. The stage writes its database and
 then fails on any of these: a chain of ``scan_chain_limit`` flops or more, an
 unconnected supply pin, a power grid fault, or any line from ``check_setup``
 (unconstrained endpoints, unmatched constraints and the like).
@@ -111,10 +123,11 @@ unconnected supply pin, a power grid fault, or any line from ``check_setup``
 Clock tree
 ~~~~~~~~~~
 
-The clock tree stage times both the slow and the fast corner. It buffers every
-port, swaps every clock gate for ``cts_gate``, and splits the registers of
-each gate into groups of at most ``cts_gate_fanout``, each driven by a copy of
-the gate placed at its centre. When ``cts_block_gates`` is set, the stage
+The clock tree stage times both the slow and the fast corner. Unless
+placement did so (``place_clock_model``), it buffers every port, swaps every
+clock gate for ``cts_gate``, and splits the registers of each gate into
+groups of at most ``cts_gate_fanout``, each driven by a copy of the gate
+placed at its centre. When ``cts_block_gates`` is set, the stage
 builds the top's own distribution. A spine runs from the clock port to the
 crossing at ``cts_root_location``. One root there drives a buffered line along
 the channels to each block gate, the first buffer ``cts_feed_spread`` out from
@@ -340,17 +353,18 @@ Target                         Builds or runs
 ``model``                      the Murphi models
 =============================  ============================================================
 
-===================  ===============  ============================================================
-Variable             Default          Meaning
-===================  ===============  ============================================================
-``LEVEL``            ``norm_lane``    level to build, also the name of its configuration and build folder
-``OUT``              ``build/LEVEL``  build folder of the level
-``NUM_THREADS``      4                threads of floorplan, power grid, scan swap, views, abstract and picture
-``PLACE_THREADS``    8                threads of placement
-``BACKEND_THREADS``  8                threads of the stages from the clock tree to finish
-``LANE_VIEW``        ``final``        views of the lane that the top is built on: ``final`` (routed) or ``abstract`` (placed)
-``SIGNOFF_FLAGS``    none             flags of the ``signoff run`` of ``make signoff``; ``--release`` applies the release bars
-===================  ===============  ============================================================
+=====================  ===============  ============================================================
+Variable               Default          Meaning
+=====================  ===============  ============================================================
+``LEVEL``              ``norm_lane``    level to build, also the name of its configuration and build folder
+``OUT``                ``build/LEVEL``  build folder of the level
+``NUM_THREADS``        4                threads of floorplan, power grid, scan swap, views, abstract and picture
+``PLACE_THREADS``      8                threads of placement
+``BACKEND_THREADS``    8                threads of the stages from the clock tree to finish
+``LANE_VIEW``          ``final``        views of the lane that the top is built on: ``final`` (routed) or ``abstract`` (placed)
+``SIGNOFF_FLAGS``      none             flags of the ``signoff run`` of ``make signoff``; ``--release`` applies the release bars
+``PLACE_CLOCK_MODEL``  0                1 builds the top with the placement clock model (runs/r19); kept in ``build/norm_top/options.txt``, a stage input
+=====================  ===============  ============================================================
 
 Runs repeat exactly at a fixed thread count. The release build of runs r18
 ran the lane at eight threads, the top's placement, tree and global route at
@@ -359,8 +373,11 @@ LEVEL=norm_top``, then ``make top-final BACKEND_THREADS=14``), as runs r17
 did, and repeated the figures of runs r17 at every stage it reached. The
 whole build of both levels takes about five hours on fifteen cores: the lane
 about 25 minutes alone, the top's placement, tree and global route 34
-minutes, its detailed route stage 1 h 50 min, its ECO 1 h 52 min (it routes the touched nets in passes over the whole die), finish and views 5 minutes, and the
-lane's ``signoff run --release`` 23 minutes beside the top's placement.
+minutes, its detailed route stage 1 h 50 min, its ECO 1 h 52 min (it
+routes the touched nets in passes over the whole die), finish and views 5
+minutes, the lane's ``signoff run --release`` 23 minutes beside the top's
+placement, and the top's ``signoff run --release`` 42 minutes, most of it in
+the DRC.
 
 Hardened blocks
 ~~~~~~~~~~~~~~~
@@ -473,6 +490,9 @@ Key                            Unit      Default        Meaning
 ``place_setup_margin``         ps        required       setup margin of the repair after placement
 ``place_tie_separation``       um        no tie repair  each load of a tie cell gets a tie cell of its own at this separation
 ``place_repair_held_ports``    pairs     none           ``port value``: ports held by case analysis in ``design_sdc``, freed for the electrical repair after placement, since the resizer leaves a constant net alone
+``place_clock_model``          1         none           port buffers and gate copies at placement (with ``cts_gate``, ``cts_gate_fanout`` and ``cts_gate_extent``), and ideal clocks timed with the tree's latencies at the blocks' and the gates' clock pins
+``place_gate_clock_lead``      ps        -              how far a clock gate's clock pin leads its registers after the tree; required with ``place_clock_model``
+``place_fixed_port_nets``      1         none           each input port's net to its port buffer is do-not-touch from placement on
 ``pin_cells``                  pairs     none           ``ports {cells}``: cells held beside each matching port through global placement; ``driver`` is the port's driver, ``{cone NET}`` all logic behind ``NET``, anything else a cell pattern
 ``placement_regions``          list      none           ``{name instance edge depth {seeds}}``: a strip of ``depth`` um along that edge of the instance, holding the seed registers, the registers they reach through logic or through a clock gate and the logic that only these load, through global placement
 =============================  ========  =============  ============================================================
@@ -621,7 +641,8 @@ tree. No stage reads the table. The repairs use their own margins
 
 ``flow/config/norm_top.margins.tcl`` holds the top to the same margins. On
 the top of runs/r17 the 95th percentiles were 173.5 ps after placement and
-45.7 ps after the tree, so the top fails them (see the pending list).
+45.7 ps after the tree, so the top fails them (see the pending list). The
+placement clock model (runs/r19) is the first attempt at the cause.
 
 ``make stage-margins`` measures the losses on the lane, and ``make
 stage-margins STAGE_LEVEL=norm_top`` on the top, whose report goes to
@@ -634,7 +655,18 @@ stage, at SS in functional mode with the functional SDC:
    clock wires on ``cts_wire_layer`` and propagated clocks, and reports the
    slack of the same endpoints.
 3. At placement it reads ``3_placed.odb`` with placement parasitics and ideal
-   clocks.
+   clocks, and with the placement clock model when the level's placement
+   had it (``place_clock_model``), so that each stage is timed as the flow
+   timed it.
+
+With ``STAGE_REFERENCE=grt`` the worst endpoints are taken at global route
+instead, to judge a change before detailed routing: the script reads
+``5_1_grt.odb``, routes the nets globally again (the database holds no
+routes) and estimates their parasitics, and the report goes to
+``stage_margins_grt.txt``. A fresh global route differs from the stage's
+own after its incremental routes (on runs/r18 -36.8 ps at the worst
+endpoint against the stage's +10.3 ps), so such figures compare runs with
+each other, not with the stage's log.
 
 ``scripts/timing_stage_margins.tcl`` then takes the loss of each endpoint as
 the earlier stage's slack less the routed one. A stage passes when at least

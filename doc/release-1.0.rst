@@ -121,7 +121,8 @@ README.
   route and 896 at most 30 ps from the tree (950 needed). The causes are
   recorded in runs r18: placement times the receive inputs, the lanes'
   clock-to-output arcs and the clock gate enables fed from the lanes with
-  ideal clocks. No fix has been tried.
+  ideal clocks. No fix is in the release; a first attempt after it is
+  recorded in runs r19.
 - Layer RC correlation: the stock table gives a median error of 4.9% and
   84.2% of the lane's nets over 20 um within 15%, against 90%. Three
   attempts were made (stock, fitted per layer, scaled by global-route

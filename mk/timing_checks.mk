@@ -90,21 +90,25 @@ clock-tree-check:
 	if [ -n "$$failed" ]; then echo "clock tree check failed at$$failed"; exit 1; fi
 
 # a level's worst endpoints at route, their slack at placement and after the tree, then the losses
-# against the level's margin table; STAGE_LEVEL=norm_top measures the top
+# against the level's margin table; STAGE_LEVEL=norm_top measures the top. STAGE_REFERENCE=grt compares
+# on the global route instead, to judge a change before detailed routing (report stage_margins_grt.txt).
 STAGE_LEVEL ?= norm_lane
+STAGE_REFERENCE ?= route
+STAGE_REFERENCE_DB = $(if $(filter grt,$(STAGE_REFERENCE)),5_1_grt,6_final)
 STAGE_BUILD = $(if $(filter norm_top,$(STAGE_LEVEL)),$(TOP_BUILD),$(LANE_STAGES))
 STAGE_CHECKS = $(if $(filter norm_top,$(STAGE_LEVEL)),$(TOP_CHECKS),$(LANE_CHECKS))
 stage-margins:
 	@mkdir -p $(STAGE_CHECKS)/timing
-	@rm -f $(STAGE_CHECKS)/timing/stage_slack_*.txt $(STAGE_CHECKS)/stage_margins.txt
-	@for stage in route:6_final cts:4_cts place:3_placed; do \
+	@rm -f $(STAGE_CHECKS)/timing/stage_slack_*.txt $(STAGE_CHECKS)/stage_margins$(if $(filter grt,$(STAGE_REFERENCE)),_grt).txt
+	@for stage in $(STAGE_REFERENCE):$(STAGE_REFERENCE_DB) cts:4_cts place:3_placed; do \
 	  echo "endpoint slack at $${stage%%:*}"; \
 	  LEVEL=$(STAGE_LEVEL) NUM_THREADS=$(CHECK_THREADS) CHECK_DIR=$(STAGE_CHECKS) ENDPOINTS=$(STAGE_ENDPOINTS) \
+	    REFERENCE=$(STAGE_REFERENCE) \
 	    STAGE=$${stage%%:*} DATABASE=$(STAGE_BUILD)/$${stage##*:}.odb SPEF=$(STAGE_BUILD)/6_final.spef \
 	    $(OPENROAD) scripts/timing_stage_slack.tcl > $(STAGE_CHECKS)/timing/stage_$${stage%%:*}.log 2>&1 \
 	    || { tail -3 $(STAGE_CHECKS)/timing/stage_$${stage%%:*}.log; exit 1; }; \
 	done
-	@LEVEL=$(STAGE_LEVEL) CHECK_DIR=$(STAGE_CHECKS) STAGE_MARGIN_SHARE=$(STAGE_MARGIN_SHARE) \
+	@LEVEL=$(STAGE_LEVEL) CHECK_DIR=$(STAGE_CHECKS) STAGE_MARGIN_SHARE=$(STAGE_MARGIN_SHARE) REFERENCE=$(STAGE_REFERENCE) \
 	  STAGE_MARGIN_PLACE=$(STAGE_MARGIN_PLACE) STAGE_MARGIN_CTS=$(STAGE_MARGIN_CTS) tclsh scripts/timing_stage_margins.tcl
 
 # flavour shares and utilization of each level's final database

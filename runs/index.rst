@@ -54,6 +54,12 @@ norm_top   global route  7      +10.3       0            +12.0     0         n/a
 norm_top   route         5      -59.9       -1,155.4     -0.1      0         0      5,952.4   r18 (extracted, flow)      
 norm_top   ECO           16     -37.3       -266.5       +4.7      n/a       0      5,993.3   r18 (rerouted, flow)       
 norm_top   ECO           17     +10.8       0            +4.7      n/a       0      5,993.3   r18 (swaps, flow)          
+norm_top   placement     8      +14.1       0            +13.4     n/a       n/a    5,243.8   r19 (clock model, fixed port nets)
+norm_top   clock tree    7      -67.6       -761.2       +11.9     n/a       n/a    5,948.9   r19                        
+norm_top   global route  8      +10.2       0            -12.3     0         n/a    6,006.2   r19 (hold -42.9 ps at SS)  
+norm_top   placement     9      +7.6        0            -8.0      n/a       n/a    5,244.7   r19 (clock model, spread)  
+norm_top   clock tree    8      -36.5       -70.9        +11.8     n/a       n/a    5,932.6   r19                        
+norm_top   global route  9      +10.2       0            +11.8     0         n/a    5,995.4   r19                        
 =========  ============  =====  ==========  ===========  ========  ========  =====  ========  ===========================
 
 Area is standard-cell area without the memories. Overflow and DRC counts

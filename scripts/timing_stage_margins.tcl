@@ -36,9 +36,13 @@ proc percentile {sorted fraction} {
     return [lindex $sorted [expr {max($index, 0)}]]
 }
 
-set route [read_slacks $slack_dir/stage_slack_route.txt]
+set reference route
+if {[info exists ::env(REFERENCE)] && $::env(REFERENCE) ne ""} {
+    set reference $::env(REFERENCE)
+}
+set route [read_slacks $slack_dir/stage_slack_$reference.txt]
 set count [dict size $route]
-set lines [list "Setup slack lost by $level at its $count worst endpoints at route, SS in functional mode" ""]
+set lines [list "Setup slack lost by $level at its $count worst endpoints at $reference, SS in functional mode" ""]
 lappend lines [format "%-14s %11s %8s %8s %8s %8s %8s %8s %13s %8s" \
     stage "margin (ps)" p50 p90 p95 p99 max missing "within margin" result]
 
@@ -68,17 +72,17 @@ foreach stage {place cts} {
         lappend failures "$stage: no endpoint found at this stage"
         continue
     }
-    lappend lines [format "%-14s %11s %8.1f %8.1f %8.1f %8.1f %8.1f %8d %13s %8s" "$stage to route" $margin($stage) \
+    lappend lines [format "%-14s %11s %8.1f %8.1f %8.1f %8.1f %8.1f %8d %13s %8s" "$stage to $reference" $margin($stage) \
         [percentile $sorted 0.50] [percentile $sorted 0.90] [percentile $sorted 0.95] [percentile $sorted 0.99] \
         [lindex $sorted end] $missing "$within of $count" $result]
     if {$within < $needed} {
-        lappend failures [format "%s to route: %d of %d endpoints within %s ps, %d needed" $stage $within $count $margin($stage) $needed]
+        lappend failures [format "%s to %s: %d of %d endpoints within %s ps, %d needed" $stage $reference $within $count $margin($stage) $needed]
     }
 }
 
 lappend lines "" "Percentiles are of the loss in ps over the endpoints found at both stages. A stage passes when\
 at least [expr {int(ceil($share * $count))}] endpoints lose no more than its margin, and an endpoint missing at a stage counts as over."
-set report $::env(CHECK_DIR)/stage_margins.txt
+set report $::env(CHECK_DIR)/stage_margins[expr {$reference eq "route" ? "" : "_$reference"}].txt
 set channel [open $report w]
 puts $channel [join $lines \n]
 puts $channel [expr {$failures eq {} ? "\nPASS" : "\nFAIL\n  [join $failures "\n  "]"}]

@@ -1,9 +1,16 @@
 source flow/scripts/load.tcl
+source flow/scripts/backend.tcl
 source scripts/timing_common.tcl
 set stage [setting STAGE]
 set endpoint_count [setting ENDPOINTS]
 set slack_dir [setting CHECK_DIR]/timing
 set database [input_file DATABASE]
+# the stage whose worst endpoints the others are compared on: the routed level, or global route to judge a
+# change before detailed routing
+set reference route
+if {[info exists ::env(REFERENCE)] && $::env(REFERENCE) ne ""} {
+    set reference $::env(REFERENCE)
+}
 file mkdir $slack_dir
 
 # each stage as the flow timed it, with estimated wires after placement and the tree and extracted
@@ -13,6 +20,12 @@ read_db $database
 source build/kit/rc.tcl
 if {$stage eq "route"} {
     read_spef [input_file SPEF]
+} elseif {$stage eq "grt"} {
+    # the saved database holds no global route, so the nets are routed again as the stage routed them
+    set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+    set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
+    global_route
+    estimate_parasitics -global_routing
 } elseif {$stage eq "cts"} {
     set_wire_rc -clock -layer $cts_wire_layer
     estimate_parasitics -placement
@@ -27,14 +40,19 @@ if {$stage ne "place"} {
 read_sdc constraints/$design_top.func.sdc
 if {$stage ne "place"} {
     set_propagated_clock [all_clocks]
+} elseif {[info exists place_clock_model]} {
+    # the latencies with which the level's placement timed its ideal clocks
+    apply_placement_clock_model
 }
 
-# the worst endpoints at route, then the same endpoints at the earlier stages
+# the worst endpoints at the reference stage, then the same endpoints at the earlier stages
 set slacks {}
-if {$stage eq "route"} {
-    check_annotation
-    if {$failures ne {}} {
-        error "route: [join $failures {, }]"
+if {$stage eq $reference} {
+    if {$stage eq "route"} {
+        check_annotation
+        if {$failures ne {}} {
+            error "route: [join $failures {, }]"
+        }
     }
     # an endpoint can head several path groups, its worst path comes first
     set paths [find_timing_paths -path_delay max -group_path_count $endpoint_count -endpoint_path_count 1 -sort_by_slack]
@@ -45,10 +63,10 @@ if {$stage eq "route"} {
         }
     }
     if {[llength $slacks] / 2 < $endpoint_count} {
-        error "route: only [expr {[llength $slacks] / 2}] constrained endpoints"
+        error "$stage: only [expr {[llength $slacks] / 2}] constrained endpoints"
     }
 } else {
-    set channel [open $slack_dir/stage_slack_route.txt]
+    set channel [open $slack_dir/stage_slack_$reference.txt]
     set endpoints [lmap line [split [string trim [read $channel]] \n] {lindex $line 0}]
     close $channel
     foreach name $endpoints {

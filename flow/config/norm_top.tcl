@@ -116,6 +116,19 @@ set route_clock_layers M4-$max_routing_layer
 # placement
 set place_density 0.60
 set place_setup_margin 20
+# With PLACE_CLOCK_MODEL=1 placement times the tree's view: port buffers and gate copies in place, the lanes'
+# clock pins and the gates' clock pins with the latencies that the tree gives them, and the registers spread
+# by the skew that the tree leaves. With ideal clocks alone, 391 of the 1,000 worst endpoints lost more than
+# 60 ps from placement to route (runs/r18). The model is an experiment judged at global route (runs/r19);
+# release 1.0 is built without it.
+if {[info exists ::env(PLACE_CLOCK_MODEL)] && $::env(PLACE_CLOCK_MODEL)} {
+    set place_clock_model 1
+    # a gate's clock pin lies ahead of its registers by the gate's delay: median 29.5 ps, 16 to 39 ps, over
+    # the top's 658 gates on the extracted route of runs/r18
+    set place_gate_clock_lead 30
+    # the top's own registers spread over 42.6 ps at SS after the tree of runs/r18
+    set place_register_clock_spread 43
+}
 # one tie cell drove ten port buffers of constant event bits across the north band, and the resizer leaves
 # constant nets alone, so a port buffer far from its port reached 0.43 ns of slew (runs/r08)
 set place_tie_separation 0

@@ -468,3 +468,161 @@ proc wire_length_args {} {
     }
     return {}
 }
+
+# clock gates
+# synthesis leaves the weakest gate, which needs a deep tree below it, so every gate is swapped for a stronger one.
+# A gate of a few hundred registers still has a tree of its own below it, which sets the insertion, so its
+# registers are split by location into groups that each get a copy of the gate beside them.
+# Returns the number of gates swapped and of copies added.
+proc split_by_location {iterms limit} {
+    if {[llength $iterms] <= $limit} {
+        return [list $iterms]
+    }
+    set xs {}
+    set ys {}
+    set entries {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        lappend entries [list $x $y $iterm]
+    }
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap entry [lsort -integer -index $index $entries] {lindex $entry 2}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+# halves by location until a group holds at most limit sinks within extent along both axes
+proc split_by_extent {iterms limit extent} {
+    set xs {}
+    set ys {}
+    set entries {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        lappend entries [list $x $y $iterm]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $iterms] < 2 || ([llength $iterms] <= $limit && max($width, $height) <= $extent)} {
+        return [list $iterms]
+    }
+    set sorted [lmap entry [lsort -integer -index [expr {$width > $height ? 0 : 1}] $entries] {lindex $entry 2}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_extent [lrange $sorted 0 [expr {$half - 1}]] $limit $extent] \
+        [split_by_extent [lrange $sorted $half end] $limit $extent]]
+}
+
+proc clone_clock_gates {} {
+    global kit_clock_gate cts_gate cts_gate_fanout cts_gate_extent
+    set block [ord::get_db_block]
+    set gate_master [[ord::get_db] findMaster $cts_gate]
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $kit_clock_gate} {
+            $inst swapMaster $gate_master
+            incr gates
+        }
+    }
+    set clones 0
+    foreach gate [$block getInsts] {
+        if {[$gate getMaster] ne $gate_master} {
+            continue
+        }
+        set output [$gate findITerm GCLK]
+        set sinks [lsearch -all -inline -not [[$output getNet] getITerms] $output]
+        if {[info exists cts_gate_extent]} {
+            set groups [split_by_extent $sinks $cts_gate_fanout [expr {round($cts_gate_extent * [$block getDbUnitsPerMicron])}]]
+        } else {
+            set groups [split_by_location $sinks $cts_gate_fanout]
+        }
+        set index 0
+        foreach group $groups {
+            if {$index == 0} {
+                set copy $gate
+            } else {
+                set copy [odb::dbInst_create $block $gate_master [$gate getName]_clone$index]
+                foreach pin {CLK ENA SE} {
+                    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                set net [odb::dbNet_create $block [$gate getName]_gclk$index]
+                [$copy findITerm GCLK] connect $net
+                foreach iterm $group {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                incr clones
+            }
+            set x 0
+            set y 0
+            foreach iterm $group {
+                lassign [$iterm getAvgXY] found sink_x sink_y
+                incr x $sink_x
+                incr y $sink_y
+            }
+            $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $copy setPlacementStatus PLACED
+            incr index
+        }
+    }
+    return [list $gates $clones]
+}
+
+# placement's view of the clock tree, with ideal clocks
+# The tree balances the top's registers to the middle of a hardened block's internal clock tree, between its
+# shortest and longest path, so for setup a block's clock pin launches late and captures early by half that
+# span. A clock gate's clock pin lies ahead of its registers by the gate's own delay, place_gate_clock_lead,
+# and a block gate's ahead of the block's pin by that delay and ahead of the top's registers by the middle of
+# the block's tree as well. Ideal latency set on a pin holds for the clock network behind it, so each gate's
+# output is set back to none. With place_register_clock_spread the registers' clock pins launch late and
+# capture early by half that spread, the skew that the tree leaves among them.
+proc apply_placement_clock_model {} {
+    global design_blackboxes cts_block_clock_pin cts_block_gates cts_gate kit_clock_gate place_gate_clock_lead
+    global place_register_clock_spread
+    set block [ord::get_db_block]
+    set middle 0.0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni $design_blackboxes} {
+            continue
+        }
+        lassign [block_tree_delays $master] tree_min tree_max
+        set middle [expr {($tree_min + $tree_max) / 2.0}]
+        set pin [sta::find_pin [$inst getName]/$cts_block_clock_pin]
+        set_clock_latency -max [expr {$tree_max - $middle}] $pin
+        set_clock_latency -min [expr {$tree_min - $middle}] $pin
+    }
+    set block_gates {}
+    if {[info exists cts_block_gates]} {
+        set block_gates [lmap cell [get_cells $cts_block_gates] {get_full_name $cell}]
+    }
+    set gates 0
+    foreach inst [$block getInsts] {
+        set lead $place_gate_clock_lead
+        if {[string map {\\ ""} [$inst getName]] in $block_gates} {
+            set lead [expr {$lead + $middle}]
+        } elseif {[[$inst getMaster] getName] ni [list $kit_clock_gate $cts_gate]} {
+            continue
+        }
+        set_clock_latency [expr {-$lead}] [sta::find_pin [$inst getName]/CLK]
+        set_clock_latency 0 [sta::find_pin [$inst getName]/GCLK]
+        incr gates
+    }
+    # the top's own registers spread around the tree's target, half of it early and half late
+    if {[info exists place_register_clock_spread]} {
+        set half [expr {$place_register_clock_spread / 2.0}]
+        set pins {}
+        foreach pin [all_registers -edge_triggered -clock_pins] {
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            if {$master ni $design_blackboxes && ![string match ICG* $master]} {
+                lappend pins $pin
+            }
+        }
+        set_clock_latency -max $half $pins
+        set_clock_latency -min [expr {-$half}] $pins
+    }
+    return $gates
+}

@@ -10,112 +10,18 @@ set_wire_rc -clock -layer $cts_wire_layer
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set_dont_use_cells
 
-# port buffers
-# every port that switches gets a buffer of its own, so that the outside sees one known pin load and drive
-buffer_ports -inputs -outputs
-detailed_placement
-
-# clock gates
-# synthesis leaves the weakest gate, which needs a deep tree below it, so every gate is swapped for a stronger one
-set gate_master [$db findMaster $cts_gate]
-set gates 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $kit_clock_gate} {
-        $inst swapMaster $gate_master
-        incr gates
-    }
+# port buffers and clock gates
+# a level whose placement already timed the tree's view of the design has them from placement
+if {![info exists place_clock_model]} {
+    # every port that switches gets a buffer of its own, so that the outside sees one known pin load and drive
+    buffer_ports -inputs -outputs
+    detailed_placement
+    lassign [clone_clock_gates] gates clones
+    puts "cts: $gates clock gates swapped to $cts_gate"
+    puts "cts: $clones clock gates added as copies"
+    global_connect
+    detailed_placement
 }
-puts "cts: $gates clock gates swapped to $cts_gate"
-
-# gates cloned to the leaves
-# a gate of a few hundred registers still has a tree of its own below it, which sets the insertion,
-# so its registers are split by location into groups that each get a copy of the gate beside them
-proc split_by_location {iterms limit} {
-    if {[llength $iterms] <= $limit} {
-        return [list $iterms]
-    }
-    set xs {}
-    set ys {}
-    set entries {}
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-        lappend entries [list $x $y $iterm]
-    }
-    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lmap entry [lsort -integer -index $index $entries] {lindex $entry 2}]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [split_by_location [lrange $sorted $half end] $limit]]
-}
-
-# halves by location until a group holds at most limit sinks within extent along both axes
-proc split_by_extent {iterms limit extent} {
-    set xs {}
-    set ys {}
-    set entries {}
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-        lappend entries [list $x $y $iterm]
-    }
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $iterms] < 2 || ([llength $iterms] <= $limit && max($width, $height) <= $extent)} {
-        return [list $iterms]
-    }
-    set sorted [lmap entry [lsort -integer -index [expr {$width > $height ? 0 : 1}] $entries] {lindex $entry 2}]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_by_extent [lrange $sorted 0 [expr {$half - 1}]] $limit $extent] \
-        [split_by_extent [lrange $sorted $half end] $limit $extent]]
-}
-
-set clones 0
-foreach gate [$block getInsts] {
-    if {[$gate getMaster] ne $gate_master} {
-        continue
-    }
-    set output [$gate findITerm GCLK]
-    set sinks [lsearch -all -inline -not [[$output getNet] getITerms] $output]
-    if {[info exists cts_gate_extent]} {
-        set groups [split_by_extent $sinks $cts_gate_fanout [expr {round($cts_gate_extent * [$block getDbUnitsPerMicron])}]]
-    } else {
-        set groups [split_by_location $sinks $cts_gate_fanout]
-    }
-    set index 0
-    foreach group $groups {
-        if {$index == 0} {
-            set copy $gate
-        } else {
-            set copy [odb::dbInst_create $block $gate_master [$gate getName]_clone$index]
-            foreach pin {CLK ENA SE} {
-                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            set net [odb::dbNet_create $block [$gate getName]_gclk$index]
-            [$copy findITerm GCLK] connect $net
-            foreach iterm $group {
-                $iterm disconnect
-                $iterm connect $net
-            }
-            incr clones
-        }
-        set x 0
-        set y 0
-        foreach iterm $group {
-            lassign [$iterm getAvgXY] found sink_x sink_y
-            incr x $sink_x
-            incr y $sink_y
-        }
-        $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-        $copy setPlacementStatus PLACED
-        incr index
-    }
-}
-puts "cts: $clones clock gates added as copies"
-global_connect
-detailed_placement
 
 # block gates and taps
 # each buffer added for the gates and taps drives a net named after it with _out appended, because

@@ -1,4 +1,5 @@
 source flow/scripts/load.tcl
+source flow/scripts/backend.tcl
 load_libraries ss
 read_db $out/2_scan.odb
 set block [ord::get_db_block]
@@ -19,6 +20,9 @@ foreach line [split $sdc_log \n] {
 source build/kit/rc.tcl
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set_dont_use_cells
+if {[info exists place_clock_model]} {
+    apply_placement_clock_model
+}
 
 # macros
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
@@ -361,6 +365,18 @@ if {[info exists place_tie_separation]} {
     }
 }
 
+# the tree's netlist and its view at placement
+# Port buffers and copies of the clock gates beside their registers, which the clock tree stage adds otherwise,
+# go in here, so that the repairs below see the wires that they bring. The ideal clocks then get the
+# latencies that the tree will give the blocks' and the gates' clock pins.
+if {[info exists place_clock_model]} {
+    buffer_ports -inputs -outputs
+    lassign [clone_clock_gates] gates clones
+    puts "place: $gates clock gates swapped to $cts_gate, $clones copies added"
+    global_connect
+    puts "place: clock model on [apply_placement_clock_model] gates"
+}
+
 # electrical repair and legal placement
 # The resizer leaves a constant net as it is, so ports that the constraints hold by case analysis are
 # freed for this repair alone.
@@ -449,6 +465,31 @@ set summary [format "place: %d cells, %.1f um2, utilization %.1f%% with macros a
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 puts $summary
 exec echo $summary >> $report
+
+# an input port's own net runs to its port buffer only, so that the hold repairs of later stages put their
+# buffers behind the port buffer, on the branches that need them, and not ahead of every load of the port
+if {[info exists place_fixed_port_nets]} {
+    set clock_sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_sources [get_full_name $source]
+        }
+    }
+    set fixed 0
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        set bterm [$block findBTerm $name]
+        if {$name in $clock_sources || $bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$bterm getNet]
+        if {[llength [$net getITerms]] == 1} {
+            $net setDoNotTouch 1
+            incr fixed
+        }
+    }
+    puts "place: $fixed input port nets fixed"
+}
 
 write_db $out/3_placed.odb
 write_def $out/3_placed.def
