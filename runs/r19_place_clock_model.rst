@@ -64,8 +64,10 @@ with each other, not with the stage's log.
 The top's configuration sets the keys only when make is given
 ``PLACE_CLOCK_MODEL=1``, which it keeps in ``build/norm_top/options.txt`` so
 that the stages rerun when it changes. Without it the flow builds release
-1.0: the top's placement and the lane's placement, tree and global route of
-this commit came out byte for byte as in runs/r18.
+1.0: with this commit the top's placement and tree databases and the lane's
+databases up to global route came out byte for byte as in runs/r18, and the
+lane's final netlist, DEF, LEF and Liberty views as well (its SPEF differs
+only in the date line).
 
 Variant 1: lanes and gates, input port nets fixed
 -------------------------------------------------
