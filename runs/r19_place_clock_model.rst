@@ -144,12 +144,16 @@ Left in variant 2, by group of endpoints (loss in ps, median):
   ``lane_rx_tdata[347]`` placement gives +201.4 ps and the tree +0.1 ps:
   four hold buffers (139 ps) stand ahead of the port buffer, and the capture
   register is clocked 59 ps before the port reference register. The hold
-  buffers come from the registers behind the same port on another tap
-  (``u_rx_slice5/skid_beat``), which at FF are clocked up to 51 ps after the
-  reference, since the taps are trimmed at SS (the open item on the hold
-  buffers at the top's inputs). Placement cannot see either, and fixing the
-  port nets moved the conflict instead of removing it (variant 1). The cause
-  is the taps' trim at one corner.
+  buffers serve the registers behind the same port on other taps
+  (``u_rx_sliceN/skid_beat``): in variant 1 at global route
+  ``u_rx_slice7/skid_beat[37]`` was clocked at 364.0 ps at FF against 313.2
+  ps for the reference register. The taps are trimmed at SS only (the open
+  item on the hold buffers at the top's inputs). Placement cannot see
+  either, and fixing the port nets moved the conflict instead of removing it
+  (variant 1). On the finished top of runs/r18 the receive slices' registers
+  lie between 28.4 ps before and 10.0 ps after the FF reference, after the
+  later stages trimmed the taps again, while most hold buffers from the tree
+  stage stay (38 of 4,234 were taken out by the ECO).
 - The merge columns lose less (median 49.1 ps, was 89.6), but their worst
   paths change after the tree: at ``column_data[299]`` the path at
   placement starts in ``u_lane4``, after the tree in
