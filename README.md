@@ -198,6 +198,11 @@ layer RC correlation). `make signoff` builds both levels to GDS, runs
 part passes. `make model` runs the Murphi models (outside CI; it
 installs nothing, so `apt-get install rumur` first).
 
+`make ... PLACE_CLOCK_MODEL=1` builds the top with the placement clock
+model of runs/r19 (off by default, and not in release 1.0), and `make
+stage-margins STAGE_LEVEL=norm_top STAGE_REFERENCE=grt` judges the stage
+margins at global route.
+
 `make views` also writes `views/manifest.json` beside each level's hand-off
 views, with each file's checksum and the commit it came from. `make
 power-groups` splits idle and full-load power by group and unit (runs/r10).
