@@ -60,6 +60,7 @@ norm_top   global route  8      +10.2       0            -12.3     0         n/a
 norm_top   placement     9      +7.6        0            -8.0      n/a       n/a    5,244.7   r19 (clock model, spread)  
 norm_top   clock tree    8      -36.5       -70.9        +11.8     n/a       n/a    5,932.6   r19                        
 norm_top   global route  9      +10.2       0            +11.8     0         n/a    5,995.4   r19                        
+norm_top   route         6      -92.2       -2,870.0     -5.5      0         1      5,995.4   r19 (extracted, flow; ECO stopped)
 =========  ============  =====  ==========  ===========  ========  ========  =====  ========  ===========================
 
 Area is standard-cell area without the memories. Overflow and DRC counts

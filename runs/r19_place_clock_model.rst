@@ -170,8 +170,59 @@ estimate of the merge columns' long wires.
 Routing variant 2
 -----------------
 
-Detailed routing, the ECO and finish of variant 2 started at 03:51 at
+Detailed routing, the ECO and finish of variant 2 were started at 03:51 at
 fourteen threads (``make route eco final LEVEL=norm_top BACKEND_THREADS=14
-PLACE_CLOCK_MODEL=1``), to measure the stage margins against the routed
-level. Their figures follow here when they end.
+PLACE_CLOCK_MODEL=1``), beside a CI run and the lane's check build for the
+first hour.
 
+- Detailed route (03:51 to 06:02): 15,711 markers after the first pass,
+  one left after the last (runs/r18: 16,169 and none): a short of one
+  net against a lane's M6 obstruction. Extracted by the ECO before its repair: setup -92.2 ps
+  at SS (TNS -2,870.0 ps), hold -5.5 ps at FF, against -59.9 ps, -1,155.4 ps
+  and -0.1 ps for runs/r18.
+- The ECO stopped with ``GRT-0703`` (no routed segment at a pin) in its trim
+  of the lanes' gates. After routing, the lanes' clock pins spread from
+  364.6 to 401.1 ps, and the trim inserted two buffers ahead of the early
+  gates; the timing update that follows cannot time their new nets on the
+  routed level. In runs/r18 the ECO's trim inserted none, so this branch of
+  the ECO had not run before. The ECO's trim has to route what it inserts,
+  or size its lines instead; this was not fixed in this run, and the ECO,
+  finish and sign-off of variant 2 were not reached.
+
+Stage margins against the detailed route before the ECO, with the committed
+scripts (the routed database ``5_route.odb`` with the ECO's extraction
+``5_2_eco_input.spef`` in place of the finished level; the check itself
+reads the level after the ECO):
+
+.. code-block:: text
+
+   top                                  placement to route            tree to route
+                                        within 60 ps   p50    p95     within 30 ps   p50    p95
+   runs/r18, ideal clocks (release)          397       69.5  205.9         731        1.4   60.5
+   variant 2                                 643       41.4  185.7         796       -3.6   79.3
+
+   variant 2 by group            endpoints  placement>60  tree>30  median loss placement  tree
+   column_data (merge columns)         422           206      124                   58.1   4.3
+   counts (counters)                   229             0       30                  -40.0 -19.4
+   gate copies' enables                170            43       22                   41.6 -11.1
+   lane_rx_tdata, lane_rx_tkeep         96            85       14                  170.2   9.6
+
+On runs/r18, 116 endpoints (gate copies' enables) were missing at
+placement. Variant 2 gains 246 endpoints from placement and 65 from the
+tree, and is still far from the 950 needed. Most of what is left is the
+merge columns, which lose from the tree on through detailed routing (124
+over 30 ps), and the receive inputs.
+
+Conclusion
+----------
+
+Timing placement with the tree's latencies is kept as an option
+(``PLACE_CLOCK_MODEL=1``), not as the default: it makes the tree stage's
+repair far easier (-36.5 against -104.6 ps) and roughly halves the
+endpoints over the margins, but it does not close the stage margins, its
+routed level came out 32 ps worse before the ECO, and its ECO needs the trim
+fixed before it can finish. The next attempts, in order: route the ECO's
+trim insertions; the taps trimmed against both corners, so that the receive
+inputs get no hold buffers ahead of their port buffers; and placement of the
+merge columns' long wires (their paths after the tree start at
+``u_merge_columnN/hold0_valid``, whose wires placement underestimates).

@@ -43,8 +43,9 @@ The top's stage margins fail (its placement does not hold the lane's 60 and
 30 ps) and stand in `signoff/pending` with their figures, as do the layer RC
 correlation and the Murphi credit-window case. `make signoff` therefore does
 not pass. A first attempt at the stage margins after the release, placement
-timed with the tree's latencies (`PLACE_CLOCK_MODEL=1`, runs/r19), is judged
-at global route so far; it is not part of the release and the flow builds
+timed with the tree's latencies (`PLACE_CLOCK_MODEL=1`, runs/r19), roughly
+halved the endpoints over the margins but does not close them, and its ECO
+stopped on a flow defect; it is not part of the release and the flow builds
 without it by default.
 
 Figures come from the runs named in each row. "Lane run" is the lane built
@@ -80,7 +81,7 @@ RTL change (runs/r15).
 | idle standard-cell power | at most 15% of full load | 14.3% (8.070 of 56.334 mW at SS), PASS (r15: 15.1%; r08: 31.7%) | top run, `make idle-power` |
 | layer RC against OpenRCX, nets over 20 um | median 5%, 90% within 15% | stock table 4.9%, 84.2%; an estimate scaled by global-route usage gives 2.5%, 93.7% but is not adopted | lane run, runs/r12, pending |
 | stage margins, 1,000 worst endpoints | 95% within the margin | lane: place 60 ps 999, tree 30 ps 991; top, against the same margins: place 609 (p95 173.5 ps), tree 896 (p95 45.7 ps), FAIL | lane run, top run, `make stage-margins` |
-| top stage margins at global route, with the placement clock model | 95% within the margin (judged at global route) | place 814 (p95 140.2 ps), tree 870 of 1,000, FAIL; the release's placement on the same measure: place 448 (p95 213.3 ps; 160 gate copies missing at placement), tree 885 | runs/r19, `make stage-margins STAGE_REFERENCE=grt` |
+| top stage margins with the placement clock model | 95% within the margin | at global route: place 814 (p95 140.2 ps), tree 870 of 1,000 (the release's placement: 448 and 885); at detailed route before the ECO: place 643, tree 796 (release: 397 and 731); FAIL; its ECO stopped (GRT-0703 in the trim) | runs/r19, `make stage-margins STAGE_REFERENCE=grt` |
 | SLVT share, utilization | at most 28% | lane 2.5%, 54.6%; top 2.9%, 77.0% | lane run, top run, `make cell-mix` |
 | die area | lane 16,000 um2, top 176,200 um2 | lane 15,956 um2, top 176,160 um2 | lane run sign-off, top floorplan |
 | scan chains | under 1,300 flops each | lane 4 chains, 1,297 to 1,298 flops; top 40 chains, 49,375 flops, longest 1,298; scan shift PASS at both levels | lane run, top run, `make scan-sim` |
@@ -159,9 +160,12 @@ reason:
   The placement clock model of runs/r19 (port buffers and gate copies at
   placement, the lanes', gates' and registers' clock latencies from the
   tree) took the tree stage's repair from -104.6 to -36.5 ps and placement
-  to global route from 448 to 814 of 1,000 within 60 ps; the receive inputs
-  (hold buffers ahead of their port buffers, from taps trimmed at SS only)
-  and the merge columns' long wires remain.
+  to global route from 448 to 814 of 1,000 within 60 ps, and placement to
+  detailed route (before the ECO) from 397 to 643; the receive inputs (hold
+  buffers ahead of their port buffers, from taps trimmed at SS only) and the
+  merge columns' long wires remain. Its routed level was 32 ps worse before
+  the ECO (-92.2 ps), and its ECO stopped when the lanes' gate trim inserted
+  buffers it could not time (GRT-0703), a branch that runs/r18 never took.
 - Most of the top's hold buffers at global route start at input ports,
   because the taps trimmed at SS come up to 50 ps after the input reference
   register at FF; the ECO takes those on failing setup paths off on
