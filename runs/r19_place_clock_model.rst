@@ -180,14 +180,15 @@ first hour.
   net against a lane's M6 obstruction. Extracted by the ECO before its repair: setup -92.2 ps
   at SS (TNS -2,870.0 ps), hold -5.5 ps at FF, against -59.9 ps, -1,155.4 ps
   and -0.1 ps for runs/r18.
-- The ECO stopped with ``GRT-0703`` (no routed segment at a pin) in its trim
-  of the lanes' gates. After routing, the lanes' clock pins spread from
-  364.6 to 401.1 ps, and the trim inserted two buffers ahead of the early
-  gates; the timing update that follows cannot time their new nets on the
-  routed level. In runs/r18 the ECO's trim inserted none, so this branch of
-  the ECO had not run before. The ECO's trim has to route what it inserts,
-  or size its lines instead; this was not fixed in this run, and the ECO,
-  finish and sign-off of variant 2 were not reached.
+- The ECO stopped with ``GRT-0703`` (no routed segment found at a pin
+  position) inside its trim of the clock lines, two minutes in: after
+  routing, the lanes' clock pins spread from 364.6 to 401.1 ps, the trim
+  inserted two buffers ahead of the early lane gates, and the error came
+  before the taps' part of the trim reported. The ECO of runs/r18 inserted
+  six gate buffers and 147 tap stages in the same trim without it, so the
+  cause is not known; the net named in the error was not found in the log.
+  This was not debugged in this run, and the ECO, finish and sign-off of
+  variant 2 were not reached.
 
 Stage margins against the detailed route before the ECO, with the committed
 scripts (the routed database ``5_route.odb`` with the ECO's extraction
@@ -220,9 +221,9 @@ Timing placement with the tree's latencies is kept as an option
 (``PLACE_CLOCK_MODEL=1``), not as the default: it makes the tree stage's
 repair far easier (-36.5 against -104.6 ps) and roughly halves the
 endpoints over the margins, but it does not close the stage margins, its
-routed level came out 32 ps worse before the ECO, and its ECO needs the trim
-fixed before it can finish. The next attempts, in order: route the ECO's
-trim insertions; the taps trimmed against both corners, so that the receive
+routed level came out 32 ps worse before the ECO, and its ECO stopped in the
+clock lines' trim for a reason not yet found. The next attempts, in order: find why the
+ECO's trim stops on this level; the taps trimmed against both corners, so that the receive
 inputs get no hold buffers ahead of their port buffers; and placement of the
 merge columns' long wires (their paths after the tree start at
 ``u_merge_columnN/hold0_valid``, whose wires placement underestimates).

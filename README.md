@@ -164,8 +164,8 @@ reason:
   detailed route (before the ECO) from 397 to 643; the receive inputs (hold
   buffers ahead of their port buffers, from taps trimmed at SS only) and the
   merge columns' long wires remain. Its routed level was 32 ps worse before
-  the ECO (-92.2 ps), and its ECO stopped when the lanes' gate trim inserted
-  buffers it could not time (GRT-0703), a branch that runs/r18 never took.
+  the ECO (-92.2 ps), and its ECO stopped in the clock lines' trim with
+  GRT-0703, for a reason not yet found (the same trim ran in runs/r18).
 - Most of the top's hold buffers at global route start at input ports,
   because the taps trimmed at SS come up to 50 ps after the input reference
   register at FF; the ECO takes those on failing setup paths off on
