@@ -186,9 +186,11 @@ first hour.
   inserted two buffers ahead of the early lane gates, and the error came
   before the taps' part of the trim reported. The ECO of runs/r18 inserted
   six gate buffers and 147 tap stages in the same trim without it, so the
-  cause is not known; the net named in the error was not found in the log.
-  This was not debugged in this run, and the ECO, finish and sign-off of
-  variant 2 were not reached.
+  cause is not known; the error names no net. One trial with the trim's
+  edits bracketed by an incremental global route (``global_route
+  -start_incremental`` and ``-end_incremental``, an uncommitted copy of the
+  ECO script) stopped at the same point with the same error. The ECO,
+  finish and sign-off of variant 2 were not reached.
 
 Stage margins against the detailed route before the ECO, with the committed
 scripts (the routed database ``5_route.odb`` with the ECO's extraction
