@@ -116,7 +116,16 @@ PASS, idle power PASS (14.3%), lane stage margins PASS; the top's stage
 margins FAIL (609 and 896 of 1,000) and the layer RC correlation FAIL (84.2%),
 as in runs/r17. These are in `signoff/pending` with the Murphi credit-window
 case, so `make signoff`, which needs every own check, does not pass on this
-release.
+release:
+
+- top stage margins, 609 and 896 of 1,000 within 60 and 30 ps (950
+  needed): placement times the lanes' pins, the clock gates and the receive
+  inputs with ideal clocks and without the tree's netlist (runs/r18);
+- layer RC correlation, 84.2% of the lane's nets within 15% (90% needed):
+  no per-layer table reaches 90%, and the estimate that does (93.7%) would
+  change the kit's values (runs/r12);
+- the Murphi credit window of 2: no port sequence is known that reaches the
+  counterexample's state, so it has no directed bench run.
 
 The build took 5 h 10 min on fifteen cores (the top's detailed route stage
 1 h 50 min and its ECO 1 h 52 min at fourteen threads). The parts of `make
