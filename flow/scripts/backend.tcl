@@ -254,7 +254,28 @@ proc inst_location {inst} {
 }
 
 proc remove_clock_buffer {inst} {
-    remove_buffers [list [get_cells [$inst getName]]]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {[$input getWire] eq "NULL" && [$output getWire] eq "NULL"} {
+        remove_buffers [list [get_cells [$inst getName]]]
+        return
+    }
+
+    # on a routed level the resizer's removal hands the loads to a net whose wires do not reach them and
+    # stops (GRT-0703), so the stage is taken out in the database and both nets are routed again
+    foreach net [list $input $output] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $net clearGuides
+    }
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
 }
 
 # registers behind each tap, through the tap's buffers and clock gates
