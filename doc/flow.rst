@@ -113,7 +113,10 @@ registers by ``place_gate_clock_lead``, and a block gate's leads the top's
 registers by that and the middle of the block's tree. The latencies are set
 from the start of the stage, so that global placement is timed with them
 too. Electrical repair, setup repair without SLVT cells and legalization
-follow. With ``place_fixed_port_nets`` the net from each input port to its
+follow. With ``place_route_repair`` a last setup repair follows on the
+parasitics of a trial global route of the placed level, since placement's
+estimate runs each wire straight, also over the blocks, whose obstructions
+the router goes around; its routes are dropped afterwards. With ``place_fixed_port_nets`` the net from each input port to its
 port buffer is marked do-not-touch, so that the hold repairs of later stages
 put their buffers behind the port buffer, on the loads that need them. The stage writes its database and
 then fails on any of these: a chain of ``scan_chain_limit`` flops or more, an
@@ -144,7 +147,12 @@ the lines are trimmed (see below). The stages that every tap of one trunk
 buffer has are then moved in front of its branch, the last of them a
 ``cts_feed_cell``, and the lines are trimmed again. With
 ``cts_restitch_by_tap`` the scan chains are stitched again tap by tap. Repair
-of slew, capacitance, setup and hold closes the stage.
+of slew, capacitance, setup and hold closes the stage; with
+``cts_route_repair``     1          none                  setup repair follows on a trial global route, as
+at placement. With ``cts_trim_reads_sdc`` the constraints are read again
+after each trim (after the tree, at global route and in the ECO), because
+the port budgets count from the register at the clock's mean arrival, which
+the trim moves.
 
 The trim is one procedure in ``backend.tcl``, run after the tree on placement
 parasitics, at global route on global-route parasitics and in the ECO once on
@@ -363,7 +371,7 @@ Variable               Default          Meaning
 ``BACKEND_THREADS``    8                threads of the stages from the clock tree to finish
 ``LANE_VIEW``          ``final``        views of the lane that the top is built on: ``final`` (routed) or ``abstract`` (placed)
 ``SIGNOFF_FLAGS``      none             flags of the ``signoff run`` of ``make signoff``; ``--release`` applies the release bars
-``PLACE_CLOCK_MODEL``  0                1 builds the top with the placement clock model (runs/r19); kept in ``build/norm_top/options.txt``, a stage input
+``PLACE_CLOCK_MODEL``  0                1 builds the top with the placement clock model (runs/r19), the setup repairs on trial global routes and the constraints read again after each trim (runs/r20); kept in ``build/norm_top/options.txt``, a stage input
 =====================  ===============  ============================================================
 
 Runs repeat exactly at a fixed thread count. The release build of runs r18
@@ -492,6 +500,7 @@ Key                            Unit      Default        Meaning
 ``place_repair_held_ports``    pairs     none           ``port value``: ports held by case analysis in ``design_sdc``, freed for the electrical repair after placement, since the resizer leaves a constant net alone
 ``place_clock_model``          1         none           port buffers and gate copies at placement (with ``cts_gate``, ``cts_gate_fanout`` and ``cts_gate_extent``), and ideal clocks timed with the tree's latencies at the blocks' and the gates' clock pins
 ``place_gate_clock_lead``      ps        -              how far a clock gate's clock pin leads its registers after the tree; required with ``place_clock_model``
+``place_route_repair``         1         none           a last setup repair after placement on the parasitics of a trial global route, whose routes are dropped afterwards
 ``place_fixed_port_nets``      1         none           each input port's net to its port buffer is do-not-touch from placement on
 ``pin_cells``                  pairs     none           ``ports {cells}``: cells held beside each matching port through global placement; ``driver`` is the port's driver, ``{cone NET}`` all logic behind ``NET``, anything else a cell pattern
 ``placement_regions``          list      none           ``{name instance edge depth {seeds}}``: a strip of ``depth`` um along that edge of the instance, holding the seed registers, the registers they reach through logic or through a clock gate and the logic that only these load, through global placement
@@ -515,6 +524,8 @@ Key                      Unit       Default               Meaning
 ``cts_args``             arguments  required              arguments of ``clock_tree_synthesis``
 ``cts_clock_nets``       nets       none                  nets given to ``-clk_nets``, together with the taps' nets
 ``cts_restitch_by_tap``  0 or 1     0                     stitch the scan chains again tap by tap after the tree
+``cts_route_repair``     1          none                  a last setup repair of the tree stage on the parasitics of a trial global route, whose routes are dropped afterwards
+``cts_trim_reads_sdc``   1          none                  read the constraints again after each trim of the clock lines, so that the port budgets follow the trimmed tree
 ``cts_block_gates``      pattern    none                  clock gates that each drive one hardened block's clock pin; setting it builds the trunk, taps and trimming
 ``cts_block_clock_pin``  pin        required with blocks  clock pin of the hardened blocks
 ``cts_root_location``    um, {x y}  -                     place of the root buffers, at a channel crossing
@@ -657,7 +668,9 @@ stage, at SS in functional mode with the functional SDC:
 3. At placement it reads ``3_placed.odb`` with placement parasitics and ideal
    clocks, and with the placement clock model when the level's placement
    had it (``place_clock_model``), so that each stage is timed as the flow
-   timed it.
+   timed it. A stage whose last setup repair saw a trial global route
+   (``place_route_repair``, ``cts_route_repair``) is timed on a global route
+   of its database instead of placement parasitics.
 
 With ``STAGE_REFERENCE=grt`` the worst endpoints are taken at global route
 instead, to judge a change before detailed routing: the script reads

@@ -26,11 +26,20 @@ if {$stage eq "route"} {
     set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
     global_route
     estimate_parasitics -global_routing
-} elseif {$stage eq "cts"} {
-    set_wire_rc -clock -layer $cts_wire_layer
-    estimate_parasitics -placement
-} elseif {$stage eq "place"} {
-    estimate_parasitics -placement
+} elseif {$stage in {place cts}} {
+    if {$stage eq "cts"} {
+        set_wire_rc -clock -layer $cts_wire_layer
+    }
+    # a stage whose last setup repair saw a trial global route is timed on one routed as it was
+    if {[info exists ${stage}_route_repair] && [set ${stage}_route_repair]} {
+        set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+        set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
+        global_route -allow_congestion
+        estimate_parasitics -global_routing
+        puts "$stage: timed on a trial global route, as its last setup repair was"
+    } else {
+        estimate_parasitics -placement
+    }
 } else {
     error "unknown stage $stage"
 }

@@ -128,6 +128,14 @@ if {[info exists ::env(PLACE_CLOCK_MODEL)] && $::env(PLACE_CLOCK_MODEL)} {
     set place_gate_clock_lead 30
     # the top's own registers spread over 42.6 ps at SS after the tree of runs/r18
     set place_register_clock_spread 43
+    # the last setup repairs of placement and of the tree see a trial global route: the merge columns' data
+    # crossed a lane row in placement's estimate and took a channel round it once routed, 92 ps later at
+    # column_data[341] (runs/r20)
+    set place_route_repair 1
+    set cts_route_repair 1
+    # the constraints are read again after each trim of the clock lines, so that the port budgets count from
+    # the register at the trimmed tree's mean arrival (runs/r20)
+    set cts_trim_reads_sdc 1
 }
 # one tie cell drove ten port buffers of constant event bits across the north band, and the resizer leaves
 # constant nets alone, so a port buffer far from its port reached 0.43 ns of slew (runs/r08)

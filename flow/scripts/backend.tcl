@@ -278,6 +278,27 @@ proc remove_clock_buffer {inst} {
     odb::dbNet_destroy $output
 }
 
+# setup repair of a stage before global routing, on the parasitics of a trial global route
+# Placement's estimate runs each wire straight, also over the lanes, whose obstructions cover M1 to M6, while
+# the router takes the channels around them and lower layers. The trial routes are dropped at the end, since
+# the later stages move cells and route globally again.
+proc repair_setup_on_global_route {tag margin args} {
+    global route_signal_layers route_adjustment
+    set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    set wns [sta::worst_slack -max]
+    set tns [sta::total_negative_slack -max]
+    repair_timing -setup -setup_margin $margin {*}$args
+    puts [format "%s: setup on global-route parasitics WNS %.1f ps TNS %.1f ps, after its repair WNS %.1f ps TNS %.1f ps" \
+        $tag $wns $tns [sta::worst_slack -max] [sta::total_negative_slack -max]]
+    detailed_placement
+    foreach net [[ord::get_db_block] getNets] {
+        $net clearGuides
+    }
+    estimate_parasitics -placement
+}
+
 # registers behind each tap, through the tap's buffers and clock gates
 proc tap_registers {block clock_port} {
     set taps {}

@@ -425,6 +425,14 @@ if {[info exists cts_block_gates]} {
     trim_clock_lines cts {} {estimate_parasitics -placement}
     detailed_placement
     estimate_parasitics -placement
+
+    # the trim moved the register at the clock's mean arrival, from which the port budgets count, so the
+    # constraints are read again before the repairs; with the budgets of the untrimmed tree the hold repair put
+    # buffers on receive inputs whose registers had hold slack to spare against the trimmed reference
+    if {[info exists cts_trim_reads_sdc] && $cts_trim_reads_sdc} {
+        read_constraints
+        estimate_parasitics -placement
+    }
 }
 
 # scan chains stitched again tap by tap
@@ -577,6 +585,9 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin {
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin
 detailed_placement
+if {[info exists cts_route_repair] && $cts_route_repair} {
+    repair_setup_on_global_route cts $repair_setup_margin -repair_tns 100
+}
 check_placement -verbose
 global_connect
 

@@ -659,6 +659,10 @@ if {[info exists cts_block_gates]} {
     }
     puts "eco: $smaller tap line stages from $cts_delay_cell to $line_cell"
     trim_clock_lines eco {} {}
+    # the trim moved the register from which the port budgets count, so the constraints are read again
+    if {[info exists cts_trim_reads_sdc] && $cts_trim_reads_sdc} {
+        read_constraints
+    }
 }
 
 # drivers over the slew limit are sized up, since the electrical repair cannot run here

@@ -34,6 +34,11 @@ if {[info exists cts_block_gates]} {
         global_route -end_incremental
         estimate_parasitics -global_routing
     }
+    # the trim moved the register from which the port budgets count, so the constraints are read again
+    if {[info exists cts_trim_reads_sdc] && $cts_trim_reads_sdc} {
+        read_constraints
+        estimate_parasitics -global_routing
+    }
 }
 
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100

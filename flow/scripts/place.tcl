@@ -400,6 +400,9 @@ set_dont_use [get_lib_cells *_SL]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin -skip_last_gasp
 detailed_placement
+if {[info exists place_route_repair] && $place_route_repair} {
+    repair_setup_on_global_route place $place_setup_margin -skip_last_gasp
+}
 check_placement -verbose
 
 # the regions only steer global placement, later legalization may use the strips freely

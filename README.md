@@ -82,6 +82,7 @@ RTL change (runs/r15).
 | layer RC against OpenRCX, nets over 20 um | median 5%, 90% within 15% | stock table 4.9%, 84.2%; an estimate scaled by global-route usage gives 2.5%, 93.7% but is not adopted | lane run, runs/r12, pending |
 | stage margins, 1,000 worst endpoints | 95% within the margin | lane: place 60 ps 999, tree 30 ps 991; top, against the same margins: place 609 (p95 173.5 ps), tree 896 (p95 45.7 ps), FAIL | lane run, top run, `make stage-margins` |
 | top stage margins with the placement clock model | 95% within the margin | at global route: place 814 (p95 140.2 ps), tree 870 of 1,000 (the release's placement: 448 and 885); at detailed route before the ECO: place 643, tree 796 (release: 397 and 731); FAIL; its ECO stopped (GRT-0703 in the trim) | runs/r19, `make stage-margins STAGE_REFERENCE=grt` |
+| top stage margins, third attempt (constraints read again after each trim, setup repairs of placement and tree on a trial global route) | 95% within the margin | at global route: place 848, tree 945 of 1,000; against its detailed route before the ECO: 735 and 841; FAIL. Its ECO completed: setup +10.3 ps at SS, hold +6.5 ps at FF (flow figures), one router marker; not finished or signed off | runs/r20, `PLACE_CLOCK_MODEL=1` |
 | SLVT share, utilization | at most 28% | lane 2.5%, 54.6%; top 2.9%, 77.0% | lane run, top run, `make cell-mix` |
 | die area | lane 16,000 um2, top 176,200 um2 | lane 15,956 um2, top 176,160 um2 | lane run sign-off, top floorplan |
 | scan chains | under 1,300 flops each | lane 4 chains, 1,297 to 1,298 flops; top 40 chains, 49,375 flops, longest 1,298; scan shift PASS at both levels | lane run, top run, `make scan-sim` |
@@ -175,6 +176,11 @@ reason:
   merge columns' long wires remain. Its routed level was 32 ps worse before
   the ECO (-92.2 ps), and its ECO stopped in the clock lines' trim with
   GRT-0703, for a reason not yet found (the same trim ran in runs/r18).
+- Three attempts at the top's stage margins (runs/r19, r20) missed the
+  950 of 1,000 needed; the best is 848 and 945 at global route. The ECO's
+  GRT-0703 stop in the trim is fixed (commit `47601a8`), and the third
+  attempt's ECO completed (+10.3 ps, one router marker), with no finish or
+  sign-off run on it yet.
 - Most of the top's hold buffers at global route start at input ports,
   because the taps trimmed at SS come up to 50 ps after the input reference
   register at FF; the ECO takes those on failing setup paths off on
