@@ -61,6 +61,14 @@ norm_top   placement     9      +7.6        0            -8.0      n/a       n/a
 norm_top   clock tree    8      -36.5       -70.9        +11.8     n/a       n/a    5,932.6   r19                        
 norm_top   global route  9      +10.2       0            +11.8     0         n/a    5,995.4   r19                        
 norm_top   route         6      -92.2       -2,870.0     -5.5      0         1      5,995.4   r19 (extracted, flow; ECO stopped)
+norm_lane  route         8      +29.8       0            +7.6      0         0      4,113.3   r20 (empty folder, flow)
+norm_top   clock tree    9      -42.5       -80.6        +11.8     n/a       n/a    5,921.1   r20 (attempt 2, re-read)
+norm_top   global route  10     +10.7       0            +12.0     n/r       n/a    5,975.8   r20 (attempt 2)
+norm_top   placement     10     -12.2       -18.9        -8.0      n/a       n/a    5,246.2   r20 (attempt 3, route repair)
+norm_top   clock tree    10     -6.8        -34.3        +11.8     n/a       n/a    5,924.2   r20 (attempt 3)
+norm_top   global route  11     +10.5       0            +12.0     n/r       n/a    5,978.0   r20 (attempt 3)
+norm_top   route         7      -30.4       -373.7       -7.2      n/r       1      5,978.0   r20 (extracted, flow)
+norm_top   ECO           18     +10.3       0            +6.5      n/a       1      6,016.6   r20 (swaps, flow)
 =========  ============  =====  ==========  ===========  ========  ========  =====  ========  ===========================
 
 Area is standard-cell area without the memories. Overflow and DRC counts
