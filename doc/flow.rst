@@ -240,7 +240,14 @@ computes every pin's access afresh, at the cost of a full detailed route.
 A net that the routed level's marker report names gets guides on the
 marker's layer and the one above over the whole span of its guides there,
 because on the top two nets were shorted against a lane's M6 shapes in every
-pass, where their guides climbed to M7 at a wall of those shapes. The level
+pass, where their guides climbed to M7 at a wall of those shapes. That cleared
+the nets named, and the next net took the same wall (runs/r15, r19, r20), so
+every net whose guides change between a block-shape layer and the routing
+layer above it in a tile that holds an end of such a shape along the layer's
+direction gets both layers over that tile and its two neighbours along the
+layer (``widen_guides_at_obstruction_edges``), where the via can stand clear
+of the shape; on the routed top of runs/r21 that is 56 tiles on 34 nets,
+the marked net among them. The level
 is then extracted again and its figures printed, and a session of its own
 swaps threshold flavours on the extracted level: the drivers of pins over the
 slew limit go one flavour faster in up to two rounds, and on each path under
@@ -254,7 +261,12 @@ any cell changed kind or size or a net lost its wires. It was added because
 the reroute of run 11 (runs/r15) left eight endpoints behind buffers whose
 nets had no parasitics when the repair sized them. A third session routes
 any net without wires again with the other wires kept; on the top of runs/r15
-its router worked over the whole die and did not complete.
+its router worked over the whole die and did not complete. A fourth session
+runs only when the router left markers: the marked nets get the same wider
+guides, lose their wires and are routed again with every other wire kept, at
+the cost of another pass of the router over the whole die. A stop in it is a
+miss, and the database of the sessions before stays. The markers are counted
+on the last route's report.
 
 Every session of the ECO and the finish stage reads the constraints after the
 parasitics, as sign-off does. The port budgets count from the register at the

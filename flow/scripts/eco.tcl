@@ -226,6 +226,194 @@ if {[info exists ::env(ECO_ROUTE)]} {
     exit
 }
 
+# guides that change layer in a tile where an obstruction on the lower layer ends
+# Where a net's guide climbs from the lower layer to the upper one in a tile that holds the end of an
+# obstruction along the lower layer, the via may have to stand in the obstruction: on the top the router
+# shorted a net against the wall of lane 1's M6 shapes at x = 96.9 um in every pass of the route and of the
+# ECO's reroute, where its M6 guide met its M7 guide only in the wall's first tile (runs/r15, r19, r20,
+# r21). Wider guides over the whole span of the marked nets cleared those nets, and the next net took the
+# same wall. Such a change of layer gets both layers over the tile and its two neighbours along the lower
+# layer's direction, so that the via can stand clear of the obstruction.
+proc widen_guides_at_obstruction_edges {block lower_name upper_name {only_nets {}}} {
+    set tech [ord::get_db_tech]
+    set lower [$tech findLayer $lower_name]
+    set upper [$tech findLayer $upper_name]
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set tile_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+    set tile_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+    set x_origin [lindex $xs 0]
+    set y_origin [lindex $ys 0]
+    set horizontal [expr {[$lower getDirection] eq "HORIZONTAL"}]
+    # tiles that hold an end of an obstruction along the lower layer's direction
+    set edges [dict create]
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] ne $lower} {
+            continue
+        }
+        if {$horizontal} {
+            set ends [list [$box xMin] [expr {[$box xMax] - 1}]]
+            for {set iy [expr {([$box yMin] - $y_origin) / $tile_y}]} {$iy <= ([$box yMax] - 1 - $y_origin) / $tile_y} {incr iy} {
+                foreach x $ends {
+                    dict set edges [expr {($x - $x_origin) / $tile_x}],$iy 1
+                }
+            }
+        } else {
+            set ends [list [$box yMin] [expr {[$box yMax] - 1}]]
+            for {set ix [expr {([$box xMin] - $x_origin) / $tile_x}]} {$ix <= ([$box xMax] - 1 - $x_origin) / $tile_x} {incr ix} {
+                foreach y $ends {
+                    dict set edges $ix,[expr {($y - $y_origin) / $tile_y}] 1
+                }
+            }
+        }
+    }
+    set widened 0
+    set nets 0
+    set nets_to_check [expr {$only_nets eq {} ? [$block getNets] : $only_nets}]
+    foreach net $nets_to_check {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set lowers {}
+        set uppers {}
+        foreach guide [$net getGuides] {
+            set layer [$guide getLayer]
+            if {$layer eq $lower} {
+                set r [$guide getBox]
+                lappend lowers [list [$r xMin] [$r yMin] [$r xMax] [$r yMax]]
+            } elseif {$layer eq $upper} {
+                set r [$guide getBox]
+                lappend uppers [list [$r xMin] [$r yMin] [$r xMax] [$r yMax]]
+            }
+        }
+        if {$lowers eq {} || $uppers eq {}} {
+            continue
+        }
+        set added {}
+        foreach u $uppers {
+            lassign $u ux0 uy0 ux1 uy1
+            foreach l $lowers {
+                lassign $l lx0 ly0 lx1 ly1
+                set x0 [expr {max($ux0, $lx0)}]
+                set y0 [expr {max($uy0, $ly0)}]
+                set x1 [expr {min($ux1, $lx1)}]
+                set y1 [expr {min($uy1, $ly1)}]
+                if {$x0 >= $x1 || $y0 >= $y1} {
+                    continue
+                }
+                for {set ix [expr {($x0 - $x_origin) / $tile_x}]} {$ix <= ($x1 - 1 - $x_origin) / $tile_x} {incr ix} {
+                    for {set iy [expr {($y0 - $y_origin) / $tile_y}]} {$iy <= ($y1 - 1 - $y_origin) / $tile_y} {incr iy} {
+                        if {[dict exists $edges $ix,$iy] && "$ix,$iy" ni $added} {
+                            lappend added $ix,$iy
+                        }
+                    }
+                }
+            }
+        }
+        foreach key $added {
+            lassign [split $key ,] ix iy
+            set bx0 [expr {$x_origin + $ix * $tile_x}]
+            set by0 [expr {$y_origin + $iy * $tile_y}]
+            if {$horizontal} {
+                set box [odb::Rect x [expr {$bx0 - $tile_x}] $by0 [expr {$bx0 + 2 * $tile_x}] [expr {$by0 + $tile_y}]]
+            } else {
+                set box [odb::Rect x $bx0 [expr {$by0 - $tile_y}] [expr {$bx0 + $tile_x}] [expr {$by0 + 2 * $tile_y}]]
+            }
+            odb::dbGuide_create $net $lower $lower $box 0
+            odb::dbGuide_create $net $upper $upper $box 0
+            incr widened
+        }
+        if {$added ne {}} {
+            incr nets
+        }
+    }
+    puts "eco: $widened guide tiles widened on $upper_name and $lower_name at ends of $lower_name obstructions, on $nets nets"
+    return $widened
+}
+
+# router markers in a report of the detailed router, as {nets layer x0 y0 x1 y1} in database units
+proc router_markers {report dbu} {
+    if {![file exists $report]} {
+        error "no marker report $report"
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set markers {}
+    foreach entry [lrange [split [regsub -all -line {^\s*violation type:} $text \x01] \x01] 1 end] {
+        if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+                $entry -> x0 y0 x1 y1 layer]} {
+            error "a marker in $report without a box: [string trim $entry]"
+        }
+        set nets [lmap {match name} [regexp -all -inline {net:(\S+)} $entry] {set name}]
+        lappend markers [list $nets $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+    }
+    return $markers
+}
+
+# nets that the router left with markers are routed again, with wider guides, in a session of its own
+# Each marker's nets get their marker layer and the routing layer above over the marker's tile and its
+# neighbours wherever their guides change between those layers next to the end of an obstruction (see
+# widen_guides_at_obstruction_edges), lose their wires and are routed again with every other wire kept. The
+# router then works over the whole die once more (about as long as the ECO's reroute), so the session
+# only runs when markers are left.
+if {[info exists ::env(ECO_MARKERS)]} {
+    read_db $out/5_2_eco.odb
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
+    set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+    set report $out/5_2_eco_drc.rpt
+    set markers [router_markers $report $dbu]
+    puts "eco: [llength $markers] router markers before the marker reroute"
+    if {$markers eq {}} {
+        exit
+    }
+    set rerouted {}
+    foreach marker $markers {
+        lassign $marker names layer_name
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+            error "marker on $layer_name, which is no routing layer"
+        }
+        set upper [$layer getUpperLayer]
+        while {$upper ne "NULL" && [$upper getType] ne "ROUTING"} {
+            set upper [$upper getUpperLayer]
+        }
+        set marker_nets {}
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                lappend marker_nets $net
+            }
+        }
+        if {$marker_nets eq {}} {
+            error "a marker on $layer_name names no signal net: $names"
+        }
+        if {$upper ne "NULL"} {
+            widen_guides_at_obstruction_edges $block $layer_name [$upper getName] $marker_nets
+        }
+        foreach net $marker_nets {
+            if {$net ni $rerouted} {
+                lappend rerouted $net
+            }
+        }
+    }
+    foreach net $rerouted {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set open [nets_without_wires $block]
+    puts "eco: [llength $open] nets without wires go to the router: [lrange $open 0 9]"
+    detailed_route -output_drc $report -verbose 1
+    puts "eco: [llength [router_markers $report $dbu]] router markers after the marker reroute"
+    write_db $out/5_2_eco.odb
+    exit
+}
+
 proc extract {odb spef} {
     exec env ECO_EXTRACT=$odb ECO_SPEF=$spef openroad -exit -no_init flow/scripts/eco.tcl >@ stdout 2>@ stderr
     foreach corner {ss ff} {
@@ -720,6 +908,15 @@ puts "eco: $touched nets touched by the repair, $kept untouched, all routed agai
 if {[file exists $out/5_route_drc.rpt]} {
     widen_marker_guides $block $out/5_route_drc.rpt $max_routing_layer
 }
+if {[info exists block_shape_obstructions]} {
+    foreach {master_name lef layer_name} $block_shape_obstructions {
+        set upper [[[ord::get_db_tech] findLayer $layer_name] getUpperLayer]
+        while {$upper ne "NULL" && [$upper getType] ne "ROUTING"} {
+            set upper [$upper getUpperLayer]
+        }
+        widen_guides_at_obstruction_edges $block $layer_name [$upper getName]
+    }
+}
 
 set fill_cells {}
 foreach cell $kit_fill_cells {
@@ -769,6 +966,17 @@ puts [lindex [stage_summary "eco after repair" $block $cts_clock_port] 0]
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/5_2_eco_limits.txt
 exec env ECO_SWAP=1 openroad -exit -no_init flow/scripts/eco.tcl >@ stdout 2>@ stderr
 exec env ECO_ROUTE=1 openroad -exit -no_init flow/scripts/eco.tcl >@ stdout 2>@ stderr
+# a stop in it leaves the database of the sessions before, and is a miss
+if {[catch {exec env ECO_MARKERS=1 openroad -exit -no_init flow/scripts/eco.tcl >@ stdout 2>@ stderr} message]} {
+    lappend failures "marker reroute stopped: [lindex [split $message \n] end]"
+}
+# the markers are counted again on the last route's report
+set failures [lsearch -all -inline -not -glob $failures {* router markers in *}]
+set markers [llength [router_markers $out/5_2_eco_drc.rpt [$block getDbUnitsPerMicron]]]
+if {$markers > 0} {
+    lappend failures "$markers router markers in $out/5_2_eco_drc.rpt"
+}
+puts "eco: $markers router markers at the end"
 
 # misses are written down and left to sign-off, as after routing, so that the level still gets its GDS
 # (the make target of a failed stage is deleted, which lost a routed ECO in runs/r15)
