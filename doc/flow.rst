@@ -247,7 +247,14 @@ layer above it in a tile that holds an end of such a shape along the layer's
 direction gets both layers over that tile and its two neighbours along the
 layer (``widen_guides_at_obstruction_edges``), where the via can stand clear
 of the shape; on the routed top of runs/r21 that is 56 tiles on 34 nets,
-the marked net among them. The level
+the marked net among them, and the ECO's reroute there ended with no marker.
+A net with two or more pins and neither wires nor guides after the
+incremental global route gets one guide over its pins' box, grown by a tile,
+on M2 to M4 and one over each pin's tile on M1
+(``guide_unguided_nets``): a clock stage that the trim takes out of a routed
+level drops the wires and guides of the net ahead of it, the incremental
+global route does not route that net again, and the router leaves a net
+without guides unrouted with no warning (two tap lines in runs/r21). The level
 is then extracted again and its figures printed, and a session of its own
 swaps threshold flavours on the extracted level: the drivers of pins over the
 slew limit go one flavour faster in up to two rounds, and on each path under
@@ -264,7 +271,8 @@ any net without wires again with the other wires kept; on the top of runs/r15
 its router worked over the whole die and did not complete. A fourth session
 runs only when the router left markers: the marked nets get the same wider
 guides, lose their wires and are routed again with every other wire kept, at
-the cost of another pass of the router over the whole die. A stop in it is a
+the cost of another pass of the router over the whole die. The session
+that routes nets left without wires gives them guides the same way first. A stop in it is a
 miss, and the database of the sessions before stays. The markers are counted
 on the last route's report.
 

@@ -79,6 +79,194 @@ proc swap_faster {inst} {
     return 1
 }
 
+# nets with two or more pins and neither wires nor guides get guides over their pins
+# A clock stage that the trim takes out of a routed level hands its loads to the net ahead of it, whose wires
+# and guides are dropped. The incremental global route does not route that net again, even with a load taken
+# off and put back inside it, and the detailed router leaves a net without guides unrouted, with no warning
+# (two tap lines in runs/r21). Such a net gets one guide over its pins' box, grown by a routing tile, on each
+# layer from the lowest signal layer to the lowest clock layer, and one over each pin's tile on the layer
+# below them, where the pins are.
+proc guide_unguided_nets {block} {
+    global route_signal_layers route_clock_layers
+    set tech [ord::get_db_tech]
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set tile [expr {[lindex $xs 1] - [lindex $xs 0]}]
+    set first [$tech findLayer [lindex [split $route_signal_layers -] 0]]
+    set last [$tech findLayer [lindex [split $route_clock_layers -] 0]]
+    set layers {}
+    for {set layer $first} {$layer ne "NULL"} {set layer [$layer getUpperLayer]} {
+        if {[$layer getType] eq "ROUTING"} {
+            lappend layers $layer
+        }
+        if {$layer eq $last} {
+            break
+        }
+    }
+    set pin_layer [[$first getLowerLayer] getLowerLayer]
+    set guided {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net getWire] ne "NULL"
+                || [llength [$net getGuides]] > 0 || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set box {}
+        foreach iterm [$net getITerms] {
+            set pin [$iterm getBBox]
+            set x0 [expr {[$pin xMin] / $tile * $tile}]
+            set y0 [expr {[$pin yMin] / $tile * $tile}]
+            odb::dbGuide_create $net $pin_layer $pin_layer [odb::Rect x $x0 $y0 [expr {$x0 + $tile}] [expr {$y0 + $tile}]] 0
+            if {$box eq {}} {
+                set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+            } else {
+                lassign $box bx0 by0 bx1 by1
+                set box [list [expr {min($bx0, [$pin xMin])}] [expr {min($by0, [$pin yMin])}] \
+                    [expr {max($bx1, [$pin xMax])}] [expr {max($by1, [$pin yMax])}]]
+            }
+        }
+        lassign $box bx0 by0 bx1 by1
+        set rect [odb::Rect x [expr {($bx0 / $tile - 1) * $tile}] [expr {($by0 / $tile - 1) * $tile}] \
+            [expr {($bx1 / $tile + 2) * $tile}] [expr {($by1 / $tile + 2) * $tile}]]
+        foreach layer $layers {
+            odb::dbGuide_create $net $layer $layer $rect 0
+        }
+        lappend guided [format "%s (%.1f x %.1f um)" [$net getName] \
+            [expr {($bx1 - $bx0) / double([$block getDbUnitsPerMicron])}] [expr {($by1 - $by0) / double([$block getDbUnitsPerMicron])}]]
+    }
+    puts "eco: [llength $guided] nets without wires or guides get guides over their pins: [lrange $guided 0 9]"
+    return [llength $guided]
+}
+
+# guides that change layer in a tile where an obstruction on the lower layer ends
+# Where a net's guide climbs from the lower layer to the upper one in a tile that holds the end of an
+# obstruction along the lower layer, the via may have to stand in the obstruction: on the top the router
+# shorted a net against the wall of lane 1's M6 shapes at x = 96.9 um in every pass of the route and of the
+# ECO's reroute, where its M6 guide met its M7 guide only in the wall's first tile (runs/r15, r19, r20,
+# r21). Wider guides over the whole span of the marked nets cleared those nets, and the next net took the
+# same wall. Such a change of layer gets both layers over the tile and its two neighbours along the lower
+# layer's direction, so that the via can stand clear of the obstruction.
+proc widen_guides_at_obstruction_edges {block lower_name upper_name {only_nets {}}} {
+    set tech [ord::get_db_tech]
+    set lower [$tech findLayer $lower_name]
+    set upper [$tech findLayer $upper_name]
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set tile_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+    set tile_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+    set x_origin [lindex $xs 0]
+    set y_origin [lindex $ys 0]
+    set horizontal [expr {[$lower getDirection] eq "HORIZONTAL"}]
+    # tiles that hold an end of an obstruction along the lower layer's direction
+    set edges [dict create]
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] ne $lower} {
+            continue
+        }
+        if {$horizontal} {
+            set ends [list [$box xMin] [expr {[$box xMax] - 1}]]
+            for {set iy [expr {([$box yMin] - $y_origin) / $tile_y}]} {$iy <= ([$box yMax] - 1 - $y_origin) / $tile_y} {incr iy} {
+                foreach x $ends {
+                    dict set edges [expr {($x - $x_origin) / $tile_x}],$iy 1
+                }
+            }
+        } else {
+            set ends [list [$box yMin] [expr {[$box yMax] - 1}]]
+            for {set ix [expr {([$box xMin] - $x_origin) / $tile_x}]} {$ix <= ([$box xMax] - 1 - $x_origin) / $tile_x} {incr ix} {
+                foreach y $ends {
+                    dict set edges $ix,[expr {($y - $y_origin) / $tile_y}] 1
+                }
+            }
+        }
+    }
+    set widened 0
+    set nets 0
+    set nets_to_check [expr {$only_nets eq {} ? [$block getNets] : $only_nets}]
+    foreach net $nets_to_check {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set lowers {}
+        set uppers {}
+        foreach guide [$net getGuides] {
+            set layer [$guide getLayer]
+            if {$layer eq $lower} {
+                set r [$guide getBox]
+                lappend lowers [list [$r xMin] [$r yMin] [$r xMax] [$r yMax]]
+            } elseif {$layer eq $upper} {
+                set r [$guide getBox]
+                lappend uppers [list [$r xMin] [$r yMin] [$r xMax] [$r yMax]]
+            }
+        }
+        if {$lowers eq {} || $uppers eq {}} {
+            continue
+        }
+        set added {}
+        foreach u $uppers {
+            lassign $u ux0 uy0 ux1 uy1
+            foreach l $lowers {
+                lassign $l lx0 ly0 lx1 ly1
+                set x0 [expr {max($ux0, $lx0)}]
+                set y0 [expr {max($uy0, $ly0)}]
+                set x1 [expr {min($ux1, $lx1)}]
+                set y1 [expr {min($uy1, $ly1)}]
+                if {$x0 >= $x1 || $y0 >= $y1} {
+                    continue
+                }
+                for {set ix [expr {($x0 - $x_origin) / $tile_x}]} {$ix <= ($x1 - 1 - $x_origin) / $tile_x} {incr ix} {
+                    for {set iy [expr {($y0 - $y_origin) / $tile_y}]} {$iy <= ($y1 - 1 - $y_origin) / $tile_y} {incr iy} {
+                        if {[dict exists $edges $ix,$iy] && "$ix,$iy" ni $added} {
+                            lappend added $ix,$iy
+                        }
+                    }
+                }
+            }
+        }
+        foreach key $added {
+            lassign [split $key ,] ix iy
+            set bx0 [expr {$x_origin + $ix * $tile_x}]
+            set by0 [expr {$y_origin + $iy * $tile_y}]
+            if {$horizontal} {
+                set box [odb::Rect x [expr {$bx0 - $tile_x}] $by0 [expr {$bx0 + 2 * $tile_x}] [expr {$by0 + $tile_y}]]
+            } else {
+                set box [odb::Rect x $bx0 [expr {$by0 - $tile_y}] [expr {$bx0 + $tile_x}] [expr {$by0 + 2 * $tile_y}]]
+            }
+            odb::dbGuide_create $net $lower $lower $box 0
+            odb::dbGuide_create $net $upper $upper $box 0
+            incr widened
+        }
+        if {$added ne {}} {
+            incr nets
+        }
+    }
+    puts "eco: $widened guide tiles widened on $upper_name and $lower_name at ends of $lower_name obstructions, on $nets nets"
+    return $widened
+}
+
+# router markers in a report of the detailed router, as {nets layer x0 y0 x1 y1} in database units
+proc router_markers {report dbu} {
+    if {![file exists $report]} {
+        error "no marker report $report"
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set markers {}
+    foreach entry [lrange [split [regsub -all -line {^\s*violation type:} $text \x01] \x01] 1 end] {
+        if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+                $entry -> x0 y0 x1 y1 layer]} {
+            error "a marker in $report without a box: [string trim $entry]"
+        }
+        set nets [lmap {match name} [regexp -all -inline {net:(\S+)} $entry] {set name}]
+        lappend markers [list $nets $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+    }
+    return $markers
+}
+
 # threshold swaps on the routed and extracted level, in a session of its own
 # A swap between the kit's flavours keeps the cell's outline and pins, so the routing stays as it is. After
 # the reroute of runs/r15 the worst paths ran through new buffers that had no parasitics when the repair
@@ -220,137 +408,11 @@ if {[info exists ::env(ECO_ROUTE)]} {
     set open [nets_without_wires $block]
     puts "eco: [llength $open] nets without wires after the swaps: [lrange $open 0 9]"
     if {$open ne {}} {
+        guide_unguided_nets $block
         detailed_route -output_drc $out/5_2_eco_drc.rpt -verbose 1
         write_db $out/5_2_eco.odb
     }
     exit
-}
-
-# guides that change layer in a tile where an obstruction on the lower layer ends
-# Where a net's guide climbs from the lower layer to the upper one in a tile that holds the end of an
-# obstruction along the lower layer, the via may have to stand in the obstruction: on the top the router
-# shorted a net against the wall of lane 1's M6 shapes at x = 96.9 um in every pass of the route and of the
-# ECO's reroute, where its M6 guide met its M7 guide only in the wall's first tile (runs/r15, r19, r20,
-# r21). Wider guides over the whole span of the marked nets cleared those nets, and the next net took the
-# same wall. Such a change of layer gets both layers over the tile and its two neighbours along the lower
-# layer's direction, so that the via can stand clear of the obstruction.
-proc widen_guides_at_obstruction_edges {block lower_name upper_name {only_nets {}}} {
-    set tech [ord::get_db_tech]
-    set lower [$tech findLayer $lower_name]
-    set upper [$tech findLayer $upper_name]
-    set grid [$block getGCellGrid]
-    set xs [$grid getGridX]
-    set ys [$grid getGridY]
-    set tile_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
-    set tile_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
-    set x_origin [lindex $xs 0]
-    set y_origin [lindex $ys 0]
-    set horizontal [expr {[$lower getDirection] eq "HORIZONTAL"}]
-    # tiles that hold an end of an obstruction along the lower layer's direction
-    set edges [dict create]
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        if {[$box getTechLayer] ne $lower} {
-            continue
-        }
-        if {$horizontal} {
-            set ends [list [$box xMin] [expr {[$box xMax] - 1}]]
-            for {set iy [expr {([$box yMin] - $y_origin) / $tile_y}]} {$iy <= ([$box yMax] - 1 - $y_origin) / $tile_y} {incr iy} {
-                foreach x $ends {
-                    dict set edges [expr {($x - $x_origin) / $tile_x}],$iy 1
-                }
-            }
-        } else {
-            set ends [list [$box yMin] [expr {[$box yMax] - 1}]]
-            for {set ix [expr {([$box xMin] - $x_origin) / $tile_x}]} {$ix <= ([$box xMax] - 1 - $x_origin) / $tile_x} {incr ix} {
-                foreach y $ends {
-                    dict set edges $ix,[expr {($y - $y_origin) / $tile_y}] 1
-                }
-            }
-        }
-    }
-    set widened 0
-    set nets 0
-    set nets_to_check [expr {$only_nets eq {} ? [$block getNets] : $only_nets}]
-    foreach net $nets_to_check {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set lowers {}
-        set uppers {}
-        foreach guide [$net getGuides] {
-            set layer [$guide getLayer]
-            if {$layer eq $lower} {
-                set r [$guide getBox]
-                lappend lowers [list [$r xMin] [$r yMin] [$r xMax] [$r yMax]]
-            } elseif {$layer eq $upper} {
-                set r [$guide getBox]
-                lappend uppers [list [$r xMin] [$r yMin] [$r xMax] [$r yMax]]
-            }
-        }
-        if {$lowers eq {} || $uppers eq {}} {
-            continue
-        }
-        set added {}
-        foreach u $uppers {
-            lassign $u ux0 uy0 ux1 uy1
-            foreach l $lowers {
-                lassign $l lx0 ly0 lx1 ly1
-                set x0 [expr {max($ux0, $lx0)}]
-                set y0 [expr {max($uy0, $ly0)}]
-                set x1 [expr {min($ux1, $lx1)}]
-                set y1 [expr {min($uy1, $ly1)}]
-                if {$x0 >= $x1 || $y0 >= $y1} {
-                    continue
-                }
-                for {set ix [expr {($x0 - $x_origin) / $tile_x}]} {$ix <= ($x1 - 1 - $x_origin) / $tile_x} {incr ix} {
-                    for {set iy [expr {($y0 - $y_origin) / $tile_y}]} {$iy <= ($y1 - 1 - $y_origin) / $tile_y} {incr iy} {
-                        if {[dict exists $edges $ix,$iy] && "$ix,$iy" ni $added} {
-                            lappend added $ix,$iy
-                        }
-                    }
-                }
-            }
-        }
-        foreach key $added {
-            lassign [split $key ,] ix iy
-            set bx0 [expr {$x_origin + $ix * $tile_x}]
-            set by0 [expr {$y_origin + $iy * $tile_y}]
-            if {$horizontal} {
-                set box [odb::Rect x [expr {$bx0 - $tile_x}] $by0 [expr {$bx0 + 2 * $tile_x}] [expr {$by0 + $tile_y}]]
-            } else {
-                set box [odb::Rect x $bx0 [expr {$by0 - $tile_y}] [expr {$bx0 + $tile_x}] [expr {$by0 + 2 * $tile_y}]]
-            }
-            odb::dbGuide_create $net $lower $lower $box 0
-            odb::dbGuide_create $net $upper $upper $box 0
-            incr widened
-        }
-        if {$added ne {}} {
-            incr nets
-        }
-    }
-    puts "eco: $widened guide tiles widened on $upper_name and $lower_name at ends of $lower_name obstructions, on $nets nets"
-    return $widened
-}
-
-# router markers in a report of the detailed router, as {nets layer x0 y0 x1 y1} in database units
-proc router_markers {report dbu} {
-    if {![file exists $report]} {
-        error "no marker report $report"
-    }
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
-    set markers {}
-    foreach entry [lrange [split [regsub -all -line {^\s*violation type:} $text \x01] \x01] 1 end] {
-        if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
-                $entry -> x0 y0 x1 y1 layer]} {
-            error "a marker in $report without a box: [string trim $entry]"
-        }
-        set nets [lmap {match name} [regexp -all -inline {net:(\S+)} $entry] {set name}]
-        lappend markers [list $nets $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
-    }
-    return $markers
 }
 
 # nets that the router left with markers are routed again, with wider guides, in a session of its own
@@ -882,6 +944,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $out/5_2_eco_congestion.rpt
+guide_unguided_nets $block
 
 # every net loses its wires and keeps its guides, the touched ones from the incremental global route
 # With the untouched nets kept as routed, the router still worked over the whole die and stopped on a
