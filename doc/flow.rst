@@ -266,12 +266,14 @@ route and no resizer call, because the resizer's ``replace_cell`` dropped the
 wires of the nets around the cells it swapped (runs/r15). The session fails if
 any cell changed kind or size or a net lost its wires. It was added because
 the reroute of run 11 (runs/r15) left eight endpoints behind buffers whose
-nets had no parasitics when the repair sized them. A third session routes
-any net without wires again with the other wires kept; on the top of runs/r15
-its router worked over the whole die and did not complete. A fourth session
+nets had no parasitics when the repair sized them. A third session runs
+when a net is left without wires: with the other wires kept its router worked
+over the whole die and did not complete on the top of runs/r15, and stopped
+on a pin of an untouched net (DRT-1231) in runs/r21, so it now routes the
+level again from every net's guides. A fourth session
 runs only when the router left markers: the marked nets get the same wider
-guides, lose their wires and are routed again with every other wire kept, at
-the cost of another pass of the router over the whole die. The session
+guides and the level is routed again from its guides, at the cost of another
+full detailed route. The session
 that routes nets left without wires gives them guides the same way first. A stop in it is a
 miss, and the database of the sessions before stays. The markers are counted
 on the last route's report.

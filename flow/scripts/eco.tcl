@@ -247,6 +247,15 @@ proc widen_guides_at_obstruction_edges {block lower_name upper_name {only_nets {
     return $widened
 }
 
+# every signal net loses its wires and keeps its guides
+proc drop_all_wires {block} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
 # router markers in a report of the detailed router, as {nets layer x0 y0 x1 y1} in database units
 proc router_markers {report dbu} {
     if {![file exists $report]} {
@@ -409,6 +418,9 @@ if {[info exists ::env(ECO_ROUTE)]} {
     puts "eco: [llength $open] nets without wires after the swaps: [lrange $open 0 9]"
     if {$open ne {}} {
         guide_unguided_nets $block
+        # with the other wires kept the router stopped on a pin of an untouched net (DRT-1231, runs/r21), so
+        # every net is routed again from its guides, as in the ECO's reroute
+        drop_all_wires $block
         detailed_route -output_drc $out/5_2_eco_drc.rpt -verbose 1
         write_db $out/5_2_eco.odb
     }
@@ -418,9 +430,9 @@ if {[info exists ::env(ECO_ROUTE)]} {
 # nets that the router left with markers are routed again, with wider guides, in a session of its own
 # Each marker's nets get their marker layer and the routing layer above over the marker's tile and its
 # neighbours wherever their guides change between those layers next to the end of an obstruction (see
-# widen_guides_at_obstruction_edges), lose their wires and are routed again with every other wire kept. The
-# router then works over the whole die once more (about as long as the ECO's reroute), so the session
-# only runs when markers are left.
+# widen_guides_at_obstruction_edges), and the level is routed again from every net's guides, since with the
+# other wires kept the router stopped on a pin of an untouched net (DRT-1231, runs/r21). That takes as long
+# as the ECO's reroute, so the session only runs when markers are left.
 if {[info exists ::env(ECO_MARKERS)]} {
     read_db $out/5_2_eco.odb
     set block [ord::get_db_block]
@@ -463,11 +475,7 @@ if {[info exists ::env(ECO_MARKERS)]} {
             }
         }
     }
-    foreach net $rerouted {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
+    drop_all_wires $block
     set open [nets_without_wires $block]
     puts "eco: [llength $open] nets without wires go to the router: [lrange $open 0 9]"
     detailed_route -output_drc $report -verbose 1
