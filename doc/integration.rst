@@ -746,8 +746,8 @@ list with its figure:
      - State
      - Run
    * - stage margins of the top
-     - against the lane's margins of 60 and 30 ps, 609 of the top's 1,000 worst endpoints lose at most 60 ps from placement to route and 896 at most 30 ps from the tree (950 needed; 95th percentiles 173.5 and 45.7 ps). The losses come from the receive inputs behind their hold buffers, the lanes' clock-to-output arcs, which placement times with ideal clocks, and clock gate enables fed from the lanes. A placement clock model after the release roughly halves the endpoints over the margins but does not close them and is not in the release.
-     - runs r17, r18, r19
+     - against the lane's margins of 60 and 30 ps, 609 of the top's 1,000 worst endpoints lose at most 60 ps from placement to route and 896 at most 30 ps from the tree (950 needed; 95th percentiles 173.5 and 45.7 ps). The losses come from the receive inputs behind their hold buffers, the lanes' clock-to-output arcs, which placement times with ideal clocks, and clock gate enables fed from the lanes. Three attempts after the release (a placement clock model, the constraints read again after each trim, setup repairs on a trial global route) reduce the endpoints over the margins, best 848 and 945 of 1,000 at global route, but none reaches 950, and none is in the release.
+     - runs r17, r18, r19, r20, r21
    * - layer RC correlation
      - median error 4.9% and 84.2% of the lane's nets over 20 um within 15%, against 90%. No per-layer table reached more than 88.8%; an estimate scaled by global-route usage reached 93.7% and is not adopted.
      - runs r07, r12

@@ -69,6 +69,12 @@ norm_top   clock tree    10     -6.8        -34.3        +11.8     n/a       n/a
 norm_top   global route  11     +10.5       0            +12.0     n/r       n/a    5,978.0   r20 (attempt 3)
 norm_top   route         7      -30.4       -373.7       -7.2      n/r       1      5,978.0   r20 (extracted, flow)
 norm_top   ECO           18     +10.3       0            +6.5      n/a       1      6,016.6   r20 (swaps, flow)
+norm_lane  route         9      +29.8       0            +7.6      0         0      4,113.3   r21 (new machine, flow)
+norm_top   placement     11     -12.2       -18.9        -8.0      n/a       n/a    5,246.2   r21 (as r20 attempt 3)
+norm_top   clock tree    11     -6.8        -34.3        +11.2     n/a       n/a    5,924.8   r21
+norm_top   global route  12     +10.8       0            +12.0     n/r       n/a    5,988.0   r21
+norm_top   route         8      -38.3       -1,028.7     -11.1     n/r       1      5,988.0   r21 (extracted, flow)
+norm_top   ECO           19     +10.4       0            +0.8      n/a       0      6,022.1   r21 (swaps, flow; 2 nets open)
 =========  ============  =====  ==========  ===========  ========  ========  =====  ========  ===========================
 
 Area is standard-cell area without the memories. Overflow and DRC counts
