@@ -142,21 +142,51 @@ before the run), so its "0 router markers" is no figure. Since commit
 guides, as the ECO's main session does, which routed without that stop.
 
 A scratch script did the same on the database of the swap session (the two
-tap lines given guides, every wire dropped, the level routed from its
-guides, fourteen threads, from 22:02). Its router was still in its second
-optimisation pass, with 913 violations left, at 22:51, beside a CI run, and
-did not end before this record was written. Finish, views, sign-off and the
-stage margins on the finished level of this run are therefore not run.
+tap lines given guides with ``guide_unguided_nets`` as committed, every wire
+dropped, the level routed from its guides, fourteen threads, 22:02 to
+23:01, beside a CI run for its last hour): 0 violations after the last
+pass, no net without wires. ``finish.tcl`` was then run directly at fourteen
+threads (23:01 to 23:06), since the make target of the ECO was stale:
+
+.. code-block:: text
+
+   final: 37326 cells, 6022.1 um2, SLVT 2.5%, LVT 13.2%, hold buffers 4187, setup SS WNS 7.2 TNS 0.0,
+          hold FF WNS -0.1 TNS -0.1, hold SS WNS 9.0, clock insertion 577.4, skew 100.6, ...
+   finish: 2 misses in build/norm_top/6_final_misses.txt
+     hold slack at ff
+     clock skew 100.6 ps over 100
+
+The reroute took the setup from +10.4 to +7.2 ps and the hold at FF from
++0.8 to -0.1 ps on the flow's figures. The level misses hold at FF by
+0.1 ps and the flow's skew limit by 0.6 ps, so it is not a candidate for
+sign-off as it stands; views and ``signoff run`` were not run on it.
+
+Stage margins on the finished level
+-----------------------------------
+
+``make stage-margins STAGE_LEVEL=norm_top PLACE_CLOCK_MODEL=1
+CHECK_THREADS=4`` on this run's ``6_final.odb`` and ``6_final.spef`` (the
+reference the check uses by default), 23:06 to 23:13:
+
+.. code-block:: text
+
+   stage          margin (ps)      p50      p90      p95      p99      max  missing within margin   result
+   place to route          60     17.4     76.1    187.5    228.3    248.6        0   866 of 1000     FAIL
+   cts to route            30    -16.0     25.3     31.8     53.7     67.7        0   932 of 1000     FAIL
+
+The first figures of the placement clock model against a finished level,
+and the best so far on that measure (release 1.0, runs/r17: 609 and 896);
+both still below the 950 needed. The 95th percentile after placement,
+187.5 ps, is that of the receive inputs, which lose about 215 ps through the
+hold buffers that the tree stage adds (runs/r20); the group breakdown of
+runs/r20 was not repeated on this level.
 
 What is open
 ------------
 
-- The stage margins of the top on a finished level built with the placement
-  clock model: not measured. The best figures stay those of runs/r20
-  (848 and 945 of 1,000 at global route).
+- The top's stage margins: 866 and 932 of 1,000 on this run's finished
+  level, FAIL; the row stays in ``signoff/pending``.
+- This run's finished level: hold -0.1 ps at FF and skew 100.6 ps on the
+  flow's figures; no views, no sign-off run.
 - The spread between two builds of the same flow from the tree on (runs/r20
   against this run) is not explained.
-- This run's ECO, as far as it ran: setup +10.4 ps at SS and hold +0.8 ps
-  at FF on the flow's extracted figures before the reroute of the two tap
-  lines, clock skew 100.6 ps on the flow's measure (limit 100 ps in the
-  project's clock check), with the two tap lines unrouted.

@@ -86,7 +86,7 @@ RTL change (runs/r15).
 | stage margins, 1,000 worst endpoints | 95% within the margin | lane: place 60 ps 999, tree 30 ps 991; top, against the same margins: place 609 (p95 173.5 ps), tree 896 (p95 45.7 ps), FAIL | lane run, top run, `make stage-margins` |
 | top stage margins with the placement clock model | 95% within the margin | at global route: place 814 (p95 140.2 ps), tree 870 of 1,000 (the release's placement: 448 and 885); at detailed route before the ECO: place 643, tree 796 (release: 397 and 731); FAIL; its ECO stopped (GRT-0703 in the trim) | runs/r19, `make stage-margins STAGE_REFERENCE=grt` |
 | top stage margins, third attempt (constraints read again after each trim, setup repairs of placement and tree on a trial global route) | 95% within the margin | at global route: place 848, tree 945 of 1,000; against its detailed route before the ECO: 735 and 841; FAIL. Its ECO completed: setup +10.3 ps at SS, hold +6.5 ps at FF (flow figures), one router marker; not finished or signed off | runs/r20, `PLACE_CLOCK_MODEL=1` |
-| top stage margins, third attempt rebuilt on a new machine | 95% within the margin | at global route: place 529, tree 745 of 1,000; FAIL. ECO of commit `224c97a`: no router marker, setup +10.4 ps at SS, hold +0.8 ps at FF (flow figures), two tap lines unrouted; not finished or signed off | runs/r21, `PLACE_CLOCK_MODEL=1` |
+| top stage margins, third attempt rebuilt on a new machine | 95% within the margin | on the finished level: place 866 (p95 187.5 ps), tree 932 of 1,000 (release: 609 and 896); at global route 529 and 745; FAIL. Routed with no marker after the ECO of commit `224c97a` and the fixes of `6172471`, finished: setup +7.2 ps at SS, hold -0.1 ps at FF, skew 100.6 ps (flow figures); no views or sign-off | runs/r21, `PLACE_CLOCK_MODEL=1` |
 | SLVT share, utilization | at most 28% | lane 2.5%, 54.6%; top 2.9%, 77.0% | lane run, top run, `make cell-mix` |
 | die area | lane 16,000 um2, top 176,200 um2 | lane 15,956 um2, top 176,160 um2 | lane run sign-off, top floorplan |
 | scan chains | under 1,300 flops each | lane 4 chains, 1,297 to 1,298 flops; top 40 chains, 49,375 flops, longest 1,298; scan shift PASS at both levels | lane run, top run, `make scan-sim` |
@@ -184,9 +184,10 @@ reason:
   950 of 1,000 needed; the best is 848 and 945 at global route (runs/r20).
   The same flow rebuilt on a new machine (runs/r21) placed identically but
   came out differently from the tree on, with 529 and 745 at global route;
-  which of the two builds the flow gives is not settled.
-  No stage margins were measured on a finished level of the third
-  attempt; the row stays in `signoff/pending` with the best figure.
+  which of the two builds the flow gives is not settled. On runs/r21's
+  finished level the margins are 866 and 932 of 1,000 (release: 609 and
+  896), the best against a finished level and still a FAIL; the row stays
+  in `signoff/pending`.
 - The ECO of runs/r21 is the first on a top built with the placement clock
   model to end with no router marker: every net whose M6 and M7 guides meet
   in a tile where a lane's M6 shape ends gets both layers over that tile and
@@ -196,9 +197,10 @@ reason:
   routed level was left without guides and so unrouted (commit `6172471`),
   and the session for such nets stopped on DRT-1231 with the other wires
   kept (commit `0979946`).
-  On runs/r21 the two open tap lines were given guides and the level was
-  being routed again from its guides when the session stopped; its finish,
-  sign-off and stage margins on the finished level are not run.
+  On runs/r21 the two open tap lines were then given guides and the level
+  routed again from its guides (0 violations) by a scratch script and
+  finished: setup +7.2 ps at SS, but hold -0.1 ps at FF and skew 100.6 ps
+  on the flow's figures, so it has no views or sign-off run.
 - Most of the top's hold buffers at global route start at input ports,
   because the taps trimmed at SS come up to 50 ps after the input reference
   register at FF; the ECO takes those on failing setup paths off on
