@@ -524,6 +524,8 @@ Key                            Unit      Default        Meaning
 ``place_gate_clock_lead``      ps        -              how far a clock gate's clock pin leads its registers after the tree; required with ``place_clock_model``
 ``place_route_repair``         1         none           a last setup repair after placement on the parasitics of a trial global route, whose routes are dropped afterwards
 ``place_fixed_port_nets``      1         none           each input port's net to its port buffer is do-not-touch from placement on
+``place_design_margins``       1         none           the electrical repair after placement keeps ``repair_slew_margin`` on slew and capacitance, as the later stages do, so that placement buffers the long wires that the tree stage would
+``place_port_clock_derate``    ps        none           ideal clock latency of each clock, late by this much and early by as much, which reaches only the port budgets, since every register and gate clock pin has a latency of its own; it stands for the derate on the port reference's and the capturing register's arrivals, which get no common path credit
 ``pin_cells``                  pairs     none           ``ports {cells}``: cells held beside each matching port through global placement; ``driver`` is the port's driver, ``{cone NET}`` all logic behind ``NET``, anything else a cell pattern
 ``placement_regions``          list      none           ``{name instance edge depth {seeds}}``: a strip of ``depth`` um along that edge of the instance, holding the seed registers, the registers they reach through logic or through a clock gate and the logic that only these load, through global placement
 =============================  ========  =============  ============================================================
@@ -534,35 +536,36 @@ Clock tree
 The keys from ``cts_block_gates`` down are read only when ``cts_block_gates``
 is set, which the top does.
 
-=======================  =========  ====================  ============================================================
-Key                      Unit       Default               Meaning
-=======================  =========  ====================  ============================================================
-``cts_clock_port``       port       required              the clock port of the tree; clock arrivals in every later stage count from its loads
-``cts_macro_clock_pin``  pin        required with macros  clock pin of the ``design_macros`` instances
-``cts_wire_layer``       layer      required              layer whose RC the clock wires are estimated with
-``cts_gate``             cell       required              clock gate that replaces every ``kit_clock_gate``
-``cts_gate_fanout``      sinks      required              most registers behind one copy of a gate
-``cts_gate_extent``      um         count only            a group behind a gate copy also spans at most this in x and y
-``cts_args``             arguments  required              arguments of ``clock_tree_synthesis``
-``cts_clock_nets``       nets       none                  nets given to ``-clk_nets``, together with the taps' nets
-``cts_restitch_by_tap``  0 or 1     0                     stitch the scan chains again tap by tap after the tree
-``cts_route_repair``     1          none                  a last setup repair of the tree stage on the parasitics of a trial global route, whose routes are dropped afterwards
-``cts_trim_reads_sdc``   1          none                  read the constraints again after each trim of the clock lines, so that the port budgets follow the trimmed tree
-``cts_block_gates``      pattern    none                  clock gates that each drive one hardened block's clock pin; setting it builds the trunk, taps and trimming
-``cts_block_clock_pin``  pin        required with blocks  clock pin of the hardened blocks
-``cts_root_location``    um, {x y}  -                     place of the root buffers, at a channel crossing
-``cts_root_cell``        cell       -                     root buffer
-``cts_feed_cell``        cell       -                     buffer of the spine, the gates' lines and the trunk
-``cts_feed_distance``    um         -                     distance between the buffers of the spine and the gates' lines
-``cts_feed_spread``      um         -                     distance of the first buffer of each gate's line from the crossing
-``cts_trunk_step``       um         -                     longest distance between two trunk buffers
-``cts_trunk_fanout``     taps       -                     taps that one trunk buffer drives; copies beside it drive more
-``cts_taps``             taps       -                     the top's other sinks are split into groups of at most their count over this
-``cts_tap_extent``       um         -                     most extent of a tap's group in x and y
-``cts_delay_cell``       cell       -                     buffer of the taps' lines and of the gates' trimming
-``cts_delay_stages``     stages     -                     stages of each tap's line before trimming
-``cts_delay_step``       ps         -                     delay of one stage as trimming takes it; pins and taps are trimmed to within half of it
-=======================  =========  ====================  ============================================================
+================================  =========  ====================  ============================================================
+Key                               Unit       Default               Meaning
+================================  =========  ====================  ============================================================
+``cts_clock_port``                port       required              the clock port of the tree; clock arrivals in every later stage count from its loads
+``cts_macro_clock_pin``           pin        required with macros  clock pin of the ``design_macros`` instances
+``cts_wire_layer``                layer      required              layer whose RC the clock wires are estimated with
+``cts_gate``                      cell       required              clock gate that replaces every ``kit_clock_gate``
+``cts_gate_fanout``               sinks      required              most registers behind one copy of a gate
+``cts_gate_extent``               um         count only            a group behind a gate copy also spans at most this in x and y
+``cts_args``                      arguments  required              arguments of ``clock_tree_synthesis``
+``cts_clock_nets``                nets       none                  nets given to ``-clk_nets``, together with the taps' nets
+``cts_restitch_by_tap``           0 or 1     0                     stitch the scan chains again tap by tap after the tree
+``cts_route_repair``              1          none                  a last setup repair of the tree stage on the parasitics of a trial global route, whose routes are dropped afterwards
+``cts_trim_reads_sdc``            1          none                  read the constraints again after each trim of the clock lines, so that the port budgets follow the trimmed tree
+``cts_port_hold_behind_buffers``  1          none                  after the hold repair, hold buffers between an input port and its port buffer move behind the port buffer onto the branches that need them, where the other branches keep the hold margin without them, and the port's net becomes do-not-touch
+``cts_block_gates``               pattern    none                  clock gates that each drive one hardened block's clock pin; setting it builds the trunk, taps and trimming
+``cts_block_clock_pin``           pin        required with blocks  clock pin of the hardened blocks
+``cts_root_location``             um, {x y}  -                     place of the root buffers, at a channel crossing
+``cts_root_cell``                 cell       -                     root buffer
+``cts_feed_cell``                 cell       -                     buffer of the spine, the gates' lines and the trunk
+``cts_feed_distance``             um         -                     distance between the buffers of the spine and the gates' lines
+``cts_feed_spread``               um         -                     distance of the first buffer of each gate's line from the crossing
+``cts_trunk_step``                um         -                     longest distance between two trunk buffers
+``cts_trunk_fanout``              taps       -                     taps that one trunk buffer drives; copies beside it drive more
+``cts_taps``                      taps       -                     the top's other sinks are split into groups of at most their count over this
+``cts_tap_extent``                um         -                     most extent of a tap's group in x and y
+``cts_delay_cell``                cell       -                     buffer of the taps' lines and of the gates' trimming
+``cts_delay_stages``              stages     -                     stages of each tap's line before trimming
+``cts_delay_step``                ps         -                     delay of one stage as trimming takes it; pins and taps are trimmed to within half of it
+================================  =========  ====================  ============================================================
 
 Repair and routing
 ~~~~~~~~~~~~~~~~~~

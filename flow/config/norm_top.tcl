@@ -136,6 +136,14 @@ if {[info exists ::env(PLACE_CLOCK_MODEL)] && $::env(PLACE_CLOCK_MODEL)} {
     # the constraints are read again after each trim of the clock lines, so that the port budgets count from
     # the register at the trimmed tree's mean arrival (runs/r20)
     set cts_trim_reads_sdc 1
+    # placement repairs slew and capacitance against the margin of the later stages: the tree's repair found
+    # 957 slew violations that placement had passed and buffered a wire across lane 4 from beside the lane,
+    # 50 um off its line, 109 ps at placement and 190 ps after the tree at lane_rx_tdata[363] (runs/r21)
+    set place_design_margins 1
+    # the port budgets count from a register's late arrival against the capturing register's early one,
+    # 5% each way on about 500 ps of insertion: 522.9 ps against 465.2 ps at lane_rx_tdata[363] (runs/r21)
+    set place_port_clock_derate 50
+    set cts_port_hold_behind_buffers 1
 }
 # one tie cell drove ten port buffers of constant event bits across the north band, and the resizer leaves
 # constant nets alone, so a port buffer far from its port reached 0.43 ns of slew (runs/r08)

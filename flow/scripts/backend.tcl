@@ -299,6 +299,78 @@ proc repair_setup_on_global_route {tag margin args} {
     estimate_parasitics -placement
 }
 
+# hold buffers between an input port and its port buffer go behind the port buffer
+# The hold repair delays a failing input path at its first driver, the port, so the delay lands ahead of every
+# branch of the port: on the top of runs/r21 three hold buffers (91 ps at SS) stood between rx5_tdata[43] and
+# its port buffer for the receive slice's skid register, and also delayed the bypass to lane_rx_tdata[363],
+# which kept 185 ps of hold slack at FF. A chain moves behind the port buffer, to the branches that need it,
+# where the other branches keep the hold margin without it, and the port's net is fixed so that later hold
+# repairs also go behind the port buffer.
+proc move_port_hold_chains {block hold_margin} {
+    set moved 0
+    set buffers 0
+    foreach bterm [$block getBTerms] {
+        set port_net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $port_net eq "NULL" || [llength [$port_net getITerms]] != 1} {
+            continue
+        }
+        set chain {}
+        set net $port_net
+        while {[llength [set net_loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]]] == 1} {
+            set inst [[lindex $net_loads 0] getInst]
+            if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+                break
+            }
+            lappend chain $inst
+            set net [[$inst findITerm Y] getNet]
+        }
+        if {$chain eq {} || [llength $net_loads] != 1 || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set port_buffer [[lindex $net_loads 0] getInst]
+        if {![string match input* [$port_buffer getName]] || [$port_buffer findITerm Y] eq "NULL"} {
+            continue
+        }
+        set branch_net [[$port_buffer findITerm Y] getNet]
+        set loads [lmap iterm [$branch_net getITerms] {expr {[$iterm getInst] eq $port_buffer ? [continue] : $iterm}}]
+        if {[llength $loads] < 2 || [llength [$branch_net getBTerms]] > 0} {
+            continue
+        }
+        set delay 0.0
+        foreach inst $chain {
+            set edge [get_timing_edges -from [sta::find_pin [$inst getName]/A] -to [sta::find_pin [$inst getName]/Y]]
+            set delay [expr {$delay + max([get_property $edge delay_min_rise], [get_property $edge delay_min_fall])}]
+        }
+        set spare {}
+        set need {}
+        foreach iterm $loads {
+            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {[get_property $pin slack_min] - $delay - 3 >= $hold_margin} {
+                lappend spare $iterm
+            } else {
+                lappend need $iterm
+            }
+        }
+        if {$spare eq {} || $need eq {}} {
+            continue
+        }
+        set first [[lindex $chain 0] findITerm A]
+        set buffer_input [$port_buffer findITerm A]
+        $first disconnect
+        $buffer_input disconnect
+        $buffer_input connect $port_net
+        $first connect $branch_net
+        foreach iterm $need {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $port_net setDoNotTouch 1
+        incr moved
+        incr buffers [llength $chain]
+    }
+    return [list $moved $buffers]
+}
+
 # registers behind each tap, through the tap's buffers and clock gates
 proc tap_registers {block clock_port} {
     set taps {}
@@ -623,7 +695,7 @@ proc clone_clock_gates {} {
 # capture early by half that spread, the skew that the tree leaves among them.
 proc apply_placement_clock_model {} {
     global design_blackboxes cts_block_clock_pin cts_block_gates cts_gate kit_clock_gate place_gate_clock_lead
-    global place_register_clock_spread
+    global place_register_clock_spread place_port_clock_derate
     set block [ord::get_db_block]
     set middle 0.0
     foreach inst [$block getInsts] {
@@ -665,6 +737,13 @@ proc apply_placement_clock_model {} {
         }
         set_clock_latency -max $half $pins
         set_clock_latency -min [expr {-$half}] $pins
+    }
+    # a port's budget counts from a register's clock pin, late against the capturing register's early
+    # arrival and without common path credit, while every clock pin above has a latency of its own, so
+    # the clocks' own latency reaches the port budgets only
+    if {[info exists place_port_clock_derate]} {
+        set_clock_latency -max $place_port_clock_derate [all_clocks]
+        set_clock_latency -min [expr {-$place_port_clock_derate}] [all_clocks]
     }
     return $gates
 }

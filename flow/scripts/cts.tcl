@@ -584,6 +584,12 @@ puts [lindex [stage_summary "cts before repair" $block $cts_clock_port] 0]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin {*}[wire_length_args]
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin
+if {[info exists cts_port_hold_behind_buffers] && $cts_port_hold_behind_buffers} {
+    lassign [move_port_hold_chains $block $repair_hold_margin] ports buffers
+    puts [format "cts: %d hold buffers on %d input ports moved behind their port buffers, setup SS WNS %.1f, hold FF WNS %.1f" \
+        $buffers $ports [sta::worst_slack -max -corner ss] [sta::worst_slack -min -corner ff]]
+    repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin
+}
 detailed_placement
 if {[info exists cts_route_repair] && $cts_route_repair} {
     repair_setup_on_global_route cts $repair_setup_margin -repair_tns 100

@@ -386,7 +386,11 @@ if {[info exists place_repair_held_ports]} {
         unset_case_analysis [get_ports $port]
     }
 }
-repair_design
+set design_margins {}
+if {[info exists place_design_margins] && $place_design_margins} {
+    set design_margins [list -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin {*}[wire_length_args]]
+}
+repair_design {*}$design_margins
 if {[info exists place_repair_held_ports]} {
     foreach {port value} $place_repair_held_ports {
         set_case_analysis $value [get_ports $port]
