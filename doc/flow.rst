@@ -525,6 +525,7 @@ Key                            Unit      Default        Meaning
 ``place_route_repair``         1         none           a last setup repair after placement on the parasitics of a trial global route, whose routes are dropped afterwards
 ``place_fixed_port_nets``      1         none           each input port's net to its port buffer is do-not-touch from placement on
 ``place_design_margins``       1         none           the electrical repair after placement keeps ``repair_slew_margin`` on slew and capacitance, as the later stages do, so that placement buffers the long wires that the tree stage would
+``design_repair_on_route``     1         none           the electrical repairs after placement (once before and once after its setup repairs) and in the tree stage see a trial global route, whose routes are dropped afterwards
 ``place_port_clock_derate``    ps        none           ideal clock latency of each clock, late by this much and early by as much, which reaches only the port budgets, since every register and gate clock pin has a latency of its own; it stands for the derate on the port reference's and the capturing register's arrivals, which get no common path credit
 ``pin_cells``                  pairs     none           ``ports {cells}``: cells held beside each matching port through global placement; ``driver`` is the port's driver, ``{cone NET}`` all logic behind ``NET``, anything else a cell pattern
 ``placement_regions``          list      none           ``{name instance edge depth {seeds}}``: a strip of ``depth`` um along that edge of the instance, holding the seed registers, the registers they reach through logic or through a clock gate and the logic that only these load, through global placement

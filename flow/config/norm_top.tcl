@@ -140,6 +140,9 @@ if {[info exists ::env(PLACE_CLOCK_MODEL)] && $::env(PLACE_CLOCK_MODEL)} {
     # 957 slew violations that placement had passed and buffered a wire across lane 4 from beside the lane,
     # 50 um off its line, 109 ps at placement and 190 ps after the tree at lane_rx_tdata[363] (runs/r21)
     set place_design_margins 1
+    # and both repairs see a trial global route, which takes long wires over the lanes on M7, where placement's
+    # estimate gave them the average signal layer and the repair buffered them round a lane (runs/r22)
+    set design_repair_on_route 1
     # the port budgets count from a register's late arrival against the capturing register's early one,
     # 5% each way on about 500 ps of insertion: 522.9 ps against 465.2 ps at lane_rx_tdata[363] (runs/r21)
     set place_port_clock_derate 50

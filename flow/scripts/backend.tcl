@@ -371,6 +371,24 @@ proc move_port_hold_chains {block hold_margin} {
     return [list $moved $buffers]
 }
 
+# electrical repair of a stage before global routing, on the parasitics of a trial global route
+# Placement's estimate gives a long wire the kit's average signal layer, while the router takes it over the
+# lanes on M7: the wire from place8915 to place8911 across lane 1 reached 296.6 ps of slew estimated and
+# 132.9 ps on a trial global route, and the tree stage's repair buffered it from the channel beside the lane,
+# 55 um off its line, 131 ps later at column_data[19] (runs/r22).
+proc repair_design_on_global_route {args} {
+    global route_signal_layers route_adjustment
+    set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    repair_design {*}$args
+    detailed_placement
+    foreach net [[ord::get_db_block] getNets] {
+        $net clearGuides
+    }
+    estimate_parasitics -placement
+}
+
 # registers behind each tap, through the tap's buffers and clock gates
 proc tap_registers {block clock_port} {
     set taps {}

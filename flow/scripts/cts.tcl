@@ -581,7 +581,12 @@ if {[info exists cts_restitch_by_tap] && $cts_restitch_by_tap} {
 puts [lindex [stage_summary "cts before repair" $block $cts_clock_port] 0]
 
 # timing repair at both corners
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin {*}[wire_length_args]
+set design_margins [list -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin {*}[wire_length_args]]
+if {[info exists design_repair_on_route] && $design_repair_on_route} {
+    repair_design_on_global_route {*}$design_margins
+} else {
+    repair_design {*}$design_margins
+}
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin
 if {[info exists cts_port_hold_behind_buffers] && $cts_port_hold_behind_buffers} {

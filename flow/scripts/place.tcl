@@ -390,7 +390,12 @@ set design_margins {}
 if {[info exists place_design_margins] && $place_design_margins} {
     set design_margins [list -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin {*}[wire_length_args]]
 }
-repair_design {*}$design_margins
+if {[info exists design_repair_on_route] && $design_repair_on_route} {
+    detailed_placement
+    repair_design_on_global_route {*}$design_margins
+} else {
+    repair_design {*}$design_margins
+}
 if {[info exists place_repair_held_ports]} {
     foreach {port value} $place_repair_held_ports {
         set_case_analysis $value [get_ports $port]
@@ -406,6 +411,9 @@ repair_timing -setup -setup_margin $place_setup_margin -skip_last_gasp
 detailed_placement
 if {[info exists place_route_repair] && $place_route_repair} {
     repair_setup_on_global_route place $place_setup_margin -skip_last_gasp
+}
+if {[info exists design_repair_on_route] && $design_repair_on_route} {
+    repair_design_on_global_route {*}$design_margins
 }
 check_placement -verbose
 
