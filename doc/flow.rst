@@ -679,7 +679,11 @@ tree. No stage reads the table. The repairs use their own margins
 ``flow/config/norm_top.margins.tcl`` holds the top to the same margins. On
 the top of runs/r17 the 95th percentiles were 173.5 ps after placement and
 45.7 ps after the tree, so the top fails them (see the pending list). The
-placement clock model (runs/r19) is the first attempt at the cause.
+placement clock model (runs/r19) is the first attempt at the cause. With
+the fourth (runs/r22: port budgets with the clock derate at placement, hold
+buffers behind the port buffers, electrical repairs on a trial global route)
+the top passes at global route (965 and 986 of 1,000) and reaches 918 and 937
+on its finished level.
 
 ``make stage-margins`` measures the losses on the lane, and ``make
 stage-margins STAGE_LEVEL=norm_top`` on the top, whose report goes to

@@ -746,8 +746,8 @@ list with its figure:
      - State
      - Run
    * - stage margins of the top
-     - against the lane's margins of 60 and 30 ps, 609 of the top's 1,000 worst endpoints lose at most 60 ps from placement to route and 896 at most 30 ps from the tree (950 needed; 95th percentiles 173.5 and 45.7 ps). The losses come from the receive inputs behind their hold buffers, the lanes' clock-to-output arcs, which placement times with ideal clocks, and clock gate enables fed from the lanes. Three attempts after the release (a placement clock model, the constraints read again after each trim, setup repairs on a trial global route) reduce the endpoints over the margins, best 848 and 945 of 1,000 at global route, but none reaches 950, and none is in the release.
-     - runs r17, r18, r19, r20, r21
+     - against the lane's margins of 60 and 30 ps, 609 of the top's 1,000 worst endpoints lose at most 60 ps from placement to route and 896 at most 30 ps from the tree (950 needed; 95th percentiles 173.5 and 45.7 ps). The losses come from the receive inputs behind their hold buffers, the lanes' clock-to-output arcs, which placement times with ideal clocks, and clock gate enables fed from the lanes. Three attempts after the release (a placement clock model, the constraints read again after each trim, setup repairs on a trial global route) reduce the endpoints over the margins, best 848 and 945 of 1,000 at global route, but none reaches 950, and none is in the release. A fourth attempt (the port budgets with the clock derate at placement, hold buffers behind the port buffers, electrical repairs on a trial global route) passes at global route with 965 and 986 and gives 918 and 937 on its finished level; that level has 18 pins over the slew limit and is not signed off.
+     - runs r17, r18, r19, r20, r21, r22
    * - layer RC correlation
      - median error 4.9% and 84.2% of the lane's nets over 20 um within 15%, against 90%. No per-layer table reached more than 88.8%; an estimate scaled by global-route usage reached 93.7% and is not adopted.
      - runs r07, r12
@@ -755,5 +755,5 @@ list with its figure:
      - the counterexample for a credit window of 2 is covered by bench runs only at other offsets. No port sequence is known that holds a lane at its credit threshold without retiring while a command to two lanes waits. The other counterexamples have directed bench cases.
      - command-path model
    * - hold buffers at the top's inputs
-     - most of the top's hold buffers at global route sit behind input ports, because the taps trimmed at SS come up to 50 ps after the input reference register at FF; the ECO takes those on failing setup paths off on extracted parasitics, and the cause before routing stands.
-     - runs r15
+     - most of the top's hold buffers at global route sit behind input ports, because the taps trimmed at SS come up to 50 ps after the input reference register at FF; the ECO takes those on failing setup paths off on extracted parasitics, and the cause before routing stands. With the fourth stage-margin attempt the buffers that stood ahead of a port buffer move behind it, onto the branches that need them (129 buffers on 44 ports in runs r22, attempt 4b).
+     - runs r15, r22

@@ -75,6 +75,14 @@ norm_top   clock tree    11     -6.8        -34.3        +11.2     n/a       n/a
 norm_top   global route  12     +10.8       0            +12.0     n/r       n/a    5,988.0   r21
 norm_top   route         8      -38.3       -1,028.7     -11.1     n/r       1      5,988.0   r21 (extracted, flow)
 norm_top   ECO           19     +10.4       0            +0.8      n/a       0      6,022.1   r21 (swaps, flow; 2 nets open)
+norm_top   placement     12     -29.4       -64.1        -57.9     n/a       n/a    5,547.9   r22 (attempt 4a)
+norm_top   clock tree    12     -57.6       -902.0       +12.0     n/a       n/a    6,001.1   r22 (attempt 4a)
+norm_top   global route  13     +11.3       0            +12.0     n/r       n/a    6,067.6   r22 (attempt 4a)
+norm_top   placement     13     -33.2       -1,734.5     -57.9     n/a       n/a    5,307.1   r22 (attempt 4b)
+norm_top   clock tree    13     -23.0       -37.2        +12.0     n/a       n/a    5,746.0   r22 (attempt 4b)
+norm_top   global route  14     +10.5       0            +12.0     n/r       n/a    5,763.1   r22 (attempt 4b)
+norm_top   route         9      +13.5       0            -16.9     n/r       1      5,763.1   r22 (extracted, flow)
+norm_top   ECO           20     +27.1       0            +4.3      n/a       0      5,822.5   r22 (flow; 18 slew pins)
 =========  ============  =====  ==========  ===========  ========  ========  =====  ========  ===========================
 
 Area is standard-cell area without the memories. Overflow and DRC counts

@@ -49,7 +49,11 @@ trial global route, runs/r20) reduced the endpoints over the margins but none
 reached the 950 of 1,000 needed; they are not part of the release and the
 flow builds without them by default. runs/r21 rebuilt the third attempt on a
 new machine and took it through the ECO with no router marker for the first
-time (see Open items).
+time. A fourth attempt (runs/r22, flow of commit `786b928`) passes the top's
+stage margins at global route for the first time (965 and 986 of 1,000) and
+reaches 918 and 937 on its finished level, still short of 950; that level
+also misses the slew limit at 18 pins, so it is not signed off (see Open
+items).
 
 Figures come from the runs named in each row. "Lane run" is the lane built
 from an empty build folder with the flow of commit `ba28915` and signed off
@@ -87,6 +91,7 @@ RTL change (runs/r15).
 | top stage margins with the placement clock model | 95% within the margin | at global route: place 814 (p95 140.2 ps), tree 870 of 1,000 (the release's placement: 448 and 885); at detailed route before the ECO: place 643, tree 796 (release: 397 and 731); FAIL; its ECO stopped (GRT-0703 in the trim) | runs/r19, `make stage-margins STAGE_REFERENCE=grt` |
 | top stage margins, third attempt (constraints read again after each trim, setup repairs of placement and tree on a trial global route) | 95% within the margin | at global route: place 848, tree 945 of 1,000; against its detailed route before the ECO: 735 and 841; FAIL. Its ECO completed: setup +10.3 ps at SS, hold +6.5 ps at FF (flow figures), one router marker; not finished or signed off | runs/r20, `PLACE_CLOCK_MODEL=1` |
 | top stage margins, third attempt rebuilt on a new machine | 95% within the margin | on the finished level: place 866 (p95 187.5 ps), tree 932 of 1,000 (release: 609 and 896); at global route 529 and 745; FAIL. Routed with no marker after the ECO of commit `224c97a` and the fixes of `6172471`, finished: setup +7.2 ps at SS, hold -0.1 ps at FF, skew 100.6 ps (flow figures); no views or sign-off | runs/r21, `PLACE_CLOCK_MODEL=1` |
+| top stage margins, fourth attempt (port budgets with the clock derate at placement, hold buffers behind the port buffers, electrical repairs on a trial global route) | 95% within the margin | at global route: place 965, tree 986 of 1,000, PASS; on the finished level: place 918 (p95 80.8 ps), tree 937 (p95 34.1 ps), FAIL. Finished with setup +27.1 ps at SS, hold +4.1 ps at FF, skew 80.0 ps, 5,822.5 um2, 0 router markers, but 18 pins over the slew limit (worst 358.5 ps): `signoff run` SIGNOFF FAIL on electrical (slew) and record, 27 checks passed | runs/r22, `PLACE_CLOCK_MODEL=1`, flow of commit `786b928` |
 | SLVT share, utilization | at most 28% | lane 2.5%, 54.6%; top 2.9%, 77.0% | lane run, top run, `make cell-mix` |
 | die area | lane 16,000 um2, top 176,200 um2 | lane 15,956 um2, top 176,160 um2 | lane run sign-off, top floorplan |
 | scan chains | under 1,300 flops each | lane 4 chains, 1,297 to 1,298 flops; top 40 chains, 49,375 flops, longest 1,298; scan shift PASS at both levels | lane run, top run, `make scan-sim` |
@@ -201,6 +206,19 @@ reason:
   routed again from its guides (0 violations) by a scratch script and
   finished: setup +7.2 ps at SS, but hold -0.1 ps at FF and skew 100.6 ps
   on the flow's figures, so it has no views or sign-off run.
+- The fourth attempt at the top's stage margins (runs/r22) found three
+  causes of the receive inputs' loss on runs/r21: hold buffers ahead of
+  the port buffer that only the skid register's branch needed (91 ps), a
+  wire across a lane that the tree stage buffered from the channel beside
+  it (80 ps), and the clock derate on the port reference, which placement
+  did not see (36 ps). With all three addressed and the electrical repairs
+  on a trial global route, the margins pass at global route (965 and 986)
+  and reach 918 and 937 on the finished level. The finished level is
+  faster (worst 1,000 endpoints up to +141 ps), so the skid registers, which
+  now carry the moved hold buffers, count among them. It has 18 pins over
+  the slew limit (322 to 359 ps extracted), long wires over the lanes on M7;
+  the six that were read had 165 to 239 ps on a global route, under the
+  repairs' 240 ps, and the ECO's single slew pass left them. Neither the new flow nor that level is in a release.
 - Most of the top's hold buffers at global route start at input ports,
   because the taps trimmed at SS come up to 50 ps after the input reference
   register at FF; the ECO takes those on failing setup paths off on
