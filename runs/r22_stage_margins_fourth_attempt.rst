@@ -206,7 +206,11 @@ margin, 240 ps, which these nets passed; extracted they come out 1.5 to 1.9
 times slower. The router took ``lane_rx_tdata[323]``'s net on M7 for 166.8
 of its 171.9 um, as the global route did, so the difference lies between
 the flow's per-layer RC and the extraction on M7 (the layer RC correlation
-of the pending list), not in the layers taken; it was not read further.
+of the pending list), not in the layers taken. The extraction gives that
+net 44.7 fF and 2.31 kOhm, where the flow's M7 values (0.147 fF and 12.5
+ohm a um) give about 25 fF and 2.1 kOhm: the capacitance of M7 over the
+lanes comes out 1.8 times the flow's. The lane's correlation, which the
+pending list judges, covers M1 to M6 only.
 The ECO's slew repair left these pins because it sizes drivers and adds
 repeaters once, before its reroute.
 

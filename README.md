@@ -218,7 +218,9 @@ reason:
   now carry the moved hold buffers, count among them. It has 18 pins over
   the slew limit (322 to 359 ps extracted), long wires over the lanes on M7;
   the six that were read had 165 to 239 ps on a global route, under the
-  repairs' 240 ps, and the ECO's single slew pass left them. Neither the new flow nor that level is in a release.
+  repairs' 240 ps, and the ECO's single slew pass left them. On the worst
+  the extraction gives M7 1.8 times the flow's capacitance per um; the
+  lane's RC correlation covers M1 to M6 only. Neither the new flow nor that level is in a release.
 - Most of the top's hold buffers at global route start at input ports,
   because the taps trimmed at SS come up to 50 ps after the input reference
   register at FF; the ECO takes those on failing setup paths off on
