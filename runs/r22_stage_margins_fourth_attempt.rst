@@ -263,8 +263,24 @@ coverage, mutants, levels and the die-area goals passed. The slew at FF
 nearly equals that at SS (0.340 against 0.341 ns at ``place8946/A``), so the
 wires, not the drivers, set it. The ``record`` check compares with the
 figures of release 1.0 (``runs/signoff.csv``), which were not renewed for a
-level that fails. The own checks other than the stage margins were not run
-on this level.
+level that fails.
+
+Own checks on the same level (``make clock-tree-check``, ``make cell-mix``
+and ``make flat-timing`` in the build folder of attempt 4b, 04:00 to 04:12):
+
+.. code-block:: text
+
+   clock tree   core_clk insertion 549.6 ps, skew 90.7 ps; fabric_clk 216.0 and 30.7 ps;
+                each lane 196.1 to 196.4 ps from its pin                         PASS
+   cell mix     SLVT 2.2%, utilization 76.9%                                      PASS
+   flat timing  SS setup -23.9 ps, 1 violation:
+                  u_counters0/clock_runs$_SDFF_PN1_/QN -> u_lane0/rx_tready$_SDFF_PN0_/D
+                SS hold +10.9 ps; TT setup +107.0, hold +5.1 ps; FF hold +2.7 ps    FAIL
+
+The flat timing miss is a path from the top's counters into a lane, which
+the top's own timing sees only through the lane's Liberty; its cause was
+not read. The second worst, the same path of lane 6, has +1.4 ps. Scan
+shift, the reset simulation and idle power were not run on this level.
 
 What is open
 ------------
@@ -275,6 +291,8 @@ What is open
   routing judge the long M7 wires over the lanes on a global route that gives
   them about half the extracted slew, and the ECO repairs slew once, before
   its reroute.
+- The flat timing miss of attempt 4b's level, -23.9 ps at SS from
+  ``u_counters0/clock_runs`` to ``u_lane0/rx_tready``.
 - Attempt 4b is on with ``PLACE_CLOCK_MODEL=1`` only; the default flow still
   builds release 1.0, which remains the signed-off build at both levels.
 - Attempt 4a's detailed route was stopped in its first pass and has no

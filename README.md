@@ -220,7 +220,10 @@ reason:
   the six that were read had 165 to 239 ps on a global route, under the
   repairs' 240 ps, and the ECO's single slew pass left them. On the worst
   the extraction gives M7 1.8 times the flow's capacitance per um; the
-  lane's RC correlation covers M1 to M6 only. Neither the new flow nor that level is in a release.
+  lane's RC correlation covers M1 to M6 only. Flat timing across both
+  levels fails on that level at SS (-23.9 ps from `u_counters0/clock_runs`
+  into lane 0's `rx_tready` register), while the clock tree and cell mix
+  checks pass (runs/r22). Neither the new flow nor that level is in a release.
 - Most of the top's hold buffers at global route start at input ports,
   because the taps trimmed at SS come up to 50 ps after the input reference
   register at FF; the ECO takes those on failing setup paths off on
