@@ -278,7 +278,10 @@ and ``make flat-timing`` in the build folder of attempt 4b, 04:00 to 04:12):
                 SS hold +10.9 ps; TT setup +107.0, hold +5.1 ps; FF hold +2.7 ps    FAIL
 
 The flat timing miss is a path from the top's counters into a lane, which
-the top's own timing sees only through the lane's Liberty; its cause was
+the top's own timing sees only through the lane's Liberty, where it has at
+least +27.1 ps. In the flat path a ``NOR2x1`` (``_43325_``) takes 182.5 ps
+to drive the wire to lane 0's pin, a long wire left unbuffered as the slew
+misses are; why the lane's Liberty gives the top some 50 ps more on it was
 not read. The second worst, the same path of lane 6, has +1.4 ps. Scan
 shift, the reset simulation and idle power were not run on this level.
 
