@@ -209,8 +209,14 @@ the flow's per-layer RC and the extraction on M7 (the layer RC correlation
 of the pending list), not in the layers taken. The extraction gives that
 net 44.7 fF and 2.31 kOhm, where the flow's M7 values (0.147 fF and 12.5
 ohm a um) give about 25 fF and 2.1 kOhm: the capacitance of M7 over the
-lanes comes out 1.8 times the flow's. The lane's correlation, which the
-pending list judges, covers M1 to M6 only.
+lanes comes out 1.8 times the flow's on that net. Over all 711 signal nets
+of more than 100 um with at least 80% of their length on M7, the extracted
+total capacitance is a median 1.15 times the flow's per-layer estimate
+(10th and 90th percentiles 0.65 and 1.34; the extraction's total includes
+pin capacitance, the estimate does not), so the worst net is not typical of
+M7. These figures come from a scratch script over this run's
+``6_final.odb`` and ``6_final.spef``, which is not committed. The lane's
+correlation, which the pending list judges, covers M1 to M6 only.
 The ECO's slew repair left these pins because it sizes drivers and adds
 repeaters once, before its reroute.
 

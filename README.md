@@ -219,8 +219,9 @@ reason:
   the slew limit (322 to 359 ps extracted), long wires over the lanes on M7;
   the six that were read had 165 to 239 ps on a global route, under the
   repairs' 240 ps, and the ECO's single slew pass left them. On the worst
-  the extraction gives M7 1.8 times the flow's capacitance per um; the
-  lane's RC correlation covers M1 to M6 only. Flat timing across both
+  the extraction gives 1.8 times the flow's M7 capacitance, against a
+  median of 1.15 over the top's 711 long M7 nets; the lane's RC
+  correlation covers M1 to M6 only. Flat timing across both
   levels fails on that level at SS (-23.9 ps from `u_counters0/clock_runs`
   into lane 0's `rx_tready` register), while the clock tree and cell mix
   checks pass (runs/r22). Neither the new flow nor that level is in a release.
