@@ -278,6 +278,23 @@ that routes nets left without wires gives them guides the same way first. A stop
 miss, and the database of the sessions before stays. The markers are counted
 on the last route's report.
 
+Pins still over the slew limit after these sessions get up to two slew rounds,
+each in sessions of their own, before the marker session. A round extracts the
+level again, sizes up the drivers of the pins over the limit (the limit
+itself, not less the margin) and puts ``BUFx4f`` repeaters before the loads
+still over it, as the repair above does, legalizes the new and resized cells
+with every other cell locked, and takes the wires off the nets that it
+touched. A second session routes the level again from every net's guides: with
+the other wires kept, the router computed pin access for the touched nets'
+pins only and stopped after its first pass on a register's pin 160 um from any
+changed cell (DRT-1231, tried on the finished level of runs/r22). A round runs
+only when a pin is over the limit, and a stop in it is a miss. The
+rounds were added because the reroute from guides gives long wires new
+neighbours: on the top of runs/r22 a net kept its 166.8 um on M7 and went from
+20.0 fF extracted before the ECO to 44.7 fF after it, 39.7 fF of that coupling
+to the two nets on the tracks beside it, and 18 pins that the repair had left
+within its margin ended up to 38 ps over the limit.
+
 Every session of the ECO and the finish stage reads the constraints after the
 parasitics, as sign-off does. The port budgets count from the register at the
 clock's mean arrival, which the constraints pick when they are read; read
@@ -578,6 +595,7 @@ Key                         Unit      Default   Meaning
 ``repair_hold_margin``      ps        required  hold margin of the same repairs
 ``repair_slew_margin``      %         required  slew and capacitance margin of the same repairs
 ``repair_max_wire_length``  um        none      longest wire between repeaters in the electrical repair after the tree; none leaves it to the repair's own estimate
+``design_max_fanout``       loads     none      fanout limit of every repair from placement on, set after the flow constraints; sign-off does not read it (the lane's flow constraints set 32 themselves)
 ``route_adjustment``        fraction  required  share of the signal layers' routing resources that global routing leaves unused
 ``route_min_setup_slack``   ps        required  detailed routing starts only from at least this setup slack at SS
 ``route_min_hold_slack``    ps        required  detailed routing starts only from at least this hold slack at SS and FF

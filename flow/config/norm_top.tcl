@@ -147,6 +147,11 @@ if {[info exists ::env(PLACE_CLOCK_MODEL)] && $::env(PLACE_CLOCK_MODEL)} {
     # 5% each way on about 500 ps of insertion: 522.9 ps against 465.2 ps at lane_rx_tdata[363] (runs/r21)
     set place_port_clock_derate 50
     set cts_port_hold_behind_buffers 1
+    # the repairs split nets of more than 32 loads into trees, as the lane's flow constraints do: placement
+    # gave the select of merge column 2 one BUFx10 for 114 loads, 180 ps of slew at its far loads after the
+    # tree and over the limit once extracted, and the ECO split it with a BUFx4f that cost 48 ps at
+    # column_data[256] to [302] (runs/r22)
+    set design_max_fanout 32
 }
 # one tie cell drove ten port buffers of constant event bits across the north band, and the resizer leaves
 # constant nets alone, so a port buffer far from its port reached 0.43 ns of slew (runs/r08)

@@ -6,12 +6,21 @@ proc read_constraints {} {
     global design_sdc design_flow_exceptions
     set ::clock_tree_built 1
     read_sdc $design_sdc
+    apply_flow_limits
     if {[info exists design_flow_exceptions]} {
         foreach command $design_flow_exceptions {
             uplevel #0 $command
         }
     }
     set_propagated_clock [all_clocks]
+}
+
+# the flow's own fanout limit for the repairs, on top of the flow constraints; sign-off does not read it
+proc apply_flow_limits {} {
+    global design_max_fanout
+    if {[info exists design_max_fanout]} {
+        set_max_fanout $design_max_fanout [current_design]
+    }
 }
 
 proc is_clock_sink {iterm} {

@@ -5,6 +5,7 @@ read_db $out/3_placed.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 read_sdc $design_sdc
+apply_flow_limits
 source build/kit/rc.tcl
 set_wire_rc -clock -layer $cts_wire_layer
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers

@@ -276,6 +276,323 @@ proc router_markers {report dbu} {
     return $markers
 }
 
+# pins and places of every signal net, to find the nets that the repair touches
+proc net_signatures {block} {
+    set signatures {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+# takes a buffer out of its net by odb, its loads joined to its input net
+# The resizer's remove_buffers stops on the routed top, where it builds the joined net from global routes
+# that do not reach the new loads (GRT-0703), so the netlist is edited directly and the joined nets get
+# their global routes from an incremental route afterwards.
+proc drop_buffer {block inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0} {
+        return 0
+    }
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            $iterm disconnect
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    return 1
+}
+
+proc recover_hold_buffers {block setup_margin hold_margin} {
+    set candidates {}
+    set count 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^hold[0-9]+$} $name]} {
+            continue
+        }
+        incr count
+        set setup [get_property [get_pins $name/Y] slack_max]
+        if {$setup < $setup_margin} {
+            lappend candidates [list $inst $name $setup]
+        }
+    }
+    set removed 0
+    set before [sta::worst_slack -max -corner ss]
+    foreach candidate [lsort -real -index 2 $candidates] {
+        lassign $candidate inst name
+        set output [get_pins $name/Y]
+        set hold [get_property $output slack_min]
+        set edge [get_timing_edges -from [get_pins $name/A] -to $output]
+        set delay [expr {max([get_property $edge delay_min_rise], [get_property $edge delay_min_fall])}]
+        if {$hold - $delay - 3 >= $hold_margin} {
+            incr removed [drop_buffer $block $inst]
+        }
+    }
+    puts [format "eco: %d of %d hold buffers taken out, %d of them on paths under the setup margin; setup SS %.1f to %.1f ps, hold FF %.1f ps" \
+        $removed $count [llength $candidates] $before [sta::worst_slack -max -corner ss] [sta::worst_slack -min -corner ff]]
+}
+
+# pins over the slew limit less the repair's margin
+# The reroute from guides gives every net new wires, and on the top of runs/r15 eight pins that had passed
+# came out up to 92 ps over the limit, so the ECO repairs against the margin that the stages before it use.
+proc tight_slew_report {report margin} {
+    set limit [sta::max_slew_check_limit]
+    set_max_transition [expr {$limit * (1.0 - $margin / 100.0)}] [current_design]
+    report_check_types -max_slew -violators > $report
+    return $limit
+}
+
+# each cell that drives a pin over the slew limit is swapped for the next larger size of its kind, in up to
+# three rounds
+proc size_up_slew_drivers {block report} {
+    global out
+    set sized 0
+    for {set round 0} {$round < 3} {incr round} {
+        set channel [open $report]
+        set lines [split [read $channel] \n]
+        close $channel
+        set drivers {}
+        set section 0
+        foreach line $lines {
+            if {[regexp {^max slew} $line]} {
+                set section 1
+                continue
+            }
+            if {$section && [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+                set net [get_nets -of_objects [exact_pin $pin]]
+                foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+                    set cell [get_cells -of_objects $driver]
+                    dict set drivers [get_full_name $cell] $cell
+                }
+            }
+        }
+        if {[dict size $drivers] == 0} {
+            break
+        }
+        set changed 0
+        dict for {name cell} $drivers {
+            set inst [sta::sta_to_db_inst $cell]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^([A-Z0-9a-z]+?)x([0-9p]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> kind drive fast flavour]} {
+                continue
+            }
+            set strength [string map {p .} $drive]
+            set best ""
+            foreach lib_cell [get_lib_cells ${kind}x*$flavour] {
+                set candidate [get_name $lib_cell]
+                if {[regexp "^${kind}x(\[0-9p\]+)${fast}${flavour}\$" $candidate -> other]
+                        && [string map {p .} $other] > $strength && ![get_property $lib_cell dont_use]} {
+                    if {$best eq "" || [string map {p .} $other] < [lindex $best 1]} {
+                        set best [list $candidate [string map {p .} $other]]
+                    }
+                }
+            }
+            if {$best ne ""} {
+                replace_cell $cell [lindex [get_lib_cells [lindex $best 0]] 0]
+                incr changed
+            }
+        }
+        incr sized $changed
+        report_check_types -max_slew -violators > $report
+        if {$changed == 0} {
+            break
+        }
+    }
+    puts "eco: $sized drivers sized up for slew, [sta::max_slew_violation_count] pins left over the limit"
+}
+
+proc off_blocks {blocks px py} {
+    foreach box $blocks {
+        lassign $box x0 y0 x1 y1
+        if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# the point a given length along the path from the driver over the corner to the loads
+proc path_point {dx dy corner x y first along} {
+    lassign $corner cx cy
+    if {$along <= $first} {
+        set t [expr {$first > 0 ? $along / $first : 0.0}]
+        return [list [expr {$dx + ($cx - $dx) * $t}] [expr {$dy + ($cy - $dy) * $t}]]
+    }
+    set second [expr {abs($x - $cx) + abs($y - $cy)}]
+    set t [expr {$second > 0 ? ($along - $first) / $second : 0.0}]
+    return [list [expr {$cx + ($x - $cx) * $t}] [expr {$cy + ($y - $cy) * $t}]]
+}
+
+# a load pin still over the slew limit at the end of a long net gets BUFx4f repeaters from the driver
+# A larger driver does not help there: on the routed top of runs/r14 a BUFx3 drove an AND4 155 um away at
+# 346 ps of slew after three sizes up, most of it the wire's own. On the top of runs/r15 the halfway points
+# of some nets fell on a lane, and the legalizer moved their BUFx2 buffers up to 80 um away, where their
+# inputs reached 435 ps.
+proc buffer_slew_loads {block report buffer_cell {prefix eco_slew}} {
+    set dbu [$block getDbUnitsPerMicron]
+    set blocks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend blocks [list [expr {[$box xMin] / double($dbu) - 2}] [expr {[$box yMin] / double($dbu) - 2}] \
+                [expr {[$box xMax] / double($dbu) + 2}] [expr {[$box yMax] / double($dbu) + 2}]]
+        }
+    }
+    set channel [open $report]
+    set lines [split [read $channel] \n]
+    close $channel
+    set loads {}
+    set section 0
+    foreach line $lines {
+        if {[regexp {^max slew} $line]} {
+            set section 1
+            continue
+        }
+        if {$section && [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            set sta_pin [exact_pin $pin]
+            if {[get_property $sta_pin direction] ne "input"} {
+                continue
+            }
+            dict lappend loads [get_full_name [get_nets -of_objects $sta_pin]] $sta_pin
+        }
+    }
+    set added 0
+    set moved 0
+    dict for {net pins} $loads {
+        set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction==output"] 0]
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [inst_location [sta::sta_to_db_inst [get_cells -of_objects $driver]]] dx dy
+        set x 0.0
+        set y 0.0
+        foreach pin $pins {
+            lassign [inst_location [sta::sta_to_db_inst [get_cells -of_objects $pin]]] px py
+            set x [expr {$x + $px / [llength $pins]}]
+            set y [expr {$y + $py / [llength $pins]}]
+        }
+        # repeaters along an L-shaped path to the loads, at most 100 um apart, each at the nearest point of
+        # the path within 80 um along it that lies off every block
+        # A single buffer halfway left the first half of a 223 um net at 427 ps of slew (runs/r16).
+        set corners [list [list $x $dy] [list $dx $y]]
+        set corner [lindex $corners 0]
+        foreach candidate $corners {
+            if {![off_blocks $blocks {*}$candidate]} {
+                continue
+            }
+            set corner $candidate
+            break
+        }
+        set first [expr {abs([lindex $corner 0] - $dx) + abs([lindex $corner 1] - $dy)}]
+        set length [expr {$first + abs($x - [lindex $corner 0]) + abs($y - [lindex $corner 1])}]
+        set count [expr {max(1, int(ceil($length / 100.0)) - 1)}]
+        set targets $pins
+        for {set index $count} {$index >= 1} {incr index -1} {
+            set wanted [expr {$length * $index / ($count + 1.0)}]
+            set spot {}
+            set steps 0
+            for {set step 1} {$step <= 40} {incr step} {
+                lappend steps $step [expr {-$step}]
+            }
+            foreach step $steps {
+                set along [expr {min($length, max(0.0, $wanted + 2.0 * $step))}]
+                set point [path_point $dx $dy $corner $x $y $first $along]
+                if {[off_blocks $blocks {*}$point]} {
+                    set spot $point
+                    if {$step != 0} {
+                        incr moved
+                    }
+                    break
+                }
+            }
+            if {$spot eq {}} {
+                set spot [path_point $dx $dy $corner $x $y $first $wanted]
+            }
+            incr added
+            insert_buffer -buffer_cell [lindex [get_lib_cells */$buffer_cell] 0] -net [get_nets $net] -load_pins $targets \
+                -location $spot -buffer_name $prefix$added -net_name $prefix${added}_net
+            # the buffer's own name gets a number appended, so it is found as the new driver of the loads
+            set repeater [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $targets 0]] \
+                -filter "direction==output"]]
+            set targets [get_pins -of_objects $repeater -filter "direction==input"]
+        }
+    }
+    puts "eco: $added buffers on the way to loads still over the slew limit, $moved of them moved along their path to stay off the blocks"
+}
+
+# nets that the router left with markers get guides on their marker's layer and the one above over the
+# span of their guides on those layers
+# On the top the router shorted two nets against a lane's M6 shapes, where their guides climbed to M7 at a
+# wall of those shapes, in every pass of the route and of the reroute (runs/r14 and r15).
+proc widen_marker_guides {block report top_layer} {
+    set tech [[ord::get_db] getTech]
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set widened 0
+    foreach {match name layer_name} [regexp -all -inline {net:(\S+)\s+bbox = \([^)]*\) - \([^)]*\) on Layer (\S+)} $text] {
+        set net [$block findNet $name]
+        set layer [$tech findLayer $layer_name]
+        if {$net eq "NULL" || $layer eq "NULL"} {
+            continue
+        }
+        set layers [list $layer]
+        set above [$layer getUpperLayer]
+        while {$above ne "NULL" && [$above getType] ne "ROUTING"} {
+            set above [$above getUpperLayer]
+        }
+        if {$above ne "NULL" && [$above getRoutingLevel] <= [[$tech findLayer $top_layer] getRoutingLevel]} {
+            lappend layers $above
+        }
+        set box {}
+        foreach guide [$net getGuides] {
+            if {[$guide getLayer] ni $layers} {
+                continue
+            }
+            set rect [$guide getBox]
+            if {$box eq {}} {
+                set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            } else {
+                lassign $box x0 y0 x1 y1
+                set box [list [expr {min($x0, [$rect xMin])}] [expr {min($y0, [$rect yMin])}] \
+                    [expr {max($x1, [$rect xMax])}] [expr {max($y1, [$rect yMax])}]]
+            }
+        }
+        if {$box eq {}} {
+            continue
+        }
+        foreach guide_layer $layers {
+            odb::dbGuide_create $net $guide_layer $guide_layer [odb::Rect x {*}$box] 0
+        }
+        incr widened
+    }
+    puts "eco: $widened nets with router markers get wider guides"
+}
+
+# extraction in a session of its own, and its parasitics read at both corners
+proc extract {odb spef} {
+    exec env ECO_EXTRACT=$odb ECO_SPEF=$spef openroad -exit -no_init flow/scripts/eco.tcl >@ stdout 2>@ stderr
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+}
+
 # threshold swaps on the routed and extracted level, in a session of its own
 # A swap between the kit's flavours keeps the cell's outline and pins, so the routing stays as it is. After
 # the reroute of runs/r15 the worst paths ran through new buffers that had no parasitics when the repair
@@ -484,11 +801,125 @@ if {[info exists ::env(ECO_MARKERS)]} {
     exit
 }
 
-proc extract {odb spef} {
-    exec env ECO_EXTRACT=$odb ECO_SPEF=$spef openroad -exit -no_init flow/scripts/eco.tcl >@ stdout 2>@ stderr
-    foreach corner {ss ff} {
-        read_spef -corner $corner $spef
+# pins left over the slew limit after the reroute are repaired again, in a session of its own
+# The reroute from guides gives long wires new neighbours. On the top of runs/r22 net7766 kept its 166.8 um
+# on M7 and went from 20.0 fF extracted before the ECO to 44.7 fF after it, 39.7 fF of that coupling to two
+# nets on the tracks beside it, and 18 pins that the ECO had left within its margin ended up to 38 ps over
+# the limit; the flavour swaps cannot mend a wire. The session sizes up the drivers of the pins over the
+# limit and puts repeaters before loads still over it, as the ECO's repair does, legalizes the new and
+# resized cells with every other cell locked, and takes the wires off the nets that it touched. The result
+# is 5_2_eco_slew.odb, which is only written when pins are over the limit. A session of its own then routes
+# the level again from every net's guides (ECO_SLEW_ROUTE=all): with the other wires kept
+# (ECO_SLEW_ROUTE=touched) the router computed pin access for the touched nets' pins only and stopped after
+# its first pass on a register's pin 160 um from any changed cell (DRT-1231, on runs/r22's finished level).
+if {[info exists ::env(ECO_SLEW)]} {
+    set round $::env(ECO_SLEW)
+    file delete -force $out/5_2_eco_slew.odb
+    load_libraries {ss ff}
+    read_db $out/5_2_eco.odb
+    set block [ord::get_db_block]
+    source build/kit/rc.tcl
+    set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+    set_dont_use_cells
+    extract $out/5_2_eco.odb $out/5_2_eco_slew$round.spef
+    read_constraints
+    set over [sta::max_slew_violation_count]
+    puts "eco: slew round $round, $over pins over the slew limit"
+    if {$over == 0} {
+        exit
     }
+    puts [lindex [stage_summary "slew round $round before" $block $cts_clock_port] 0]
+    remove_fillers
+    set before [net_signatures $block]
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    est::set_parasitics_src detailed_routing
+    global_route -start_incremental
+    global_route -end_incremental -allow_congestion
+
+    # the legalizer that places the repeaters is set up by a legalization that moves nothing
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    report_check_types -max_slew -violators > $out/5_2_eco_slew$round.txt
+    size_up_slew_drivers $block $out/5_2_eco_slew$round.txt
+    buffer_slew_loads $block $out/5_2_eco_slew$round.txt BUFx4f_ASAP7_75t_R eco_slew_r${round}_
+
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+                && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_route -end_incremental -allow_congestion
+    guide_unguided_nets $block
+
+    set after [net_signatures $block]
+    set touched {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![dict exists $after $name]} {
+            continue
+        }
+        if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+            lappend touched $name
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    puts "eco: slew round $round touched [llength $touched] nets, which lose their wires: [lrange $touched 0 9]"
+    set fill_cells {}
+    foreach cell $kit_fill_cells {
+        foreach flavour {R L SL} {
+            lappend fill_cells [regsub {_R$} $cell _$flavour]
+        }
+    }
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
+    puts [lindex [stage_summary "slew round $round after, before routing" $block $cts_clock_port] 0]
+    write_db $out/5_2_eco_slew.odb
+    exit
+}
+
+# the nets of a slew round are routed, with every other wire kept or from every net's guides
+if {[info exists ::env(ECO_SLEW_ROUTE)]} {
+    read_db $out/5_2_eco_slew.odb
+    set block [ord::get_db_block]
+    set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+    if {$::env(ECO_SLEW_ROUTE) eq "all"} {
+        drop_all_wires $block
+    }
+    set open [nets_without_wires $block]
+    puts "eco: [llength $open] nets without wires go to the router ($::env(ECO_SLEW_ROUTE)): [lrange $open 0 9]"
+    detailed_route -output_drc $out/5_2_eco_drc.rpt -verbose 1
+    set open [nets_without_wires $block]
+    if {$open ne {}} {
+        error "[llength $open] nets without wires after the slew round's route: [lrange $open 0 9]"
+    }
+    write_db $out/5_2_eco.odb
+    exit
 }
 
 load_libraries {ss ff}
@@ -537,314 +968,6 @@ if {[info exists eco_repair] && !$eco_repair} {
     exit
 }
 
-# pins and places of every signal net, to find the nets that the repair touches
-proc net_signatures {block} {
-    set signatures {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
-        }
-        dict set signatures [$net getName] [lsort $pins]
-    }
-    return $signatures
-}
-
-# takes a buffer out of its net by odb, its loads joined to its input net
-# The resizer's remove_buffers stops on the routed top, where it builds the joined net from global routes
-# that do not reach the new loads (GRT-0703), so the netlist is edited directly and the joined nets get
-# their global routes from an incremental route afterwards.
-proc drop_buffer {block inst} {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0} {
-        return 0
-    }
-    set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-            $iterm disconnect
-        }
-    }
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $input
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    return 1
-}
-
-proc recover_hold_buffers {block setup_margin hold_margin} {
-    set candidates {}
-    set count 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![regexp {^hold[0-9]+$} $name]} {
-            continue
-        }
-        incr count
-        set setup [get_property [get_pins $name/Y] slack_max]
-        if {$setup < $setup_margin} {
-            lappend candidates [list $inst $name $setup]
-        }
-    }
-    set removed 0
-    set before [sta::worst_slack -max -corner ss]
-    foreach candidate [lsort -real -index 2 $candidates] {
-        lassign $candidate inst name
-        set output [get_pins $name/Y]
-        set hold [get_property $output slack_min]
-        set edge [get_timing_edges -from [get_pins $name/A] -to $output]
-        set delay [expr {max([get_property $edge delay_min_rise], [get_property $edge delay_min_fall])}]
-        if {$hold - $delay - 3 >= $hold_margin} {
-            incr removed [drop_buffer $block $inst]
-        }
-    }
-    puts [format "eco: %d of %d hold buffers taken out, %d of them on paths under the setup margin; setup SS %.1f to %.1f ps, hold FF %.1f ps" \
-        $removed $count [llength $candidates] $before [sta::worst_slack -max -corner ss] [sta::worst_slack -min -corner ff]]
-}
-
-# pins over the slew limit less the repair's margin
-# The reroute from guides gives every net new wires, and on the top of runs/r15 eight pins that had passed
-# came out up to 92 ps over the limit, so the ECO repairs against the margin that the stages before it use.
-proc tight_slew_report {report margin} {
-    set limit [sta::max_slew_check_limit]
-    set_max_transition [expr {$limit * (1.0 - $margin / 100.0)}] [current_design]
-    report_check_types -max_slew -violators > $report
-    return $limit
-}
-
-# each cell that drives a pin over the slew limit is swapped for the next larger size of its kind, in up to
-# three rounds
-proc size_up_slew_drivers {block report} {
-    global out
-    set sized 0
-    for {set round 0} {$round < 3} {incr round} {
-        set channel [open $report]
-        set lines [split [read $channel] \n]
-        close $channel
-        set drivers {}
-        set section 0
-        foreach line $lines {
-            if {[regexp {^max slew} $line]} {
-                set section 1
-                continue
-            }
-            if {$section && [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-                set net [get_nets -of_objects [exact_pin $pin]]
-                foreach driver [get_pins -of_objects $net -filter "direction==output"] {
-                    set cell [get_cells -of_objects $driver]
-                    dict set drivers [get_full_name $cell] $cell
-                }
-            }
-        }
-        if {[dict size $drivers] == 0} {
-            break
-        }
-        set changed 0
-        dict for {name cell} $drivers {
-            set inst [sta::sta_to_db_inst $cell]
-            set master [[$inst getMaster] getName]
-            if {![regexp {^([A-Z0-9a-z]+?)x([0-9p]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> kind drive fast flavour]} {
-                continue
-            }
-            set strength [string map {p .} $drive]
-            set best ""
-            foreach lib_cell [get_lib_cells ${kind}x*$flavour] {
-                set candidate [get_name $lib_cell]
-                if {[regexp "^${kind}x(\[0-9p\]+)${fast}${flavour}\$" $candidate -> other]
-                        && [string map {p .} $other] > $strength && ![get_property $lib_cell dont_use]} {
-                    if {$best eq "" || [string map {p .} $other] < [lindex $best 1]} {
-                        set best [list $candidate [string map {p .} $other]]
-                    }
-                }
-            }
-            if {$best ne ""} {
-                replace_cell $cell [lindex [get_lib_cells [lindex $best 0]] 0]
-                incr changed
-            }
-        }
-        incr sized $changed
-        report_check_types -max_slew -violators > $report
-        if {$changed == 0} {
-            break
-        }
-    }
-    puts "eco: $sized drivers sized up for slew, [sta::max_slew_violation_count] pins left over the limit"
-}
-
-proc off_blocks {blocks px py} {
-    foreach box $blocks {
-        lassign $box x0 y0 x1 y1
-        if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
-            return 0
-        }
-    }
-    return 1
-}
-
-# the point a given length along the path from the driver over the corner to the loads
-proc path_point {dx dy corner x y first along} {
-    lassign $corner cx cy
-    if {$along <= $first} {
-        set t [expr {$first > 0 ? $along / $first : 0.0}]
-        return [list [expr {$dx + ($cx - $dx) * $t}] [expr {$dy + ($cy - $dy) * $t}]]
-    }
-    set second [expr {abs($x - $cx) + abs($y - $cy)}]
-    set t [expr {$second > 0 ? ($along - $first) / $second : 0.0}]
-    return [list [expr {$cx + ($x - $cx) * $t}] [expr {$cy + ($y - $cy) * $t}]]
-}
-
-# a load pin still over the slew limit at the end of a long net gets BUFx4f repeaters from the driver
-# A larger driver does not help there: on the routed top of runs/r14 a BUFx3 drove an AND4 155 um away at
-# 346 ps of slew after three sizes up, most of it the wire's own. On the top of runs/r15 the halfway points
-# of some nets fell on a lane, and the legalizer moved their BUFx2 buffers up to 80 um away, where their
-# inputs reached 435 ps.
-proc buffer_slew_loads {block report buffer_cell} {
-    set dbu [$block getDbUnitsPerMicron]
-    set blocks {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set box [$inst getBBox]
-            lappend blocks [list [expr {[$box xMin] / double($dbu) - 2}] [expr {[$box yMin] / double($dbu) - 2}] \
-                [expr {[$box xMax] / double($dbu) + 2}] [expr {[$box yMax] / double($dbu) + 2}]]
-        }
-    }
-    set channel [open $report]
-    set lines [split [read $channel] \n]
-    close $channel
-    set loads {}
-    set section 0
-    foreach line $lines {
-        if {[regexp {^max slew} $line]} {
-            set section 1
-            continue
-        }
-        if {$section && [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-            set sta_pin [exact_pin $pin]
-            if {[get_property $sta_pin direction] ne "input"} {
-                continue
-            }
-            dict lappend loads [get_full_name [get_nets -of_objects $sta_pin]] $sta_pin
-        }
-    }
-    set added 0
-    set moved 0
-    dict for {net pins} $loads {
-        set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction==output"] 0]
-        if {$driver eq ""} {
-            continue
-        }
-        lassign [inst_location [sta::sta_to_db_inst [get_cells -of_objects $driver]]] dx dy
-        set x 0.0
-        set y 0.0
-        foreach pin $pins {
-            lassign [inst_location [sta::sta_to_db_inst [get_cells -of_objects $pin]]] px py
-            set x [expr {$x + $px / [llength $pins]}]
-            set y [expr {$y + $py / [llength $pins]}]
-        }
-        # repeaters along an L-shaped path to the loads, at most 100 um apart, each at the nearest point of
-        # the path within 80 um along it that lies off every block
-        # A single buffer halfway left the first half of a 223 um net at 427 ps of slew (runs/r16).
-        set corners [list [list $x $dy] [list $dx $y]]
-        set corner [lindex $corners 0]
-        foreach candidate $corners {
-            if {![off_blocks $blocks {*}$candidate]} {
-                continue
-            }
-            set corner $candidate
-            break
-        }
-        set first [expr {abs([lindex $corner 0] - $dx) + abs([lindex $corner 1] - $dy)}]
-        set length [expr {$first + abs($x - [lindex $corner 0]) + abs($y - [lindex $corner 1])}]
-        set count [expr {max(1, int(ceil($length / 100.0)) - 1)}]
-        set targets $pins
-        for {set index $count} {$index >= 1} {incr index -1} {
-            set wanted [expr {$length * $index / ($count + 1.0)}]
-            set spot {}
-            set steps 0
-            for {set step 1} {$step <= 40} {incr step} {
-                lappend steps $step [expr {-$step}]
-            }
-            foreach step $steps {
-                set along [expr {min($length, max(0.0, $wanted + 2.0 * $step))}]
-                set point [path_point $dx $dy $corner $x $y $first $along]
-                if {[off_blocks $blocks {*}$point]} {
-                    set spot $point
-                    if {$step != 0} {
-                        incr moved
-                    }
-                    break
-                }
-            }
-            if {$spot eq {}} {
-                set spot [path_point $dx $dy $corner $x $y $first $wanted]
-            }
-            incr added
-            insert_buffer -buffer_cell [lindex [get_lib_cells */$buffer_cell] 0] -net [get_nets $net] -load_pins $targets \
-                -location $spot -buffer_name eco_slew$added -net_name eco_slew${added}_net
-            # the buffer's own name gets a number appended, so it is found as the new driver of the loads
-            set repeater [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $targets 0]] \
-                -filter "direction==output"]]
-            set targets [get_pins -of_objects $repeater -filter "direction==input"]
-        }
-    }
-    puts "eco: $added buffers on the way to loads still over the slew limit, $moved of them moved along their path to stay off the blocks"
-}
-
-# nets that the router left with markers get guides on their marker's layer and the one above over the
-# span of their guides on those layers
-# On the top the router shorted two nets against a lane's M6 shapes, where their guides climbed to M7 at a
-# wall of those shapes, in every pass of the route and of the reroute (runs/r14 and r15).
-proc widen_marker_guides {block report top_layer} {
-    set tech [[ord::get_db] getTech]
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
-    set widened 0
-    foreach {match name layer_name} [regexp -all -inline {net:(\S+)\s+bbox = \([^)]*\) - \([^)]*\) on Layer (\S+)} $text] {
-        set net [$block findNet $name]
-        set layer [$tech findLayer $layer_name]
-        if {$net eq "NULL" || $layer eq "NULL"} {
-            continue
-        }
-        set layers [list $layer]
-        set above [$layer getUpperLayer]
-        while {$above ne "NULL" && [$above getType] ne "ROUTING"} {
-            set above [$above getUpperLayer]
-        }
-        if {$above ne "NULL" && [$above getRoutingLevel] <= [[$tech findLayer $top_layer] getRoutingLevel]} {
-            lappend layers $above
-        }
-        set box {}
-        foreach guide [$net getGuides] {
-            if {[$guide getLayer] ni $layers} {
-                continue
-            }
-            set rect [$guide getBox]
-            if {$box eq {}} {
-                set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-            } else {
-                lassign $box x0 y0 x1 y1
-                set box [list [expr {min($x0, [$rect xMin])}] [expr {min($y0, [$rect yMin])}] \
-                    [expr {max($x1, [$rect xMax])}] [expr {max($y1, [$rect yMax])}]]
-            }
-        }
-        if {$box eq {}} {
-            continue
-        }
-        foreach guide_layer $layers {
-            odb::dbGuide_create $net $guide_layer $guide_layer [odb::Rect x {*}$box] 0
-        }
-        incr widened
-    }
-    puts "eco: $widened nets with router markers get wider guides"
-}
 
 remove_fillers
 set before [net_signatures $block]
@@ -1037,6 +1160,20 @@ puts [lindex [stage_summary "eco after repair" $block $cts_clock_port] 0]
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/5_2_eco_limits.txt
 exec env ECO_SWAP=1 openroad -exit -no_init flow/scripts/eco.tcl >@ stdout 2>@ stderr
 exec env ECO_ROUTE=1 openroad -exit -no_init flow/scripts/eco.tcl >@ stdout 2>@ stderr
+# up to two slew rounds; a route that stops leaves the database of the sessions before, and is a miss
+for {set round 1} {$round <= 2} {incr round} {
+    if {[catch {exec env ECO_SLEW=$round openroad -exit -no_init flow/scripts/eco.tcl >@ stdout 2>@ stderr} message]} {
+        lappend failures "slew round $round stopped: [lindex [split $message \n] end]"
+        break
+    }
+    if {![file exists $out/5_2_eco_slew.odb]} {
+        break
+    }
+    if {[catch {exec env ECO_SLEW_ROUTE=all openroad -exit -no_init flow/scripts/eco.tcl >@ stdout 2>@ stderr} message]} {
+        lappend failures "slew round $round route stopped: [lindex [split $message \n] end]"
+        break
+    }
+}
 # a stop in it leaves the database of the sessions before, and is a miss
 if {[catch {exec env ECO_MARKERS=1 openroad -exit -no_init flow/scripts/eco.tcl >@ stdout 2>@ stderr} message]} {
     lappend failures "marker reroute stopped: [lindex [split $message \n] end]"

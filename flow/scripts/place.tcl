@@ -17,6 +17,7 @@ foreach line [split $sdc_log \n] {
         lappend failures "sdc: $line"
     }
 }
+apply_flow_limits
 source build/kit/rc.tcl
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set_dont_use_cells
