@@ -701,7 +701,10 @@ placement clock model (runs/r19) is the first attempt at the cause. With
 the fourth (runs/r22: port budgets with the clock derate at placement, hold
 buffers behind the port buffers, electrical repairs on a trial global route)
 the top passes at global route (965 and 986 of 1,000) and reaches 918 and 937
-on its finished level.
+on its finished level. The fifth (runs/r23: ``design_max_fanout`` and the
+ECO's slew rounds) passes on its finished level (993 and 981), a level that
+misses hold at SS and the slew limit at one pin, so the top's row stays in
+the pending list.
 
 ``make stage-margins`` measures the losses on the lane, and ``make
 stage-margins STAGE_LEVEL=norm_top`` on the top, whose report goes to

@@ -746,8 +746,8 @@ list with its figure:
      - State
      - Run
    * - stage margins of the top
-     - against the lane's margins of 60 and 30 ps, 609 of the top's 1,000 worst endpoints lose at most 60 ps from placement to route and 896 at most 30 ps from the tree (950 needed; 95th percentiles 173.5 and 45.7 ps). The losses come from the receive inputs behind their hold buffers, the lanes' clock-to-output arcs, which placement times with ideal clocks, and clock gate enables fed from the lanes. Three attempts after the release (a placement clock model, the constraints read again after each trim, setup repairs on a trial global route) reduce the endpoints over the margins, best 848 and 945 of 1,000 at global route, but none reaches 950, and none is in the release. A fourth attempt (the port budgets with the clock derate at placement, hold buffers behind the port buffers, electrical repairs on a trial global route) passes at global route with 965 and 986 and gives 918 and 937 on its finished level; that level has 18 pins over the slew limit and is not signed off.
-     - runs r17, r18, r19, r20, r21, r22
+     - against the lane's margins of 60 and 30 ps, 609 of the top's 1,000 worst endpoints lose at most 60 ps from placement to route and 896 at most 30 ps from the tree (950 needed; 95th percentiles 173.5 and 45.7 ps). The losses come from the receive inputs behind their hold buffers, the lanes' clock-to-output arcs, which placement times with ideal clocks, and clock gate enables fed from the lanes. Three attempts after the release (a placement clock model, the constraints read again after each trim, setup repairs on a trial global route) reduce the endpoints over the margins, best 848 and 945 of 1,000 at global route, but none reaches 950, and none is in the release. A fourth attempt (the port budgets with the clock derate at placement, hold buffers behind the port buffers, electrical repairs on a trial global route) passes at global route with 965 and 986 and gives 918 and 937 on its finished level; that level has 18 pins over the slew limit and is not signed off. A fifth attempt (fanout capped at 32 in every repair, slew rounds after the ECO's reroute) gives 993 and 981 on its finished level, which misses hold at SS by 8.4 ps at one receive slice register and the slew limit at one pin and is not signed off.
+     - runs r17, r18, r19, r20, r21, r22, r23
    * - layer RC correlation
      - median error 4.9% and 84.2% of the lane's nets over 20 um within 15%, against 90%. No per-layer table reached more than 88.8%; an estimate scaled by global-route usage reached 93.7% and is not adopted.
      - runs r07, r12

@@ -83,6 +83,11 @@ norm_top   clock tree    13     -23.0       -37.2        +12.0     n/a       n/a
 norm_top   global route  14     +10.5       0            +12.0     n/r       n/a    5,763.1   r22 (attempt 4b)
 norm_top   route         9      +13.5       0            -16.9     n/r       1      5,763.1   r22 (extracted, flow)
 norm_top   ECO           20     +27.1       0            +4.3      n/a       0      5,822.5   r22 (flow; 18 slew pins)
+norm_top   placement     14     -35.7       -120.0       -57.7     n/a       n/a    5,341.4   r23 (attempt 5)
+norm_top   clock tree    14     +11.2       0            +11.8     n/a       n/a    5,781.4   r23 (attempt 5)
+norm_top   global route  15     +13.5       0            +11.7     n/r       n/a    5,814.6   r23 (attempt 5)
+norm_top   route         10     -11.4       -20.9        -5.6      n/r       1      5,814.6   r23 (extracted, flow)
+norm_top   ECO           21     +18.6       0            +1.5      n/a       0      5,867.8   r23 (flow; SS hold, 1 pin)
 =========  ============  =====  ==========  ===========  ========  ========  =====  ========  ===========================
 
 Area is standard-cell area without the memories. Overflow and DRC counts
@@ -95,6 +100,8 @@ r15: run 9 with the flow's extracted figures, run 11 after its threshold swaps
 with sign-off's figures (hold at the worst corner); runs 12 and 13 are the
 ECO of runs/r16 after its reroute and after its swap session, with the flow's
 extracted figures (hold at FF), and runs 14 and 15 the same for runs/r17,
-runs 16 and 17 for runs/r18.
+runs 16 and 17 for runs/r18. ECO run 20 is runs/r22 after its repair and
+reroute, and run 21 runs/r23's finished level after its slew rounds, both with
+the flow's extracted figures (hold at FF; run 21 misses hold at SS by 7.0 ps).
 Clock-tree and global-route rows give the flow's figures with propagated
 clocks, hold at FF.

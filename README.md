@@ -52,8 +52,13 @@ new machine and took it through the ECO with no router marker for the first
 time. A fourth attempt (runs/r22, flow of commit `786b928`) passes the top's
 stage margins at global route for the first time (965 and 986 of 1,000) and
 reaches 918 and 937 on its finished level, still short of 950; that level
-also misses the slew limit at 18 pins, so it is not signed off (see Open
-items).
+also misses the slew limit at 18 pins, so it is not signed off. A fifth
+attempt (runs/r23, flow of commit `b2fff70`: repairs split nets of more than
+32 loads, and the ECO gets slew rounds after its reroute) passes the top's
+stage margins on its finished level for the first time (993 and 981 of
+1,000), but that level misses hold at SS by 8.4 ps at one receive slice
+register and the slew limit at one pin, so `signoff run` fails it and it is
+not signed off either (see Open items).
 
 Figures come from the runs named in each row. "Lane run" is the lane built
 from an empty build folder with the flow of commit `ba28915` and signed off
@@ -92,6 +97,7 @@ RTL change (runs/r15).
 | top stage margins, third attempt (constraints read again after each trim, setup repairs of placement and tree on a trial global route) | 95% within the margin | at global route: place 848, tree 945 of 1,000; against its detailed route before the ECO: 735 and 841; FAIL. Its ECO completed: setup +10.3 ps at SS, hold +6.5 ps at FF (flow figures), one router marker; not finished or signed off | runs/r20, `PLACE_CLOCK_MODEL=1` |
 | top stage margins, third attempt rebuilt on a new machine | 95% within the margin | on the finished level: place 866 (p95 187.5 ps), tree 932 of 1,000 (release: 609 and 896); at global route 529 and 745; FAIL. Routed with no marker after the ECO of commit `224c97a` and the fixes of `6172471`, finished: setup +7.2 ps at SS, hold -0.1 ps at FF, skew 100.6 ps (flow figures); no views or sign-off | runs/r21, `PLACE_CLOCK_MODEL=1` |
 | top stage margins, fourth attempt (port budgets with the clock derate at placement, hold buffers behind the port buffers, electrical repairs on a trial global route) | 95% within the margin | at global route: place 965, tree 986 of 1,000, PASS; on the finished level: place 918 (p95 80.8 ps), tree 937 (p95 34.1 ps), FAIL. Finished with setup +27.1 ps at SS, hold +4.1 ps at FF, skew 80.0 ps, 5,822.5 um2, 0 router markers, but 18 pins over the slew limit (worst 358.5 ps): `signoff run` SIGNOFF FAIL on electrical (slew) and record, 27 checks passed | runs/r22, `PLACE_CLOCK_MODEL=1`, flow of commit `786b928` |
+| top stage margins, fifth attempt (repairs split nets of more than 32 loads; ECO slew rounds after its reroute) | 95% within the margin | at global route: place 996, tree 822 of 1,000; on the finished level: place 993 (p95 25.4 ps), tree 981 (p95 18.6 ps), PASS. Finished with setup +18.6 ps at SS, hold +1.5 ps at FF but -7.0 ps at SS (flow figures), skew 96.2 ps, 5,867.8 um2, 0 router markers, 1 pin over the slew limit: `signoff run` SIGNOFF FAIL on slack (hold -8.4 ps at SS, -2.6 ps at TT, one register) and electrical (0.3215 ns) | runs/r23, `PLACE_CLOCK_MODEL=1`, flow of commit `b2fff70` |
 | SLVT share, utilization | at most 28% | lane 2.5%, 54.6%; top 2.9%, 77.0% | lane run, top run, `make cell-mix` |
 | die area | lane 16,000 um2, top 176,200 um2 | lane 15,956 um2, top 176,160 um2 | lane run sign-off, top floorplan |
 | scan chains | under 1,300 flops each | lane 4 chains, 1,297 to 1,298 flops; top 40 chains, 49,375 flops, longest 1,298; scan shift PASS at both levels | lane run, top run, `make scan-sim` |
@@ -225,6 +231,18 @@ reason:
   levels fails on that level at SS (-23.9 ps from `u_counters0/clock_runs`
   into lane 0's `rx_tready` register), while the clock tree and cell mix
   checks pass (runs/r22). Neither the new flow nor that level is in a release.
+- The fifth attempt (runs/r23) caps fanout at 32 in every repair (the
+  merge column's select had 114 loads on one buffer, which the ECO split at
+  a cost of 48 ps) and repairs the pins still over the slew limit after the
+  ECO's reroute in up to two rounds (15 pins over, then 5, then 1). Its
+  finished level passes the stage margins (993 and 981 of 1,000) but fails
+  sign-off on hold at SS (-8.4 ps, `rx7_tdata[54]` to its skid register,
+  clocked 85.6 ps after the port reference) and one slew pin (0.3215 ns):
+  the ECO repairs hold only before its reroute, and each reroute from the
+  guides gives some long wires new neighbours. From the tree stage to
+  global route, 822 of 1,000 stayed within 30 ps on that build (166 `counts` registers
+  behind the core reset's buffer chain, 36 ps slower on the global route
+  than on the tree stage's trial route, not read further).
 - Most of the top's hold buffers at global route start at input ports,
   because the taps trimmed at SS come up to 50 ps after the input reference
   register at FF; the ECO takes those on failing setup paths off on
