@@ -1,5 +1,5 @@
 Top stage margins, fifth attempt: fanout-limited repairs and slew rounds in the ECO
-==================================================================================
+===================================================================================
 
 runs/r22 (attempt 4b) left the top at 918 and 937 of 1,000 endpoints within
 the lane's 60 and 30 ps on its finished level, and 18 pins over the slew
@@ -229,3 +229,37 @@ register) is gone; the worst flat setup path is again into a lane's
 ``rx_tready`` register (``u_rx_slice3/out_tlast`` to ``u_lane3/rx_tready``,
 +5.3 ps). The flat hold miss is the one that sign-off reports. Scan shift,
 the reset simulation and idle power were not run on this level.
+
+Sign-off run
+------------
+
+``signoff run signoff/norm_top.toml -j 8`` in the level's build folder, with
+the lane's sign-off run of runs/r22 (SIGNOFF PASS, 28 checks, same lane)
+copied in for the ``levels`` check (09:30 to 10:06):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13: slew/func/SS and slew/shift/SS, 1 pin over; worst _34344_/Y 0.3215 ns (at most 0.32)
+   FAIL  slack        29 of 33: hold/func and hold/shift at SS -0.008446 ns and at TT -0.002625 ns,
+                      rx7_tdata[54] to u_rx_slice7/skid_beat[54]$_DFF_P_/D, 1 endpoint
+   FAIL  record       17 of 19: cell_area_um2 5867.8 against 5993.3, wire_length_um 6.2837e+05 against 6.7414e+05
+   PASS  size, placement, structure, design, grid, equiv, macros, parasitics, crossings, corners, lvs,
+         exceptions, clocks, constrained, sdc, power, bench (16 of 16), coverage, ir, routing,
+         gatesim (24 of 24), rtl, mutants, drc, levels, goals
+   setup_slack_ns=0.018619 hold_slack_ns=-0.008446 power_mw=282.87
+   SIGNOFF FAIL norm_top (not signed off): 26 passed; failed: slack, electrical, record
+
+The run was made without ``--record``, so ``runs/signoff.csv`` still holds
+release 1.0's figures and the record check compares against them.
+
+What is open after this run
+---------------------------
+
+- Hold at SS and TT after the ECO's reroutes: the ECO needs a hold repair
+  after its last reroute (or hold kept in its slew rounds), on the same
+  extracted parasitics as sign-off.
+- One pin over the slew limit after two slew rounds (15, 5, 1): each reroute
+  from the guides gives some long wires new neighbours.
+- The tree stage's estimate of the core reset's buffer chain to the
+  ``counts`` registers (36 ps faster than global route at 166 endpoints);
+  on the finished level it did not break the margin.
