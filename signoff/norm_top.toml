@@ -58,7 +58,7 @@ reason = "core reset pin, asserted asynchronously and released through the core 
 scheme = "other"
 from = ["fabric_rst_n"]
 to = ["fabric_bus_in_reset"]
-reason = "the port reset as the AHB bus sees it, a single flop and no synchronizer: set while fabric_rst_n is low and cleared at the first fabric_clk edge after the release, so that an address phase sampled at that edge is held until the fabric synchronizer releases one edge later. A release at the sampling edge may leave it metastable for that cycle; either value it resolves to is a legal answer (the transfer ends with OKAY and no effect, or is held). It drives ahb_hreadyout and the address-phase enables of the AHB slave only"
+reason = "the port reset as the AHB bus sees it, a single flop and no synchronizer: set while fabric_rst_n is low and cleared at the first fabric_clk edge after the release, so that an address phase sampled at that edge is held until the slave's logic leaves reset two edges later. A release at the sampling edge may leave it metastable for that cycle; either value it resolves to is a legal answer (the transfer ends with OKAY and no effect, or is held). It drives ahb_hreadyout, ahb_hresp and the address-phase enables of the AHB slave only; no write enable of the command FIFO and no capture enable of a core register request depends on it"
 
 [[crossing]]
 scheme = "reset"
@@ -100,13 +100,13 @@ reason = "request and acknowledge of the core register access, each held until t
 scheme = "qualified"
 from = ["u_fifo.entries"]
 to = ["u_broadcast.hash_data", "u_broadcast.hash_mask", "u_broadcast.hash_op"]
-reason = "FIFO words, read only below the synchronized write pointer"
+reason = "FIFO words, read only below the synchronized write pointer. Each word is written whole at a fabric_clk edge: the write enable and the write pointer follow the fabric reset only through fabric_run_n, a plain flop behind the fabric reset synchronizer, so the reset pin cannot reach them between edges (the project's FIFO reset check asserts fabric_rst_n within DOORBELL data phases and times every change of the write enable)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["core_addr", "core_write", "core_wdata"]
 to = ["u_core_regs.addr_q", "u_core_regs.write_q", "u_core_regs.wdata_q"]
-reason = "held by the fabric side while the request is high, and taken when the synchronized request starts the access"
+reason = "held by the fabric side while the request is high, and taken when the synchronized request starts the access; captured whole at a fabric_clk edge, since their capture enable follows the fabric reset only through fabric_run_n"
 
 [[crossing]]
 scheme = "qualified"

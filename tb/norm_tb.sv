@@ -202,6 +202,8 @@ module norm_tb;
 
   // register shadows
   logic [31:0] staged_ctrl = '0;
+  // the staging registers as they were when fabric_rst_n was last asserted
+  logic [31:0] reset_staged [6];
   logic [31:0] staged_key0 = '0;
   logic [31:0] staged_key1 = '0;
   logic [31:0] staged_arg = '0;
@@ -218,6 +220,7 @@ module norm_tb;
   command all_commands[$];
   command last_command = null;
   command maybe_groups[$][$];
+  bit last_group_open = 1'b0;
   longint last_bound = 0;
   int command_serial = 0;
 
@@ -526,8 +529,8 @@ module norm_tb;
 
   // drivers, sinks and scoreboard on the core clock
 
-  // a run of back-to-back beats that starts while the lane clock may be stopped keeps one beat
-  // of backlog in the receive slice until the next gap, so its messages are allowed 18 cycles
+  // a run of back-to-back beats that starts while the lane clock may be stopped pays the cycle that
+  // the stopped clock costs (Interface, Power), so its messages are allowed 18 cycles
   function automatic void accept_beat(int lane);
     message m;
     m = rx_current[lane];
@@ -817,6 +820,8 @@ module norm_tb;
         read_data = ahb_hrdata;
         // a reset pulse that fell between two edges resets this master too
         if (!fabric_rst_n || fabric_resets != resets_seen) begin
+          if (data >= 0)
+            doorbell_at_reset(ahb_batch[data]);
           foreach (ahb_batch[i])
             if (!ahb_batch[i].done) begin
               ahb_batch[i].aborted = 1'b1;
@@ -919,6 +924,36 @@ module norm_tb;
         models[l].add_command(c);
     all_commands.push_back(c);
     last_command = c;
+  endfunction
+
+  // Interface, AHB slave: a DOORBELL whose data phase ends at the first fabric_clk edge after
+  // fabric_rst_n is asserted sends its whole command, as without the reset, unless the FIFO is full,
+  // the link is down or the core side is in reset. Its command joins the commands that the reset may
+  // cut, after them in FIFO order.
+  function automatic void doorbell_at_reset(ahb_t t);
+    if (!t.sel || !t.write || t.addr[11] || t.addr[5:2] != 4'd6 || t.addr[1:0] != 2'd0 || t.size != 3'd2)
+      return;
+    if (!issue_reset_staged())
+      return;
+    last_command.fate = FATE_MAYBE;
+    if (!last_group_open) begin
+      command fresh[$];
+      maybe_groups.push_back(fresh);
+    end
+    maybe_groups[$].push_back(last_command);
+    last_group_open = 1'b0;
+  endfunction
+
+  // the command of the staging registers as they were at the assertion of fabric_rst_n, if its opcode
+  // is legal
+  function automatic bit issue_reset_staged();
+    if (reset_staged[0][2:0] < 3'd1 || reset_staged[0][2:0] > 3'd5)
+      return 1'b0;
+    {staged_ctrl, staged_key0, staged_key1, staged_arg, staged_template0, staged_template1} =
+      {reset_staged[0], reset_staged[1], reset_staged[2], reset_staged[3], reset_staged[4], reset_staged[5]};
+    issue_command(cycle);
+    {staged_ctrl, staged_key0, staged_key1, staged_arg, staged_template0, staged_template1} = '0;
+    return 1'b1;
   endfunction
 
   function automatic void check_access(ahb_t t);
@@ -1180,6 +1215,7 @@ module norm_tb;
     command group[$];
     fabric_rst_n = 1'b0;
     fabric_resets++;
+    reset_staged = '{staged_ctrl, staged_key0, staged_key1, staged_arg, staged_template0, staged_template1};
     staged_ctrl = '0;
     staged_key0 = '0;
     staged_key1 = '0;
@@ -1193,6 +1229,7 @@ module norm_tb;
       end
     if (group.size() > 0)
       maybe_groups.push_back(group);
+    last_group_open = group.size() > 0;
   endtask
 
   task automatic release_fabric_reset();
@@ -2395,6 +2432,7 @@ module norm_tb;
     while (bursts_running > 0)
       @(posedge core_clk);
     measure_wake(5, pool[0]);
+    directed_wake_beats(pool[0]);
     directed_stopped_clock(6);
     finish_run();
   endtask
@@ -2823,6 +2861,10 @@ module norm_tb;
     ahb_hwdata = data;
     #(offset - AHB_SKEW);
     assert_fabric_reset();
+    // the data phase ends at the next edge, so a DOORBELL sends its whole command; with the FIFO empty
+    // the core side reads it before it sees the reset, and it reaches the lanes
+    if (addr == REG_DOORBELL)
+      void'(issue_reset_staged());
     responses = "";
     ended_okay = 1'b0;
     edges = 0;
@@ -2865,7 +2907,8 @@ module norm_tb;
     for (int l = 0; l < LANES; l++)
       set_stream(l, 100000, types, {pool, probes});
 
-    // a DOORBELL and a staging write, each with the master reset too and with the master left waiting
+    // a DOORBELL and a staging write whose data phase the fabric reset cuts, each with the master reset
+    // too and with the master left waiting: the DOORBELL's command is sent, the staging write is lost
     for (int variant = 0; variant < 4; variant++) begin
       bit doorbell;
       bit master_reset;
@@ -2899,8 +2942,9 @@ module norm_tb;
       read_staging();
 
       wait_settled();
-      lookup_lanes(8'hFF, probe, 1'b0, 0, 0);
-      $display("bench: %s: answered%s, no side effect", what, master_reset ? " nothing to the master" : responses);
+      lookup_lanes(8'hFF, probe, doorbell, doorbell ? keys[probe].id : 0, doorbell ? keys[probe].way : 0);
+      $display("bench: %s: answered%s, %s", what, master_reset ? " nothing to the master" : responses,
+               doorbell ? "its command sent whole" : "no side effect");
     end
     wait_cycles(200);
     for (int l = 0; l < LANES; l++)
@@ -2915,8 +2959,15 @@ module norm_tb;
   // previous pair has retired
   task automatic directed_stopped_clock(int lane);
     int sent[$];
+    bit taken[4][256];
     for (int gap = 0; gap < 16; gap++) begin
-      sent.push_back(new_key(-1, gap % 4, 1500 + gap, gap));
+      int bucket;
+      // each key gets a slot of its own, so that no later ADD of the run replaces it
+      do
+        bucket = $urandom_range(255);
+      while (taken[gap % 4][bucket]);
+      taken[gap % 4][bucket] = 1'b1;
+      sent.push_back(new_key(bucket, gap % 4, 1500 + gap, gap));
       add_entry(8'(1 << lane), sent[gap], 1'b1);
       repeat (gap)
         @(posedge fabric_clk);
@@ -2955,6 +3006,35 @@ module norm_tb;
       event_cycles = -1;
       fail($sformatf("no event within 200 cycles of a beat offered to the quiet lane %0d", lane));
     end
+  endtask
+
+  // Interface, Power: a stopped lane clock starts again without refusing a beat. Every lane is left
+  // quiet for 300 cycles with CLOCK_FORCE 0, then offered a four-beat message with rxN_tvalid high
+  // throughout, which each lane must accept in four consecutive cycles.
+  task automatic directed_wake_beats(int key_index);
+    message sent[LANES];
+    int taken;
+    taken = 0;
+    wait_cycles(300);
+    for (int l = 0; l < LANES; l++) begin
+      sent[l] = key_message(l, 1, key_index, 4);
+      for (int b = 0; b < 4; b++)
+        sent[l].gap[b] = 0;
+      sent[l].expect_hit = 1'b1;
+      sent[l].expect_id = keys[key_index].id;
+      sent[l].expect_way = keys[key_index].way;
+      directed.push_back(sent[l]);
+      rx_queue[l].push_back(sent[l]);
+    end
+    wait_directed();
+    for (int l = 0; l < LANES; l++)
+      if (sent[l].t_last - sent[l].t_first != 3)
+        fail($sformatf("rx%0d refused %0d beats of a four-beat message offered after its clock stopped",
+                       l, sent[l].t_last - sent[l].t_first - 3));
+      else
+        taken++;
+    $display("bench: a four-beat message offered to each of the %0d lanes after 300 quiet cycles, taken in 4 cycles on %0d",
+             LANES, taken);
   endtask
 
   task automatic measure_wake(int lane, int key_index);

@@ -95,11 +95,16 @@ module norm_ahb_slave (
       kind = KIND_ERROR;
   end
 
+  // fabric_rst_n is the fabric reset as the fabric side's logic sees it, asserted and released only
+  // at fabric_clk edges, so that no enable of state that it does not clear (the FIFO's entries and
+  // write pointer, the core request's address and data) changes between edges. bus_rst_n is the port
+  // reset as the bus sees it, which ends a data phase at once.
+
   // address phase
   // An address phase taken at the first edge after the port releases fabric_rst_n is kept, so a
-  // master that starts at once is held until the synchronizer releases. While the port holds reset,
-  // the data phase ends at the next edge, and the state that decides the response is cleared even
-  // when hready stays low.
+  // master that starts at once is held until the slave leaves reset. While the port holds reset, the
+  // data phase ends at the next edge, and the state that decides the response is cleared even when
+  // hready stays low.
   always_ff @(posedge fabric_clk) begin
     if (hready) begin
       active_q <= hsel & htrans[1];
@@ -139,7 +144,7 @@ module norm_ahb_slave (
       error_q <= error_start;
   end
 
-  // high while the port holds reset, then a transfer waits until the synchronizer releases
+  // high while the port holds reset, then a transfer waits until the slave leaves reset
   always_comb begin
     if (!bus_rst_n)
       hreadyout = 1'b1;
@@ -157,7 +162,7 @@ module norm_ahb_slave (
     end
   end
 
-  assign hresp = fabric_rst_n & (error_q | error_start);
+  assign hresp = bus_rst_n & (error_q | error_start);
 
   // staged command
   assign register_write = in_transfer & write_q & kind_q == KIND_FABRIC;

@@ -46,7 +46,11 @@ module norm_rx_slice (
   assign {out_tuser, out_tlast, out_tkeep, out_tdata} = main_beat;
   assign out_fire = out_tvalid & out_tready;
   assign main_free = !main_valid | out_fire;
-  assign holds = main_valid;
+  // the lane clock is requested from the offered beat on, so that its registered enable is up in the
+  // cycle after the beat enters the slice and the slice never fills while the clock starts. The
+  // request takes in_tvalid rather than in_fire, so that the net that enables the beat registers
+  // does not also run to the lane's clock gate.
+  assign holds = main_valid | in_tvalid;
 
   assign skid_valid_next = main_free ? 1'b0 : (skid_valid | in_fire);
   assign lane_up_next = lane_up | out_tready;

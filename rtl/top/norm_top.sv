@@ -177,6 +177,20 @@ module norm_top
 
   assign fabric_bus_rst_n = test_mode ? fabric_rst_n : !fabric_bus_in_reset;
 
+  // The fabric reset as the fabric side's logic sees it: a plain flop behind the synchronizer, so that
+  // it asserts at the first fabric_clk edge after the port asserts reset and releases one edge after
+  // the synchronizer. It clears the AHB slave and the fabric side of the command link, so no write
+  // enable of the command FIFO and no capture enable of a core register request changes between
+  // edges; the transfer whose data phase ends at the first edge completes as without the reset.
+  logic                                   fabric_run_n;
+  logic                                   fabric_rst_edge_n;
+
+  always_ff @(posedge fabric_clk) begin
+    fabric_run_n <= fabric_rst_sync_n;
+  end
+
+  assign fabric_rst_edge_n = test_mode ? fabric_rst_n : fabric_run_n;
+
   // command link
   // each side sees the other's reset only through synchronizers, and the FIFO
   // pointers are cleared only once both sides have stopped
@@ -184,7 +198,7 @@ module norm_top
     .core_clk(core_clk),
     .core_rst_n(core_rst_sync_n),
     .fabric_clk(fabric_clk),
-    .fabric_rst_n(fabric_rst_sync_n),
+    .fabric_rst_n(fabric_rst_edge_n),
     .test_mode(test_mode),
     .core_link_up(core_link_up),
     .read_clear_n(read_clear_n),
@@ -867,7 +881,7 @@ module norm_top
   // command path
   norm_ahb_slave u_ahb (
     .fabric_clk(fabric_clk),
-    .fabric_rst_n(fabric_rst_sync_n),
+    .fabric_rst_n(fabric_rst_edge_n),
     .bus_rst_n(fabric_bus_rst_n),
     .link_up(fabric_link_up),
     .core_in_reset(core_in_reset),

@@ -1,6 +1,12 @@
 // Each side of the command FIFO may see its reset input change only at a rising edge of its own
 // clock. Resets are pulsed at many phases against both clocks and every change of wr_rst_n and
 // rd_rst_n is timed against the last edge of that side's clock.
+//
+// The fabric reset clears neither the FIFO's entries and write pointer nor the address and data of a
+// core register request, so their enables, the FIFO's write enable and the request's capture enable,
+// may also change only at fabric_clk edges. fabric_rst_n is then asserted at many phases within the
+// data phase of a DOORBELL and of a core register write, and every change of each enable is timed
+// against the last fabric_clk edge.
 module fifo_reset_probe;
 
   timeunit 1ns;
@@ -36,7 +42,7 @@ module fifo_reset_probe;
   logic        ahb_hwrite = 1'b0;
   logic [2:0]  ahb_hsize = 3'd2;
   logic [31:0] ahb_hwdata = '0;
-  logic        ahb_hready = 1'b1;
+  wire         ahb_hready;
   wire         ahb_hreadyout;
   wire         ahb_hresp;
   wire [31:0]  ahb_hrdata;
@@ -46,6 +52,9 @@ module fifo_reset_probe;
   wire [39:0]  scan_out;
 
   norm_top dut (.*);
+
+  // the slave is the only one on the bus
+  assign ahb_hready = ahb_hreadyout;
 
   // clocks
   initial begin
@@ -106,6 +115,69 @@ module fifo_reset_probe;
     end
   end
 
+  // write enable of the FIFO and capture enable of a core register request
+  int enable_changes = 0;
+  int push_rises = 0;
+  int start_rises = 0;
+
+  always @(dut.u_fifo.wr_push) begin
+    if (watching) begin
+      enable_changes++;
+      if (dut.u_fifo.wr_push)
+        push_rises++;
+      if ($realtime != write_edge) begin
+        violations++;
+        if (violations <= 10)
+          $display("fifo-reset-check: the FIFO's wr_push went %b at %0.3f ns, %0.3f ns after the last fabric_clk edge",
+                   dut.u_fifo.wr_push, $realtime, $realtime - write_edge);
+      end
+    end
+  end
+
+  always @(dut.u_ahb.core_start) begin
+    if (watching) begin
+      enable_changes++;
+      if (dut.u_ahb.core_start)
+        start_rises++;
+      if ($realtime != write_edge) begin
+        violations++;
+        if (violations <= 10)
+          $display("fifo-reset-check: the core request's core_start went %b at %0.3f ns, %0.3f ns after the last fabric_clk edge",
+                   dut.u_ahb.core_start, $realtime, $realtime - write_edge);
+      end
+    end
+  end
+
+  // AHB-Lite transfers, driven 0.2 ns after a fabric_clk edge
+  task automatic ahb_address(logic [11:0] addr);
+    @(posedge fabric_clk);
+    #0.2;
+    ahb_hsel = 1'b1;
+    ahb_haddr = addr;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    do @(posedge fabric_clk); while (!ahb_hreadyout);
+    #0.2;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+  endtask
+
+  task automatic ahb_write(logic [11:0] addr, logic [31:0] data);
+    ahb_address(addr);
+    ahb_hwdata = data;
+    do @(posedge fabric_clk); while (!ahb_hreadyout);
+  endtask
+
+  // a write whose data phase fabric_rst_n cuts offset ns after it starts
+  task automatic ahb_cut_write(logic [11:0] addr, logic [31:0] data, real offset, real width);
+    ahb_address(addr);
+    ahb_hwdata = data;
+    #(offset);
+    fabric_rst_n = 1'b0;
+    #(width) fabric_rst_n = 1'b1;
+  endtask
+
   // offset in ps into a window of both clocks' common period
   function automatic real phase();
     return real'($urandom_range(4999)) / 1000.0;
@@ -114,6 +186,7 @@ module fifo_reset_probe;
   initial begin
     int pulses;
     int trials;
+    int cut_trials;
     int kind;
     real core_width;
     real fabric_width;
@@ -171,12 +244,30 @@ module fifo_reset_probe;
       #(120.0 + phase());
     end
 
-    $display("fifo-reset-check: %0d reset pulses, %0d changes of wr_rst_n, %0d of rd_rst_n, %0d off their own clock edge",
-             pulses, write_changes, read_changes, violations);
+    // fabric resets within the data phase of a DOORBELL (staged opcode ADD to no lane, FIFO empty,
+    // link up) and of a core register write (CLOCK_FORCE, core side running)
+    cut_trials = 200;
+    if ($value$plusargs("cut_trials=%d", cut_trials))
+      ;
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+    #300;
+    for (int trial = 0; trial < cut_trials; trial++) begin
+      ahb_write(12'h000, 32'h0000_0001);
+      ahb_cut_write(trial % 2 == 0 ? 12'h018 : 12'h020, 32'h0000_0000, 0.01 + real'($urandom_range(2190)) / 1000.0,
+                    0.05 + real'($urandom_range(6000)) / 1000.0);
+      pulses++;
+      #150;
+    end
+
+    $display("fifo-reset-check: %0d reset pulses, %0d changes of wr_rst_n, %0d of rd_rst_n, %0d of the write and capture enables (%0d pushes, %0d core requests started), %0d off their own clock edge",
+             pulses, write_changes, read_changes, enable_changes, push_rises, start_rises, violations);
     if (violations > 0)
       $display("fifo-reset-check: FAIL");
     else if (write_changes < trials || read_changes < trials)
       $display("fifo-reset-check: FAIL, too few resets reached the FIFO to judge");
+    else if (push_rises < cut_trials / 2 || start_rises < cut_trials / 2)
+      $display("fifo-reset-check: FAIL, too few DOORBELLs pushed or core requests started to judge");
     else
       $display("fifo-reset-check: PASS");
     $finish;
