@@ -678,33 +678,20 @@ The kit restricts the flow in these ways:
 Stage margins
 -------------
 
-``flow/config/norm_lane.margins.tcl`` records how much setup slack the lane's
-worst endpoints may lose from placement and from the clock tree to the routed
-and extracted level.
+Each stage's margin is the setup margin that the stage repairs to, as the
+level's configuration records it (``flow/config/norm_lane.tcl`` and
+``flow/config/norm_top.tcl``). The check reads it from there, so the margin
+it judges is the one the stage applies.
 
-======================  ====  =====  ============================================================
-Key                     Unit  Value  Meaning
-======================  ====  =====  ============================================================
-``stage_margin_place``  ps    60     loss from placement to route that 95% of the endpoints must stay within
-``stage_margin_cts``    ps    30     loss from the clock tree to route that 95% of the endpoints must stay within
-======================  ====  =====  ============================================================
+=========================  ====  =====  ============================================================
+Key                        Unit  Value  Stage, and what 95% of the endpoints must stay within
+=========================  ====  =====  ============================================================
+``place_setup_margin``     ps    20     setup repair after placement; loss from placement to route
+``repair_setup_margin``    ps    10     setup repair after the tree and at global route; loss from the tree to route
+=========================  ====  =====  ============================================================
 
-The values were set from the losses of the lane routed at commit ``1aa33a9``,
-whose 95th percentiles were 54.0 ps after placement and 24.5 ps after the
-tree. No stage reads the table. The repairs use their own margins
-(``place_setup_margin`` and ``repair_setup_margin``).
-
-``flow/config/norm_top.margins.tcl`` holds the top to the same margins. On
-the top of runs/r17 the 95th percentiles were 173.5 ps after placement and
-45.7 ps after the tree, so the top fails them (see the pending list). The
-placement clock model (runs/r19) is the first attempt at the cause. With
-the fourth (runs/r22: port budgets with the clock derate at placement, hold
-buffers behind the port buffers, electrical repairs on a trial global route)
-the top passes at global route (965 and 986 of 1,000) and reaches 918 and 937
-on its finished level. The fifth (runs/r23: ``design_max_fanout`` and the
-ECO's slew rounds) passes on its finished level (993 and 981), a level that
-misses hold at SS and the slew limit at one pin, so the top's row stays in
-the pending list.
+Neither level meets these margins at 95% (see the pending list and the
+README's table of targets for the figures).
 
 ``make stage-margins`` measures the losses on the lane, and ``make
 stage-margins STAGE_LEVEL=norm_top`` on the top, whose report goes to
@@ -740,7 +727,7 @@ report goes to ``build/norm_lane/checks/stage_margins.txt`` with the 50th,
 90th, 95th and 99th percentiles and the largest loss. ``STAGE_MARGIN_PLACE``
 and ``STAGE_MARGIN_CTS`` on the make command line replace the recorded
 margins, and ``LANE_STAGES`` points the check at another build folder of the
-lane. A margin missing from the table fails the check.
+lane. A margin missing from the level's configuration fails the check.
 
 Flat timing and port slack
 --------------------------

@@ -1,19 +1,23 @@
 set level $::env(LEVEL)
 set slack_dir $::env(CHECK_DIR)/timing
 set share [expr {$::env(STAGE_MARGIN_SHARE) / 100.0}]
-source flow/config/$level.margins.tcl
 set failures {}
 
-# the margins recorded in the flow, or given on the command line
-foreach stage {place cts} {
-    set variable stage_margin_$stage
+# the margin of each stage is the setup margin that the stage repairs to, as the level's flow
+# configuration records it (place_setup_margin after placement, repair_setup_margin after the tree),
+# or one given on the command line
+set config_file flow/config/$level.tcl
+set config_channel [open $config_file]
+set config_text [read $config_channel]
+close $config_channel
+foreach {stage setting} {place place_setup_margin cts repair_setup_margin} {
     set override STAGE_MARGIN_[string toupper $stage]
     if {[info exists ::env($override)] && $::env($override) ne ""} {
         set margin($stage) $::env($override)
-    } elseif {[info exists $variable]} {
-        set margin($stage) [set $variable]
+    } elseif {[regexp -line "^set $setting (\[0-9.\]+)\$" $config_text -> value]} {
+        set margin($stage) $value
     } else {
-        puts "FAIL $variable is not set in flow/config/$level.margins.tcl"
+        puts "FAIL $setting is not set in $config_file"
         exit 1
     }
 }
