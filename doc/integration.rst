@@ -470,12 +470,16 @@ Fabric domain
    flop at once. While the bus reset is asserted ``ahb_hreadyout`` is high
    and ``ahb_hresp`` is OKAY, and the state that decides the response is
    cleared even when ``ahb_hready`` stays low.
-#. A transfer cut by the reset ends at the next ``fabric_clk`` edge with OKAY
-   and no effect. Its read data has no meaning.
+#. A transfer cut by the reset ends at the next ``fabric_clk`` edge with OKAY.
+   Its read data has no meaning. The slave's logic takes the reset from a
+   plain flop behind the synchronizer, so at ``fabric_clk`` edges only: the
+   transfer whose data phase ends at the first edge after the assertion has
+   the effect it would have without the reset (a DOORBELL sends its whole
+   command), and any later one has none.
 #. The bus reset releases at the first ``fabric_clk`` edge after the pin is
-   released, and the synchronizer at the second. An address phase sampled at
-   the first edge is kept, and its data phase is held with ``ahb_hreadyout``
-   low until the synchronizer releases.
+   released, the synchronizer at the second and the slave's logic at the
+   third. An address phase sampled at the first edge is kept, and its data
+   phase is held with ``ahb_hreadyout`` low until the slave leaves reset.
 #. The staging registers and the fabric side of the command link are reset.
    Tables, templates, counters and CLOCK_FORCE are kept.
 
@@ -540,7 +544,7 @@ Outputs in reset
    * - ``ahb_hreadyout``
      - fabric
      - high
-     - high, or low for a transfer taken at the first edge until the synchronizer releases
+     - high, or low for a transfer taken at the first edge until the slave leaves reset
    * - ``ahb_hresp``
      - fabric
      - OKAY

@@ -277,7 +277,9 @@ Events
      - lane number, added by the top
 
 Events of one lane leave in message order. The merger alternates fairly
-between lanes with events waiting, so the order between lanes is free.
+between lanes with events waiting: each 2:1 stage grants in turn when both of
+its inputs wait, so at most three events of other lanes leave between two
+events of a lane whose events wait. The order between lanes is free.
 
 Latency and throughput
 ----------------------
@@ -288,7 +290,10 @@ most 14 cycles when the lane's output queue is empty and ``ev_tready`` is
 high. The lane takes 10 or 11 cycles, 11 when the lookup waits for its slot.
 At the top the receive slice adds one cycle and the merger two, so the
 bound from ``rxN`` to ``evS`` is 17 cycles without contention, and 18 when the
-lane's clock was stopped as the first beat of the message arrived.
+lane's clock was stopped as the first beat of the message arrived. Without
+contention means that the lane's output queue is empty when the last beat is
+accepted, and that from then on ``evS_tready`` is high and no event of
+another lane of the stream waits.
 
 Each lane accepts one beat every cycle while its output has room, and
 starts at most one lookup every second cycle. With messages of four beats or
@@ -303,7 +308,8 @@ effect. A transfer with
 ``ahb_hsize`` other than 2, with ``ahb_haddr[1:0]`` not zero, or to an
 unmapped address completes with a two-cycle ERROR response and has no
 effect. Writes to read-only registers are ignored and answer OKAY, except
-that a core register answers ERROR while the core side is in reset. Bit 11
+that a core register answers ERROR while the core side is in reset. Bits
+outside the fields read as zero and ignore writes. Bit 11
 of the address selects the counter page. Address bits 10 to 6 are not
 decoded in the control page, and in the counter page bits 10 and 9 must be
 zero.
@@ -355,7 +361,7 @@ zero.
      - STATUS
      - fabric
      - RO
-     - [3:0] commands in the FIFO, [4] FIFO full, [8] core side in reset
+     - [3:0] commands in the FIFO, not counting the one that the command broadcast holds, [4] FIFO full, [8] core side in reset
    * - 0x020
      - CLOCK_FORCE
      - core
@@ -375,20 +381,22 @@ zero.
      - COUNTER_HI
      - core
      - RO
-     - [15:0] bits 47:32 of the most recent snapshot, of whichever counter
+     - [15:0] bits 47:32 of the most recent snapshot, of whichever counter; the snapshot is zero after a core reset
 
-Fabric registers reset to zero and complete without wait states. The
+Fabric registers reset to zero and complete without wait states. A fabric
+register read returns the value of the last cycle of its data phase. The
 counters C are 0 messages, 1 events, 2 misses, 3 unsubscribed, 4 parse
 errors and 5 receive errors, each 48 bits, counting from zero after a core
 reset and wrapping. C of 6 or 7 is unmapped.
 
 An access to a core register crosses into ``core_clk`` by a request and
 acknowledge handshake and holds ``ahb_hreadyout`` low until it returns, at
-most 16 ``fabric_clk`` cycles once the command link is up (see Resets). A
-read returns the value at one instant during the access, so a strobe that
-falls in the access may or may not be counted. CLOCK_FORCE resets to zero
-with the core. A lane's strobes are counted only in cycles in which the
-lane's clock runs.
+most 16 ``fabric_clk`` cycles once the command link is up (see Resets). An
+access in progress when ``core_rst_n`` is asserted ends with ERROR or OKAY,
+and a read's data then has no meaning. A read returns the value at one
+instant during the access, so a strobe that falls in the access may or may
+not be counted. CLOCK_FORCE resets to zero with the core. A lane's strobes
+are counted only in cycles in which the lane's clock runs.
 
 Commands
 --------
@@ -435,8 +443,9 @@ In the core domain the top hashes the key to the bucket and broadcasts the
 command to every lane in its mask in the same cycle, so all lanes see one
 order of commands. It first requests the clocks of those lanes and issues
 only while they run. A command reaches its lanes within 48 core cycles of
-the DOORBELL write that sent it, plus 4 cycles for each command ahead of it
-in the FIFO, while the lanes have credit.
+the ``fabric_clk`` edge that ends the data phase of the DOORBELL write that
+sent it, plus 4 cycles for each command ahead of it in the FIFO, while the
+lanes have credit.
 
 Ordering
 --------
@@ -459,11 +468,11 @@ Ordering
    * - One key valid in two ways of a bucket
      - This is a host error. The lower way is reported, with that way's instrument ID and scale code.
    * - SUBSCRIBE or UNSUBSCRIBE and a lookup of that instrument
-     - Lookups whose subscription read comes before the command's acceptance see the old bit. Those that complete their match 4 x ``PENDING_ENTRIES`` + 8 cycles or more after acceptance see the new bit. In between the order is free.
+     - Lookups whose subscription read comes before the command's acceptance see the old bit. Those that complete their match 4 x ``PENDING_ENTRIES`` + 8 cycles or more after acceptance see the new bit. In between the order is free: each lookup sees the old or the new bit, and once a lookup of a lane has seen the new one, every later lookup of that lane does.
    * - TEMPLATE and a message in flight
-     - The message keeps the row latched at its beat 0. A message whose beat 0 reaches the lane 4 x ``PENDING_ENTRIES`` + 8 cycles or more after acceptance uses the new row. In between the order is free.
+     - The message keeps the row latched at its beat 0. A message whose beat 0 reaches the lane 4 x ``PENDING_ENTRIES`` + 8 cycles or more after acceptance uses the new row. In between the order is free: each message uses the old or the new row, and once a message of a lane has used the new one, every later message of that lane does.
    * - Counter read and its strobes
-     - The order is free within the access. Strobes in the lane before the access starts are counted.
+     - The order is free within the access. Strobes in the lane before the access starts are counted. A message's strobes fire after its last beat is accepted at the lane and no later than the cycle in which its event, or the event of any later message of the lane, is valid at the lane port.
    * - Two DOORBELL writes
      - Commands reach every lane in DOORBELL order.
 
@@ -500,8 +509,9 @@ at one a cycle before ``cmd_ready`` falls.
      - 13
      - one per 4 cycles
 
-The AHB path sends at most one command every 7 ``fabric_clk`` cycles (six
-register writes and the doorbell), far below the lanes' rate.
+DOORBELL writes alone send a command every ``fabric_clk`` cycle, faster
+than a lane takes ADDs. The FIFO then fills and holds DOORBELL, and no
+command is lost.
 
 Resets
 ------
@@ -543,7 +553,7 @@ Either reset flushes the command FIFO in this order:
 
 #. Pushes stop on the fabric side and reads on the core side. After
    ``fabric_rst_n`` is asserted, the core side reads no command later than
-   three ``core_clk`` cycles after the first ``fabric_clk`` edge.
+   three ``core_clk`` cycles after the second ``fabric_clk`` edge.
 #. Once the core side has stopped, the fabric side clears the write pointer
    and its copy of the read pointer.
 #. The core side then clears the read pointer and its copy of the write
@@ -552,10 +562,14 @@ Either reset flushes the command FIFO in this order:
    fabric side takes pushes again.
 
 Commands still in the FIFO when the core side stops are lost. After a fabric
-reset, a command that the core side has already read completes. No other
-command reaches a lane, and no command reaches a lane twice. A DOORBELL
-write whose data phase ends within two ``fabric_clk`` edges of the assertion
-of ``core_rst_n`` can still answer OKAY, and its command is lost with the
+reset, at most one command, which the core side has read and holds,
+completes. No other command reaches a lane, and no command reaches a lane
+twice. A command is pushed whole or not at all: the DOORBELL whose data
+phase ends at the first ``fabric_clk`` edge after ``fabric_rst_n`` is
+asserted pushes its whole command, as without the reset (see AHB slave), and
+that command completes or is lost with the others. A DOORBELL write whose
+data phase ends within two ``fabric_clk`` edges of the assertion of
+``core_rst_n`` can still answer OKAY, and its command is lost with the
 others.
 
 The link is up again within 16 ``fabric_clk`` cycles of the release of
@@ -569,20 +583,25 @@ While ``fabric_rst_n`` is asserted, ``ahb_hreadyout`` is high and
 ``ahb_hresp`` is OKAY, as AHB-Lite requires of a slave in reset. A transfer
 whose data phase is in progress when ``fabric_rst_n`` is asserted, or whose
 address phase is sampled while it is asserted, therefore ends at the next
-``fabric_clk`` edge with OKAY. It has no effect. It writes no register, sends
-no command and makes no core register request, and its read data has no
-meaning. A master that was not reset and still waits for its transfer sees
-it end this way. After the release, and while no transfer is in progress,
+``fabric_clk`` edge with OKAY, and its read data has no meaning. The slave's
+logic takes the reset at ``fabric_clk`` edges only, from the first edge after
+the assertion on, so the transfer whose data phase ends at that first edge
+has the effect it would have in that cycle without the reset: a DOORBELL
+sends its whole command, a core register access makes its request, and a
+staging register write is then cleared with the other staging registers.
+Every other such transfer has no effect. It writes no register, sends no
+command and makes no core register request. A master that was not reset and
+still waits for its transfer sees it end this way. After the release, and while no transfer is in progress,
 ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY whatever ``ahb_hready``
 does.
 
-The slave leaves reset at the second ``fabric_clk`` edge after
-``fabric_rst_n`` is released, when the fabric synchronizer releases. An
-address phase sampled at the first edge after the release is kept. Its data
-phase is held with ``ahb_hreadyout`` low until the synchronizer releases,
-and then completes normally, so a master that starts in the first cycle
-after the release loses nothing. In shift mode the synchronizer is bypassed
-and such a transfer is taken without a wait state.
+The slave leaves reset at the third ``fabric_clk`` edge after
+``fabric_rst_n`` is released, one edge after the fabric synchronizer
+releases. An address phase sampled at the first edge after the release is
+kept. Its data phase is held with ``ahb_hreadyout`` low until the slave
+leaves reset, and then completes normally, so a master that starts in the first cycle
+after the release loses nothing. With ``test_mode`` at 1 the synchronizer is
+bypassed and such a transfer is taken without a wait state.
 
 An access to a core register that is in progress at a fabric reset is
 abandoned. A write in it takes effect, if at all, before the core side sees
@@ -592,8 +611,8 @@ Clock gating
 ------------
 
 Each lane's clock is gated by a clock gate beside the lane's clock pin. The gate is enabled from a
-register that is set while the lane's receive slice holds a beat, the lane
-is busy, the command broadcast requests the lane, the core is in reset, or
+register that is set while the lane's receive slice holds a beat or a beat
+is offered to it (``rxN_tvalid`` high), the lane is busy, the command broadcast requests the lane, the core is in reset, or
 the lane's CLOCK_FORCE bit is set. ``scan_en`` opens every gate. A lane is
 busy from reset until its clear ends, and afterwards while its pipeline,
 output queue or pending buffer holds anything or a strobe is high.
@@ -702,10 +721,10 @@ after 300 quiet cycles, and measured in core cycles from the rise of
      - Event taken on ``ev1``
    * - stopped
      - 1
-     - 19
+     - 18
    * - forced on by CLOCK_FORCE
      - 1
-     - 18
+     - 17
 
 A stopped clock thus costs one core cycle on the first message of a burst
 and nothing on its beats. CLOCK_FORCE keeps a lane's clock running where that

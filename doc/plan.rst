@@ -42,18 +42,18 @@ last beat, and gives the edge at which each stage's result is registered.
 Stage             Edge                 Work
 ================  ===================  ==============================
 parse             1, 2                 The row's offsets select the symbol, side, price and quantity from the buffer. Then the length is checked against the row's end and the symbol bytes against 0x7F, and a failed message is dropped with its strobe.
-key and hash      3                    The symbol packs to the 56-bit key and ``norm_pkg::bucket_hash`` gives the bucket.
-issue             4 or 5               The lookup waits for an even cycle and for room in the output queue. The bucket is then registered in address flops beside the macros.
-read              5 or 6               The four way memories and the ID memory sample the bucket.
-capture           6 or 7               Read data is registered in flops at each macro's pin edge.
-match             7 or 8               Each way's word is replaced by the newest pending entry on that bucket and way. The key is compared with the four resolved words, and the hit selects instrument ID and scale code.
-subscription      8 to 10, or 9 to 11  The bitmap memory samples ``id[13:6]`` three cycles after the way read, its word is captured, and bit ``id[5:0]`` is selected. A miss or a clear bit drops the message.
-rescale           8 to 10, or 9 to 11  In parallel with the subscription check, a three-stage multiplier forms price times 10\ :sup:`8-d` for a scale code d of 0 to 8 and flags other codes.
-format and queue  11, 12, or 12, 13    The event is assembled and written to the 8-entry output queue, then presented from the queue's output register.
+key and hash      2                    The symbol packs to the 56-bit key and ``norm_pkg::bucket_hash`` gives the bucket.
+issue and read    3 or 4               The lookup waits for an even cycle and for room in the output queue, and the four way memories and the ID memory then sample the bucket.
+capture           4 or 5               Read data is registered in flops at each macro's pin edge.
+match             5 or 6               Each way's word is replaced by the newest pending entry on that bucket and way. The key is compared with the four resolved words, and the hit selects instrument ID and scale code.
+subscription      6 to 8, or 7 to 9    The bitmap memory samples ``id[13:6]`` three cycles after the way read, its word is captured, and bit ``id[5:0]`` is selected. A miss or a clear bit drops the message.
+rescale           6 to 8, or 7 to 9    In parallel with the subscription check, a three-stage multiplier forms price times 10\ :sup:`8-d` for a scale code d of 0 to 8 and flags other codes.
+format and queue  9, or 10             The event is assembled and written to the 8-entry output queue, into its output register when the queue is empty.
 ================  ===================  ==============================
 
-The planned latency is therefore 12 cycles, or 13 when the lookup waits for
-its slot, against the limit of 14 (see Interface, Latency and throughput).
+The event is valid from edge 9, or 10 when the lookup waits for its slot, so
+the lane takes 10 or 11 cycles, against the limit of 14 (see Interface,
+Latency and throughput).
 The match stage holds the one-cycle path that the architecture fixes, from
 five macros' registered words through the pending-entry select, the 56-bit
 compares and the hit select. The bucket and way comparisons against older
@@ -129,8 +129,13 @@ an asynchronous clear, lie outside the scan chains and are bypassed by
 no beat is accepted while the logic behind it is in reset. While
 ``fabric_rst_n`` is asserted the AHB slave drives ``ahb_hreadyout`` high with
 an OKAY response, as AHB-Lite requires, and a transfer cut by the reset ends
-with OKAY and no effect. An address phase taken in the first cycle after the
-release is held until the fabric synchronizer releases and then completes.
+with OKAY. The slave's logic sees the reset through a plain flop behind the
+synchronizer, at ``fabric_clk`` edges only, so that no write enable of the
+command FIFO changes between edges: the transfer whose data phase ends at
+the first edge after the assertion completes as without the reset, and any
+later one has no effect. An address phase taken in the first cycle after the
+release is held until the slave leaves reset, one edge after the fabric
+synchronizer, and then completes.
 
 A reset acts asynchronously only on its own domain, whose logic stops. The
 other domain keeps running and sees the reset only at its own clock edges.
