@@ -120,33 +120,25 @@ module fifo_reset_probe;
   int push_rises = 0;
   int start_rises = 0;
 
-  always @(dut.u_fifo.wr_push) begin
-    if (watching) begin
-      enable_changes++;
-      if (dut.u_fifo.wr_push)
-        push_rises++;
-      if ($realtime != write_edge) begin
-        violations++;
-        if (violations <= 10)
-          $display("fifo-reset-check: the FIFO's wr_push went %b at %0.3f ns, %0.3f ns after the last fabric_clk edge",
-                   dut.u_fifo.wr_push, $realtime, $realtime - write_edge);
-      end
+  function automatic void enable_changed(string name, bit value, ref int rises);
+    if (!watching)
+      return;
+    enable_changes++;
+    if (value)
+      rises++;
+    if ($realtime != write_edge) begin
+      violations++;
+      if (violations <= 10)
+        $display("fifo-reset-check: %s went %b at %0.3f ns, %0.3f ns after the last fabric_clk edge",
+                 name, value, $realtime, $realtime - write_edge);
     end
-  end
+  endfunction
 
-  always @(dut.u_ahb.core_start) begin
-    if (watching) begin
-      enable_changes++;
-      if (dut.u_ahb.core_start)
-        start_rises++;
-      if ($realtime != write_edge) begin
-        violations++;
-        if (violations <= 10)
-          $display("fifo-reset-check: the core request's core_start went %b at %0.3f ns, %0.3f ns after the last fabric_clk edge",
-                   dut.u_ahb.core_start, $realtime, $realtime - write_edge);
-      end
-    end
-  end
+  always @(dut.u_fifo.wr_push)
+    enable_changed("the FIFO's wr_push", dut.u_fifo.wr_push, push_rises);
+
+  always @(dut.u_ahb.core_start)
+    enable_changed("the core request's core_start", dut.u_ahb.core_start, start_rises);
 
   // AHB-Lite transfers, driven 0.2 ns after a fabric_clk edge
   task automatic ahb_address(logic [11:0] addr);
