@@ -88,6 +88,13 @@ norm_top   clock tree    14     +11.2       0            +11.8     n/a       n/a
 norm_top   global route  15     +13.5       0            +11.7     n/r       n/a    5,814.6   r23 (attempt 5)
 norm_top   route         10     -11.4       -20.9        -5.6      n/r       1      5,814.6   r23 (extracted, flow)
 norm_top   ECO           21     +18.6       0            +1.5      n/a       0      5,867.8   r23 (flow; SS hold, 1 pin)
+norm_lane  route         10     +29.8       0            +7.7      0         0      4,113.3   r24 (new machine, PASS)
+norm_top   global route  16     -22.1       -158.3       +3.5      n/r       n/a    5,980.6   r24 (in_fire, stopped)
+norm_top   placement     15     +17.9       0            -8.3      n/a       n/a    4,950.6   r24
+norm_top   clock tree    15     -57.6       -481.6       +12.0     n/a       n/a    5,892.3   r24
+norm_top   global route  17     +10.8       0            +12.0     n/r       n/a    5,963.5   r24
+norm_top   route         11     -45.5       -1,122.1     -5.8      n/r       0      5,963.5   r24 (extracted, flow)
+norm_top   ECO           22     +10.4       0            +3.7      n/a       0      5,999.5   r24 (flow; skew 121.7 ps)
 =========  ============  =====  ==========  ===========  ========  ========  =====  ========  ===========================
 
 Area is standard-cell area without the memories. Overflow and DRC counts
@@ -102,6 +109,7 @@ ECO of runs/r16 after its reroute and after its swap session, with the flow's
 extracted figures (hold at FF), and runs 14 and 15 the same for runs/r17,
 runs 16 and 17 for runs/r18. ECO run 20 is runs/r22 after its repair and
 reroute, and run 21 runs/r23's finished level after its slew rounds, both with
-the flow's extracted figures (hold at FF; run 21 misses hold at SS by 7.0 ps).
+the flow's extracted figures (hold at FF; run 21 misses hold at SS by 7.0 ps),
+and run 22 runs/r24's finished level.
 Clock-tree and global-route rows give the flow's figures with propagated
 clocks, hold at FF.

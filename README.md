@@ -14,101 +14,77 @@ eight times in `norm_top`.
 
 The picture is the routed lane (103.7 x 153.9 um): the two memory columns at
 the edges, the logic between them, the M6 supply straps across. The top on
-that lane after its ECO (runs/r17, 473.5 x 372.1 um) is in
+that lane after its ECO (runs/r24, 473.5 x 372.1 um) is in
 `doc/images/norm_top_routed.png`, drawn by `flow/scripts/picture.tcl` from the
 final database.
 
 ## Status
 
-**Both levels pass sign-off** (runs/r17, `runs/signoff.csv`), built from an
-empty build folder with the committed flow of commit `ba28915`, the top on
-the lane of the same build:
+Figures come from runs/r24: both levels built from an empty build folder
+with the RTL of commit `77a3183` and the flow of commit `bd661f9` (the
+top with the default flow, `PLACE_CLOCK_MODEL=0`), and signed off with
+`--record` (`runs/signoff.csv`):
 
 - `signoff run signoff/norm_lane.toml --record`: SIGNOFF PASS, 28 checks
-  passed, setup +29.8 ps and hold +7.7 ps (the same figures as runs/r14).
+  passed, setup +29.8 ps and hold +7.7 ps (the lane of runs/r17).
 - `signoff run signoff/norm_top.toml --record`: SIGNOFF PASS, 29 checks
-  passed, setup +10.8 ps and hold +4.7 ps, no pin over the slew limit, DRC,
+  passed, setup +10.0 ps and hold +3.7 ps, no pin over the slew limit, DRC,
   LVS, routing, IR drop (2.39%), crossings, equivalence, bench (16 of 16),
   gate-level runs (24 of 24), coverage, mutants, levels and the die-area
   goals passed.
 
-**Release 1.0 is cut at commit `75686e7`** (see Release): from a clean
-checkout of that commit in an empty build folder (runs/r18), `signoff run
---release` ended SIGNOFF PASS at both levels (lane 29 checks, top 30 checks),
-with the figures of runs/r17 at every stage. Of the project's own checks,
-scan shift, the reset simulation, the clock tree through the hierarchy, flat
-timing across both levels (since commit `92c9c95`, runs/r18), the cell mix
-and idle power (14.3% of full load) pass, and the stage margins at the lane.
-The top's stage margins fail (its placement does not hold the lane's 60 and
-30 ps) and stand in `signoff/pending` with their figures, as do the layer RC
-correlation and the Murphi credit-window case. `make signoff` therefore does
-not pass. Three attempts at the top's stage margins after the release
-(`PLACE_CLOCK_MODEL=1`: placement timed with the tree's latencies, runs/r19;
-the constraints read again after each trim and the last setup repairs on a
-trial global route, runs/r20) reduced the endpoints over the margins but none
-reached the 950 of 1,000 needed; they are not part of the release and the
-flow builds without them by default. runs/r21 rebuilt the third attempt on a
-new machine and took it through the ECO with no router marker for the first
-time. A fourth attempt (runs/r22, flow of commit `786b928`) passes the top's
-stage margins at global route for the first time (965 and 986 of 1,000) and
-reaches 918 and 937 on its finished level, still short of 950; that level
-also misses the slew limit at 18 pins, so it is not signed off. A fifth
-attempt (runs/r23, flow of commit `b2fff70`: repairs split nets of more than
-32 loads, and the ECO gets slew rounds after its reroute) passes the top's
-stage margins on its finished level for the first time (993 and 981 of
-1,000), but that level misses hold at SS by 8.4 ps at one receive slice
-register and the slew limit at one pin, so `signoff run` fails it and it is
-not signed off either (see Open items).
+Of the project's own checks on that build, scan shift, the reset
+simulation, the cell mix and idle power (14.3%) pass at both levels, and
+the lane's clock tree. These fail and stand in `signoff/pending` with their
+figures:
 
-Figures come from the runs named in each row. "Lane run" is the lane built
-from an empty build folder with the flow of commit `ba28915` and signed off
-by `signoff run signoff/norm_lane.toml --record` (runs/r17), with the same
-figures as the lane of runs/r14 (flow of commit `4290717`). "Top run" is the top
-built on that lane in the same build folder, from the RTL of commit
-`44353e5` and the flow of commit `ba28915` (runs/r17: placement, tree and
-global route at eight threads, detailed route, ECO and finish at fourteen;
-its ECO ran the script of commit `837b828`, which differs only where a level
-has nothing to repair),
-with the flow's figures unless the row says sign-off. "r16" is the same top
-with the ECO's single far-load buffers (runs/r16), "r15" the top before the
-RTL change (runs/r15).
+- the top's clock tree: core_clk skew 119.5 ps over every register of both
+  levels against 100 ps, and flat timing: hold -2.5 ps at FF at six
+  receive registers into `u_lane1`. One cause: the ECO trims the lane gates
+  before it routes every net again, and after that reroute the lanes'
+  clock pins spread 51.6 ps (29.6 ps as trimmed);
+- the stage margins at both levels, now judged against the margins that
+  the stages repair to (20 ps after placement, 10 ps after the tree): lane
+  556 and 815 of 1,000 within them, top 161 and 652 (950 needed);
+- the layer RC correlation and the Murphi credit-window case, as before.
+
+`make signoff` therefore does not pass. Release 1.0 (commit `75686e7`,
+runs/r18) is the last release; it has the RTL before commit `77a3183`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV (lane) | 1.0 GHz | +29.8 ps, TNS 0 | lane run, sign-off |
-| hold at FF and SS (lane) | no violation | +7.7 ps at FF | lane run, sign-off |
-| four-state reset simulation | control outputs known in reset | PASS at both levels (lane 10, top 12 outputs) | lane run, top run, `make reset-sim` |
-| lane clock insertion from its pin, skew | 200 ps, 100 ps | 198.5 ps, 67.5 ps (SS, derated) | lane run, `make clock-tree-check` |
-| top setup and hold, extracted | 1.0 GHz, no violation | sign-off: setup +10.8 ps, hold +4.7 ps (flow: +10.8 ps at SS, hold +4.7 ps at FF and +26.6 ps at SS after the ECO; -59.9 and -0.1 ps before it) | top run, sign-off |
-| top setup and hold at global route | | +10.3 ps at SS, +12.0 ps at FF | top run |
-| clock insertion and skew through the hierarchy | 600 ps, 100 ps | core_clk 565.8 ps and 84.5 ps, fabric_clk 278.9 and 71.2 ps; each lane 196.1 to 197.1 ps from its pin, PASS (r08: 609.4 and 126.5 ps) | top run, `make clock-tree-check` |
-| flat timing across both levels | no violation | setup +4.4 ps at SS, +90.9 ps at TT; hold +26.8, +18.2 and +4.7 ps at SS, TT and FF; PASS, with the port references that sign-off takes (r17 before the fix: -10.5 ps at SS on 16 receive slice registers) | top run, `make flat-timing` at commit `92c9c95` (runs/r18) |
-| lane DRC, LVS, routing | clean | clean; 0 router markers | lane run, sign-off |
-| top DRC, LVS, routing | clean | clean: drc 3 of 3, lvs 7 of 7, routing 6 of 6; 0 router markers after the route and the ECO's reroute | top run, sign-off |
-| slew, capacitance, fanout (lane) | Liberty limits | none over | lane run, sign-off |
-| slew, capacitance, fanout (top) | Liberty limits | none over; electrical 13 of 13 (r16: two pins, worst 0.4266 ns; r15: five) | top run, sign-off |
-| lane static IR drop | 0.5% | 0.357% | lane run, sign-off |
-| top static IR drop | 2.5% | 2.39% on VDD, 2.33% on VSS (r08: 3.14% at the stacked clock roots) | top run, sign-off |
-| power at SS, workload, memories included | for the record | lane 34.0 mW, top 283.8 mW | lane run, top run, sign-off |
-| idle standard-cell power | at most 15% of full load | 14.3% (8.070 of 56.334 mW at SS), PASS (r15: 15.1%; r08: 31.7%) | top run, `make idle-power` |
-| layer RC against OpenRCX, nets over 20 um | median 5%, 90% within 15% | stock table 4.9%, 84.2%; an estimate scaled by global-route usage gives 2.5%, 93.7% but is not adopted | lane run, runs/r12, pending |
-| stage margins, 1,000 worst endpoints | 95% within the margin | lane: place 60 ps 999, tree 30 ps 991; top, against the same margins: place 609 (p95 173.5 ps), tree 896 (p95 45.7 ps), FAIL | lane run, top run, `make stage-margins` |
-| top stage margins with the placement clock model | 95% within the margin | at global route: place 814 (p95 140.2 ps), tree 870 of 1,000 (the release's placement: 448 and 885); at detailed route before the ECO: place 643, tree 796 (release: 397 and 731); FAIL; its ECO stopped (GRT-0703 in the trim) | runs/r19, `make stage-margins STAGE_REFERENCE=grt` |
-| top stage margins, third attempt (constraints read again after each trim, setup repairs of placement and tree on a trial global route) | 95% within the margin | at global route: place 848, tree 945 of 1,000; against its detailed route before the ECO: 735 and 841; FAIL. Its ECO completed: setup +10.3 ps at SS, hold +6.5 ps at FF (flow figures), one router marker; not finished or signed off | runs/r20, `PLACE_CLOCK_MODEL=1` |
-| top stage margins, third attempt rebuilt on a new machine | 95% within the margin | on the finished level: place 866 (p95 187.5 ps), tree 932 of 1,000 (release: 609 and 896); at global route 529 and 745; FAIL. Routed with no marker after the ECO of commit `224c97a` and the fixes of `6172471`, finished: setup +7.2 ps at SS, hold -0.1 ps at FF, skew 100.6 ps (flow figures); no views or sign-off | runs/r21, `PLACE_CLOCK_MODEL=1` |
-| top stage margins, fourth attempt (port budgets with the clock derate at placement, hold buffers behind the port buffers, electrical repairs on a trial global route) | 95% within the margin | at global route: place 965, tree 986 of 1,000, PASS; on the finished level: place 918 (p95 80.8 ps), tree 937 (p95 34.1 ps), FAIL. Finished with setup +27.1 ps at SS, hold +4.1 ps at FF, skew 80.0 ps, 5,822.5 um2, 0 router markers, but 18 pins over the slew limit (worst 358.5 ps): `signoff run` SIGNOFF FAIL on electrical (slew) and record, 27 checks passed | runs/r22, `PLACE_CLOCK_MODEL=1`, flow of commit `786b928` |
-| top stage margins, fifth attempt (repairs split nets of more than 32 loads; ECO slew rounds after its reroute) | 95% within the margin | at global route: place 996, tree 822 of 1,000; on the finished level: place 993 (p95 25.4 ps), tree 981 (p95 18.6 ps), PASS. Finished with setup +18.6 ps at SS, hold +1.5 ps at FF but -7.0 ps at SS (flow figures), skew 96.2 ps, 5,867.8 um2, 0 router markers, 1 pin over the slew limit: `signoff run` SIGNOFF FAIL on slack (hold -8.4 ps at SS, -2.6 ps at TT, one register) and electrical (0.3215 ns) | runs/r23, `PLACE_CLOCK_MODEL=1`, flow of commit `b2fff70` |
-| SLVT share, utilization | at most 28% | lane 2.5%, 54.6%; top 2.9%, 77.0% | lane run, top run, `make cell-mix` |
-| die area | lane 16,000 um2, top 176,200 um2 | lane 15,956 um2, top 176,160 um2 | lane run sign-off, top floorplan |
-| scan chains | under 1,300 flops each | lane 4 chains, 1,297 to 1,298 flops; top 40 chains, 49,375 flops, longest 1,298; scan shift PASS at both levels | lane run, top run, `make scan-sim` |
+| core clock, setup at SS with 5% OCV (lane) | 1.0 GHz | +29.8 ps, TNS 0 | r24, lane sign-off |
+| hold at FF and SS (lane) | no violation | +7.7 ps at FF, +25.0 ps at SS | r24, lane sign-off |
+| top setup and hold, extracted | 1.0 GHz, no violation | sign-off: setup +10.0 ps, hold +3.7 ps at FF, +12.0 and +11.0 ps at SS and TT (flow: setup +10.4 ps at SS after the ECO, -45.5 ps before it) | r24, top sign-off |
+| top setup and hold at global route | | +10.8 ps at SS, +12.0 ps at FF | r24, flow |
+| four-state reset simulation | control outputs known in reset | PASS at both levels (top 12 outputs) | r24, `make sim-checks` |
+| scan chains | under 1,300 flops each | lane 4 chains, 5,191 flops, longest 1,298; top 40 chains, 49,376 flops, longest 1,298; scan shift PASS at both levels | r24, `make sim-checks` |
+| lane clock insertion from its pin, skew | 200 ps, 100 ps | 198.5 ps, 67.5 ps (SS, derated) | r24, `make clock-tree-check` |
+| clock insertion and skew through the hierarchy | 600 ps, 100 ps | core_clk 570.0 ps and 119.5 ps, FAIL (lanes' clock pins spread 51.6 ps after the ECO's reroute); fabric_clk 191.3 and 17.7 ps; each lane 196.1 to 196.8 ps from its pin | r24, `make clock-tree-check`, pending |
+| flat timing across both levels | no violation | setup +5.2 ps at SS, +94.1 ps at TT; hold +12.0 and +11.0 ps at SS and TT, -2.5 ps at FF (6 endpoints into `u_lane1`), FAIL | r24, `make flat-timing`, pending |
+| DRC, LVS, routing (both levels) | clean | clean at both levels (drc 3 of 3, lvs 7 of 7, routing 6 of 6 each); 0 router markers after the top's route and the ECO's reroute | r24, sign-off |
+| slew, capacitance, fanout | Liberty limits | none over at either level (electrical 13 of 13 each) | r24, sign-off |
+| static IR drop | lane 0.5%, top 2.5% | lane 0.357%; top 2.39% | r24, sign-off |
+| power at SS, workload, memories included | for the record | lane 34.0 mW, top 283.9 mW | r24, sign-off |
+| idle standard-cell power | at most 15% of full load | 14.3% (8.066 of 56.462 mW at SS), PASS | r24, `make idle-power` |
+| stage margins, 1,000 worst endpoints | 95% within the margin that each stage repairs to (20 ps after placement, 10 ps after the tree) | lane: place 556 (p95 52.2 ps), tree 815 (p95 24.2 ps); top: place 161 (p95 198.0 ps), tree 652 (p95 50.2 ps); FAIL | r24, `make stage-margins`, pending |
+| layer RC against OpenRCX, nets over 20 um | median 5%, 90% within 15% | stock table 4.9%, 84.2%; an estimate scaled by global-route usage gives 2.5%, 93.7% but is not adopted | runs/r12, pending |
+| SLVT share, utilization | at most 28% | lane 2.5%, 54.6%; top 3.1%, 77.0% | r24, `make cell-mix` |
+| die area | lane 16,000 um2, top 176,200 um2 | lane 15,956 um2, top 176,160 um2 | r24, sign-off goals |
 | lane latency, last beat to event | 14 cycles | 10 or 11 cycles | bench, every message without contention |
-| events per 1,000 core cycles, both streams | at least 1995 | 2000 | bench `+test=workload` |
-| wake-up from a stopped lane clock | for the record | first beat accepted after 1 core cycle, first event after 19 | bench `+test=idle_counters` |
-| bench runs on RTL and netlists | every run passes | top 16 of 16, gate-level 24 of 24 (synthesized and final); lane 15 of 15, gate-level 24 of 24 | lane run, top run sign-off |
-| mutants caught, all and control | 26 of 30, 14 of 20 | lane 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | runs/r15 |
-| coverage, lines and branches | 90% | lane 100% and 100%; top 99.6% and 99.7% | runs/r13 |
-| planned size | about 24,000 cells a lane, 207,000 in all | 26,183 a lane routed; top 37,203 routed with 4,283 hold buffers | lane run, top run |
-| command path and lane pipeline models | no error, no deadlock | 844,236 and 2,555,472 states, no error | `make model` |
+| events per 1,000 core cycles, both streams | at least 1995 | 2000 | r24, bench `+test=workload` |
+| wake-up from a stopped lane clock | no beat refused; latency for the record | four-beat message taken in 4 cycles on every lane; first beat accepted after 1 core cycle, first event after 18 (17 with the clock forced on) | r24, bench `+test=idle_counters` |
+| fabric reset within a DOORBELL or core register access | a command whole or not at all | FIFO write enable and core request capture enable change only at `fabric_clk` edges (100 DOORBELLs and 100 core writes cut), PASS | r24, `make fifo-reset-check` |
+| bench runs on RTL and netlists | every run passes | top 16 of 16, gate-level 24 of 24; lane 15 of 15, gate-level 24 of 24 | r24, sign-off |
+| mutants caught, all and control | 26 of 30, 14 of 20 | lane 30 of 30 and 20 of 20; top 29 of 30 and 19 of 20. Survivors: the fabric synchronizer's `test_mode` bypass stuck at 0, which since commit `77a3183` reaches only the D input of `fabric_run_n` (observable through a scan capture, not by the bench; no test yet), and control mutant 105 (runs/r15) | r24, sign-off |
+| coverage, lines and branches | 90% | lane 100% and 100%; top 99.6% and 99.7% | r24, sign-off |
+| planned size | about 24,000 cells a lane, 207,000 in all | 26,183 a lane routed; top 36,973 routed with 3,920 hold buffers | r24 |
+| command path and lane pipeline models | no error, no deadlock | 844,236 and 2,555,472 states, no error (not run on the RTL of `77a3183`) | `make model`, runs/r13 |
+
+The stage-margin attempts on the top with the placement clock model
+(`PLACE_CLOCK_MODEL=1`, runs/r19 to r23, judged then against 60 and 30 ps)
+are recorded in those runs; none of their levels was signed off, and the
+flow builds without the model by default.
 
 ## Release
 
@@ -128,11 +104,11 @@ inputs of that commit are those of runs/r17. Release notes:
 
 Own checks on the release build: scan shift and reset simulation PASS at
 both levels, flat timing PASS at SS, TT and FF, clock tree PASS, cell mix
-PASS, idle power PASS (14.3%), lane stage margins PASS; the top's stage
-margins FAIL (609 and 896 of 1,000) and the layer RC correlation FAIL (84.2%),
-as in runs/r17. These are in `signoff/pending` with the Murphi credit-window
-case, so `make signoff`, which needs every own check, does not pass on this
-release:
+PASS, idle power PASS (14.3%), lane stage margins PASS against the 60 and
+30 ps that the check then held; the top's stage margins FAIL (609 and 896 of
+1,000) and the layer RC correlation FAIL (84.2%), as in runs/r17. These were
+pending with the Murphi credit-window case, so `make signoff`, which needs
+every own check, did not pass on this release:
 
 - top stage margins, 609 and 896 of 1,000 within 60 and 30 ps (950
   needed): placement times the lanes' pins, the clock gates and the receive
@@ -153,7 +129,7 @@ between.
 
 ## RTL changes after the freeze
 
-The RTL was frozen at commit `6bd4b09`. Four changes followed, each with its
+The RTL was frozen at commit `6bd4b09`. Five changes followed, each with its
 reason:
 
 - Commit `c652e1d`: the counter readout is registered by column of two lanes
@@ -169,6 +145,15 @@ reason:
 - Commit `44353e5`: the bus reset flop is `fabric_bus_in_reset`, a set flop
   whose inverse is the bus reset, so synthesis keeps it apart from the
   synchronizer's first stage; its function is unchanged (runs/r16).
+- Commit `77a3183` (runs/r24): a receive slice requests its lane's clock
+  from the offered beat, so a stopped lane clock starts without refusing a
+  beat (it refused beat 2 of the first message on every lane); the AHB slave
+  and the fabric side of the command link take the fabric reset from a
+  plain flop behind its synchronizer, so the FIFO's write enable and the
+  core request's capture enable change only at `fabric_clk` edges (the pin
+  reached them through logic between edges, so a command could be pushed
+  torn). The bench and the FIFO reset check have a case for each that fails
+  on the RTL before it.
 - The bench follows the specification in three places: lookups of a key that
   a later ADD replaced in its slot (the gate-level core_reset failure,
   runs/r09), counter reads across a core reset, and new directed cases for a
@@ -178,71 +163,20 @@ reason:
 
 ## Open items
 
-- Stage margins of the top against the lane's: 609 of the 1,000 worst
-  endpoints lose at most 60 ps from placement to route, 896 at most 30 ps
-  from the tree; 950 are needed. The top's placement (+23.2 ps) and tree
-  (-104.6 ps after its repair) do not reach the lane's margin (runs/r17).
-  The placement clock model of runs/r19 (port buffers and gate copies at
-  placement, the lanes', gates' and registers' clock latencies from the
-  tree) took the tree stage's repair from -104.6 to -36.5 ps and placement
-  to global route from 448 to 814 of 1,000 within 60 ps, and placement to
-  detailed route (before the ECO) from 397 to 643; the receive inputs (hold
-  buffers ahead of their port buffers, from taps trimmed at SS only) and the
-  merge columns' long wires remain. Its routed level was 32 ps worse before
-  the ECO (-92.2 ps), and its ECO stopped in the clock lines' trim with
-  GRT-0703, for a reason not yet found (the same trim ran in runs/r18).
-- Three attempts at the top's stage margins (runs/r19, r20) missed the
-  950 of 1,000 needed; the best is 848 and 945 at global route (runs/r20).
-  The same flow rebuilt on a new machine (runs/r21) placed identically but
-  came out differently from the tree on, with 529 and 745 at global route;
-  which of the two builds the flow gives is not settled. On runs/r21's
-  finished level the margins are 866 and 932 of 1,000 (release: 609 and
-  896), the best against a finished level and still a FAIL; the row stays
-  in `signoff/pending`.
-- The ECO of runs/r21 is the first on a top built with the placement clock
-  model to end with no router marker: every net whose M6 and M7 guides meet
-  in a tile where a lane's M6 shape ends gets both layers over that tile and
-  its neighbours (commit `224c97a`; lane 1's M6 wall had shorted one net in
-  runs/r15, r19, r20 and r21). It also exposed two defects, now fixed in
-  the script: the net ahead of a clock stage that the trim takes out of a
-  routed level was left without guides and so unrouted (commit `6172471`),
-  and the session for such nets stopped on DRT-1231 with the other wires
-  kept (commit `0979946`).
-  On runs/r21 the two open tap lines were then given guides and the level
-  routed again from its guides (0 violations) by a scratch script and
-  finished: setup +7.2 ps at SS, but hold -0.1 ps at FF and skew 100.6 ps
-  on the flow's figures, so it has no views or sign-off run.
-- The fourth attempt at the top's stage margins (runs/r22) found three
-  causes of the receive inputs' loss on runs/r21: hold buffers ahead of
-  the port buffer that only the skid register's branch needed (91 ps), a
-  wire across a lane that the tree stage buffered from the channel beside
-  it (80 ps), and the clock derate on the port reference, which placement
-  did not see (36 ps). With all three addressed and the electrical repairs
-  on a trial global route, the margins pass at global route (965 and 986)
-  and reach 918 and 937 on the finished level. The finished level is
-  faster (worst 1,000 endpoints up to +141 ps), so the skid registers, which
-  now carry the moved hold buffers, count among them. It has 18 pins over
-  the slew limit (322 to 359 ps extracted), long wires over the lanes on M7;
-  the six that were read had 165 to 239 ps on a global route, under the
-  repairs' 240 ps, and the ECO's single slew pass left them. On the worst
-  the extraction gives 1.8 times the flow's M7 capacitance, against a
-  median of 1.15 over the top's 711 long M7 nets; the lane's RC
-  correlation covers M1 to M6 only. Flat timing across both
-  levels fails on that level at SS (-23.9 ps from `u_counters0/clock_runs`
-  into lane 0's `rx_tready` register), while the clock tree and cell mix
-  checks pass (runs/r22). Neither the new flow nor that level is in a release.
-- The fifth attempt (runs/r23) caps fanout at 32 in every repair (the
-  merge column's select had 114 loads on one buffer, which the ECO split at
-  a cost of 48 ps) and repairs the pins still over the slew limit after the
-  ECO's reroute in up to two rounds (15 pins over, then 5, then 1). Its
-  finished level passes the stage margins (993 and 981 of 1,000) but fails
-  sign-off on hold at SS (-8.4 ps, `rx7_tdata[54]` to its skid register,
-  clocked 85.6 ps after the port reference) and one slew pin (0.3215 ns):
-  the ECO repairs hold only before its reroute, and each reroute from the
-  guides gives some long wires new neighbours. From the tree stage to
-  global route, 822 of 1,000 stayed within 30 ps on that build (166 `counts` registers
-  behind the core reset's buffer chain, 36 ps slower on the global route
-  than on the tree stage's trial route, not read further).
+- Clock skew through the hierarchy (119.5 ps) and flat-timing hold at FF
+  (-2.5 ps into `u_lane1`), runs/r24: the ECO trims the lane gates and taps
+  on the parasitics of the detailed route, then routes every net again from
+  its guides, and the lanes' clock pins then spread 51.6 ps, where the trim
+  had left 29.6 ps. Next: trim the lane gates on the extracted parasitics
+  after the ECO's last reroute, as a scripted ECO stage on the routed
+  database. Sign-off passes the top's hold with the lane's Liberty views.
+- Stage margins at both levels, judged since commit `bd661f9` against the
+  margins that the stages repair to (20 and 10 ps): lane 556 and 815 of
+  1,000, top 161 and 652 (950 needed). The stages would have to repair to
+  about the lane's 95th-percentile losses (55 and 25 ps), which no build has
+  tried; the top's placement with the tree's latencies (`PLACE_CLOCK_MODEL=1`,
+  runs/r19 to r23) reached 993 and 981 within 60 and 30 ps on a level that
+  failed sign-off on hold at SS.
 - Most of the top's hold buffers at global route start at input ports,
   because the taps trimmed at SS come up to 50 ps after the input reference
   register at FF; the ECO takes those on failing setup paths off on
@@ -251,9 +185,15 @@ reason:
 - The credit window of 2 from the Murphi model has no directed bench case
   (`signoff/pending`). Top mutant 105 needs a reset that reaches a lane for a
   single edge, which only `test_mode` high gives, outside the specified modes
-  (runs/r15).
-- `make signoff` does not pass while the top's stage margins and the layer
-  RC correlation fail; it has not been run as one command on a clean build.
+  (runs/r15). The Murphi models were not run on the RTL of commit `77a3183`.
+- A flop that samples the bus's `ahb_hready` while `ahb_hreadyout` is forced
+  high by the port reset may see it change near the edge; the address phase
+  it captures then has no effect, since the slave's logic is in reset from
+  that edge on, unless the reset falls within a flop's setup window of the
+  edge, where `fabric_run_n` itself may resolve either way. This residue of
+  an asynchronous reset was reasoned about, not simulated with delays.
+- `make signoff` does not pass while the pending checks fail; it has not
+  been run as one command on a clean build.
 - The top synthesizes to about twice the plan's 15,000 cells; see runs/r01.
 
 ## Building
@@ -314,7 +254,7 @@ under `$FLOW_HOME` and `$PDK_ROOT`. The pictures need `xvfb-run` (Debian's
 | `tb/` | the top-level testbench and the transaction-level reference model |
 | `model/` | the memory's behavioural model and the Murphi models |
 | `constraints/` | SDC by level and mode (`func`, `shift`, and `flow` for the flow) |
-| `flow/` | kit set-up, one configuration per level, the margin table, one script per stage |
+| `flow/` | kit set-up, one configuration per level (with the stages' setup margins), one script per stage |
 | `scripts/` | the project's own checks: floorplan, scan, reset, timing, power, RC |
 | `tests/cases/` | inputs that the checks use |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
