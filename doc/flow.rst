@@ -364,7 +364,6 @@ Hash file               Content
 ``abstract.hash``       the lane's ``3_placed.odb``, ``abstract.tcl``, ``load.tcl``, the lane's configuration and SDC files, ``kit.hash``
 ======================  ============================================================
 
-The margin table is in no hash, because no stage reads it.
 
 Make targets
 ------------

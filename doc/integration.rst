@@ -10,6 +10,11 @@ the run it comes from: the final layouts of both levels are those of runs
 r17. The release build of runs r18 (release 1.0, commit ``75686e7``), from
 a clean checkout, repeated both levels with the same figures, and
 ``signoff run --release`` passed at both levels on it (see Release 1.0).
+The top of runs r24, with the receive slices' clock request and the fabric
+reset flop of commit ``77a3183``, passes ``signoff run`` at both levels but
+misses the project's own clock skew limit (119.5 ps against 100 ps) and
+flat-timing hold at FF (-2.5 ps), so its views are not handed over; the
+figures below are those of runs r17 unless a line says otherwise.
 
 Views
 -----
