@@ -162,7 +162,9 @@ module norm_ahb_slave (
     end
   end
 
-  assign hresp = bus_rst_n & (error_q | error_start);
+  // An ERROR response cut by the port reset does not go on: error_q, set at the first edge after the
+  // assertion, reaches the port only while the slave's logic is out of reset.
+  assign hresp = bus_rst_n & fabric_rst_n & (error_q | error_start);
 
   // staged command
   assign register_write = in_transfer & write_q & kind_q == KIND_FABRIC;
