@@ -483,8 +483,9 @@ Fabric domain
    command), and any later one has none.
 #. The bus reset releases at the first ``fabric_clk`` edge after the pin is
    released, the synchronizer at the second and the slave's logic at the
-   third. An address phase sampled at the first edge is kept, and its data
-   phase is held with ``ahb_hreadyout`` low until the slave leaves reset.
+   third. An address phase sampled at the first or second edge after the
+   release is kept, and its data phase is held with ``ahb_hreadyout`` low
+   until the slave leaves reset.
 #. The staging registers and the fabric side of the command link are reset.
    Tables, templates, counters and CLOCK_FORCE are kept.
 
@@ -549,7 +550,7 @@ Outputs in reset
    * - ``ahb_hreadyout``
      - fabric
      - high
-     - high, or low for a transfer taken at the first edge until the slave leaves reset
+     - high, or low for a transfer taken at the first or second edge until the slave leaves reset
    * - ``ahb_hresp``
      - fabric
      - OKAY

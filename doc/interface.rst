@@ -597,8 +597,8 @@ does.
 
 The slave leaves reset at the third ``fabric_clk`` edge after
 ``fabric_rst_n`` is released, one edge after the fabric synchronizer
-releases. An address phase sampled at the first edge after the release is
-kept. Its data phase is held with ``ahb_hreadyout`` low until the slave
+releases. An address phase sampled at the first or second edge after the
+release is kept. Its data phase is held with ``ahb_hreadyout`` low until the slave
 leaves reset, and then completes normally, so a master that starts in the first cycle
 after the release loses nothing. With ``test_mode`` at 1 the synchronizer is
 bypassed and such a transfer is taken without a wait state.
