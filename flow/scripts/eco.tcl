@@ -79,6 +79,119 @@ proc swap_faster {inst} {
     return 1
 }
 
+# the same cell one flavour slower (step -1) or faster (step 1), or "" where there is none that may be used
+proc flavour_master {name step} {
+    set flavours {R L SL}
+    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $name -> stem flavour]} {
+        return ""
+    }
+    set index [expr {[lsearch -exact $flavours $flavour] + $step}]
+    if {$index < 0 || $index >= [llength $flavours]} {
+        return ""
+    }
+    set candidate $stem[lindex $flavours $index]
+    set lib_cell [lindex [get_lib_cells -quiet */$candidate] 0]
+    if {$lib_cell eq "" || [get_property $lib_cell dont_use]} {
+        return ""
+    }
+    return $candidate
+}
+
+# cells that clock one hardened block alone, from its clock pin back to the first net with other loads
+proc block_clock_cells {block name} {
+    global cts_block_clock_pin
+    set cells {}
+    set net [[[$block findInst $name] findITerm $cts_block_clock_pin] getNet]
+    while {[llength [$net getITerms]] == 2} {
+        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        lappend cells $inst
+        set input [lindex [lmap iterm [$inst getITerms] {
+            expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} ? $iterm : [continue]}}] 0]
+        if {$input eq ""} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return $cells
+}
+
+# block clock pins brought together by threshold swaps on the cells that clock one block alone
+# Each move swaps one cell of the latest block one flavour faster or one of the earliest one flavour slower,
+# whichever leaves the smallest spread, and a move that worsens hold below the floor or adds pins over the
+# slew limit is taken back. The swaps keep every wire, so the extracted parasitics still hold.
+proc trim_block_pins_by_swaps {block clock_port tolerance} {
+    set hold_floor [expr {min(0.0, [sta::worst_slack -min -corner ff], [sta::worst_slack -min -corner ss])}]
+    set slew_before [sta::max_slew_violation_count]
+    set rejected {}
+    set swaps 0
+    set arrivals [block_clock_arrivals $clock_port]
+    set first [lmap {name entry} $arrivals {lindex $entry 1}]
+    for {set round 0} {$round < 100} {incr round} {
+        set pins [lmap {name entry} $arrivals {lindex $entry 1}]
+        set spread [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]
+        if {$spread <= $tolerance} {
+            break
+        }
+        set latest ""
+        set earliest ""
+        foreach {name entry} $arrivals {
+            if {$latest eq "" || [lindex $entry 1] > [lindex [dict get $arrivals $latest] 1]} {
+                set latest $name
+            }
+            if {$earliest eq "" || [lindex $entry 1] < [lindex [dict get $arrivals $earliest] 1]} {
+                set earliest $name
+            }
+        }
+
+        # every candidate is tried and taken back, and the best one applied
+        set best ""
+        set best_spread $spread
+        foreach {name step} [list $latest 1 $earliest -1] {
+            foreach inst [block_clock_cells $block $name] {
+                set old [$inst getMaster]
+                set candidate [flavour_master [$old getName] $step]
+                if {$candidate eq "" || [dict exists $rejected [$inst getName],$candidate]} {
+                    continue
+                }
+                $inst swapMaster [[ord::get_db] findMaster $candidate]
+                set trial [lmap {other entry} [block_clock_arrivals $clock_port] {lindex $entry 1}]
+                $inst swapMaster $old
+                set trial_spread [expr {[tcl::mathfunc::max {*}$trial] - [tcl::mathfunc::min {*}$trial]}]
+                if {$trial_spread < $best_spread - 0.05} {
+                    set best [list $inst $candidate]
+                    set best_spread $trial_spread
+                }
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+
+        lassign $best inst candidate
+        set old [$inst getMaster]
+        $inst swapMaster [[ord::get_db] findMaster $candidate]
+        set hold [expr {min([sta::worst_slack -min -corner ff], [sta::worst_slack -min -corner ss])}]
+        if {$hold < $hold_floor || [sta::max_slew_violation_count] > $slew_before} {
+            $inst swapMaster $old
+            dict set rejected [$inst getName],$candidate 1
+        } else {
+            incr swaps
+        }
+        set arrivals [block_clock_arrivals $clock_port]
+    }
+    set pins [lmap {name entry} $arrivals {lindex $entry 1}]
+    puts [format "eco: block clock pins from %.1f to %.1f ps, then from %.1f to %.1f ps after %d threshold swaps (%d taken back)" \
+        [tcl::mathfunc::min {*}$first] [tcl::mathfunc::max {*}$first] [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] \
+        $swaps [dict size $rejected]]
+    foreach {name entry} $arrivals {
+        puts [format "  %s %.1f ps: %s" $name [lindex $entry 1] [join [lmap inst [block_clock_cells $block $name] {[$inst getMaster] getName}] " "]]
+    }
+}
+
 # nets with two or more pins and neither wires nor guides get guides over their pins
 # A clock stage that the trim takes out of a routed level hands its loads to the net ahead of it, whose wires
 # and guides are dropped. The incremental global route does not route that net again, even with a load taken
@@ -613,6 +726,14 @@ if {[info exists ::env(ECO_SWAP)]} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+
+    # block clock pins
+    # The trim before the reroute works on parasitics that the reroute changes: on the top of runs/r24 the
+    # lanes' clock pins spread 29.6 ps as trimmed and 51.6 ps once routed again and extracted.
+    if {[info exists cts_block_gates]} {
+        trim_block_pins_by_swaps $block $cts_clock_port 4.0
+        puts [lindex [stage_summary "swap after the pin trim" $block $cts_clock_port] 0]
     }
 
     # drivers of pins over the slew limit, one flavour faster a round
