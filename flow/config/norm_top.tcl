@@ -163,10 +163,24 @@ set place_repair_held_ports {test_mode 0}
 # cells held at a pin through global placement, as port pattern and cells, where "driver" is the
 # port's own driver and "cone NET" all the logic behind a net
 # core_rst_n must clear every rxN_tready within the cycle, so the core reset synchronizer and its
-# test bypass sit at that pin and each ready gate at its own pin
+# test bypass sit at that pin and each ready gate at its own pin.
+# A receive slice's skid registers take their clock gate's enable from rxN_tvalid, main_valid, skid_valid
+# and ready_q, and the gate checks it about 100 ps before a register would. With slice 7's enable logic at
+# the lane and some of its clock gates at the pin, the enable ran from the pin to the lane and back (-56.3 ps
+# at global route, runs/r25), so each slice's control registers sit at its pin, where the ready gate is.
+# Holding the 74 skid registers of every slice there instead crowded the south band and moved merge logic
+# (-56.6 ps at global route).
 set pin_cells {
     core_rst_n {u_core_reset/stages* {cone core_rst_sync_n}}
     rx*_tready driver
+    rx0_tvalid {u_rx_slice0/main_valid* u_rx_slice0/skid_valid* u_rx_slice0/ready_q*}
+    rx1_tvalid {u_rx_slice1/main_valid* u_rx_slice1/skid_valid* u_rx_slice1/ready_q*}
+    rx2_tvalid {u_rx_slice2/main_valid* u_rx_slice2/skid_valid* u_rx_slice2/ready_q*}
+    rx3_tvalid {u_rx_slice3/main_valid* u_rx_slice3/skid_valid* u_rx_slice3/ready_q*}
+    rx4_tvalid {u_rx_slice4/main_valid* u_rx_slice4/skid_valid* u_rx_slice4/ready_q*}
+    rx5_tvalid {u_rx_slice5/main_valid* u_rx_slice5/skid_valid* u_rx_slice5/ready_q*}
+    rx6_tvalid {u_rx_slice6/main_valid* u_rx_slice6/skid_valid* u_rx_slice6/ready_q*}
+    rx7_tvalid {u_rx_slice7/main_valid* u_rx_slice7/skid_valid* u_rx_slice7/ready_q*}
 }
 
 # register groups in strips beside a lane, as name, lane, edge, depth in um and seed registers
