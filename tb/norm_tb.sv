@@ -725,6 +725,65 @@ module norm_tb;
     fabric_reset_edges = fabric_rst_n ? 0 : fabric_reset_edges + 1;
   end
 
+  // ahb protocol monitor
+  // A data phase also ends at the first edge after fabric_rst_n is asserted, found by fabric_resets
+  // because a pulse between two edges leaves no low sample. The port reset ends a transfer with OKAY
+  // even in its first ERROR cycle, so no second cycle is required then.
+  bit monitor_phase = 1'b0;
+  bit monitor_error_first = 1'b0;
+  int monitor_resets = 0;
+  int monitor_phases = 0;
+  int monitor_errors = 0;
+  int monitor_cut = 0;
+
+  // The master here drops its transfer at the very edge after a reset pulse, a race that the RTL and the
+  // netlist resolve differently, so an address phase counts if the bus showed it just before the edge
+  // or at it.
+  bit monitor_bus = 1'b0;
+  bit monitor_bus_before = 1'b0;
+  realtime monitor_bus_time = 0;
+
+  always @(ahb_hsel or ahb_htrans) begin
+    if ($realtime != monitor_bus_time)
+      monitor_bus_before = monitor_bus;
+    monitor_bus = ahb_hsel && ahb_htrans[1];
+    monitor_bus_time = $realtime;
+  end
+
+  function automatic string response_name(bit ready, bit response);
+    return ready ? (response ? "ERROR" : "OKAY") : (response ? "error" : "wait");
+  endfunction
+
+  always @(posedge fabric_clk) begin
+    bit reset_cut;
+    bit ended;
+    bit address;
+    reset_cut = !fabric_rst_n || fabric_resets != monitor_resets;
+    address = ahb_hsel && ahb_htrans[1];
+    address |= monitor_bus_time == $realtime ? monitor_bus_before : monitor_bus;
+    if (checks_on) begin
+      if (!monitor_phase && (!ahb_hreadyout || ahb_hresp))
+        fail($sformatf("ahb: %s (ahb_hreadyout %0b, ahb_hresp %0b) with no transfer in its data phase",
+                       response_name(ahb_hreadyout, ahb_hresp), ahb_hreadyout, ahb_hresp));
+      else if (ahb_hreadyout && ahb_hresp && !monitor_error_first)
+        fail("ahb: second ERROR cycle without the first");
+      else if (monitor_error_first && !(ahb_hreadyout && ahb_hresp) && !reset_cut)
+        fail($sformatf("ahb: first ERROR cycle followed by %s, not by the second", response_name(ahb_hreadyout, ahb_hresp)));
+    end
+
+    if (monitor_phase && ahb_hreadyout && ahb_hresp)
+      monitor_errors++;
+    if (monitor_phase && reset_cut)
+      monitor_cut++;
+    ended = ahb_hreadyout || reset_cut;
+    monitor_error_first = monitor_phase && !ended && ahb_hresp;
+    if (ended)
+      monitor_phase = ahb_hready && address;
+    if (ended && monitor_phase)
+      monitor_phases++;
+    monitor_resets = fabric_resets;
+  end
+
   // ahb master
 
   function automatic ahb_t transfer(bit write, logic [11:0] addr, logic [31:0] wdata);
@@ -1425,6 +1484,8 @@ module norm_tb;
              events_seen, beats_accepted, all_commands.size(), latency_checked, latency_worst, status_peak);
     $display("bench: %0d messages judged while a command could still be landing, longest DOORBELL stall %0d cycles",
              judged_open, doorbell_stall);
+    $display("bench: ahb monitor: %0d data phases, %0d ERROR responses, %0d data phases ended by a fabric reset",
+             monitor_phases, monitor_errors, monitor_cut);
     if (maybe_groups.size() > 0)
       report_fates();
     if (early_events > 0)
@@ -2887,10 +2948,103 @@ module norm_tb;
     ahb_release();
   endtask
 
+  // An ERROR response whose first cycle is cut by a fabric reset pulse of width ns, offset ns after the
+  // edge that samples its address phase. The bus is idle next, or a STATUS read has its address phase
+  // sampled at the edge that ends the ERROR transfer; that read is held until the slave leaves reset at
+  // the third edge after the release. The responses from the first edge after the release are returned.
+  task automatic cut_error(bit doorbell, bit status_next, real offset, real width, output string responses);
+    string kind;
+    string next;
+    string what;
+    string phase;
+    bit ready;
+    bit response;
+    bit done;
+    int held;
+    logic [31:0] value;
+    kind = doorbell ? "DOORBELL with opcode 0" : "read of 03c";
+    next = status_next ? "STATUS read next" : "bus idle next";
+    what = $sformatf("%s cut %.1f ns into its first ERROR cycle by a %.1f ns fabric reset, %s", kind, offset, width, next);
+    if (doorbell)
+      ahb_write(REG_CTRL, {16'd0, 8'hFF, 5'd0, 3'd0});
+    ahb_acquire();
+
+    // address phase
+    @(posedge fabric_clk);
+    #(AHB_SKEW);
+    ahb_hsel = 1'b1;
+    ahb_haddr = doorbell ? REG_DOORBELL : 12'h03C;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = doorbell;
+    ahb_hsize = 3'd2;
+    @(posedge fabric_clk);
+    if (!ahb_hreadyout)
+      fail($sformatf("%s: the slave was not ready for the transfer", what));
+
+    // first ERROR cycle and the pulse
+    #(AHB_SKEW);
+    if (status_next) begin
+      ahb_haddr = REG_STATUS;
+      ahb_hwrite = 1'b0;
+    end else begin
+      drive_idle();
+    end
+    ahb_hwdata = '0;
+    #0.05;
+    if (ahb_hreadyout || !ahb_hresp)
+      fail($sformatf("%s: %s before the pulse, not the first ERROR cycle", what, response_name(ahb_hreadyout, ahb_hresp)));
+    #(offset - AHB_SKEW - 0.05);
+    assert_fabric_reset();
+    #(width);
+    release_fabric_reset();
+
+    // edges after the release
+    @(posedge fabric_clk);
+    responses = response_name(ahb_hreadyout, ahb_hresp);
+    if (!ahb_hreadyout || ahb_hresp)
+      fail($sformatf("%s: the transfer ended with %s at the first edge after the release, not OKAY", what, responses));
+    #(AHB_SKEW);
+    drive_idle();
+    done = !status_next;
+    held = 0;
+    value = '0;
+    for (int e = 2; e <= 5; e++) begin
+      @(posedge fabric_clk);
+      ready = ahb_hreadyout;
+      response = ahb_hresp;
+      responses = {responses, " ", response_name(ready, response)};
+      phase = done ? "with no transfer" : "in the data phase of the STATUS read";
+      if (response)
+        fail($sformatf("%s: ahb_hresp high at edge %0d after the release, %s", what, e, phase));
+      if (done) begin
+        if (!ready)
+          fail($sformatf("%s: ahb_hreadyout low at edge %0d after the release with no transfer", what, e));
+      end else if (ready) begin
+        done = 1'b1;
+        value = ahb_hrdata;
+      end else begin
+        held++;
+      end
+    end
+
+    if (status_next) begin
+      if (!done)
+        fail($sformatf("%s: the STATUS read still held at the fifth edge after the release", what));
+      else if (held != 2)
+        fail($sformatf("%s: the STATUS read held %0d cycles after the release, not until the slave left reset", what, held));
+      else
+        compare({what, ": STATUS read"}, value, 32'd0, 32'h0000_011F);
+      responses = {responses, $sformatf(", STATUS %08h", value)};
+    end
+    ahb_release();
+  endtask
+
   task automatic run_abandoned_access();
     int pool[$];
     int probes[$];
     int types[$];
+    real pulse_offsets[5] = '{0.3, 0.6, 1.0, 1.5, 1.9};
+    real pulse_widths[5] = '{0.3, 0.8, 0.5, 0.6, 0.5};
     logic [31:0] value;
     types = {1};
     bring_up();
@@ -2946,6 +3100,44 @@ module norm_tb;
       $display("bench: %s: answered%s, %s", what, master_reset ? " nothing to the master" : responses,
                doorbell ? "its command sent whole" : "no side effect");
     end
+
+    // both ERROR kinds uncut
+    ahb_read(12'h03C, value);
+    ahb_write(REG_CTRL, {16'd0, 8'hFF, 5'd0, 3'd0});
+    ahb_write(REG_DOORBELL, 32'd0);
+
+    // ERROR responses cut in their first cycle
+    for (int variant = 0; variant < 4; variant++) begin
+      bit doorbell;
+      bit status_next;
+      string seen[$];
+      string responses;
+      string kind;
+      string next;
+      bit known;
+      doorbell = variant % 2 == 1;
+      status_next = variant >= 2;
+      seen.delete();
+      foreach (pulse_offsets[p]) begin
+        cut_error(doorbell, status_next, pulse_offsets[p], pulse_widths[p], responses);
+        known = 1'b0;
+        foreach (seen[i])
+          if (seen[i] == responses)
+            known = 1'b1;
+        if (!known)
+          seen.push_back(responses);
+        wait_cycles(40);
+      end
+      responses = seen[0];
+      for (int i = 1; i < seen.size(); i++)
+        responses = {responses, " / ", seen[i]};
+      kind = doorbell ? "DOORBELL with opcode 0" : "read of 03c";
+      next = status_next ? "a STATUS read sampled at the edge after the pulse" : "the bus idle after it";
+      $display("bench: %s with its first ERROR cycle cut by %0d fabric reset pulses, %s: answered %s from the release on",
+               kind, $size(pulse_offsets), next, responses);
+    end
+    read_staging();
+
     wait_cycles(200);
     for (int l = 0; l < LANES; l++)
       stream_left[l] = 0;
