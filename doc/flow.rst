@@ -96,7 +96,8 @@ Placement
 Placement reads ``design_sdc`` and stops on any STA warning or error while
 reading it. It then checks the macros (fixed, inside the core, on the
 manufacturing grid, no overlap). Cells of ``pin_cells`` are held beside their
-pins through global placement, and register groups of ``placement_regions``
+pins through global placement (on the top, the core reset synchronizer, the
+ready gates and each receive slice's control registers), and register groups of ``placement_regions``
 are kept in their strips. After global placement the scan flops of each clock
 in ``scan_chains`` are ordered along 10 um strips in alternating directions
 and cut into chains of equal length. Each chain runs from ``scan_in[i]``
@@ -256,7 +257,14 @@ level drops the wires and guides of the net ahead of it, the incremental
 global route does not route that net again, and the router leaves a net
 without guides unrouted with no warning (two tap lines in runs/r21). The level
 is then extracted again and its figures printed, and a session of its own
-swaps threshold flavours on the extracted level: the drivers of pins over the
+swaps threshold flavours on the extracted level. With ``cts_block_gates`` it
+first brings the blocks' clock pins within 4 ps of each other: a cell that
+clocks the latest block alone goes one flavour faster, or one that clocks the
+earliest alone one flavour slower, whichever leaves the smaller spread, and a
+swap that makes hold worse than before the trim and negative, or adds a pin
+over the slew limit, is taken back. The trim before the reroute works on parasitics that the reroute
+changes, and on the top of runs/r24 the pins spread 29.6 ps as trimmed and
+51.6 ps once extracted again. Then the drivers of pins over the
 slew limit go one flavour faster in up to two rounds, and on each path under
 the setup margin the cell with the longest stage delay goes one flavour
 faster, round by round, unless that makes hold worse than before the session
