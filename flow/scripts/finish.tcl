@@ -52,7 +52,7 @@ if {[info exists ::env(CORNER)]} {
 }
 
 load_libraries {ss ff}
-read_db $out/5_2_eco.odb
+read_db $out/5_3_flat.odb
 set block [ord::get_db_block]
 set failures {}
 
