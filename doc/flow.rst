@@ -36,6 +36,7 @@ clock tree      ``cts``        ``cts.tcl``           ``4_cts.odb``, ``4_cts_timi
 global route    ``grt``        ``grt.tcl``           ``5_1_grt.odb``, ``5_1_grt_timing.txt``, ``5_1_grt_slack.txt``, ``5_1_congestion*.rpt``
 detailed route  ``route``      ``route.tcl``         ``5_route.odb``, ``5_route_drc.rpt``, ``5_route_maze.log``, ``5_route_antenna.rpt``, ``5_route_misses.txt``
 ECO             ``eco``        ``eco.tcl``           ``5_2_eco.odb``, ``5_2_eco_input.spef``, ``5_2_eco_limits.txt``, and after a repair ``5_2_eco_slew.txt``, ``5_2_eco_drc.rpt``, ``5_2_eco_misses.txt``, ``5_2_eco_antenna.rpt``, ``5_2_eco_congestion.rpt``
+flat swaps      ``flat``       ``flat.tcl``          ``5_3_flat.odb``, and at a level with blocks ``5_3_flat.v``, ``5_3_flat.spef``, ``5_3_flat_swaps.txt``
 finish          ``final``      ``finish.tcl``        ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``, ``6_final.gds``, ``6_final_timing.txt``, ``6_final_misses.txt``
 hand-off views  ``views``      ``finish.tcl``        ``views/LEVEL.lef``, ``views/LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``, ``views/sdc/``, ``views/manifest.json``
 lane abstract   ``abstract``   ``abstract.tcl``      ``build/norm_lane/``: ``norm_lane.lef``, ``norm_lane_SS.lib``, ``_TT.lib``, ``_FF.lib``, ``abstract_sdc/``
@@ -317,6 +318,20 @@ repairs build their trees from global routes, and on the routed top a global
 route rebuilt from the routed database's guides does not reach every pin
 (RSZ-0074), while without one they crashed in the router (runs/r14).
 
+Flat swaps
+~~~~~~~~~~
+
+The top's flow times the lanes by their Liberty views, which can read a path
+into a lane better than the lanes' netlists do. On the top of runs/r25 the
+path from ``u_rx_slice5/main_valid`` into ``u_lane5/rx_tready`` read -6.6 ps
+at SS flat, below the flow's worst path (+10.2 ps). This stage writes the ECO
+database's netlist and extracted parasitics and times them in sta with the
+lanes' netlists and SPEF, loaded as the flat-timing check loads them (see Flat
+timing and port slack). On each path under ``FLAT_MARGIN`` (10 ps), the top
+cell with the longest stage delay goes one flavour faster, round by round,
+and the swaps are applied to the database by ``dbInst swapMaster``, which
+keeps every wire. A level without blocks passes through unchanged.
+
 Finish and views
 ~~~~~~~~~~~~~~~~
 
@@ -367,7 +382,8 @@ Hash file               Content
 ``grt.hash``            ``4_cts.odb``, ``grt.tcl``, ``BACKEND``
 ``route.hash``          ``5_1_grt.odb``, ``5_1_grt_slack.txt``, ``route.tcl``, ``BACKEND``
 ``eco.hash``            ``5_route.odb``, ``eco.tcl``, ``BACKEND``, the value of ``$FLOW_HOME``
-``final.hash``          ``5_2_eco.odb``, ``finish.tcl``, ``stream.py``, ``BACKEND``, hardened blocks' GDS, the value of ``$FLOW_HOME``
+``flat.hash``           ``5_2_eco.odb``, ``flat.tcl``, the flat-timing loader, ``BACKEND``, the blocks' netlist and SPEF, ``FLAT_MARGIN``
+``final.hash``          ``5_3_flat.odb``, ``finish.tcl``, ``stream.py``, ``BACKEND``, hardened blocks' GDS, the value of ``$FLOW_HOME``
 ``views.hash``          ``6_final.odb``, ``6_final.spef``, ``finish.tcl``, ``BACKEND``
 ``abstract.hash``       the lane's ``3_placed.odb``, ``abstract.tcl``, ``load.tcl``, the lane's configuration and SDC files, ``kit.hash``
 ======================  ============================================================
