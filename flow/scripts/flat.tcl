@@ -1,7 +1,6 @@
 # threshold swaps on paths between a level and its hardened blocks, timed flat
-# The top's flow times the lanes by their Liberty views. On the top of runs/r25 the path from
-# u_rx_slice5/main_valid into u_lane5/rx_tready read -6.6 ps of setup at SS flat, where the flow's worst
-# path read +10.2 ps. The stage writes the level's netlist and parasitics, times it in sta with the blocks' netlists and
+# The top's flow times the lanes by their Liberty views. On the top of runs/r25 a path from a receive slice's
+# control register into a lane read -6.6 ps of setup at SS flat, where the flow's worst path read +10.2 ps. The stage writes the level's netlist and parasitics, times it in sta with the blocks' netlists and
 # SPEF, swaps top cells on paths under the margin one flavour faster, and applies the swaps to the
 # database, which keeps every wire.
 set step $::env(FLAT_STEP)
@@ -30,7 +29,7 @@ if {$step eq "pick"} {
                     set inst [$pin instance]
                     set name [get_full_name $inst]
                     set master [get_property $inst ref_name]
-                    if {![regexp {^u_lane[0-9]+/} $name] && ![dict exists $tried $name]
+                    if {[lsearch -exact $lanes [lindex [split $name /] 0]] < 0 && ![dict exists $tried $name]
                             && [regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
                         set faster $stem[lindex $flavours [expr {[lsearch $flavours $flavour] + 1}]]
                         set lib_cell [lindex [get_lib_cells -quiet */$faster] 0]
