@@ -6,15 +6,10 @@ instances of the hardened partition ``norm_lane``. The chip sees only the
 ports of ``norm_top`` (see Interface, Top ports), and the top's flow is the
 only user of the lane's views. This chapter gives, for each level, what its
 parent needs to place, connect, time, test and power it. Every figure names
-the run it comes from: the final layouts of both levels are those of runs
-r17. The release build of runs r18 (release 1.0, commit ``75686e7``), from
-a clean checkout, repeated both levels with the same figures, and
-``signoff run --release`` passed at both levels on it (see Release 1.0).
-The top of runs r24, with the receive slices' clock request and the fabric
-reset flop of commit ``77a3183``, passes ``signoff run`` at both levels but
-misses the project's own clock skew limit (119.5 ps against 100 ps) and
-flat-timing hold at FF (-2.5 ps), so its views are not handed over; the
-figures below are those of runs r17 unless a line says otherwise.
+the run it comes from. The hand-off views are those of runs r25. The lane
+was built in runs r24 from the RTL and flow inputs of runs r17 and has the
+figures of the lane of runs r17, and the top was built on it in runs r25.
+Both levels passed ``signoff run --record`` in runs r25.
 
 Views
 -----
@@ -38,13 +33,11 @@ SPEF       routed top                           routed lane
 SDC        ``func`` and ``shift``               ``func`` and ``shift``
 =========  ===================================  =========================================
 
-The hand-off views of both levels are those of runs r17, in which both
-levels were built from an empty build folder and signed off, the top on the
-lane of the same build. Release 1.0 hands over the views of runs r18, built
-from a clean checkout of commit ``75686e7`` with the same figures (see
-Release 1.0). The memories have no layout and stay black boxes in both GDS
-files. Liberty and timing figures that involve the memory rest on its
-typical-only view and are estimates (see Architecture, Clocks and modes).
+Release 1.0 (commit ``75686e7``, runs r18) is the last release made with
+``signoff run --release``, and its views are described in Release 1.0. The
+memories have no layout and stay black boxes in both GDS files. Liberty and
+timing figures that involve the memory rest on its typical-only view and are
+estimates (see Architecture, Clocks and modes).
 
 The obstructions of each abstract are widened to the whole outline, so that
 a parent's straps and wires keep off its margins. The lane's abstract
@@ -60,7 +53,7 @@ level's own die.
 ``norm_top``
 ~~~~~~~~~~~~
 
-The die is 473.472 by 372.060 um (runs r06, and the final top of runs r17).
+The die is 473.472 by 372.060 um (runs r06, and the final top of runs r25).
 
 ================  =========================================================  ====  =====  ==================
 Edge              Ports                                                      Pins  Layer  Span, um
@@ -89,14 +82,14 @@ Group      Span, um            Group      Span, um
 =========  ==================  =========  ==================
 
 The flow places the pins from the edge rules of the top's configuration; the
-spans above were read from the top's LEF of runs r17, which is the
+spans above were read from the top's LEF of runs r25, which is the
 reference.
 
 ``norm_lane``
 ~~~~~~~~~~~~~
 
-The die is 103.680 by 153.900 um (runs r07 and r17). Positions are given before the
-lane is mirrored in the top.
+The die is 103.680 by 153.900 um (runs r07 and r25). Positions are given
+before the lane is mirrored in the top.
 
 ===========  =================================================================  ====  =====  ==================
 Edge         Ports                                                              Pins  Layer  Span, um
@@ -143,7 +136,7 @@ Instance     Origin, um        Instance     Origin, um
 ===========  ================  ===========  ================
 
 The origins are the lower left corners of the placed lanes in the final top
-of runs r17.
+of runs r25.
 
 ===================  ======================================================
 Lane port            Connected to
@@ -208,42 +201,44 @@ derate.
    * - lane, insertion from its clock pin
      - 200 ps
      - 198.5 ps
-     - runs r07, clock tree check
+     - runs r25, clock tree check
    * - lane, skew
      - 100 ps
      - 67.5 ps
-     - runs r07, clock tree check
+     - runs r25, clock tree check
    * - lane, clock latency and skew at sign-off
      -
      - 177.2 ps, 62.7 ps
-     - runs r07, sign-off
+     - runs r25, sign-off
    * - top, insertion from ``core_clk`` through the hierarchy
      - 600 ps
-     - 565.8 ps
-     - runs r17, clock tree check
+     - 536.3 ps
+     - runs r25, clock tree check
    * - top, skew over the registers of both levels
      - 100 ps
-     - 84.5 ps
-     - runs r17, clock tree check
+     - 91.3 ps
+     - runs r25, clock tree check
    * - top, ``fabric_clk`` insertion and skew
      - 600 ps, 100 ps
-     - 278.9 ps, 71.2 ps
-     - runs r17, clock tree check
+     - 190.6 ps, 20.2 ps
+     - runs r25, clock tree check
    * - top, lanes from their clock pins
      - 200 ps
-     - 196.1 to 197.1 ps
-     - runs r17, clock tree check
+     - 196.1 to 197.2 ps
+     - runs r25, clock tree check
 
 In the top the lanes' registers are balanced with the top's own registers
 through the hierarchy, not at the lanes' clock pins. The flow trims the lane
 gates so that the lanes' clock pins arrive together, and the taps of the
 top's registers to the mean arrival at the lanes' registers, after the tree,
-at global route and once more in the ECO on extracted parasitics. The lane
-gates are ICGx4 cells in the routed top (the RTL instantiates ICGx2, and the
-ECO swaps them). On the final database of runs r17 the lanes' clock pins
-spread over 17.7 ps and the lanes' registers were reached at a mean of
-509.3 ps from ``core_clk`` (flow figures, extracted); the clock tree check
-of that layout passes.
+at global route and once more in the ECO on extracted parasitics. After the
+ECO's last reroute, threshold swaps on the extracted level bring the lanes'
+clock pins together again (see Flow, ECO). The lane gates are ICGx4 cells in
+the routed top (the RTL instantiates ICGx2, and the ECO swaps them). On the
+final database of runs r25 the lanes' clock pins spread over 3.5 ps, and the
+lanes' registers are reached at a mean of 483.1 ps from ``core_clk`` and the
+top's own registers at a mean of 478.8 ps (flow figures, extracted). The
+clock tree check of that layout passes.
 
 Port budgets
 ------------
@@ -252,8 +247,8 @@ Every input is taken as driven by ``BUFx4_ASAP7_75t_R`` and every output as
 loaded with 5 fF. Each delay is a maximum, and every minimum is 0. The chip
 or the top must meet the rest of each path. The slack columns give the worst
 setup slack at SS and the worst hold slack at FF of each group in ``func``,
-on the final layouts of runs r17 with the flow's SPEF, as ``make port-slack``
-measured them (runs r18). Hold is worst at FF for every group; the reports
+on the final layouts of runs r25 with the flow's SPEF, as ``make port-slack``
+measured them (runs r25). Hold is worst at FF for every group, and the reports
 give SS and TT too. The top is timed flat, with the lanes' netlists, and its
 budgets count from the same registers as in sign-off (see Flow, Flat timing
 and port slack).
@@ -274,88 +269,89 @@ and port slack).
      - ``core_clk``
      - 450 ps
      - 
-     - +10.8 ps
-     - +11.5 ps
+     - +52.3 ps
+     - +8.1 ps
    * - ``rxN_tready``
      - ``core_clk``
      - 
      - 450 ps
-     - +26.3 ps
-     - +73.1 ps
+     - +99.9 ps
+     - +61.2 ps
    * - ``evS_tready``
      - ``core_clk``
      - 550 ps
      - 
-     - +43.0 ps
-     - +18.5 ps
+     - +39.6 ps
+     - +21.3 ps
    * - ``evS_tdata``, ``evS_tvalid``
      - ``core_clk``
      - 
      - 550 ps
-     - +145.0 ps
-     - +53.7 ps
+     - +139.2 ps
+     - +45.6 ps
    * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
      - ``fabric_clk``
      - 1,000 ps
      - 
-     - +892.8 ps
-     - +20.8 ps
+     - +1,029.4 ps
+     - +15.8 ps
    * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
      - ``fabric_clk``
      - 
      - 1,000 ps
-     - +577.3 ps
-     - +76.6 ps
+     - +638.4 ps
+     - +107.5 ps
    * - ``scan_in[37:0]``
      - ``core_clk``
      - 100 ps
      - 
-     - +54.3 ps
-     - +57.6 ps
+     - +88.1 ps
+     - +33.7 ps
    * - ``scan_out[37:0]``
      - ``core_clk``
      - 
      - 100 ps
-     - +170.9 ps
-     - +149.3 ps
+     - +181.9 ps
+     - +144.9 ps
    * - ``scan_in[39:38]``
      - ``fabric_clk``
      - 250 ps
      - 
-     - +1,822.1 ps
-     - +117.8 ps
+     - +1,848.1 ps
+     - +118.4 ps
    * - ``scan_out[39:38]``
      - ``fabric_clk``
      - 
      - 250 ps
-     - +1,623.5 ps
-     - +264.4 ps
+     - +1,616.5 ps
+     - +270.5 ps
    * - ``core_rst_n``
      - ``core_clk``
      - 0, with at most 1,000 ps from the pin
      - 
-     - +298.2 ps
+     - +348.8 ps
      - no hold check
    * - ``fabric_rst_n``
      - ``fabric_clk``
      - 0, with at most 1,000 ps from the pin
      - 
-     - +567.8 ps
+     - +652.6 ps
      - no hold check
 
 In ``func`` ``test_mode`` and ``scan_en`` are held at 0, so no path starts at
 them, and the test ports' budgets are 10% of the period of their clock. The
 resets are asserted asynchronously and released through synchronizers, so
 their pins carry the 1.0 ns crossing bound instead of a cycle budget and have
-no hold check. The worst receive input, +10.8 ps, is ``rx5_tdata[35]`` to its
-receive slice register; sign-off's worst setup slack of the top is the same
-figure.
+no hold check. The worst receive input, +52.3 ps, is ``rx5_tvalid`` to the
+enable register of lane 5's clock gate. Sign-off's worst setup slack of the
+top, +10.2 ps at SS, lies inside the top, at an output register of merge
+column 0.
 
 In ``shift`` every port but the resets has 3,000 ps of each 10 ns period
 outside the block, both clocks run at 10 ns, ``test_mode`` and ``scan_en`` are
 held at 1 and both resets are held inactive. Sign-off's slack check in
-``shift`` on the top of runs r17 gave +481.4 ps of setup and +6,077.3 ps at
-the outputs at SS, and +4.7 ps of hold at FF, over all groups; no figure by
+``shift`` on the top of runs r25 gave +469.9 ps of setup and +6,138.4 ps at
+the outputs at SS, and +6.4 ps of hold at FF, over all groups. No figure by
 group was taken.
 
 ``norm_lane``
@@ -375,59 +371,59 @@ leave 40% of the period outside the lane and outputs 50%.
    * - ``rx_tdata``, ``rx_tkeep``, ``rx_tlast``, ``rx_tuser``, ``rx_tvalid``
      - 400 ps
      - 
-     - +41.3 ps
+     - +41.6 ps
      - +13.7 ps
    * - ``rx_tready``
      - 
      - 500 ps
-     - +256.2 ps
+     - +255.9 ps
      - +83.2 ps
    * - ``cmd_valid``, ``cmd_op``, ``cmd_data``
      - 400 ps
      - 
-     - +29.5 ps
+     - +29.8 ps
      - +13.2 ps
    * - ``cmd_ready``
      - 
      - 500 ps
-     - +255.5 ps
+     - +255.2 ps
      - +81.4 ps
    * - ``ev_tready``
      - 400 ps
      - 
-     - +107.7 ps
+     - +108.0 ps
      - +32.9 ps
    * - ``ev_tdata``, ``ev_tvalid``
      - 
      - 500 ps
-     - +230.3 ps
+     - +230.0 ps
      - +49.3 ps
    * - ``stat_*``, ``busy``
      - 
      - 500 ps
-     - +63.5 ps
+     - +63.2 ps
      - +76.5 ps
    * - ``core_rst_n``
      - 400 ps
      - 
-     - +171.3 ps
+     - +171.6 ps
      - +37.4 ps
    * - ``scan_in``
      - 400 ps
      - 
-     - +394.7 ps
+     - +395.0 ps
      - +7.7 ps
    * - ``scan_out``
      - 
      - 500 ps
-     - +208.9 ps
+     - +208.6 ps
      - +75.9 ps
 
-In ``shift`` every port has 4,000 ps of input and 5,000 ps of output delay;
-sign-off's slack check in ``shift`` gave +5,429.8 ps of setup and +4,563.2 ps
-at the outputs at SS, and +7.7 ps of hold at FF, over all groups (runs r17). In ``func`` ``scan_en`` is held at 0 and in ``shift`` at 1.
+In ``shift`` every port has 4,000 ps of input and 5,000 ps of output delay.
+Sign-off's slack check in ``shift`` gave +5,429.8 ps of setup and +4,563.2 ps
+at the outputs at SS, and +7.7 ps of hold at FF, over all groups (runs r25). In ``func`` ``scan_en`` is held at 0 and in ``shift`` at 1.
 Sign-off gave the lane +29.8 ps of setup at SS and +7.7 ps of hold at FF
-(runs r17); ``make port-slack`` reads the flow's SPEF, not sign-off's
+(runs r25). ``make port-slack`` reads the flow's SPEF, not sign-off's
 extraction, and its figures can differ from sign-off's by a fraction of a
 picosecond.
 
@@ -490,11 +486,12 @@ Fabric domain
    Tables, templates, counters and CLOCK_FORCE are kept.
 
 High ``ahb_hreadyout`` and OKAY during a fabric reset is the AHB-Lite rule
-for a slave in reset. It is in the RTL since runs r09, and the reset
-simulation passes on the routed top of runs r17. The bus reset flop is
-``fabric_bus_in_reset``, a set flop kept apart from the fabric reset
-synchronizer's first stage (runs r16), and sign-off's crossings check passes
-on the top of runs r17.
+for a slave in reset. ``ahb_hresp`` stays OKAY until the slave's logic leaves
+reset, so an ERROR response under way when the reset is asserted does not go
+on after it. The reset simulation passes on the routed top of runs r25. The
+bus reset flop is ``fabric_bus_in_reset``, a set flop kept apart from the
+fabric reset synchronizer's first stage, and sign-off's crossings check
+passes on the top of runs r25.
 
 Command link
 ~~~~~~~~~~~~
@@ -594,24 +591,25 @@ Scan
 The block has 40 chains on ``scan_in[39:0]`` and ``scan_out[39:0]``, on the
 east edge of the top. Every flop but the reset synchronizers' is on a chain.
 Each chain runs from ``scan_in[i]`` through its flops and a buffer to
-``scan_out[i]``, and inverts, because the scan flop has only a QN output.
+``scan_out[i]``. Each flop inverts, because the scan flop has only a QN
+output, so a chain with an odd number of flops inverts.
 
 =============  ===============  =======================  ==================  ==========================
 Chains         Clock            Flops                    Chain length        Run
 =============  ===============  =======================  ==================  ==========================
-0 to 31        ``core_clk``     chain 4L+c is chain c    1,297 to 1,298      runs r07, lane scan shift
+0 to 31        ``core_clk``     chain 4L+c is chain c    1,297 to 1,298      runs r25, lane scan shift
                (lane's gated)   of lane L
-32 to 37       ``core_clk``     the top's core flops     1,156 to 1,157      runs r17, top scan shift
-38 and 39      ``fabric_clk``   the top's fabric flops   454 to 455          runs r17, top scan shift
+32 to 37       ``core_clk``     the top's core flops     1,156 to 1,157      runs r25, top scan shift
+38 and 39      ``fabric_clk``   the top's fabric flops   455                 runs r25, top scan shift
 =============  ===============  =======================  ==================  ==========================
 
-The top's scan shift simulation passed on the final netlist of runs r17 with
-49,375 flops on the 40 chains. Every chain is under the limit of
+The top's scan shift simulation passed on the final netlist of runs r25 with
+49,376 flops on the 40 chains. Every chain is under the limit of
 1,300 flops. The lane's four chains come from its 5,191 flops (runs r01), so
 any growth of the lane's flop count needs a fifth chain and new partition
 ports. The flow stitches the chains in placement order and, in the top,
 again tap by tap after the clock tree, so the lengths and inversions of the
-hand-off netlist are those of the final run (runs r17).
+hand-off netlist are those of the final run (runs r25).
 
 Shift follows the ``shift`` mode:
 
@@ -638,22 +636,22 @@ Power.
      - ``norm_lane``
      - ``norm_top``
    * - power on the workload, memories included, sign-off
-     - 34.0 mW, 30.3 mW of it the six memories (runs r07 and r17)
-     - 283.8 mW (runs r17)
+     - 34.0 mW, 30.4 mW of it the six memories (runs r25)
+     - 283.7 mW (runs r25)
    * - standard cells at full load
-     - 5.233 mW (runs r17)
-     - 14.469 mW the top's own cells, 56.334 mW with eight lanes (runs r17)
+     - 5.235 mW (runs r25)
+     - 14.155 mW the top's own cells, 56.038 mW with eight lanes (runs r25)
    * - standard cells at idle
-     - 0.274 mW, leakage only (runs r17)
-     - 5.876 mW the top's own cells, 8.070 mW with eight lanes (runs r17)
+     - 0.274 mW, leakage only (runs r25)
+     - 5.912 mW the top's own cells, 8.106 mW with eight lanes (runs r25)
    * - idle over full load, standard cells, eight lanes and the top
      -
-     - 14.3% against a limit of 15% (runs r17, ``make idle-power``)
+     - 14.5% against a limit of 15% (runs r25, ``make idle-power``)
 
-The figures of the top of runs r17 by group, what still draws power when
-every lane is quiet, and how they came down from runs r08 are given in
-Interface, Power. The memories' leakage, 0.773 mW a lane (runs r10), is outside the
-idle figures.
+Interface, Power splits the figures by cell group and shows what still draws
+power when every lane is quiet. That split was taken on the top of runs r17
+and has not been taken on the top of runs r25. The memories' leakage,
+0.773 mW a lane (runs r25), is outside the idle figures.
 
 The block's supply layer is M9. Its straps run over the whole die and must
 be fed at bumps 50 um apart for each rail, VDD and VSS. M8 straps below them
@@ -670,8 +668,8 @@ drop in the chip's grid above M9 comes on top of it.
 =====  =======  ================================================  =========
 Level  Limit    Measured                                          Run
 =====  =======  ================================================  =========
-lane   0.5%     0.357% (2.25 mV)                                  runs r07, r17
-top    2.5%     2.39% on VDD (15.1 mV), 2.33% on VSS (14.7 mV)    runs r17
+lane   0.5%     0.357% (2.25 mV)                                  runs r25
+top    2.5%     2.39% on VDD (15.1 mV), 2.33% on VSS (14.7 mV)    runs r25
 =====  =======  ================================================  =========
 
 Register map
@@ -707,7 +705,7 @@ reach a size.
    * - lane, cells routed
      - 24,000
      - 26,183, 4,113.3 um\ :sup:`2`
-     - runs r07, r17
+     - runs r07, r25
    * - lane, flops
      -
      - 5,191
@@ -715,7 +713,7 @@ reach a size.
    * - lane, outline
      - core of 97 x 145 um at 52%
      - core of 101.088 x 151.740 um in a die of 103.680 x 153.900 um, 51.9% used at floorplan and 54.6% routed
-     - runs r07, r17
+     - runs r07, r25
    * - top, own cells synthesized
      - 15,000
      - 27,278
@@ -726,12 +724,12 @@ reach a size.
      - runs r03
    * - top, own cells routed
      - 15,000
-     - 37,203, 4,283 of them hold buffers, 5,993.3 um\ :sup:`2` (runs r08: 42,778 with 5,940 hold buffers)
-     - runs r17
+     - 36,941, 3,905 of them hold buffers, 5,940.8 um\ :sup:`2` (runs r08: 42,778 with 5,940 hold buffers)
+     - runs r25
    * - top, die
      - 444 x 334 um
-     - 473.472 x 372.060 um, 77.0% used routed
-     - runs r06, r17
+     - 473.472 x 372.060 um, 76.9% used routed
+     - runs r06, r25
    * - eight lanes and the top, placed
      - 207,000
      - about 222,000
@@ -744,10 +742,7 @@ raised from 22 to 40 um because its centre overflowed the global router
 Open items
 ----------
 
-Both levels passed sign-off in runs r17 (``signoff run`` ended SIGNOFF PASS
-at each level), and ``signoff run --release`` passed at both levels of the
-release build (runs r18, release 1.0). What stays open stands in the pending
-list with its figure:
+What stays open stands in the pending list with its figure:
 
 .. list-table::
    :header-rows: 1
@@ -755,15 +750,18 @@ list with its figure:
    * - Item
      - State
      - Run
-   * - stage margins of the top
-     - against the lane's margins of 60 and 30 ps, 609 of the top's 1,000 worst endpoints lose at most 60 ps from placement to route and 896 at most 30 ps from the tree (950 needed; 95th percentiles 173.5 and 45.7 ps). The losses come from the receive inputs behind their hold buffers, the lanes' clock-to-output arcs, which placement times with ideal clocks, and clock gate enables fed from the lanes. Three attempts after the release (a placement clock model, the constraints read again after each trim, setup repairs on a trial global route) reduce the endpoints over the margins, best 848 and 945 of 1,000 at global route, but none reaches 950, and none is in the release. A fourth attempt (the port budgets with the clock derate at placement, hold buffers behind the port buffers, electrical repairs on a trial global route) passes at global route with 965 and 986 and gives 918 and 937 on its finished level; that level has 18 pins over the slew limit and is not signed off. A fifth attempt (fanout capped at 32 in every repair, slew rounds after the ECO's reroute) gives 993 and 981 on its finished level, which misses hold at SS by 8.4 ps at one receive slice register and the slew limit at one pin and is not signed off.
-     - runs r17, r18, r19, r20, r21, r22, r23
+   * - stage margins
+     - 950 of a level's 1,000 worst endpoints must lose no more than the setup margin that each stage repairs to, 20 ps from placement to route and 10 ps from the tree to route. The top has 455 within 20 ps (172 of its endpoints at route are not found at placement, 95th percentile 98.7 ps) and 854 within 10 ps (95th percentile 36.7 ps). The lane, unchanged, has 556 and 815 (95th percentiles 52.2 and 24.2 ps).
+     - runs r25, stage margins
    * - layer RC correlation
-     - median error 4.9% and 84.2% of the lane's nets over 20 um within 15%, against 90%. No per-layer table reached more than 88.8%; an estimate scaled by global-route usage reached 93.7% and is not adopted.
+     - median error 4.9% and 84.2% of the lane's nets over 20 um within 15%, against 90%. No per-layer table reached more than 88.8%, and an estimate scaled by global-route usage reached 93.7% and is not adopted. The correlation has not been run again since.
      - runs r07, r12
    * - command-path model counterexample
-     - the counterexample for a credit window of 2 is covered by bench runs only at other offsets. No port sequence is known that holds a lane at its credit threshold without retiring while a command to two lanes waits. The other counterexamples have directed bench cases.
+     - the counterexample for a credit window of 2 is covered by bench runs only at other offsets. No port sequence is known that holds a lane at its credit threshold without retiring while a command to two lanes waits. The other counterexamples have directed bench cases. The models have not been run on the RTL of the top of runs r25.
      - command-path model
+   * - mutant survivor at the top
+     - 29 of 30 mutants and 19 of 20 control mutants are caught. The survivor of the 30 is ``test_mode`` stuck at 0 in the bypass of the fabric reset synchronizer. The bypass reaches only the D input of ``fabric_run_n``, so only a scan capture would observe the mutant, and no test for it is written. The control survivor is a lane's template reset stuck at 1, as in runs r15.
+     - runs r25, sign-off
    * - hold buffers at the top's inputs
-     - most of the top's hold buffers at global route sit behind input ports, because the taps trimmed at SS come up to 50 ps after the input reference register at FF; the ECO takes those on failing setup paths off on extracted parasitics, and the cause before routing stands. With the fourth stage-margin attempt the buffers that stood ahead of a port buffer move behind it, onto the branches that need them (129 buffers on 44 ports in runs r22, attempt 4b).
-     - runs r15, r22
+     - most of the top's hold buffers at global route sit behind input ports, because the taps trimmed at SS come up to 50 ps after the input reference register at FF. The ECO takes those on failing setup paths off on extracted parasitics, and the cause before routing stands. The split has not been measured on the top of runs r25.
+     - runs r15

@@ -95,6 +95,17 @@ norm_top   clock tree    15     -57.6       -481.6       +12.0     n/a       n/a
 norm_top   global route  17     +10.8       0            +12.0     n/r       n/a    5,963.5   r24
 norm_top   route         11     -45.5       -1,122.1     -5.8      n/r       0      5,963.5   r24 (extracted, flow)
 norm_top   ECO           22     +10.4       0            +3.7      n/a       0      5,999.5   r24 (flow; skew 121.7 ps)
+norm_top   placement     16     +23.4       0            -8.3      n/a       n/a    5,025.3   r25 (first placement)
+norm_top   clock tree    16     -79.5       -1,796.0     +11.9     n/a       n/a    6,015.8   r25 (first placement)
+norm_top   global route  18     -56.3       -323.5       +11.7     n/r       n/a    6,053.4   r25 (slice 7 enable, stopped)
+norm_top   placement     17     +21.5       0            -8.3      n/a       n/a    4,961.7   r25 (skid registers held)
+norm_top   clock tree    17     -180.2      -5,758.4     +9.4      n/a       n/a    6,031.1   r25 (skid registers held)
+norm_top   global route  19     -56.6       -230.1       +12.0     n/r       n/a    6,150.2   r25 (merge logic, stopped)
+norm_top   placement     18     +20.4       0            -8.4      n/a       n/a    4,942.5   r25 (control registers held)
+norm_top   clock tree    18     -76.4       -2,135.6     +12.0     n/a       n/a    5,850.8   r25
+norm_top   global route  20     +10.8       0            +11.9     n/r       n/a    5,896.5   r25
+norm_top   route         12     -78.5       -2,122.7     -0.9      n/r       1      5,896.5   r25 (extracted, flow)
+norm_top   ECO           23     +10.2       0            +6.4      n/a       0      5,940.8   r25 (flow; skew 75.4 ps)
 =========  ============  =====  ==========  ===========  ========  ========  =====  ========  ===========================
 
 Area is standard-cell area without the memories. Overflow and DRC counts
@@ -110,6 +121,6 @@ extracted figures (hold at FF), and runs 14 and 15 the same for runs/r17,
 runs 16 and 17 for runs/r18. ECO run 20 is runs/r22 after its repair and
 reroute, and run 21 runs/r23's finished level after its slew rounds, both with
 the flow's extracted figures (hold at FF; run 21 misses hold at SS by 7.0 ps),
-and run 22 runs/r24's finished level.
+and runs 22 and 23 the finished levels of runs/r24 and r25.
 Clock-tree and global-route rows give the flow's figures with propagated
 clocks, hold at FF.

@@ -19,16 +19,16 @@ norm_top,bench_cycles,8603
 norm_top,bench_events_per_kcycle,2000
 norm_top,bench_wake_accept_cycles,1
 norm_top,bench_wake_event_cycles,18
-norm_top,cell_area_um2,5999.5
+norm_top,cell_area_um2,5940.75
 norm_top,core_area_um2,174179
 norm_top,die_area_um2,176160
 norm_top,excepted_endpoints,648
 norm_top,exceptions,9
-norm_top,hold_slack_ns,0.003688
+norm_top,hold_slack_ns,0.006392
 norm_top,max_delays_ns,1
 norm_top,period_ns,1
-norm_top,power_mw,283.926
-norm_top,setup_slack_ns,0.009984
-norm_top,synth_cells,27273
-norm_top,timed_endpoints,36130
-norm_top,wire_length_um,672771
+norm_top,power_mw,283.655
+norm_top,setup_slack_ns,0.010188
+norm_top,synth_cells,27450
+norm_top,timed_endpoints,36102
+norm_top,wire_length_um,663962

@@ -14,72 +14,70 @@ eight times in `norm_top`.
 
 The picture is the routed lane (103.7 x 153.9 um): the two memory columns at
 the edges, the logic between them, the M6 supply straps across. The top on
-that lane after its ECO (runs/r24, 473.5 x 372.1 um) is in
+that lane after its ECO (runs/r25, 473.5 x 372.1 um) is in
 `doc/images/norm_top_routed.png`, drawn by `flow/scripts/picture.tcl` from the
 final database.
 
 ## Status
 
-Figures come from runs/r24: both levels built from an empty build folder
-with the RTL of commit `77a3183` and the flow of commit `bd661f9` (the
-top with the default flow, `PLACE_CLOCK_MODEL=0`), and signed off with
-`--record` (`runs/signoff.csv`):
+Figures come from runs/r25, whose views are the hand-off: the lane of
+runs/r24 (its RTL and flow inputs unchanged since runs/r17) and the top
+rebuilt on it from the RTL of commit `eee079c` with the flow of commit
+`26a5fc3`, both signed off with `--record` (`runs/signoff.csv`) with the
+bench of commit `615f746`:
 
 - `signoff run signoff/norm_lane.toml --record`: SIGNOFF PASS, 28 checks
-  passed, setup +29.8 ps and hold +7.7 ps (the lane of runs/r17).
+  passed, setup +29.8 ps and hold +7.7 ps.
 - `signoff run signoff/norm_top.toml --record`: SIGNOFF PASS, 29 checks
-  passed, setup +10.0 ps and hold +3.7 ps, no pin over the slew limit, DRC,
+  passed, setup +10.2 ps and hold +6.4 ps, no pin over the slew limit, DRC,
   LVS, routing, IR drop (2.39%), crossings, equivalence, bench (16 of 16),
   gate-level runs (24 of 24), coverage, mutants, levels and the die-area
   goals passed.
 
 Of the project's own checks on that build, scan shift, the reset
-simulation, the cell mix and idle power (14.3%) pass at both levels, and
-the lane's clock tree. These fail and stand in `signoff/pending` with their
-figures:
+simulation, flat timing at SS, TT and FF, the clock tree at both levels
+(core_clk skew 91.3 ps), the cell mix and idle power (14.5%) pass. These
+fail and stand in `signoff/pending` with their figures:
 
-- the top's clock tree: core_clk skew 119.5 ps over every register of both
-  levels against 100 ps, and flat timing: hold -2.5 ps at FF at six
-  receive registers into `u_lane1`. One cause: the ECO trims the lane gates
-  before it routes every net again, and after that reroute the lanes'
-  clock pins spread 51.6 ps (29.6 ps as trimmed);
-- the stage margins at both levels, now judged against the margins that
-  the stages repair to (20 ps after placement, 10 ps after the tree): lane
-  556 and 815 of 1,000 within them, top 161 and 652 (950 needed);
-- the layer RC correlation and the Murphi credit-window case, as before.
+- the stage margins at both levels, judged against the margins that the
+  stages repair to (20 ps after placement, 10 ps after the tree): lane 556
+  and 815 of 1,000 within them, top 455 and 854 (950 needed);
+- the layer RC correlation (runs/r12) and the Murphi credit-window case,
+  as before; neither was run again on this build.
 
 `make signoff` therefore does not pass. Release 1.0 (commit `75686e7`,
-runs/r18) is the last release; it has the RTL before commit `77a3183`.
+runs/r18) is the last build signed off with `--release`; it has the RTL
+before commit `77a3183`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV (lane) | 1.0 GHz | +29.8 ps, TNS 0 | r24, lane sign-off |
-| hold at FF and SS (lane) | no violation | +7.7 ps at FF, +25.0 ps at SS | r24, lane sign-off |
-| top setup and hold, extracted | 1.0 GHz, no violation | sign-off: setup +10.0 ps, hold +3.7 ps at FF, +12.0 and +11.0 ps at SS and TT (flow: setup +10.4 ps at SS after the ECO, -45.5 ps before it) | r24, top sign-off |
-| top setup and hold at global route | | +10.8 ps at SS, +12.0 ps at FF | r24, flow |
-| four-state reset simulation | control outputs known in reset | PASS at both levels (top 12 outputs) | r24, `make sim-checks` |
-| scan chains | under 1,300 flops each | lane 4 chains, 5,191 flops, longest 1,298; top 40 chains, 49,376 flops, longest 1,298; scan shift PASS at both levels | r24, `make sim-checks` |
-| lane clock insertion from its pin, skew | 200 ps, 100 ps | 198.5 ps, 67.5 ps (SS, derated) | r24, `make clock-tree-check` |
-| clock insertion and skew through the hierarchy | 600 ps, 100 ps | core_clk 570.0 ps and 119.5 ps, FAIL (lanes' clock pins spread 51.6 ps after the ECO's reroute); fabric_clk 191.3 and 17.7 ps; each lane 196.1 to 196.8 ps from its pin | r24, `make clock-tree-check`, pending |
-| flat timing across both levels | no violation | setup +5.2 ps at SS, +94.1 ps at TT; hold +12.0 and +11.0 ps at SS and TT, -2.5 ps at FF (6 endpoints into `u_lane1`), FAIL | r24, `make flat-timing`, pending |
-| DRC, LVS, routing (both levels) | clean | clean at both levels (drc 3 of 3, lvs 7 of 7, routing 6 of 6 each); 0 router markers after the top's route and the ECO's reroute | r24, sign-off |
-| slew, capacitance, fanout | Liberty limits | none over at either level (electrical 13 of 13 each) | r24, sign-off |
-| static IR drop | lane 0.5%, top 2.5% | lane 0.357%; top 2.39% | r24, sign-off |
-| power at SS, workload, memories included | for the record | lane 34.0 mW, top 283.9 mW | r24, sign-off |
-| idle standard-cell power | at most 15% of full load | 14.3% (8.066 of 56.462 mW at SS), PASS | r24, `make idle-power` |
-| stage margins, 1,000 worst endpoints | 95% within the margin that each stage repairs to (20 ps after placement, 10 ps after the tree) | lane: place 556 (p95 52.2 ps), tree 815 (p95 24.2 ps); top: place 161 (p95 198.0 ps), tree 652 (p95 50.2 ps); FAIL | r24, `make stage-margins`, pending |
+| core clock, setup at SS with 5% OCV (lane) | 1.0 GHz | +29.8 ps, TNS 0 | r25, lane sign-off |
+| hold at FF and SS (lane) | no violation | +7.7 ps at FF, +25.0 ps at SS | r25, lane sign-off |
+| top setup and hold, extracted | 1.0 GHz, no violation | sign-off: setup +10.2 ps, hold +6.4 ps at FF, +31.3 and +17.6 ps at SS and TT (flow: setup +10.2 ps at SS after the ECO, -78.5 ps before it) | r25, top sign-off |
+| top setup and hold at global route | | +10.8 ps at SS, +11.9 ps at FF | r25, flow |
+| four-state reset simulation | control outputs known in reset | PASS at both levels (top 12 outputs) | r25, `make sim-checks` |
+| scan chains | under 1,300 flops each | lane 4 chains, 5,191 flops, longest 1,298; top 40 chains, 49,376 flops, longest 1,298; scan shift PASS at both levels | r25, `make sim-checks` |
+| lane clock insertion from its pin, skew | 200 ps, 100 ps | 198.5 ps, 67.5 ps (SS, derated) | r25, `make clock-tree-check` |
+| clock insertion and skew through the hierarchy | 600 ps, 100 ps | core_clk 536.3 ps and 91.3 ps; fabric_clk 190.6 and 20.2 ps; each lane 196.1 to 197.2 ps from its pin; PASS | r25, `make clock-tree-check` |
+| flat timing across both levels | no violation | setup +10.2 ps at SS, +142.0 ps at TT; hold +31.3, +17.6 and +3.2 ps at SS, TT and FF; PASS | r25, `make flat-timing` |
+| DRC, LVS, routing (both levels) | clean | clean at both levels (drc 3 of 3, lvs 7 of 7, routing 6 of 6 each); 0 router markers after the ECO's reroute (1 after the top's detailed route, cleared there) | r25, sign-off |
+| slew, capacitance, fanout | Liberty limits | none over at either level (electrical 13 of 13 each); the top's worst slew 0.317 of 0.32 ns at SS | r25, sign-off |
+| static IR drop | lane 0.5%, top 2.5% | lane 0.357%; top 2.39% | r25, sign-off |
+| power at SS, workload, memories included | for the record | lane 34.0 mW, top 283.7 mW | r25, sign-off |
+| idle standard-cell power | at most 15% of full load | 14.5% (8.106 of 56.038 mW at SS), PASS | r25, `make idle-power` |
+| stage margins, 1,000 worst endpoints | 95% within the margin that each stage repairs to (20 ps after placement, 10 ps after the tree) | lane: place 556 (p95 52.2 ps), tree 815 (p95 24.2 ps); top: place 455 (p95 98.7 ps, 172 endpoints not found at placement), tree 854 (p95 36.7 ps); FAIL | r25, `make stage-margins`, pending |
 | layer RC against OpenRCX, nets over 20 um | median 5%, 90% within 15% | stock table 4.9%, 84.2%; an estimate scaled by global-route usage gives 2.5%, 93.7% but is not adopted | runs/r12, pending |
-| SLVT share, utilization | at most 28% | lane 2.5%, 54.6%; top 3.1%, 77.0% | r24, `make cell-mix` |
-| die area | lane 16,000 um2, top 176,200 um2 | lane 15,956 um2, top 176,160 um2 | r24, sign-off goals |
+| SLVT share, utilization | at most 28% | lane 2.5%, 54.6%; top 2.4%, 76.9% | r25, `make cell-mix` |
+| die area | lane 16,000 um2, top 176,200 um2 | lane 15,956 um2, top 176,160 um2 | r25, sign-off goals |
 | lane latency, last beat to event | 14 cycles | 10 or 11 cycles | bench, every message without contention |
-| events per 1,000 core cycles, both streams | at least 1995 | 2000 | r24, bench `+test=workload` |
-| wake-up from a stopped lane clock | no beat refused; latency for the record | four-beat message taken in 4 cycles on every lane; first beat accepted after 1 core cycle, first event after 18 (17 with the clock forced on) | r24, bench `+test=idle_counters` |
-| fabric reset within a DOORBELL or core register access | a command whole or not at all | FIFO write enable and core request capture enable change only at `fabric_clk` edges (100 DOORBELLs and 100 core writes cut), PASS | r24, `make fifo-reset-check` |
-| bench runs on RTL and netlists | every run passes | top 16 of 16, gate-level 24 of 24; lane 15 of 15, gate-level 24 of 24 | r24, sign-off |
-| mutants caught, all and control | 26 of 30, 14 of 20 | lane 30 of 30 and 20 of 20; top 29 of 30 and 19 of 20. Survivors: the fabric synchronizer's `test_mode` bypass stuck at 0, which since commit `77a3183` reaches only the D input of `fabric_run_n` (observable through a scan capture, not by the bench; no test yet), and control mutant 105 (runs/r15) | r24, sign-off |
-| coverage, lines and branches | 90% | lane 100% and 100%; top 99.6% and 99.7% | r24, sign-off |
-| planned size | about 24,000 cells a lane, 207,000 in all | 26,183 a lane routed; top 36,973 routed with 3,920 hold buffers | r24 |
-| command path and lane pipeline models | no error, no deadlock | 844,236 and 2,555,472 states, no error (not run on the RTL of `77a3183`) | `make model`, runs/r13 |
+| events per 1,000 core cycles, both streams | at least 1995 | 2000 | r25, bench `+test=workload` |
+| wake-up from a stopped lane clock | no beat refused; latency for the record | four-beat message taken in 4 cycles on every lane; first beat accepted after 1 core cycle, first event after 18 (17 with the clock forced on) | r25, bench `+test=idle_counters` |
+| fabric reset within a DOORBELL or core register access | a command whole or not at all | FIFO write enable and core request capture enable change only at `fabric_clk` edges (100 DOORBELLs and 100 core writes cut), PASS | r25, `make fifo-reset-check` |
+| bench runs on RTL and netlists | every run passes | top 16 of 16, gate-level 24 of 24; lane 15 of 15, gate-level 24 of 24 | r25, sign-off |
+| mutants caught, all and control | 26 of 30, 14 of 20 | lane 30 of 30 and 20 of 20; top 29 of 30 and 19 of 20. Survivors: the fabric synchronizer's `test_mode` bypass stuck at 0, which since commit `77a3183` reaches only the D input of `fabric_run_n` (observable through a scan capture, not by the bench; no test yet), and control mutant 105 (runs/r15) | r25, sign-off |
+| coverage, lines and branches | 90% | lane 100% and 100%; top 99.6% and 99.7% (not covered: the address phase cleared by the bus reset while `ahb_hready` is low) | r25, sign-off |
+| planned size | about 24,000 cells a lane, 207,000 in all | 26,183 a lane routed; top 36,941 routed with 3,905 hold buffers | r25 |
+| command path and lane pipeline models | no error, no deadlock | 844,236 and 2,555,472 states, no error (not run on the RTL since commit `77a3183`) | `make model`, runs/r13 |
 
 The stage-margin attempts on the top with the placement clock model
 (`PLACE_CLOCK_MODEL=1`, runs/r19 to r23, judged then against 60 and 30 ps)
@@ -129,7 +127,7 @@ between.
 
 ## RTL changes after the freeze
 
-The RTL was frozen at commit `6bd4b09`. Five changes followed, each with its
+The RTL was frozen at commit `6bd4b09`. Six changes followed, each with its
 reason:
 
 - Commit `c652e1d`: the counter readout is registered by column of two lanes
@@ -154,6 +152,12 @@ reason:
   reached them through logic between edges, so a command could be pushed
   torn). The bench and the FIFO reset check have a case for each that fails
   on the RTL before it.
+- Commit `eee079c` (runs/r25): `ahb_hresp` is gated by the slave's own
+  reset as well as by the bus reset, so an ERROR response whose first cycle
+  is cut by a fabric reset pulse shorter than a cycle does not go on (the
+  slave answered ERROR with no transfer, or a false first ERROR cycle, in
+  the cycle after the pulse). The bench's AHB response monitor and its case
+  in the abandoned_access run fail on the RTL before it.
 - The bench follows the specification in three places: lookups of a key that
   a later ADD replaced in its slot (the gate-level core_reset failure,
   runs/r09), counter reads across a core reset, and new directed cases for a
@@ -163,29 +167,31 @@ reason:
 
 ## Open items
 
-- Clock skew through the hierarchy (119.5 ps) and flat-timing hold at FF
-  (-2.5 ps into `u_lane1`), runs/r24: the ECO trims the lane gates and taps
-  on the parasitics of the detailed route, then routes every net again from
-  its guides, and the lanes' clock pins then spread 51.6 ps, where the trim
-  had left 29.6 ps. Next: trim the lane gates on the extracted parasitics
-  after the ECO's last reroute, as a scripted ECO stage on the routed
-  database. Sign-off passes the top's hold with the lane's Liberty views.
-- Stage margins at both levels, judged since commit `bd661f9` against the
-  margins that the stages repair to (20 and 10 ps): lane 556 and 815 of
-  1,000, top 161 and 652 (950 needed). The stages would have to repair to
-  about the lane's 95th-percentile losses (55 and 25 ps), which no build has
-  tried; the top's placement with the tree's latencies (`PLACE_CLOCK_MODEL=1`,
-  runs/r19 to r23) reached 993 and 981 within 60 and 30 ps on a level that
-  failed sign-off on hold at SS.
+- Stage margins at both levels, judged against the margins that the stages
+  repair to (20 and 10 ps): lane 556 and 815 of 1,000, top 455 and 854 (950
+  needed), runs/r25. The stages would have to repair to about the lane's
+  95th-percentile losses (55 and 25 ps), which no build has tried; the top's
+  placement with the tree's latencies (`PLACE_CLOCK_MODEL=1`, runs/r19 to
+  r23) reached 993 and 981 within 60 and 30 ps on a level that failed
+  sign-off on hold at SS.
 - Most of the top's hold buffers at global route start at input ports,
   because the taps trimmed at SS come up to 50 ps after the input reference
   register at FF; the ECO takes those on failing setup paths off on
   extracted parasitics, and the cause before routing stands (runs/r15).
 - The layer RC correlation (`signoff/pending`, runs/r12).
 - The credit window of 2 from the Murphi model has no directed bench case
-  (`signoff/pending`). Top mutant 105 needs a reset that reaches a lane for a
-  single edge, which only `test_mode` high gives, outside the specified modes
-  (runs/r15). The Murphi models were not run on the RTL of commit `77a3183`.
+  (`signoff/pending`). The Murphi models were not run on the RTL since
+  commit `77a3183`.
+- Top mutant survivors: the fabric synchronizer's `test_mode` bypass stuck
+  at 0, which since commit `77a3183` reaches only the D input of
+  `fabric_run_n` and would be seen only by a scan capture (no test written),
+  and control mutant 105, which needs a reset that reaches a lane for a
+  single edge, given only by `test_mode` high, outside the specified modes
+  (runs/r15).
+- The bench's AHB monitor counts an address phase that its master drops
+  exactly at the edge after a fabric reset pulse, a race that RTL and
+  netlist resolve differently, so a wrong response right after such an
+  edge could be missed (runs/r25).
 - A flop that samples the bus's `ahb_hready` while `ahb_hreadyout` is forced
   high by the port reset may see it change near the edge; the address phase
   it captures then has no effect, since the slave's logic is in reset from
@@ -200,7 +206,8 @@ reason:
 
 `make lane-final` builds the lane from RTL to GDS and its hand-off views in
 `build/norm_lane/` (synthesis, floorplan, power grid, scan swap, placement with
-chain stitching, clock tree, routing, ECO, finish, and LEF and Liberty for each
+chain stitching, clock tree, routing, ECO, flat swaps (at a level with hardened
+blocks), finish, and LEF and Liberty for each
 corner, each written in a session of its own). Global and detailed routing
 are stages of their own (`grt`, `route`), so a detailed route starts again from
 the saved global route. `make top-place` and
