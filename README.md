@@ -24,7 +24,7 @@ Figures come from runs/r25, whose views are the hand-off: the lane of
 runs/r24 (its RTL and flow inputs unchanged since runs/r17) and the top
 rebuilt on it from the RTL of commit `eee079c` with the flow of commit
 `26a5fc3`, both signed off with `--record` (`runs/signoff.csv`) with the
-bench of commit `615f746`:
+bench of commit `615f746` (record: `runs/r25_hresp_reset_pin_trim.rst`):
 
 - `signoff run signoff/norm_lane.toml --record`: SIGNOFF PASS, 28 checks
   passed, setup +29.8 ps and hold +7.7 ps.
